@@ -1,0 +1,328 @@
+Transmit flit packer specification
+==================================
+
+The flit packer sits between the accelerator's fabric and the data link layer of one
+UALink-class scale-up port. It takes read, write and response headers and write data from the
+fabric, keeps them in eight class queues, and packs them into 64-byte sectors, ten to a
+640-byte flit. One sector can leave per cycle at 850 MHz, which is 435 Gb/s against the x2
+station's 425 Gb/s. The block is hardened flat as one level, ``flit_packer``, on ASAP7.
+
+This document fixes the behaviour at the ports. The port and register tables, with the
+outcome wherever two requests meet on one resource, are in the interface document
+(*Flit packer interface*). The implementation plan (pipeline, floorplan, clocks) follows the
+behavioural part.
+
+Terms
+-----
+
+========================  ================================================================
+Term                      Meaning
+========================  ================================================================
+beat                      64 bytes on the fabric data channel, or one 64-byte data payload
+header                    one 64-bit transaction-layer header on the fabric header channel
+class                     the header's 3-bit class field; it selects one of eight queues
+slot                      16 bytes of the output stream; 4 slots to a sector, 40 to a flit
+place                     4 bytes within a slot; 4 places to a slot
+group                     the headers granted in one cycle, with their beats
+headers-only slot         flit slot 0 and flit slot 39, which never carry data
+========================  ================================================================
+
+Fabric header format
+--------------------
+
+Bit 0 is the least significant bit of the 64-bit header. Lane 0 of the header channel is
+``fabric_header[63:0]`` and lane 1 is ``fabric_header[127:64]``.
+
+===========  =======  ==============================================================
+Bits         Field    Meaning
+===========  =======  ==============================================================
+[1:0]        format   must be zero at the fabric; the packer writes the format here
+[5:2]        opcode   4'h0 marks an empty lane; bit 5 set means one data beat follows
+[8:6]        class    queue and credit class, 0 to 7
+[10:9]       stream   stream within the class, 0 to 3
+[16:11]      attr     attributes, carried unchanged
+[28:17]      tag      transaction tag
+[63:29]      address  address in 64-byte units
+===========  =======  ==============================================================
+
+A header carries data when opcode bit 3 (header bit 5) is set. The packer does not decode the
+opcode further. The usual opcodes are 4'h1 read request, 4'h2 write response, 4'h9 write
+request and 4'hA read response.
+
+Fabric channels
+---------------
+
+Both fabric channels are valid/ready handshakes on ``clk``. A transfer happens at a rising
+edge where valid and ready are both high. Valid must not wait for ready, and once valid is
+high the payload holds until the transfer.
+
+* A header beat carries two headers, lane 0 and lane 1, and is accepted whole. A lane whose
+  opcode is zero is empty. Lane 0 counts as earlier than lane 1.
+* The two lanes normally carry different classes. When both name one class, both headers are
+  queued, lane 0 first, and the header channel takes one extra cycle for that beat.
+* Data beats arrive in the order of their data-carrying headers (by beat, then lane). A beat
+  may arrive before its header, with it or after it. A beat is stored in a free buffer entry.
+  A data-carrying header joins its queue only once its beat has been stored or is stored in
+  the same cycle, so a header channel beat can wait there for data.
+* ``fabric_data_ready`` is low while the 128-entry buffer has no free entry.
+  ``fabric_header_ready`` is low while a queue that the next beat needs is full or the
+  header skid buffer is full. A full queue holds up the header channel for every class.
+
+
+Sector stream format
+--------------------
+
+The output is a stream of 16-byte slots, four to a sector and forty to a flit. In
+``sector_data``, byte *b* (0 to 63) is ``sector_data[8*b+7:8*b]``, slot *m* of the sector
+holds bytes 16\ *m* to 16\ *m*\ +15, and place *p* of a slot holds bytes 4\ *p* to
+4\ *p*\ +3 of the slot. ``sector_index`` gives the sector's number in its flit, 0 to 9, and
+flit slot *k* is slot *k* mod 4 of sector *k*/4.
+
+* The flit's first four bytes (slot 0, place 0) are the data link layer's flit header field,
+  and its last four bytes (slot 39, place 3) its CRC field. The packer leaves both zero.
+* Slots 0 and 39 are headers-only slots with three places each: places 1 to 3 in slot 0 and
+  places 0 to 2 in slot 39.
+* Every other slot is either a header slot, with four places, or a data slot.
+
+Places
+~~~~~~
+
+A place in a header slot holds one 32-bit word, read little-endian from its four bytes. Its
+bits [1:0] give its kind.
+
+=========  ============  ===================================================================
+[1:0]      Kind          Content
+=========  ============  ===================================================================
+2'b00      null          the whole word is zero
+2'b01      short header  a 4-byte header (below)
+2'b10      long header   bits [31:0] of the header with format 2'b10; the next place of the
+                         same slot holds bits [63:32]
+2'b11      reserved      never sent; a receiver treats it as a link error
+=========  ============  ===================================================================
+
+A long header never straddles two slots, so it never starts at a slot's last place. The short
+header is laid out as follows.
+
+===========  ==============================================================================
+Bits         Field
+===========  ==============================================================================
+[1:0]        format, 2'b01
+[16:2]       opcode, class, stream and attr, at the same bit positions as in the full header
+[20:17]      tag offset: the header's tag minus the stream's tag base, modulo 4096
+[31:21]      zero
+===========  ==============================================================================
+
+The short header's address is one more than the stream's last address.
+
+Data slots
+~~~~~~~~~~
+
+A beat occupies four data slots in a row, skipping any headers-only slot between them. Quarter
+*q* of the beat (fabric bytes 16\ *q* to 16\ *q*\ +15) goes in the beat's *q*-th data slot.
+
+Decoding rule
+~~~~~~~~~~~~~
+
+The stream carries no markers. Its meaning is fixed by the way the receiver reads it, and the
+packer writes only streams that read back exactly. The receiver keeps a first-in, first-out
+list of data-carrying headers whose beats have not yet started, and the progress of the beat
+in flight. For each slot in order:
+
+1. A headers-only slot is read as headers.
+2. Otherwise, if a beat is in flight or the list is not empty, the slot is a data slot and
+   carries the next quarter of the beat in flight, or quarter 0 of the first listed header's
+   beat.
+3. Otherwise the slot is a header slot, read as headers.
+
+Reading a slot as headers takes its places in order. A null is skipped, a short header takes
+one place and a long header two. Each header is expanded with its stream's context, then
+updates that context, and a data-carrying header is appended to the list.
+
+Sector port
+-----------
+
+The sector port is a valid/ready handshake on ``clk``. A sector leaves at a rising edge where
+``sector_valid`` and ``sector_ready`` are both high. While ``sector_valid`` is high,
+``sector_index`` and ``sector_data`` hold until the sector leaves. ``sector_ready`` may fall in
+any cycle and for any time. Sectors leave in stream order, with no sector lost or repeated,
+and ``sector_valid`` may be low between sectors.
+
+Packing rules of this packer
+----------------------------
+
+The decoding rule allows more streams than the packer writes. The packer keeps to these rules.
+
+* Each cycle the arbiter grants at most one group: up to ``GRANTS`` headers (4) from
+  different queues, of which at most two carry data.
+* The group's headers take places in grant order, from the stream position. A long header
+  that would start at a slot's last place leaves a null there and starts the next slot.
+* A group without data may run on into the next slot, and the next group continues where it
+  ended.
+* A group with data keeps all its headers in one slot. If they do not fit in what is left of
+  the current slot, the rest of the slot is nulls and the group starts the next slot. After
+  the group's last header the rest of its slot is nulls. Its beats then follow, in grant
+  order, in the next slots that can take data.
+* A headers-only slot that a beat skips carries nulls.
+* A partial sector is closed with nulls only when it is the next sector to leave and no
+  granted header or beat can join it. A sector always carries at least one header or one
+  data byte.
+* The flit's link layer fields are zero in every sector.
+
+Per-class order is kept from the fabric to the stream. Headers of different classes may leave
+in any order. A beat always leaves after its own header and in that header's group.
+
+Admission limit
+~~~~~~~~~~~~~~~
+
+The grant stage counts the slots committed to the stream and not yet sent in an accepted
+sector. A group is granted only while that count, with the group's slots, stays at or below
+26. The limit must keep at least the grant-to-output latency's worth of sectors in flight, so
+that a sector can leave every cycle, and few enough that a newly granted header leaves within
+the latency bound. Four sectors in flight (16 slots), plus one group of two long headers with
+two beats (one header slot and eight data slots) and one slot for place padding, give 26.
+
+Header compression
+------------------
+
+The packer keeps 32 stream contexts, one for each class and stream. A context holds a last
+address, a tag base and a valid bit.
+
+* A header matches its context when the context is valid, the header's address equals the
+  last address plus one, and its tag minus the tag base, modulo 4096, is below 16.
+* With compression enabled, a matching header is sent short and every other header long.
+  With compression disabled, every header is sent long.
+* Every header, short or long, then sets its context's last address to its address and its
+  tag base to its tag, and makes the context valid.
+* A core reset makes every context invalid, so the first header of each stream after it is
+  long. The receiver must clear its contexts at the link reset that follows.
+
+Because contexts update on every header whatever its form, enabling or disabling compression
+in mid-traffic never puts the two sides out of step.
+
+Credits
+-------
+
+The link partner grants credits for each class: one header credit for each header and one data
+credit for each beat. ``credit_return`` carries eight 9-bit fields, field *c* in bits
+[9\ *c*\ +8:9\ *c*].
+
+==============  =============================================================
+Bits of field   Meaning
+==============  =============================================================
+[4:0]           header credits returned in this cycle, 0 to 31
+[8:5]           data credits returned in this cycle, 0 to 15
+==============  =============================================================
+
+A zero field returns nothing, so the bus has no valid bit. The packer keeps a header credit
+count and a data credit count for each class, reset to zero. A header is granted only when its
+class holds a header credit and, if it carries data, a data credit. Each cycle a count becomes
+the smaller of its limit and the old count minus the credits granted plus the credits
+returned. Credits returned beyond the limit are lost. The limits default to 127, the largest
+count, so nothing is lost before software sets them.
+
+Arbitration
+-----------
+
+The arbiter is a weighted deficit round robin over the eight queues. Each class has a weight
+from 1 to 15 and a deficit count. A queue is eligible when its head header is present, its
+class holds the credits that header needs, and its deficit is above zero. When no queue with a
+present head header and credits has any deficit left, every deficit is reloaded with its
+class's weight. Each granted header takes one from its class's deficit.
+
+Within a cycle the arbiter takes eligible queues in rotating order from the one after the last
+queue granted, and adds each to the group while the group stays within ``GRANTS`` headers,
+two beats, the slot rules above and the admission limit. A header-only head may therefore pass
+a data-carrying head that does not fit.
+
+A queue whose header arrived while it was empty is marked new. At its first grant a new queue
+goes ahead of the rotation and needs no deficit. Together with the admission limit this bounds
+the latency of a header that arrives at an empty queue.
+
+Register ring
+-------------
+
+Configuration and counters are reached over a byte-wide ring on ``ring_clk``. The ring stop
+passes the byte stream from ``ring_in_*`` to ``ring_out_*`` with a delay of exactly two
+``ring_clk`` cycles, and changes only the packets that are addressed to it.
+
+A packet is six bytes on six consecutive cycles with valid high. Packets may follow each other
+with no gap.
+
+======  ==========================================================================
+Byte    Content
+======  ==========================================================================
+0       command: bits [7:6] operation, bits [5:0] hop count
+1       register address
+2 to 5  32-bit data, least significant byte first
+======  ==========================================================================
+
+=========  ==============================================================================
+Operation  Meaning
+=========  ==============================================================================
+2'b01      write request
+2'b10      read request
+2'b11      response
+2'b00      reserved, passed on unchanged
+=========  ==============================================================================
+
+A request whose hop count is zero is addressed to this stop. The stop carries it out and sends
+it on as a response with hop count zero: a read response carries the register's value in
+bytes 2 to 5 and a write response echoes the written data. A request with a non-zero hop count
+is passed on with its hop count less one. Responses are passed on unchanged.
+
+========  ====================  ======  ========  =========================================
+Address   Register              Access  Reset     Fields
+========  ====================  ======  ========  =========================================
+0x00+c    ``CLASS_CONFIG[c]``   RW      see       [6:0] header credit limit (127),
+          (c = 0 to 7)                  fields    [14:8] data credit limit (127),
+                                                  [19:16] weight (1; 0 is read as 1)
+0x08      ``CONTROL``           RW      0x1       [0] compression enable
+0x10      ``SECTOR_COUNT``      RO      0         sectors accepted at the sector port
+0x11      ``HEADER_COUNT``      RO      0         headers granted
+0x12      ``SHORT_HEADER_COUNT``  RO    0         headers granted in short form
+0x13      ``BEAT_COUNT``        RO      0         beats granted
+0x14      ``STALL_COUNT``       RO      0         cycles with ``sector_valid`` high and
+                                                  ``sector_ready`` low
+========  ====================  ======  ========  =========================================
+
+Reserved bits read zero and ignore writes. A write to a read-only or unused address is ignored
+and still answered. A read of an unused address returns zero. Counters are 32 bits and wrap.
+
+The configuration registers live in the ring domain. A write reaches the core within 32
+``ring_clk`` cycles of the packet's last byte. The counters live in the core domain and are
+copied to the ring domain continuously, so a read returns a value that the counter held within
+the 32 ``ring_clk`` cycles before the read's command byte arrived.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own domain. While either
+is asserted, the logic behind it accepts no transfer.
+
+* Core reset alone: the queues empty, every buffer entry is freed, every context becomes
+  invalid, the credit counts and the held partial sector clear, and the next sector starts a
+  new flit at index 0. ``fabric_header_ready`` and ``fabric_data_ready`` fall at the edge on
+  which ``rst_n`` falls, without waiting for a clock, and ``credit_return`` is ignored until the
+  reset ends. The core counters clear. The ring keeps running: a counter read during the reset
+  returns the last value copied before the reset. The core's configuration copy returns to the
+  defaults and is reloaded from the ring's registers within 32 ``ring_clk`` cycles of the
+  reset's end.
+* A core reset alone is a link reset. The link partner must clear its receive contexts and
+  return its full credits before traffic resumes, since the packer holds no credit after it.
+* Ring reset alone: the configuration registers return to their defaults, and the core takes
+  the defaults within 32 ``ring_clk`` cycles of the reset's end, without stopping traffic.
+  ``ring_out_valid`` is low, and ring input bytes are dropped, while the reset is asserted.
+  The core's counters are not cleared.
+
+Latency and throughput
+----------------------
+
+A header accepted at an empty queue, with credits for its class and ``sector_ready`` high,
+appears at the sector outputs within 10 cycles of the clock edge that accepted it. With nothing
+ahead of it, it appears in cycle 6.
+
+One sector can leave per cycle. The fabric can offer one header beat (two headers) and one
+data beat per cycle, and the packer accepts two headers a cycle sustained for header-only
+traffic. With all eight queues backlogged and ample credits, the arbiter grants ``GRANTS``
+headers a cycle.
