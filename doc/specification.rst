@@ -8,9 +8,8 @@ fabric, keeps them in eight class queues, and packs them into 64-byte sectors, t
 station's 425 Gb/s. The block is hardened flat as one level, ``flit_packer``, on ASAP7.
 
 This document fixes the behaviour at the ports. The port and register tables, with the
-outcome wherever two requests meet on one resource, are in the interface document
-(*Flit packer interface*). The implementation plan (pipeline, floorplan, clocks) follows the
-behavioural part.
+outcome wherever two requests meet on one resource, are in *Flit packer interface*, and the
+pipeline, floorplan and clocks in *Flit packer implementation plan*.
 
 Terms
 -----
@@ -270,20 +269,23 @@ it on as a response with hop count zero: a read response carries the register's 
 bytes 2 to 5 and a write response echoes the written data. A request with a non-zero hop count
 is passed on with its hop count less one. Responses are passed on unchanged.
 
-========  ====================  ======  ========  =========================================
-Address   Register              Access  Reset     Fields
-========  ====================  ======  ========  =========================================
-0x00+c    ``CLASS_CONFIG[c]``   RW      see       [6:0] header credit limit (127),
-          (c = 0 to 7)                  fields    [14:8] data credit limit (127),
-                                                  [19:16] weight (1; 0 is read as 1)
-0x08      ``CONTROL``           RW      0x1       [0] compression enable
-0x10      ``SECTOR_COUNT``      RO      0         sectors accepted at the sector port
-0x11      ``HEADER_COUNT``      RO      0         headers granted
-0x12      ``SHORT_HEADER_COUNT``  RO    0         headers granted in short form
-0x13      ``BEAT_COUNT``        RO      0         beats granted
-0x14      ``STALL_COUNT``       RO      0         cycles with ``sector_valid`` high and
-                                                  ``sector_ready`` low
-========  ====================  ======  ========  =========================================
+Class *c* (0 to 7) has its configuration register at address *c*.
+
+========  ========================  ======  ========  =====================================
+Address   Register                  Access  Reset     Fields
+========  ========================  ======  ========  =====================================
+0x00+c    ``CLASS_CONFIG[c]``       RW      0x17f7f   [6:0] header credit limit (127),
+                                                      [14:8] data credit limit (127),
+                                                      [19:16] weight (1; a write of 0
+                                                      stores 1)
+0x08      ``CONTROL``               RW      0x1       [0] compression enable
+0x10      ``SECTOR_COUNT``          RO      0         sectors accepted at the sector port
+0x11      ``HEADER_COUNT``          RO      0         headers granted
+0x12      ``SHORT_HEADER_COUNT``    RO      0         headers granted in short form
+0x13      ``BEAT_COUNT``            RO      0         beats granted
+0x14      ``STALL_COUNT``           RO      0         cycles with ``sector_valid`` high and
+                                                      ``sector_ready`` low
+========  ========================  ======  ========  =====================================
 
 Reserved bits read zero and ignore writes. A write to a read-only or unused address is ignored
 and still answered. A read of an unused address returns zero. Counters are 32 bits and wrap.
@@ -291,7 +293,9 @@ and still answered. A read of an unused address returns zero. Counters are 32 bi
 The configuration registers live in the ring domain. A write reaches the core within 32
 ``ring_clk`` cycles of the packet's last byte. The counters live in the core domain and are
 copied to the ring domain continuously, so a read returns a value that the counter held within
-the 32 ``ring_clk`` cycles before the read's command byte arrived.
+the 32 ``ring_clk`` cycles before the read's command byte arrived. A read whose command byte
+arrives during a core reset, or within 32 ``ring_clk`` cycles after one ends, may instead
+return the last value copied before the reset.
 
 Resets
 ------
@@ -299,6 +303,10 @@ Resets
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is asserted
 asynchronously and released through a two-stage synchronizer in its own domain. While either
 is asserted, the logic behind it accepts no transfer.
+
+An input without a handshake (``credit_return``, ``ring_in_valid``) is ignored up to and including the first edge
+after the pin rises, is taken from the fourth edge on, and may be taken or ignored at the second
+and third.
 
 * Core reset alone: the queues empty, every buffer entry is freed, every context becomes
   invalid, the credit counts and the held partial sector clear, and the next sector starts a

@@ -1,0 +1,147 @@
+Design review of the architecture plan
+======================================
+
+Before any design work the architecture plan was reviewed against the requirements by
+reviewers who had no part in it. They worked concrete cases through the plan for three kinds
+of failure (ordinary operation, limits and mode changes, and budgets across boundaries and
+corners), recomputed its budgets, and reported only faults they could show. The plan was then
+fixed, and the implementation plan (*Flit packer implementation plan*) is the fixed version.
+
+The table keeps the result. Testbench runs are named by their ``+test=`` argument, and
+``make model`` runs the message and pipeline models. A run marked "not yet run" needs a
+routed database and has not been done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Grants stopped once committed bytes passed the two-sector window (128 bytes), which
+       allowed about 0.4 sector a cycle. A larger limit let a group's headers reach the
+       shifter ahead of the previous group's third beat.
+     - high
+     - At most two beats in a group, read one a cycle in grant order, and the next group's
+       headers wait for them. Admission by a count of committed slots, limit 26.
+     - ``+test=workload`` (``sector_rate``, and every beat paired with its header at the
+       sector output), ``make model`` (order and pairing in the message model)
+   * - DR-2
+     - Classes 0 to 6 backlogged with writes and a read header at empty class 7. Round robin
+       passed class 7 and the space check could not skip the writes, so the header reached
+       the sector register in cycle 13 or 14.
+     - high
+     - A queue that was empty goes ahead of the rotation at its first grant, a header-only
+       head may pass a data-carrying head that does not fit, and the admission limit bounds
+       what lies ahead. The count now has the sector output in cycle 6.
+     - ``+test=workload`` (``empty_queue_latency``), ``make model`` (latency bound in the
+       pipeline model)
+   * - DR-3
+     - The fill offset counted only the place within a sector. Header-only traffic at sector
+       9 offset 56 put a header on the CRC field, and a write header at sector 9 offset 40
+       pushed its beat past the end of a two-sector window.
+     - high
+     - The grant stage keeps the position as slot in the flit (0 to 39) and 4-byte place,
+       counts the link layer fields as filled and skips the headers-only slots for data. The
+       shifter window is three sectors.
+     - ``+test=flit_boundary`` (header-only and write-only traffic across at least 100 flit
+       boundaries byte by byte, link layer fields zero, sector 9 offset 40, a full group at
+       offset 48)
+   * - DR-4
+     - A class 0 write (beat in entry 5) and then a class 1 write (entry 9). Class 0 had no
+       credits, class 1 was granted first, and the header word held no index, so the class 1
+       header left with class 0's beat.
+     - medium
+     - One linked list of buffer indices for each class, with a 7-bit next pointer for each
+       entry in flops (896 bits).
+     - ``+test=reorder`` (credits make two classes leave in the reverse of their arrival
+       order, each beat naming its header)
+   * - DR-5
+     - With four-write groups every four cycles, the close-on-no-grant rule padded each
+       group's last sector with 32 null bytes, leaving 392 Gb/s of payload.
+     - medium
+     - A partial sector is closed with nulls only when it is next to leave and nothing
+       granted can join it.
+     - ``+test=workload`` (``sector_fill``, and no sector closed with nulls while later slots
+       are committed), ``make model`` (pipeline model)
+   * - DR-6
+     - With ``sector_ready`` registered, the packer loaded the next sector at the edge after
+       ready fell, so the sector not taken was lost at every pause.
+     - medium
+     - A true valid/ready handshake. Ready drives the sector register's clock-gate enables
+       directly, and a one-sector skid lets the pipeline stall a cycle later.
+     - ``+test=pauses`` (``sector_ready`` low for one or more cycles at random points in a
+       flit, every sector seen once and in order)
+   * - DR-7
+     - With one update toggle, a ring reset after one update made the core copy the defaults
+       in mid-traffic, and after two updates did nothing. The counter acknowledge failed the
+       same way at a core reset alone.
+     - medium
+     - Four-phase request and acknowledge in both directions, both reset to idle, and the
+       core reloads its configuration after its own reset.
+     - ``+test=ring_reset`` and ``+test=core_reset`` (one update and two updates before each
+       reset, configuration compared with the ring registers)
+   * - DR-8
+     - A core reset alone cleared class 5's 32 credits, which the partner never returned.
+       Cleared contexts sent short headers that the receiver decoded against its old
+       context. Ready stayed high for one edge after ``rst_n`` fell and took a beat in reset.
+     - medium
+     - Contexts reset to a state that never matches, a link reset (full credits returned,
+       receive contexts cleared) is required after a core reset alone, and both ready
+       outputs are gated by the asynchronously asserted reset.
+     - ``+test=core_reset`` (partner not reset, credits, decoded headers, the handshake at
+       the asserting edge, an access in the first cycle after release), ``make model``
+       (contexts after a core reset in the message model)
+   * - DR-9
+     - The macro's Liberty puts 1.345 pJ on each clock edge, about 6.1 mW a macro with the
+       1.5 mW that sign-off adds and 97 mW for sixteen. A hand estimate of the drop near a
+       macro with one M5 strap came to 12 to 18 mV against 12.6 mV.
+     - medium
+     - At least two M5 straps of each net over every macro with multi-cut V4 and V5, and
+       each macro's clocks gated by its own enables. The figure is an estimate on a
+       typical-only model.
+     - ``signoff run --only power,ir`` on the first routed database (``macro_power_mw``,
+       ``ir_drop_pct``): not yet run
+   * - DR-10
+     - An early macro clock of 50 ps set at the slow corner is about 28 ps at the fast one.
+       Hold slack at the macro inputs is then -2 ps before variation on the clock branches
+       and -5 to -15 ps with it, on 1,280 inputs.
+     - medium
+     - The offset is set at the fast corner, at least 45 ps there (about 80 ps at the slow
+       corner), and checked at every macro clock pin.
+     - Hold at the fast corner at every macro input of the first routed database, with the
+       count of hold buffers that repair adds: not yet run
+   * - DR-11
+     - An 11 um channel held two queues' write registers and head prefetch, at least 408
+       scan flops in about 235 um2 of rows (55 to 87% local use). One channel mouth lay
+       11.7 um above the keep-out with about 400 nets to pass a band of about 400 tracks.
+     - medium
+     - Channels of about 15 um hold only the write and read capture registers, the head
+       prefetch moves to the middle band, the north row is shifted so that the keep-out lies
+       under a back-to-back edge, and partial blockages cap the channel density.
+     - The CI flow through global placement (legal macros, floorplan check). Channel density
+       and overflow at global route between the keep-out and the north row: not yet run
+   * - DR-12
+     - The 46% utilization was sized on a netlist without scan flops or hold buffers. The
+       swap to ``SDFHx1`` and hold repair make it read 48.7 to 49.8%.
+     - low
+     - 46% is the utilization of the placed scan netlist, and the outline is sized with every
+       flop at the scan flop's area and an allowance for hold buffers.
+     - The CI floorplan check on the placed database after the scan swap (utilization against
+       46%)
+
+Worked and found sound
+----------------------
+
+The reviewers also worked these and found no fault:
+
+* the outline arithmetic, and the macro LEF blocking M1 to M4 only
+* the pin counts and pitch on every edge before and after the ECO
+* the port budgets at the slow corner with registers at the pins
+* the match rule for a queue's second head entry
+* two header writes a cycle into different queues
+* scan chains split by clock domain
+* the ECO's cell budget (under 150 cells with no clock cell touched)

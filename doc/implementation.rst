@@ -1,0 +1,432 @@
+Flit packer implementation plan
+===============================
+
+``flit_packer`` is hardened flat as one level on ASAP7 at 850 MHz (1,176 ps). It has about
+50,000 standard cells and 16 ``fakeregfile_128x64`` macros (1R1W, 128 x 64 bits,
+8.36 x 33.6 um, all pins on the west side on M4). Eight macros hold the header queues, one a
+class, and eight side by side hold the 128-entry, 64-byte write-data buffer. The widest
+structure is the 512-bit alignment shifter, which spreads wiring from the macro rows to the
+sector register on the east edge, and the floorplan is built around it. A partition boundary
+would cut the shifter, so the block stays flat.
+
+The plan was revised after the design review (*Design review of the architecture plan*), and
+its findings are named DR-1 to DR-12 below. The number of headers granted per cycle is the
+parameter ``GRANTS``. We plan for 4 and accept 3 to 5 after the first synthesis (see
+`Memories and sizing`_).
+
+Pipeline
+--------
+
+Each stage is one ``clk`` cycle, counted from the edge that accepts a header at the fabric.
+
+=====  =====  ===============================================================================
+Stage  Cycle  Work
+=====  =====  ===============================================================================
+I      0      fabric registers capture the beat, class decode
+W      1      queue write, or bypass into an empty queue's head, data write at the prepared
+              free index
+G      2      grant, credit and deficit update, stream position update
+R      3      encode the group's headers, read address of the group's first beat (the second
+              follows a cycle later)
+S      4      beat arrives from the macros early in the cycle, alignment shift into a
+              three-sector window
+O      5      merge with the held partial sector, load the sector register
+=====  =====  ===============================================================================
+
+The sector register's output shows in cycle 6, so a header accepted at an empty queue with
+nothing ahead of it leaves in cycle 6.
+
+The G stage is a one-cycle loop. Grant, credit decrement, stream-context update and fill
+offset all feed the next grant, so every input of the stage comes from a register: the head
+entries with their precomputed match bits, the credit counts, the deficit counts and the
+stream position. The context compare is kept out of the loop. A stream belongs to one class,
+only its own queue can change its context, and a queue gives at most one header a cycle. The
+second head entry's match bit is therefore computed against the first entry when both share
+a stream, and against the stored context otherwise. The space check is a prefix sum over at
+most ``GRANTS`` header sizes (4 or 8 bytes) and at most two beats. Long paths found at the
+first placement are fixed in the RTL, for example with a one-hot prefix sum or with queue
+eligibility precomputed a cycle early.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Unit
+     - Module
+     - Contents
+   * - Ingress
+     - ``ingress``
+     - registered inputs, two-entry skid buffers with registered ready, class sort,
+       pairing of beats with headers
+   * - Free list
+     - ``free_list``
+     - 128-bit free map in flops, next free index prepared a cycle ahead
+   * - Header queues
+     - ``header_queue`` (x8)
+     - one macro each, pointers, head prefetch with match bits, bypass into an empty head
+   * - Write-data buffer
+     - ``data_buffer``
+     - eight macros as one 128 x 512 memory, one read a cycle in grant order, one linked
+       index list for each class (7-bit next pointer per entry)
+   * - Header compressor
+     - ``header_compressor``
+     - 32 stream contexts, 4-byte and 8-byte encoding
+   * - Credit tracker
+     - ``credit_tracker``
+     - header and data credits for each class, credit return registered at the pin
+   * - Grant arbiter
+     - ``grant_arbiter``
+     - weighted deficit round robin, up to ``GRANTS`` grants, credit and space checks,
+       admission count
+   * - Alignment shifter
+     - ``alignment_shifter``
+     - headers at 4-byte places and one beat at 16-byte slots in a three-sector window
+   * - Flit assembler
+     - ``flit_assembler``
+     - held partial sector, sector count in the flit, sector register with a one-sector skid
+   * - Register ring
+     - ``ring_stop``
+     - ring node, configuration bank, counters and their crossings
+   * - Wrappers
+     - ``sram_1r1w_128x64``, ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
+     - the only modules that name kit cells or macros
+
+Memories and sizing
+-------------------
+
+Every macro sits behind ``sram_1r1w_128x64``. The write mask is tied high, and the read and
+write clocks each pass through their own clock gate, enabled by the read and write enables.
+The kit's model of the macro has the wrong ports, so the wrapper is simulated with our own
+model. The macro's Liberty is typical only, so the macros carry the 10% derate for a
+typical-only view and every figure that rests on that model is an estimate.
+
+================================================  ===================================
+Unit                                              Estimated cells at ``GRANTS`` = 4
+================================================  ===================================
+Ingress, free list and index lists                9,000
+Header queues                                     7,000
+Write-data buffer interface                       2,500
+Header compressor                                 7,000
+Credit tracker and grant arbiter                  5,500
+Alignment shifter and flit assembler              20,000
+Register ring and counters                        5,000
+Total                                             about 56,000
+================================================  ===================================
+
+The first synthesis counts the real cells. ``GRANTS`` is then set within 3 to 5 to come
+nearest 50,000 cells. A value of 3 cannot grant four headers a cycle from backlogged queues,
+so if 4 comes out above the estimate we keep 4 and correct the planned size rather than cut
+the function.
+
+Admission limit and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grant stage counts the slots committed to the stream and not yet sent, and admits a group
+only while the count with the group stays at or below 26. The figure comes from two sides.
+
+* Rate. From G to the sector outputs is four cycles, so four sectors (16 slots) must be in
+  flight for a sector to leave every cycle. On top of that one whole group must fit, which is
+  at most one header slot and eight data slots for two long headers with two beats. One more
+  slot covers place padding. That gives 16 + 1 + 8 + 1 = 26.
+* Latency. A header that arrives at an empty queue is granted in cycle 2 because a new queue
+  goes ahead of the rotation. Only the limit can hold it back, and only for one cycle,
+  because four slots leave every cycle and it goes first again in the next. So it is granted
+  in cycle *g* = 2 or 3. At most 25 committed slots then lie ahead of it, and its slot is in
+  the seventh committed sector at the latest. The oldest committed sector is on the outputs
+  in cycle *g* and one leaves every cycle, so its sector shows by cycle *g* + 6, that is by
+  cycle 9. The bound of 10 therefore holds with about one cycle to spare.
+
+Under backlog with writes, groups of two headers and two beats take 144 bytes (or 136 bytes
+and 8 bytes of nulls with short headers) every two cycles, at the buffer's read rate of one
+beat a cycle. That is 72 bytes a cycle against the 64 that leave, so the output sets the
+pace, the limit keeps the stream full, and a sector leaves every cycle. The testbench
+measures both figures (``sector_rate`` and ``empty_queue_latency``), and the pipeline model
+checks the limit.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The 46% starting utilization is that of the placed scan netlist: cells, tap cells and macros
+over the core area, before the clock tree and repair. We size the outline from the first
+synthesis with every flop counted at the scan flop's area, because flops are swapped for
+``SDFHx1`` (0.3645 um2) after the floorplan, and with an allowance for hold buffers.
+
+* Standard cells: about 56,000 cells at about 0.13 um2 each on average with flops at the
+  scan area, and about 190 um2 for hold buffers, come to some 7,400 um2.
+* Macros: 16 x 8.36 x 33.6 um = 4,494 um2.
+* Core area: (7,400 + 4,494) / 0.46 = 25,860 um2.
+* At 1.3:1, wide east to west: height = sqrt(25,860 / 1.3) = 141 um, width = 1.3 x 141 =
+  183 um.
+
+Sized on the unscanned netlist, the same design would read 48.7 to 49.8% after the swap and
+hold repair, since 9,000 to 10,000 flops each grow by 0.073 um2 (finding DR-12). The flow
+computes the outline from the synthesized netlist by this rule and snaps it to the placement
+grid. The outline is frozen at RTL freeze.
+
+Regions
+~~~~~~~
+
+* West strip, about 18 to 20 um wide: fabric registers, skid buffers and ready flops.
+* North row: the eight header-queue macros, flush with the north core edge.
+* South row: the eight data-buffer macros, flush with the south core edge.
+* Middle band, between the rows (141 - 2 x 33.6 = 73.8 um high): ingress sort and free list in
+  the west, then the head prefetch, compressor, credit tracker and arbiter.
+* East region, from the end of the macro rows to the east edge (about 39 um wide): alignment
+  shifter and flit assembler, with the sector register against the east edge.
+* North-east corner, above and east of the keep-out: credit-return registers and credit
+  tracker, within reach of both the north and the east pin spans.
+* South-east: ring stop with its small ``ring_clk`` tree, beside the ring and clock pins.
+
+Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row is four pairs. In a pair the west macro is mirrored (MY) and the east macro is not
+(R0), so their pins face each other across a channel of about 15 um. Pairs stand back to back.
+A pair is 8.36 + 15 + 8.36 = 31.72 um wide and a row 126.9 um long. The flow finds the macros
+by master and by the hierarchy names ``header_queue`` and ``data_buffer``.
+
+The channels hold only the registers that must sit beside a macro: write data, write address
+and enable, read address and enable, and for the header queues the read capture registers.
+This is what sets their width.
+
+* Header-queue channel: 2 x (64 + 7 + 1 + 7 + 1 + 64) = 288 scan flops, 105 um2.
+* Data-buffer channel: 2 x (64 + 7 + 1 + 7 + 1) = 160 scan flops, 58 um2. The beat goes
+  straight from the macros to the shifter, so there is no read capture register.
+* Rows in a 15 um channel with 2 um halos: 11 x 33.6 = 370 um2. The registers take 28% and
+  16% of it, which leaves room for clock gates and buffers. An 11 um channel (235 um2) with
+  the head prefetch as well would have been 55 to 87% full, which is why the prefetch moved
+  to the middle band (finding DR-11).
+
+Channel mouths overflow first in such a floorplan. The density in each channel is capped by a
+partial placement blockage, and the widths are judged by the congestion map at global route.
+
+Keep-out and row position
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The keep-out for the top level's process and thermal monitor is 24 x 24 um. Its north side is
+one third of the core height below the north core edge (47 um) and its west side at 55% of the
+core width (100.8 um). It spans x = 100.8 to 124.8 um and y = 70 to 94 um from the south-west
+core corner, east of the centre in the middle band, 13.4 um below the north row. It is a hard
+placement blockage with routing blockages on M1 to M7. Power straps may cross it.
+
+A channel mouth that opens onto the keep-out must send its nets sideways through the 13.4 um
+band above it. We therefore place the north row so that the back-to-back edge between the
+third and fourth pairs lies over the keep-out's centre line. The row then starts at
+x = 112.8 - 3 x 31.72 = 17.6 um and ends at 144.5 um. The two macros at that edge are
+16.7 um wide together, so the keep-out reaches 3.6 um under each neighbouring channel and
+11.4 um of each 15 um mouth stays open. The south row takes the same x positions, which keeps
+the east region one width from the top to the bottom of the core.
+
+Pins
+~~~~
+
+=====  ===================================  ========  ==========  ================
+Edge   Ports                                Pins      Span        Average pitch
+=====  ===================================  ========  ==========  ================
+West   header channel, northern quarter     130       35 um       0.27 um
+West   data channel, southern 3/4           514       106 um      0.21 um
+East   sector port, southern 3/4            518       106 um      0.20 um
+North  ``credit_return``, east of the row   72        38 um       0.53 um
+South  clocks, resets, ring, scan           56        38 um       0.68 um
+East   ``credit_return`` after the ECO      72        35 um       0.49 um
+=====  ===================================  ========  ==========  ================
+
+West and east pins alternate between M4 (0.048 um track pitch) and M6 (0.064 um), north and
+south pins between M5 and M7, so every span uses well under a quarter of its tracks. The
+northern quarter of the east edge has no pins in the base revision and is kept for the ECO.
+
+Power grid
+----------
+
+M1 and M2 carry the cell rails. M5 (vertical) and M6 (horizontal) carry straps, which also
+cross the macros' M4 power pins. M7 is left to signals. M8 and M9 carry only power and are the
+block's supply pins, and no signal is routed on them. The limit is 2% static drop on each
+rail at the slow corner (12.6 mV at 0.63 V), measured from the M8 and M9 pins.
+
+The macro's power needs its own grid. The sign-off power run adds 1.5 mW for each macro on top
+of the Liberty's own figure, and the Liberty puts 1.345 pJ on each rising and each falling
+edge of both ``rclk`` and ``wclk``. With both clocks running every cycle a macro takes
+4 x 1.345 pJ x 850 MHz = 4.6 mW from its clocks, about 6.1 mW with the 1.5 mW, and the 16
+macros about 97 mW (finding DR-9). At 0.63 V that is about 9.7 mA for each macro. A hand
+estimate of the drop near one macro came to 12 to 18 mV with one M5 strap of each net over
+it. We therefore give
+every macro at least two M5 straps of each net, joined to M4 and M6 with multi-cut V4 and V5
+arrays, which roughly halves that part of the drop. Every macro's clocks are gated by its own
+read and write enables, so idle macros take little.
+
+These power figures rest on the macro's typical-only Liberty model and are estimates. The
+power and drop of the block as a whole come from the workload run's activity and are filled
+in under `Measured figures`_.
+
+Clocks and resets
+-----------------
+
+Core clock
+~~~~~~~~~~
+
+``clk`` enters on the south edge. Its tree is built on M5 to M7 with double width and spacing
+on the trunks. We aim at under 40 ps of skew and under 300 ps of insertion delay at the slow
+corner.
+
+The macros' clock pins are taken off before the tree is built and hung on an earlier tap,
+because the macro's input hold is 50 ps. The register beside a macro switches about 27 ps
+after its clock at the fast corner (with derate), and the wire adds about 1 ps. With the 8 ps
+hold uncertainty, the macro clock must lead by 50 + 8 - 27 - 1 = 30 ps. On-chip variation on
+the two clock branches takes another 5 to 15 ps, so we set the offset at the fast corner to at
+least 45 ps, which is about 80 ps at the slow corner. An offset of 50 ps set at the slow
+corner would shrink to about 28 ps at the fast one (finding DR-10). The early tap costs
+nothing on the write side, where each path is one register beside the macro with about
+1,000 ps of room, and it brings the read data about 80 ps earlier into the S stage. The
+offset is checked at every macro clock pin.
+
+Register banks with an enable (sector register, shift window, head prefetch, contexts,
+counters, configuration copies) are gated through ``clock_gate``, which holds one
+``ICGx1_ASAP7_75t_L``. The gate's test enable is ``scan_en``.
+
+``sector_ready`` drives the sector register's clock-gate enables directly, so that a sector is
+never lost at a pause, and a one-sector skid lets the rest of the pipeline stall on a
+registered copy a cycle later. With a 530 ps input budget the pin has 1,176 - 530 - 28 =
+618 ps to the gates. The gates sit above the leaves, so their clock comes some tens of
+picoseconds before the mean, and the enable setup at the slow corner is 40 to 55 ps. That
+still leaves about 500 ps for a pin buffer and a small fanout tree.
+
+Ring clock and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_clk`` (10 ns, asynchronous to ``clk``) has its own small tree at the ring stop. The
+configuration bank reaches the core as held data qualified by a four-phase request and
+acknowledge, and the counters reach the ring domain as a snapshot qualified the same way. Each
+control signal crosses through a two-stage ``synchronizer``. Request and acknowledge both
+reset to idle, so a reset on either side leaves no event behind. The held data buses are
+bounded by a maximum delay of one core period with the clock latencies ignored, and their hold
+checks are removed, because the data are stable for at least two cycles of the receiving clock
+before they are used.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously and released through a ``reset_synchronizer`` (two
+flops with asynchronous reset) in its own domain. ``test_mode`` bypasses the synchronizers.
+Every other flop has a synchronous reset, because ASAP7's scan flops have no asynchronous
+one. The two fabric ready outputs are the ready register ANDed with the synchronized core
+reset, so they fall as soon as ``rst_n`` falls. This leaves a combinational path from
+``rst_n`` to both ready pins, which is timed as part of the reset's bound.
+
+A core reset alone empties the queues, frees the buffer, invalidates every context, clears
+credits, counters and the partial sector, and ignores the credit return. The ring keeps
+running, and the core reloads its configuration from the ring bank once the reset ends. A ring
+reset alone returns the bank to its defaults without stopping traffic. The outcomes at the
+ports are in the interface document (*Flit packer interface*).
+
+Port budgets at the registers
+-----------------------------
+
+Every input goes straight into a register near its pin and every output comes straight from
+one, so the budgets are met by placement rather than by logic depth. The budgets count from
+the mean clock arrival at the registers, so the port registers are kept close to that mean.
+The room inside the block is the period less the budget and the 28 ps setup uncertainty.
+
+=====================  ==============  ===========  ========================================
+Port                   Budget          Room inside  What uses it
+=====================  ==============  ===========  ========================================
+``fabric_*`` inputs    530 ps          618 ps       pin buffer and wire to the input register
+``fabric_*_ready``     530 ps          618 ps       clock to output (70 to 90 ps), AND gate,
+                                                    pin buffer
+``sector_*`` outputs   470 ps          678 ps       clock to output, pin buffer (about 35 ps)
+``sector_*`` (ECO)     560 ps          588 ps       the same, registers against the east edge
+``sector_ready``       530 ps          618 ps       fanout tree to the sector clock gates
+``credit_return``      530 ps          618 ps       wire from the north pins to the
+                                                    north-east corner
+``credit_return`` ECO  640 ps          508 ps       wire from the east pins to the same
+                                                    registers
+``ring_*``             4.0 ns          6.0 ns       ring stop beside its pins
+=====================  ==============  ===========  ========================================
+
+The clock-to-output and buffer figures are the SS Liberty's for ``SDFHx1`` and ``BUFx4`` at a
+few femtofarads. Even the tightest case, the ECO credit return, keeps several hundred
+picoseconds of margin, because the registers lie within some tens of microns of both pin
+spans.
+
+Test
+----
+
+Every flop except the four in the reset synchronizers is scanned. There are 16 chains,
+fifteen on ``clk`` and one on ``ring_clk``, so no chain crosses a clock domain and no lockup
+latch is needed. The scan ports stand in the RTL with outputs tied low until insertion. Flops
+are swapped for ``SDFHx1`` after the floorplan and stitched by location after global
+placement. ``SDFHx1`` has only an inverting output, so each chain inverts at every stage. Mode
+``shift`` runs both clocks at 10 ns with ``scan_en`` and ``test_mode`` high, and a scan shift
+simulation runs through every chain. With 9,000 to 10,000 flops the fifteen core chains are
+600 to 670 flops long. The ring chain is shorter, which costs only shift time.
+
+ECO
+---
+
+The ECO revision moves ``credit_return`` from the north edge to the northern quarter of the
+east edge, and tightens the credit input budget to 640 ps and the sector output budget to
+560 ps. It is a script on the routed base database.
+
+* The 72 credit pins are removed from the north edge and placed on the east edge's northern
+  quarter on M4 and M6.
+* Their old routes are removed. The credit-return registers stay where they are, since the
+  north-east corner is within reach of both spans.
+* Timing is repaired on data nets only. Clock nets and clock cells are marked so that nothing
+  is added, moved or resized on the tree.
+* The new and touched cells are legalized, the changed nets routed again, and fill and views
+  written as for the base.
+
+The frozen conditions are checked by our own scripts: a comparison of every clock cell
+(master, location, orientation and connections) against the base, and a count of the cells
+added and moved against 3% of the base's standard cells (about 1,500). We expect under 150,
+mostly buffers on the 72 credit nets. The macros and the west and south pins stay in place.
+No RTL change is needed, so the netlist stays equivalent to the frozen RTL, and sign-off
+checks the equivalence. The ECO has its own sign-off configuration,
+``signoff/flit_packer_eco.toml``, with its own limits for the two tighter budgets ahead of
+the locked ones and a ``[frozen]`` table against the base's routed database.
+
+Sign-off
+--------
+
+``signoff/flit_packer.toml`` includes the locked ``signoff/flit_packer.limits.toml``. Modes
+``func`` and ``shift`` are timed at the slow and fast corners with extracted parasitics. Our
+own scripts measure what the command does not: utilization, outline and keep-out, pin sides,
+macro orientations, scan chains, routing layers, the Vt mix (SLVT at most 25% of cells),
+skew and insertion delay, and for the ECO the clock-tree comparison and the cell count.
+
+Measured figures
+----------------
+
+This table is filled in from the runs, each figure with the name of the run record that gave
+it. Figures that rest on the macro's typical-only model stay marked as estimates.
+
+====================================================  ==================  ===============
+Figure                                                Plan                Measured
+====================================================  ==================  ===============
+Standard cells after synthesis                        about 50,000        to be measured
+``GRANTS``                                            4                   to be measured
+Core outline (um)                                     183 x 141           to be measured
+Keep-out, x and y from the core's south-west corner   100.8-124.8, 70-94  to be measured
+Utilization of the placed scan netlist                46%                 to be measured
+Setup WNS, ``func``, SS (ps)                          0 or better         to be measured
+Hold WNS, ``func``, FF (ps)                           0 or better         to be measured
+Macro clock offset at FF, smallest (ps)               at least 45         to be measured
+Hold buffers added at the macro inputs                none                to be measured
+Clock skew, SS (ps)                                   under 40            to be measured
+Clock insertion delay, SS (ps)                        under 300           to be measured
+SLVT share of cells                                   at most 25%         to be measured
+Channel density after global placement                capped              to be measured
+Overflow between the keep-out and the north row       none                to be measured
+Macro power, 16 macros (mW, estimate)                 about 97            to be measured
+Block power in the workload run (mW)                  no estimate         to be measured
+Static IR drop, VDD and VSS (%)                       at most 2           to be measured
+Scan chain length, core chains (flops)                600 to 670          to be measured
+Scan chain length, ring chain (flops)                 shorter             to be measured
+ECO cells added and moved                             under 150           to be measured
+ECO clock cells changed                               none                to be measured
+====================================================  ==================  ===============
