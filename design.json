@@ -48,6 +48,8 @@
     "top": "flit_packer_tb",
     "files": [
       "model/fakeregfile_128x64.sv",
+      "tb/stream_receiver.sv",
+      "tb/ring_master.sv",
       "tb/flit_packer_tb.sv"
     ],
     "inc": [],
@@ -55,7 +57,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=header_rate",
+      "+test=backlog",
+      "+test=credits",
+      "+test=ready_pause",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=flit_boundary",
+      "+test=reorder",
+      "+test=mixed +seed=2",
+      "+test=writes +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1219 @@
+module flit_packer_tb;
+
+  localparam logic [3:0] READ = 4'h1;
+  localparam logic [3:0] WRITE_RESPONSE = 4'h2;
+  localparam logic [3:0] WRITE = 4'h9;
+  localparam logic [3:0] READ_RESPONSE = 4'hA;
+  localparam logic [7:0] CONTROL = 8'h08;
+  localparam logic [7:0] SECTOR_COUNT = 8'h10;
+  localparam int RELOAD_RING_CYCLES = 40;  // a setting reaches the core in 32, plus synchronizer and pipeline slack
+
+  // CLOCKS AND RESETS
+  real    period_ns;
+  string  test;
+  int     seed;
+  logic   clk = 1'b0;
+  logic   ring_clk = 1'b0;
+  logic   rst_n = 1'b0;
+  logic   ring_rst_n = 1'b0;
+  longint cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) cycle++;
+
+  // DEVICE
+  logic         fabric_header_valid = 1'b0;
+  logic [127:0] fabric_header = '0;
+  logic         fabric_header_ready;
+  logic         fabric_data_valid = 1'b0;
+  logic [511:0] fabric_data = '0;
+  logic         fabric_data_ready;
+  logic         sector_valid;
+  logic [3:0]   sector_index;
+  logic [511:0] sector_data;
+  logic         sector_ready = 1'b1;
+  logic [71:0]  credit_return;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  flit_packer dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .ring_clk            (ring_clk),
+    .ring_rst_n          (ring_rst_n),
+    .fabric_header_valid (fabric_header_valid),
+    .fabric_header       (fabric_header),
+    .fabric_header_ready (fabric_header_ready),
+    .fabric_data_valid   (fabric_data_valid),
+    .fabric_data         (fabric_data),
+    .fabric_data_ready   (fabric_data_ready),
+    .sector_valid        (sector_valid),
+    .sector_index        (sector_index),
+    .sector_data         (sector_data),
+    .sector_ready        (sector_ready),
+    .credit_return       (credit_return),
+    .ring_in_valid       (ring_in_valid),
+    .ring_in_data        (ring_in_data),
+    .ring_out_valid      (ring_out_valid),
+    .ring_out_data       (ring_out_data),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  stream_receiver receiver (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .fabric_header_valid (fabric_header_valid),
+    .fabric_header_ready (fabric_header_ready),
+    .fabric_header       (fabric_header),
+    .fabric_data_valid   (fabric_data_valid),
+    .fabric_data_ready   (fabric_data_ready),
+    .fabric_data         (fabric_data),
+    .sector_valid        (sector_valid),
+    .sector_ready        (sector_ready),
+    .sector_index        (sector_index),
+    .sector_data         (sector_data),
+    .credit_return       (credit_return)
+  );
+
+  ring_master ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // FAILURES
+  int    errors;
+  string first_error = "";
+
+  task automatic fail(string message);
+    errors++;
+    if (first_error == "") first_error = message;
+    if (errors <= 20) $display("ERROR [cycle %0d] %s", cycle, message);
+  endtask
+
+  function automatic int error_total();
+    return errors + receiver.errors + ring.errors;
+  endfunction
+
+  function automatic string error_reason();
+    if (first_error != "") return first_error;
+    if (receiver.first_error != "") return receiver.first_error;
+    return ring.first_error;
+  endfunction
+
+  final begin
+    if (error_total() > 0) begin
+      $error("%0d checks failed, first: %s", error_total(), error_reason());
+      $display("BENCH FAIL %s: %s", test, error_reason());
+    end else begin
+      $display("BENCH PASS");
+    end
+  end
+
+  // TRAFFIC PROFILE
+  int  mix [4];                         // read, write, read response, write response
+  bit  class_on [8];
+  bit  round_robin = 0;
+  int  same_class_percent = 2;
+  int  empty_lane_percent = 3;
+  int  sequential_percent = 70;
+  int  header_gap_percent = 0;
+  int  data_gap_percent = 0;
+  int  data_mode = 0;                   // 0 any order, 1 beats before headers, 2 headers before beats
+  bit  generating = 0;
+  int  next_class;
+
+  task automatic profile(int read, int write, int read_response, int write_response);
+    mix = '{read, write, read_response, write_response};
+    for (int c = 0; c < 8; c++) class_on[c] = 1;
+    round_robin = 0;
+    same_class_percent = 2;
+    empty_lane_percent = 3;
+    sequential_percent = 70;
+    header_gap_percent = 0;
+    data_gap_percent = 0;
+    data_mode = 0;
+  endtask
+
+  // GENERATOR
+  logic [127:0] header_plan [$];
+  int           header_needs [$];
+  logic [511:0] beat_plan [$];
+  int           beats_planned;
+  int           beats_driven;
+  logic [34:0]  stream_address [32];
+  logic [11:0]  stream_tag [32];
+  bit           stream_used [32];
+  bit           random_address = 0;
+
+  function automatic logic [63:0] make_header(int cls, logic [3:0] opcode);
+    int stream = $urandom_range(3, 0);
+    int index = cls * 4 + stream;
+    logic [34:0] address;
+    logic [11:0] tag;
+    if (stream_used[index] && !random_address && $urandom_range(99, 0) < sequential_percent) begin
+      address = stream_address[index] + 35'd1;
+      tag = stream_tag[index] + 12'($urandom_range(15, 0));
+    end else begin
+      address = {3'($urandom), 32'($urandom)};
+      tag = 12'($urandom);
+    end
+    stream_used[index] = 1;
+    stream_address[index] = address;
+    stream_tag[index] = tag;
+    return {address, tag, 6'($urandom), 2'(stream), 3'(cls), opcode, 2'b00};
+  endfunction
+
+  // Each quarter names its header, so that a misplaced beat can be traced.
+  function automatic logic [511:0] make_beat(logic [63:0] header, int number);
+    logic [511:0] beat;
+    for (int q = 0; q < 4; q++)
+      beat[128*q +: 128] = {$urandom, $urandom, 5'h0, header[8:6], 6'h0, 2'(q), 4'h0, header[28:17], 32'(number)};
+    return beat;
+  endfunction
+
+  task automatic plan(logic [63:0] lane0, logic [63:0] lane1);
+    if (lane0[5]) begin
+      beat_plan.push_back(make_beat(lane0, beats_planned));
+      beats_planned++;
+    end
+    if (lane1[5]) begin
+      beat_plan.push_back(make_beat(lane1, beats_planned));
+      beats_planned++;
+    end
+    header_plan.push_back({lane1, lane0});
+    header_needs.push_back(beats_planned);
+  endtask
+
+  function automatic logic [3:0] pick_opcode();
+    int roll = $urandom_range(mix[0] + mix[1] + mix[2] + mix[3] - 1, 0);
+    if (roll < mix[0]) return READ;
+    if (roll < mix[0] + mix[1]) return WRITE;
+    if (roll < mix[0] + mix[1] + mix[2]) return READ_RESPONSE;
+    return WRITE_RESPONSE;
+  endfunction
+
+  function automatic int pick_class(int other);
+    int choices [$];
+    for (int c = 0; c < 8; c++)
+      if (class_on[c] && c != other) choices.push_back(c);
+    if (choices.size() == 0) return -1;
+    if (round_robin) begin
+      while (!class_on[next_class] || next_class == other) next_class = (next_class + 1) % 8;
+      pick_class = next_class;
+      next_class = (next_class + 1) % 8;
+      return pick_class;
+    end
+    return choices[$urandom_range(choices.size() - 1, 0)];
+  endfunction
+
+  task automatic plan_random();
+    int first = pick_class(-1);
+    int second;
+    logic [63:0] lane0;
+    logic [63:0] lane1;
+
+    if (first < 0) return;
+    second = ($urandom_range(99, 0) < same_class_percent) ? first : pick_class(first);
+    lane0 = make_header(first, pick_opcode());
+    lane1 = (second < 0) ? 64'h0 : make_header(second, pick_opcode());
+    if ($urandom_range(99, 0) < empty_lane_percent) begin
+      if ($urandom_range(1, 0) == 0) lane0 = 64'h0;
+      else lane1 = 64'h0;
+    end
+    plan(lane0, lane1);
+  endtask
+
+  always @(posedge clk)
+    if (generating && rst_n && header_plan.size() < 4) plan_random();
+
+  // FABRIC DRIVERS
+  bit           flush = 0;
+  bit           probe_pending = 0;
+  logic [127:0] probe_beat;
+
+  // Inputs change a short skew after the edge. Verilator lets clocked blocks see a
+  // coroutine's non-blocking writes at the same edge, so drivers must not use them.
+  task automatic skew();
+    @(posedge clk);
+    #(period_ns / 8.0);
+  endtask
+
+  task automatic send_header_beat(logic [127:0] beat);
+    bit taken = 0;
+    fabric_header = beat;
+    fabric_header_valid = 1'b1;
+    while (!taken && !flush) begin
+      @(posedge clk);
+      taken = fabric_header_ready;
+    end
+    #(period_ns / 8.0);
+    fabric_header_valid = 1'b0;
+  endtask
+
+  task automatic send_data_beat(logic [511:0] beat);
+    bit taken = 0;
+    fabric_data = beat;
+    fabric_data_valid = 1'b1;
+    while (!taken && !flush) begin
+      @(posedge clk);
+      taken = fabric_data_ready;
+    end
+    if (taken) beats_driven++;
+    #(period_ns / 8.0);
+    fabric_data_valid = 1'b0;
+  endtask
+
+  initial begin : header_driver
+    logic [127:0] beat;
+    forever begin
+      wait (!flush);
+      if (probe_pending) begin
+        probe_pending = 0;
+        send_header_beat(probe_beat);
+      end else if (header_plan.size() > 0 && !(data_mode == 1 && receiver.beats_in < header_needs[0])
+                   && $urandom_range(99, 0) >= header_gap_percent) begin
+        beat = header_plan.pop_front();
+        void'(header_needs.pop_front());
+        send_header_beat(beat);
+      end else begin
+        skew();
+      end
+    end
+  end
+
+  initial begin : data_driver
+    forever begin
+      wait (!flush);
+      if (beat_plan.size() > 0 && !(data_mode == 2 && receiver.data_headers_in <= beats_driven)
+          && $urandom_range(99, 0) >= data_gap_percent) begin
+        send_data_beat(beat_plan.pop_front());
+      end else begin
+        skew();
+      end
+    end
+  end
+
+  task automatic clear_plans();
+    header_plan.delete();
+    header_needs.delete();
+    beat_plan.delete();
+    beats_planned = 0;
+    beats_driven = 0;
+    probe_pending = 0;
+  endtask
+
+  // LINK LAYER
+  int pause_permille = 0;               // chance per cycle that sector_ready falls
+  int pause_max = 3;
+  int long_pause_permille = 0;
+  int pause_left;
+
+  always @(posedge clk) begin
+    if (pause_left > 0) begin
+      pause_left--;
+      sector_ready <= 1'b0;
+    end else if ($urandom_range(999, 0) < long_pause_permille) begin
+      pause_left = $urandom_range(30, 10) - 1;
+      sector_ready <= 1'b0;
+    end else if ($urandom_range(999, 0) < pause_permille) begin
+      pause_left = $urandom_range(pause_max, 1) - 1;
+      sector_ready <= 1'b0;
+    end else begin
+      sector_ready <= 1'b1;
+    end
+  end
+
+  // COUNTER HISTORY
+  // Each ring edge records the range that each counter can hold: exact for sectors
+  // and stalls, and between what left the port and what entered the fabric for the
+  // counters of grants.
+  localparam int HISTORY = 64;
+  longint ring_count;
+  longint history_low [5][HISTORY];
+  longint history_high [5][HISTORY];
+  longint frozen_low [5];
+  longint frozen_high [5];
+  bit     core_in_reset;
+
+  always @(posedge ring_clk) begin
+    longint low [5];
+    longint high [5];
+    int slot;
+    int back;
+
+    ring_count++;
+    slot = int'(ring_count % HISTORY);
+    low[0] = receiver.sectors_out;
+    high[0] = low[0];
+    low[1] = receiver.headers_out;
+    high[1] = receiver.headers_in;
+    low[2] = receiver.short_out;
+    high[2] = receiver.short_out + receiver.headers_in - receiver.headers_out;
+    low[3] = receiver.data_headers_out;
+    high[3] = receiver.data_headers_in;
+    low[4] = receiver.stall_cycles;
+    high[4] = low[4];
+
+    if (!rst_n) begin
+      if (!core_in_reset) begin
+        back = int'((ring_count - 34 + HISTORY * 4) % HISTORY);
+        for (int k = 0; k < 5; k++) begin
+          frozen_low[k] = history_low[k][back];
+          frozen_high[k] = history_high[k][int'((ring_count - 1) % HISTORY)];
+        end
+      end
+      core_in_reset = 1;
+      low = frozen_low;
+      high = frozen_high;
+    end else begin
+      core_in_reset = 0;
+    end
+    for (int k = 0; k < 5; k++) begin
+      history_low[k][slot] = low[k];
+      history_high[k][slot] = high[k];
+    end
+  end
+
+  task automatic check_counter(int counter, logic [31:0] value, longint command_edge);
+    longint first = command_edge - 34;
+    bit ok = 0;
+    int here;
+    int next;
+    if (first < 1) first = 1;
+    for (longint e = first; e <= command_edge; e++) begin
+      here = int'(e % HISTORY);
+      next = int'((e + 1) % HISTORY);
+      if (longint'(value) >= history_low[counter][here] && longint'(value) <= history_high[counter][here]) ok = 1;
+      if (e < command_edge && longint'(value) >= history_low[counter][here] && longint'(value) <= history_high[counter][next]) ok = 1;
+    end
+    if (!ok)
+      fail($sformatf("counter at %h read %0d; the bench saw %0d to %0d in the 32 ring cycles before the read",
+                     SECTOR_COUNT + 8'(counter), value, history_low[counter][int'(first % HISTORY)],
+                     history_high[counter][int'(command_edge % HISTORY)]));
+  endtask
+
+  task automatic read_counters();
+    logic [31:0] value;
+    longint command_edge;
+    for (int k = 0; k < 5; k++) begin
+      ring.read(SECTOR_COUNT + 8'(k), value, command_edge);
+      check_counter(k, value, command_edge);
+    end
+  endtask
+
+  // HELPERS
+  task automatic run(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic run_ring(int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  task automatic start();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    run(10);
+    ring_rst_n = 1'b1;
+    run(3);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    run(20);
+  endtask
+
+  function automatic bit drained();
+    return header_plan.size() == 0 && beat_plan.size() == 0 && !probe_pending && !fabric_header_valid
+           && !fabric_data_valid && receiver.pending() == 0;
+  endfunction
+
+  task automatic report_state();
+    for (int c = 0; c < 8; c++)
+      if (receiver.class_pending(c) > 0)
+        $display("  class %0d: %0d headers not seen, %0d header and %0d data credits given, %0d and %0d taken",
+                 c, receiver.class_pending(c), receiver.given_header[c], receiver.given_data[c],
+                 receiver.taken_header[c], receiver.taken_data[c]);
+    if (header_plan.size() > 0)
+      $display("  next header beat needs %0d beats, %0d accepted, %0d driven, %0d planned",
+               header_needs[0], receiver.beats_in, beats_driven, beats_planned);
+    $display("  header valid %b ready %b, data valid %b ready %b, sector valid %b ready %b, %0d sectors out",
+             fabric_header_valid, fabric_header_ready, fabric_data_valid, fabric_data_ready, sector_valid,
+             sector_ready, receiver.total_sectors);
+  endtask
+
+  task automatic wait_drained(int limit = 20000);
+    int waited = 0;
+    generating = 0;
+    while (!drained() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!drained()) begin
+      report_state();
+      fail($sformatf("traffic did not drain within %0d cycles: %0d headers and beats outstanding, %0d header beats and %0d data beats unsent",
+                     limit, receiver.pending(), header_plan.size(), beat_plan.size()));
+    end
+    run(20);
+  endtask
+
+  task automatic wait_until_class_out(int cls, int count, int limit = 2000);
+    int waited = 0;
+    while (receiver.class_headers_out[cls] < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic configure(int cls, int header_limit, int data_limit, int weight);
+    ring.write(8'(cls), {12'h0, 4'(weight), 1'b0, 7'(data_limit), 1'b0, 7'(header_limit)});
+  endtask
+
+  // Strict checking of the header form resumes once the core has taken the new setting.
+  task automatic set_compression(bit enable);
+    receiver.compression = 2;
+    ring.write(CONTROL, {31'h0, enable});
+    run_ring(RELOAD_RING_CYCLES);
+    receiver.compression = int'(enable);
+  endtask
+
+  task automatic core_reset(int cycles);
+    #(period_ns * ($urandom_range(90, 10) / 100.0));
+    rst_n = 1'b0;
+    flush = 1;
+    #0.001;
+    if (fabric_header_ready !== 1'b0 || fabric_data_ready !== 1'b0)
+      fail("a fabric ready output did not fall with rst_n");
+    run(cycles);
+    clear_plans();
+    receiver.compression = 2;
+    #(period_ns * ($urandom_range(90, 10) / 100.0));
+    rst_n = 1'b1;
+    flush = 0;
+  endtask
+
+  task automatic sector_rate_window(int cycles, output real rate, output real fill);
+    longint sectors = receiver.total_sectors;
+    longint bytes = receiver.total_filled_bytes;
+    run(cycles);
+    rate = real'(receiver.total_sectors - sectors) / real'(cycles);
+    fill = 0.0;
+    if (receiver.total_sectors > sectors)
+      fill = real'(receiver.total_filled_bytes - bytes) / (64.0 * real'(receiver.total_sectors - sectors));
+  endtask
+
+  // Rate between two sector departures, so that partly counted sectors do not bias it.
+  task automatic header_drain_rate(longint from_headers, longint to_headers, output real rate);
+    longint first_edge = -1;
+    longint first_count;
+    longint last_edge;
+    longint last_count;
+    longint seen = receiver.total_sectors;
+    int waited = 0;
+    while (receiver.total_headers < to_headers && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      if (receiver.total_sectors != seen) begin
+        seen = receiver.total_sectors;
+        if (first_edge < 0 && receiver.total_headers >= from_headers) begin
+          first_edge = cycle;
+          first_count = receiver.total_headers;
+        end
+        last_edge = cycle;
+        last_count = receiver.total_headers;
+      end
+    end
+    if (first_edge < 0 || last_edge <= first_edge) begin
+      fail("the drain window saw too few sectors");
+      rate = 0.0;
+    end else begin
+      rate = real'(last_count - first_count) / real'(last_edge - first_edge);
+    end
+  endtask
+
+  task automatic hold_all(bit value);
+    for (int c = 0; c < 8; c++) receiver.hold[c] = value;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    real rate;
+    real fill;
+    int probe_class;
+    int probes = 0;
+    int waited;
+
+    start();
+    receiver.check_closing = 1;
+    profile(30, 35, 15, 20);
+    generating = 1;
+    run(600);
+    sector_rate_window(1500, rate, fill);
+    $display("FIGURE sector_rate %0.3f", rate);
+    $display("FIGURE sector_fill %0.3f", fill);
+    if (rate < 0.98) fail($sformatf("only %0.3f sectors a cycle left under backlog", rate));
+
+    // A lone read with nothing ahead of it shows in cycle 6
+    generating = 0;
+    wait_drained();
+    for (int i = 0; i < 4; i++) begin
+      int seen = receiver.headers_out;
+      plan(make_header(2 * i + 1, READ), 64'h0);
+      while (receiver.headers_out == seen) @(posedge clk);
+      if (receiver.last_latency != 6)
+        fail($sformatf("a lone read with nothing ahead reached the outputs after %0d cycles, not 6", receiver.last_latency));
+      run(20);
+    end
+
+    // Single reads at an empty class behind seven classes of backlogged writes
+    probe_class = $urandom_range(7, 0);
+    profile(0, 100, 0, 0);
+    class_on[probe_class] = 0;
+    data_mode = 1;
+    receiver.probe_class = probe_class;
+    generating = 1;
+    run(300);
+    while (probes < 24) begin
+      run($urandom_range(40, 8));
+      probe_beat = {64'h0, make_header(probe_class, READ)};
+      probe_pending = 1;
+      waited = 0;
+      while (receiver.probe_count == probes && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (receiver.probe_count == probes) fail($sformatf("probe read of class %0d never left", probe_class));
+      probes++;
+    end
+    wait_drained();
+    $display("FIGURE empty_queue_latency %0d", receiver.probe_latency_max);
+    if (receiver.probe_latency_max > 10)
+      fail($sformatf("a read at an empty class took %0d cycles, over the bound of 10", receiver.probe_latency_max));
+  endtask
+
+  task automatic test_header_rate();
+    real rate;
+    longint accepted;
+    for (int c = 0; c < 8; c++) receiver.header_buffer[c] = 127;
+    receiver.delay_min = 2;
+    receiver.delay_max = 12;
+    start();
+    profile(60, 0, 0, 40);
+    same_class_percent = 0;
+    empty_lane_percent = 0;
+    generating = 1;
+    run(300);
+    accepted = receiver.headers_in;
+    run(1000);
+    rate = real'(receiver.headers_in - accepted) / 1000.0;
+    $display("FIGURE header_rate %0.3f", rate);
+    if (rate < 1.98) fail($sformatf("only %0.3f headers a cycle were accepted", rate));
+    wait_drained();
+  endtask
+
+  task automatic test_backlog();
+    real rate;
+    int per_class = 100;
+    longint base;
+    for (int c = 0; c < 8; c++) receiver.header_buffer[c] = 127;
+    receiver.delay_min = 2;
+    receiver.delay_max = 12;
+    hold_all(1);
+    start();
+    profile(60, 0, 0, 40);
+    round_robin = 1;
+    same_class_percent = 0;
+    empty_lane_percent = 0;
+    generating = 1;
+    while (receiver.headers_in < 8 * per_class) begin
+      @(posedge clk);
+      if (receiver.headers_in + 2 * header_plan.size() >= 8 * per_class) generating = 0;
+    end
+    run(50);
+    if (receiver.headers_out != 0) fail($sformatf("%0d headers left with no credit given", receiver.headers_out));
+    base = receiver.total_headers;
+    hold_all(0);
+    header_drain_rate(base + 40, base + 8 * per_class - 200, rate);
+    $display("FIGURE backlog_header_rate %0.3f", rate);
+    if (rate < 3.9) fail($sformatf("only %0.3f headers a cycle left from eight backlogged classes", rate));
+    wait_drained();
+  endtask
+
+  localparam int HEADER_LIMITS [8] = '{5, 10, 20, 40, 80, 3, 6, 76};
+  localparam int DATA_LIMITS [8] = '{1, 2, 4, 8, 16, 32, 3, 12};
+
+  // Beats sent with no header fill the buffer, until fabric_data_ready stays low.
+  // Their headers follow, so that the beats drain.
+  task automatic buffer_capacity(output int capacity);
+    logic [63:0] headers [$];
+    int accepted = receiver.beats_in;
+    data_mode = 0;
+    for (int i = 0; i < 140; i++) begin
+      headers.push_back(make_header(i % 8, WRITE));
+      beat_plan.push_back(make_beat(headers[i], beats_planned));
+      beats_planned++;
+    end
+    run(400);
+    capacity = receiver.beats_in - accepted;
+    if (capacity < 128) fail($sformatf("the buffer took only %0d beats with no header", capacity));
+    if (fabric_data_ready !== 1'b0) fail("fabric_data_ready stays high with the buffer full");
+    for (int i = 0; i < 140; i += 2) begin
+      header_plan.push_back({headers[i + 1], headers[i]});
+      header_needs.push_back(0);
+    end
+    wait_drained();
+  endtask
+
+  task automatic test_credits();
+    int baseline;
+    int out;
+    int counts [8];
+    int first_capacity;
+    int capacity;
+
+    // Class 6 advertises tiny buffers, so grants and returns meet on its counters.
+    receiver.header_buffer[6] = 3;
+    receiver.data_buffer[6] = 2;
+    receiver.delay_min = 0;
+    receiver.delay_max = 3;
+    start();
+    buffer_capacity(first_capacity);
+    profile(35, 40, 15, 10);
+    generating = 1;
+    run(1200);
+    if (receiver.class_headers_out[6] < 50) fail($sformatf("class 6 sent only %0d headers on its small credit", receiver.class_headers_out[6]));
+    wait_drained();
+
+    // No grant without credit, and the class stalls alone
+    receiver.delay_min = 4;
+    receiver.delay_max = 30;
+    configure(2, 0, 0, 1);
+    run_ring(RELOAD_RING_CYCLES);
+    receiver.hold[2] = 1;
+    receiver.forfeit(2);
+    configure(2, 127, 127, 1);
+    run_ring(RELOAD_RING_CYCLES);
+    baseline = receiver.class_headers_out[2];
+    profile(35, 40, 15, 10);
+    generating = 1;
+    run(300);
+    out = receiver.headers_out;
+    run(100);
+    generating = 0;
+    if (receiver.class_headers_out[2] != baseline) fail($sformatf("class 2 sent %0d headers with no credit", receiver.class_headers_out[2] - baseline));
+    if (receiver.class_pending(2) == 0) fail("class 2 had no traffic to hold");
+    if (receiver.headers_out - out < 40) fail($sformatf("other classes sent only %0d headers while class 2 was stalled", receiver.headers_out - out));
+    receiver.hold[2] = 0;
+    receiver.give(2, 31, 15);
+    wait_drained();
+
+    // Limits set through the ring are kept, in every class and every bit. Credits are
+    // given while the queues are empty, so each count stops at its limit.
+    for (int c = 0; c < 8; c++) configure(c, 0, 0, 1);
+    run_ring(RELOAD_RING_CYCLES);
+    hold_all(1);
+    for (int c = 0; c < 8; c++) begin
+      receiver.forfeit(c);
+      configure(c, HEADER_LIMITS[c], DATA_LIMITS[c], 1);
+    end
+    run_ring(RELOAD_RING_CYCLES);
+    for (int c = 0; c < 8; c++) receiver.give(c, HEADER_LIMITS[c] + 20, DATA_LIMITS[c] + 10);
+    run(20);
+    for (int c = 0; c < 8; c++) begin
+      counts[c] = receiver.class_headers_out[c];
+      for (int i = 0; i < HEADER_LIMITS[c] + 3; i++) plan(make_header(c, READ), 64'h0);
+    end
+    run(600);
+    for (int c = 0; c < 8; c++)
+      if (receiver.class_headers_out[c] - counts[c] != HEADER_LIMITS[c])
+        fail($sformatf("class %0d sent %0d reads under a header limit of %0d", c,
+                       receiver.class_headers_out[c] - counts[c], HEADER_LIMITS[c]));
+
+    // Writes behind the three reads left in each queue, with header credits to spare
+    for (int c = 0; c < 8; c++) begin
+      counts[c] = receiver.class_headers_out[c];
+      configure(c, 127, DATA_LIMITS[c], 1);
+      for (int i = 0; i < DATA_LIMITS[c] + 2; i++) plan(make_header(c, WRITE), 64'h0);
+    end
+    run_ring(RELOAD_RING_CYCLES);
+    for (int c = 0; c < 8; c++) receiver.give(c, DATA_LIMITS[c] + 10, 0);
+    run(600);
+    for (int c = 0; c < 8; c++)
+      if (receiver.class_headers_out[c] - counts[c] != 3 + DATA_LIMITS[c])
+        fail($sformatf("class %0d sent %0d writes under a data limit of %0d", c,
+                       receiver.class_headers_out[c] - counts[c] - 3, DATA_LIMITS[c]));
+    for (int c = 0; c < 8; c++) configure(c, 127, 127, 1);
+    hold_all(0);
+    for (int c = 0; c < 8; c++) receiver.give(c, 0, 4);
+    wait_drained();
+
+    // The buffer holds as many beats as it did before the traffic, at least 128
+    buffer_capacity(capacity);
+    if (capacity != first_capacity)
+      fail($sformatf("the buffer took %0d beats with no header after traffic, %0d before", capacity, first_capacity));
+  endtask
+
+  task automatic test_ready_pause();
+    start();
+    pause_permille = 80;
+    pause_max = 3;
+    long_pause_permille = 3;
+    profile(30, 35, 15, 20);
+    generating = 1;
+    run(3000);
+    wait_drained();
+    if (receiver.stall_cycles < 100) fail($sformatf("only %0d stall cycles", receiver.stall_cycles));
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    longint command_edge;
+    longint base;
+    int share [2];
+
+    start();
+
+    // Defaults, unused addresses and counters at rest
+    for (int a = 0; a <= 8; a++) ring.read(8'(a), value, command_edge);
+    ring.read(8'h09, value, command_edge);
+    ring.read(8'h0F, value, command_edge);
+    ring.read(8'h15, value, command_edge);
+    ring.read(8'h80, value, command_edge);
+    ring.read(8'hFF, value, command_edge);
+    read_counters();
+
+    // Writes, reserved bits, weight 0, read-only and unused addresses
+    ring.write(8'h03, 32'hFFFF_FFFF);
+    ring.read(8'h03, value, command_edge);
+    ring.write(8'h05, 32'h0000_2A15);
+    ring.read(8'h05, value, command_edge);
+    for (int a = 0; a < 8; a++) ring.write(8'(a), $urandom);
+    for (int a = 0; a < 8; a++) ring.read(8'(a), value, command_edge);
+    ring.write(CONTROL, 32'hFFFF_FFFE);
+    ring.read(CONTROL, value, command_edge);
+    ring.write(SECTOR_COUNT, 32'h1234_5678);
+    ring.write(8'h40, 32'hCAFE_F00D);
+    ring.read(8'h40, value, command_edge);
+    read_counters();
+
+    // Other stops' packets, back to back and with gaps
+    for (int i = 0; i < 24; i++)
+      ring.send(2'($urandom_range(3, 0)), 6'($urandom_range(63, 1)), 8'($urandom), $urandom, $urandom_range(2, 0) == 0 ? $urandom_range(3, 1) : 0);
+    ring.send(2'b11, 6'd0, 8'h08, 32'h0);
+    ring.send(2'b00, 6'd0, 8'h00, 32'hFFFF_FFFF);
+    ring.read(8'h02, value, command_edge);
+    ring.wait_idle();
+    for (int a = 0; a < 8; a++) configure(a, 127, 127, 1);
+    set_compression(1);
+
+    // Compression toggled in mid-traffic, counters read on the way
+    profile(30, 35, 15, 20);
+    generating = 1;
+    run(300);
+    read_counters();
+    base = receiver.short_out;
+    set_compression(0);
+    base = receiver.short_out;
+    run(400);
+    read_counters();
+    if (receiver.short_out != base) fail("short headers were sent with compression off");
+    set_compression(1);
+    base = receiver.short_out;
+    run(400);
+    if (receiver.short_out == base) fail("no short header was sent with compression on");
+    read_counters();
+    wait_drained();
+
+    // Weights: share of class 0 in the first 160 headers of a backlog drain
+    for (int pass = 0; pass < 2; pass++) begin
+      int start_class0;
+      longint start_total;
+      for (int c = 0; c < 8; c++) receiver.header_buffer[c] = 127;
+      for (int c = 0; c < 8; c++) configure(c, 0, 0, (pass == 1 && c == 0) ? 8 : 1);
+      run_ring(RELOAD_RING_CYCLES);
+      hold_all(1);
+      for (int c = 0; c < 8; c++) receiver.forfeit(c);
+      for (int c = 0; c < 8; c++) configure(c, 127, 127, (pass == 1 && c == 0) ? 8 : 1);
+      run_ring(RELOAD_RING_CYCLES);
+      profile(100, 0, 0, 0);
+      round_robin = 1;
+      same_class_percent = 0;
+      empty_lane_percent = 0;
+      for (int i = 0; i < 400; i++) plan_random();
+      while (receiver.headers_in < receiver.headers_out + 800) @(posedge clk);
+      start_class0 = receiver.class_headers_out[0];
+      start_total = receiver.total_headers;
+      for (int c = 0; c < 8; c++) receiver.give(c, 31, 15);
+      hold_all(0);
+      while (receiver.total_headers < start_total + 160) @(posedge clk);
+      share[pass] = receiver.class_headers_out[0] - start_class0;
+      wait_drained();
+    end
+    if (share[0] < 10 || share[0] > 35) fail($sformatf("class 0 took %0d of 160 headers at equal weights", share[0]));
+    if (share[1] < 60) fail($sformatf("class 0 took only %0d of 160 headers at weight 8", share[1]));
+    for (int c = 0; c < 8; c++) configure(c, 127, 127, 1);
+
+    // Counters at rest are exact
+    run_ring(RELOAD_RING_CYCLES);
+    read_counters();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    longint command_edge;
+    int baseline;
+    int out;
+
+    start();
+    set_compression(0);
+    configure(3, 4, 127, 1);
+    run_ring(RELOAD_RING_CYCLES);
+    profile(30, 35, 15, 20);
+    class_on[3] = 0;
+
+    for (int round = 0; round < 2; round++) begin
+      data_mode = round;
+      generating = 1;
+      run($urandom_range(500, 300));
+      read_counters();
+      fork
+        core_reset(120);
+        begin
+          run_ring(2);
+          ring.read(SECTOR_COUNT, value, command_edge);
+          check_counter(0, value, command_edge);
+        end
+      join
+      run_ring(RELOAD_RING_CYCLES);
+      receiver.compression = 0;
+      read_counters();
+
+      // The header limit of class 3 is back from the ring
+      receiver.hold[3] = 1;
+      baseline = receiver.class_headers_out[3];
+      for (int i = 0; i < 10; i++) plan(make_header(3, READ), 64'h0);
+      run(300);
+      out = receiver.class_headers_out[3] - baseline;
+      if (out > 4) fail($sformatf("class 3 sent %0d headers against a reloaded header limit of 4", out));
+      receiver.give(3, 31, 0);
+      run(300);
+      if (receiver.class_headers_out[3] - baseline != out + 4)
+        fail($sformatf("class 3 sent %0d headers after 31 credits against a reloaded limit of 4", receiver.class_headers_out[3] - baseline - out));
+      receiver.hold[3] = 0;
+      receiver.give(3, 31, 0);
+    end
+    wait_drained();
+  endtask
+
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    longint command_edge;
+    longint sectors;
+
+    start();
+    profile(30, 35, 15, 20);
+    generating = 1;
+
+    // A reset in the middle of a response takes ring_out_valid low at once
+    run(100);
+    ring.send(2'b10, 6'd0, CONTROL, 32'h0);
+    while (ring_out_valid !== 1'b1) @(posedge ring_clk);
+    #2.7;
+    ring_rst_n = 1'b0;
+    #0.001;
+    if (ring_out_valid !== 1'b0) fail("ring_out_valid did not fall with ring_rst_n in the middle of a packet");
+    run_ring(4);
+    #3.1;
+    ring_rst_n = 1'b1;
+    run_ring(RELOAD_RING_CYCLES);
+
+    for (int updates = 1; updates <= 2; updates++) begin
+      run(200);
+      set_compression(0);
+      if (updates == 2) begin
+        configure(2, 100, 50, 5);
+        run_ring(RELOAD_RING_CYCLES);
+      end
+      read_counters();
+      ring.wait_idle();
+
+      // Assert between edges, and offer bytes that must be dropped
+      #($urandom_range(90, 10) / 10.0);
+      receiver.compression = 2;
+      ring_rst_n = 1'b0;
+      #0.001;
+      if (ring_out_valid !== 1'b0) fail("ring_out_valid did not fall with ring_rst_n");
+      sectors = receiver.total_sectors;
+      run_ring(2);
+      ring.garbage = 1;
+      run_ring(8);
+      ring.garbage = 0;
+      run_ring(2);
+      if (receiver.total_sectors == sectors) fail("traffic stopped during the ring reset");
+
+      // A byte at the first edge after the reset is dropped, and a read starts at the fourth
+      #3.1;
+      ring_rst_n = 1'b1;
+      ring.stray_byte(8'h88);
+      ring.send(2'b10, 6'd0, CONTROL, 32'h0, 2);
+      run_ring(RELOAD_RING_CYCLES);
+      receiver.compression = 1;
+      for (int a = 0; a <= 8; a++) ring.read(8'(a), value, command_edge);
+      read_counters();
+      run(400);
+    end
+    wait_drained();
+  endtask
+
+  // Lone reads close one sector each, until the next sector starts a flit.
+  task automatic align_to_flit();
+    wait_drained();
+    for (int i = 0; i < 12 && receiver.expect_index != 0; i++) begin
+      plan(make_header(7, READ), 64'h0);
+      wait_drained();
+    end
+  endtask
+
+  // Classes 0 to 4 are released together from a held backlog of long headers, with
+  // one write behind a number of reads in one class. The class before it in the
+  // rotation runs out trim headers early, which moves the write by single long headers.
+  // Returns the write's place, counted from the start of the flit.
+  task automatic flit_end_trial(int write_class, int reads, int trim, output int place);
+    int accepted;
+    int count [5];
+    int trimmed = (write_class + 4) % 5;
+    longint first_flit;
+
+    align_to_flit();
+    first_flit = receiver.flits_out;
+    accepted = receiver.headers_in;
+    for (int c = 0; c < 5; c++) count[c] = reads + 12;
+    count[trimmed] = (reads + 1 > trim) ? reads + 1 - trim : 0;
+    count[write_class] = reads + 2;
+    random_address = 1;
+    for (int c = 0; c < 5; c++)
+      for (int i = 0; i < count[c]; i++)
+        plan(make_header(c, (c == write_class && i == reads) ? WRITE : READ), 64'h0);
+    random_address = 0;
+    while (receiver.headers_in < accepted + count[0] + count[1] + count[2] + count[3] + count[4]) @(posedge clk);
+    for (int c = 0; c < 5; c++) receiver.give(c, count[c], c == write_class ? 1 : 0);
+    wait_drained();
+    place = int'(receiver.last_data_header_place - 160 * first_flit);
+  endtask
+
+  task automatic test_flit_boundary();
+    longint sectors;
+    for (int c = 0; c < 8; c++) receiver.header_buffer[c] = 127;
+    start();
+
+    // Directed ends of flits, swept until a data header lands at sector 9 offset 40
+    // and a header at offset 48 runs on into the next flit
+    for (int c = 0; c < 5; c++) configure(c, 0, 0, 1);
+    run_ring(RELOAD_RING_CYCLES);
+    for (int c = 0; c < 5; c++) begin
+      receiver.hold[c] = 1;
+      receiver.forfeit(c);
+    end
+    for (int c = 0; c < 5; c++) configure(c, 127, 127, 1);
+    run_ring(RELOAD_RING_CYCLES);
+    profile(60, 0, 0, 40);
+    data_mode = 1;
+    begin
+      int place;
+      for (int write_class = 4; write_class >= 0 && receiver.cover_data_header_at_40 == 0; write_class--)
+        for (int trim = 0; trim < 8 && receiver.cover_data_header_at_40 == 0; trim++) begin
+          flit_end_trial(write_class, 11, trim, place);
+          if (place < 4 * 38) break;
+        end
+    end
+
+    hold_all(0);
+
+    // Header-only traffic, mostly long
+    profile(60, 0, 0, 40);
+    sequential_percent = 30;
+    empty_lane_percent = 0;
+    same_class_percent = 0;
+    sectors = receiver.total_sectors;
+    generating = 1;
+    while (receiver.total_sectors < sectors + 1010) @(posedge clk);
+    wait_drained();
+
+    // Write-only traffic
+    profile(0, 100, 0, 0);
+    sectors = receiver.total_sectors;
+    generating = 1;
+    while (receiver.total_sectors < sectors + 1010) @(posedge clk);
+    wait_drained();
+
+    // Mixed traffic
+    profile(30, 35, 15, 20);
+    sectors = receiver.total_sectors;
+    generating = 1;
+    while (receiver.total_sectors < sectors + 600) @(posedge clk);
+    wait_drained();
+
+    if (receiver.cover_data_header_at_40 == 0) fail("no data header was placed at sector 9 offset 40");
+    if (receiver.cover_header_at_48 == 0) fail("no header was placed at sector 9 offset 48");
+    if (receiver.cover_run_on_flit == 0) fail("no header group ran on from sector 9 offset 48 into the next flit");
+  endtask
+
+  task automatic test_reorder();
+    start();
+
+    // Class 0 writes wait for credits while class 1 and 2 writes that came later leave
+    data_mode = 1;
+    configure(0, 0, 0, 1);
+    run_ring(RELOAD_RING_CYCLES);
+    receiver.hold[0] = 1;
+    receiver.forfeit(0);
+    configure(0, 127, 127, 1);
+    plan(make_header(0, WRITE), make_header(1, WRITE));
+    plan(make_header(0, WRITE), make_header(2, WRITE));
+    plan(make_header(1, WRITE), make_header(0, WRITE));
+    wait_until_class_out(1, 2);
+    wait_until_class_out(2, 1);
+    run(100);
+    if (receiver.class_headers_out[1] != 2 || receiver.class_headers_out[2] != 1 || receiver.class_headers_out[0] != 0)
+      fail("the later writes of classes 1 and 2 did not pass the stalled class 0");
+    receiver.hold[0] = 0;
+    receiver.give(0, 31, 15);
+    wait_drained();
+
+    // Both lanes of one class, empty lanes, and each order of beat and header
+    for (int mode = 0; mode < 3; mode++) begin
+      data_mode = mode;
+      plan(make_header(5, WRITE), make_header(5, WRITE));
+      plan(make_header(5, READ), make_header(5, READ_RESPONSE));
+      plan(64'h0, make_header(6, WRITE));
+      plan(make_header(6, READ_RESPONSE), 64'h0);
+      plan(64'h0, 64'h0);
+      plan(make_header(7, WRITE), make_header(6, WRITE));
+      wait_drained();
+    end
+
+    // Random holds shuffle the classes
+    profile(20, 50, 20, 10);
+    same_class_percent = 15;
+    empty_lane_percent = 10;
+    header_gap_percent = 10;
+    data_gap_percent = 10;
+    generating = 1;
+    for (int step = 0; step < 12; step++) begin
+      data_mode = step % 3;
+      for (int c = 0; c < 8; c++) receiver.hold[c] = ($urandom_range(3, 0) == 0);
+      run(150);
+    end
+    hold_all(0);
+    wait_drained();
+  endtask
+
+  task automatic test_mixed();
+    start();
+    for (int c = 0; c < 8; c++) configure(c, $urandom_range(127, 20), $urandom_range(127, 10), $urandom_range(15, 0));
+    receiver.delay_min = 1;
+    receiver.delay_max = 60;
+    pause_permille = 30;
+    pause_max = 4;
+    long_pause_permille = 2;
+    profile(30, 35, 15, 20);
+    same_class_percent = 10;
+    empty_lane_percent = 10;
+    generating = 1;
+    for (int step = 0; step < 8; step++) begin
+      data_mode = $urandom_range(2, 0);
+      header_gap_percent = $urandom_range(30, 0);
+      data_gap_percent = $urandom_range(30, 0);
+      if (step % 3 == 2) set_compression($urandom_range(1, 0));
+      run(400);
+    end
+    wait_drained();
+    set_compression(1);
+    read_counters();
+  endtask
+
+  task automatic test_writes();
+    real rate;
+    real fill;
+    start();
+    receiver.check_closing = 1;
+    profile(0, 100, 0, 0);
+    generating = 1;
+    run(500);
+    sector_rate_window(1500, rate, fill);
+    $display("FIGURE write_sector_rate %0.3f", rate);
+    $display("FIGURE write_sector_fill %0.3f", fill);
+    wait_drained();
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    receiver.trace = $test$plusargs("trace");
+    profile(30, 35, 15, 20);
+
+    case (test)
+      "workload":      test_workload();
+      "header_rate":   test_header_rate();
+      "backlog":       test_backlog();
+      "credits":       test_credits();
+      "ready_pause":   test_ready_pause();
+      "ring":          test_ring();
+      "core_reset":    test_core_reset();
+      "ring_reset":    test_ring_reset();
+      "flit_boundary": test_flit_boundary();
+      "reorder":       test_reorder();
+      "mixed":         test_mixed();
+      "writes":        test_writes();
+      default:         fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    $display("sectors %0d, headers %0d, stall cycles %0d", receiver.total_sectors, receiver.total_headers, receiver.stall_cycles);
+    $display("data headers at sector 9 offset 40: %0d, headers at offset 48: %0d, of which run on into the next flit: %0d, groups with two beats in slot 39: %0d",
+             receiver.cover_data_header_at_40, receiver.cover_header_at_48, receiver.cover_run_on_flit, receiver.cover_two_beats_from_39);
+    $finish;
+  end
+
+  // A failing run stops soon after its first error, because the checks that follow
+  // only repeat it; +keep_going lets it run on.
+  initial begin
+    if (!$test$plusargs("keep_going")) begin
+      while (error_total() == 0) @(posedge clk);
+      run(200);
+      $display("stopping after the first error");
+      $finish;
+    end
+  end
+
+  // WATCHDOG
+  always @(posedge clk)
+    if (cycle == 200000) begin
+      report_state();
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle));
+      $finish;
+    end
+
+endmodule

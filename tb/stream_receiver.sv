@@ -1,0 +1,514 @@
+module stream_receiver (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         fabric_header_valid,
+  input  logic         fabric_header_ready,
+  input  logic [127:0] fabric_header,
+  input  logic         fabric_data_valid,
+  input  logic         fabric_data_ready,
+  input  logic [511:0] fabric_data,
+  input  logic         sector_valid,
+  input  logic         sector_ready,
+  input  logic [3:0]   sector_index,
+  input  logic [511:0] sector_data,
+  output logic [71:0]  credit_return
+);
+
+  typedef struct packed {
+    logic [63:0] header;
+    logic [31:0] data_number;
+    logic [63:0] accept_edge;
+    logic        at_empty;
+  } entry_t;
+
+  // SETTINGS
+  int header_buffer [8];                // credits advertised after each link reset
+  int data_buffer [8];
+  int delay_min = 4;                    // cycles from receipt to credit return
+  int delay_max = 40;
+  bit hold [8];                         // keep the class's credits back
+  int compression = 1;                  // 0 off, 1 on, 2 either
+  int relink_wait = 3;                  // edge after release that drives the full credits, taken at the fourth
+  bit check_closing = 0;
+  int probe_class = -1;
+  int report_limit = 20;
+  bit trace = 0;                        // print every sector that leaves
+
+  // RESULTS
+  int          errors;
+  string       first_error = "";
+  longint      edge_count;
+  int          sectors_out;             // the counts below restart at each link reset
+  int          stall_cycles;
+  int          headers_out;
+  int          short_out;
+  int          data_headers_out;
+  int          class_headers_out [8];
+  int          headers_in;
+  int          data_headers_in;
+  int          beats_in;
+  longint      total_sectors;           // totals run over resets
+  longint      total_headers;
+  longint      total_filled_bytes;
+  int          last_latency;             // of the last header seen
+  int          probe_latency_max;
+  int          probe_count;
+  int          cover_data_header_at_40;  // data header at sector 9 offset 40
+  int          cover_header_at_48;       // header at sector 9 offset 48
+  int          cover_run_on_flit;        // headers run from slot 39 into the next flit
+  int          cover_two_beats_from_39;  // two data headers in slot 39
+  longint      flits_out;
+  longint      last_data_header_place;   // place count from the start of the first flit
+  int          given_header [8];
+  int          given_data [8];
+  int          taken_header [8];
+  int          taken_data [8];
+
+  // STATE
+  entry_t       expected [8][$];        // per-class scoreboards
+  logic [511:0] beats [int];            // fabric beats by data number
+  entry_t       owed [$];               // data headers whose beats have not started
+  entry_t       in_flight;
+  bit           beat_active;
+  int           quarter;
+  bit           context_valid [32];
+  logic [34:0]  context_address [32];
+  logic [11:0]  context_tag [32];
+  int           expect_index;
+  longint       free_edge;
+  bit           held_last;
+  logic [3:0]   held_index;
+  logic [511:0] held_data;
+  int           ready_run;
+  bit           previous_closed;
+  longint       previous_leave;
+  bit           previous_run_into_next;
+  longint       header_free_at [8][$];
+  longint       data_free_at [8][$];
+  int           owe_header [8];
+  int           owe_data [8];
+  int           burst_header [8];
+  int           burst_data [8];
+  int           since_release;
+
+  // DECODE SCRATCH
+  int           sector_headers;
+  int           sector_places;
+  int           sector_data_slots;
+  int           sector_nulls;
+  bit           last_slot_null;
+  longint       appear_edge;
+  int           slot_number;
+  bit           header_at_48;
+
+  initial begin
+    for (int c = 0; c < 8; c++) begin
+      header_buffer[c] = 64;
+      data_buffer[c] = 32;
+    end
+    credit_return = '0;
+  end
+
+  // REPORTING
+  task automatic fail(string message);
+    errors++;
+    if (first_error == "") first_error = message;
+    if (errors <= report_limit) $display("ERROR [edge %0d] %s", edge_count, message);
+  endtask
+
+  function automatic string describe(logic [63:0] header);
+    return $sformatf("class %0d stream %0d opcode %h tag %03h address %09h",
+                     header[8:6], header[10:9], header[5:2], header[28:17], header[63:29]);
+  endfunction
+
+  function automatic string describe_quarter(logic [127:0] quarter_data);
+    return $sformatf("quarter %0d of beat %0d (class %0d tag %03h)",
+                     quarter_data[49:48], quarter_data[31:0], quarter_data[58:56], quarter_data[43:32]);
+  endfunction
+
+  // LINK RESET
+  task automatic link_reset();
+    for (int c = 0; c < 8; c++) begin
+      expected[c].delete();
+      header_free_at[c].delete();
+      data_free_at[c].delete();
+      owe_header[c] = 0;
+      owe_data[c] = 0;
+      burst_header[c] = 0;
+      burst_data[c] = 0;
+      given_header[c] = 0;
+      given_data[c] = 0;
+      taken_header[c] = 0;
+      taken_data[c] = 0;
+      class_headers_out[c] = 0;
+    end
+    for (int i = 0; i < 32; i++) context_valid[i] = 0;
+    beats.delete();
+    owed.delete();
+    beat_active = 0;
+    expect_index = 0;
+    held_last = 0;
+    previous_closed = 0;
+    previous_run_into_next = 0;
+    sectors_out = 0;
+    stall_cycles = 0;
+    headers_out = 0;
+    short_out = 0;
+    data_headers_out = 0;
+    headers_in = 0;
+    data_headers_in = 0;
+    beats_in = 0;
+    since_release = 0;
+  endtask
+
+  // FABRIC SIDE
+  task automatic watch_fabric();
+    logic [63:0] header;
+    entry_t entry;
+    int cls;
+
+    if (fabric_header_valid && fabric_header_ready) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        header = fabric_header[64*lane +: 64];
+        if (header[5:2] != 4'h0) begin
+          cls = int'(header[8:6]);
+          if (header[1:0] != 2'b00) fail($sformatf("fabric header with format %b", header[1:0]));
+          entry.header = header;
+          entry.data_number = header[5] ? 32'(data_headers_in) : 32'hFFFF_FFFF;
+          entry.accept_edge = 64'(edge_count);
+          entry.at_empty = (expected[cls].size() == 0);
+          expected[cls].push_back(entry);
+          headers_in++;
+          if (header[5]) data_headers_in++;
+        end
+      end
+    end
+
+    if (fabric_data_valid && fabric_data_ready) begin
+      beats[beats_in] = fabric_data;
+      beats_in++;
+    end
+  endtask
+
+  // HEADERS
+  task automatic take_header(logic [63:0] header, bit is_short, int place);
+    int cls = int'(header[8:6]);
+    int index = int'(header[10:6]);
+    logic [11:0] offset = header[28:17] - context_tag[index];
+    bit matched = context_valid[index] && header[63:29] == context_address[index] + 35'd1 && offset < 12'd16;
+    entry_t entry;
+    int found;
+    int latency;
+
+    if (compression == 1 && matched && !is_short)
+      fail($sformatf("slot %0d place %0d: matching header sent long with compression on (%s)", slot_number, place, describe(header)));
+    if (compression == 0 && is_short)
+      fail($sformatf("slot %0d place %0d: short header with compression off (%s)", slot_number, place, describe(header)));
+    context_valid[index] = 1;
+    context_address[index] = header[63:29];
+    context_tag[index] = header[28:17];
+
+    sector_headers++;
+    headers_out++;
+    total_headers++;
+    class_headers_out[cls]++;
+    if (is_short) short_out++;
+    taken_header[cls]++;
+    if (taken_header[cls] > given_header[cls])
+      fail($sformatf("class %0d header %0d sent with only %0d header credits given", cls, taken_header[cls], given_header[cls]));
+    if (header[5]) begin
+      data_headers_out++;
+      taken_data[cls]++;
+      if (taken_data[cls] > given_data[cls])
+        fail($sformatf("class %0d beat %0d sent with only %0d data credits given", cls, taken_data[cls], given_data[cls]));
+    end
+
+    if (slot_number == 38 && place >= 2 && header[5]) cover_data_header_at_40++;
+    if (header[5]) last_data_header_place = 160 * (flits_out - 1) + 4 * slot_number + place;
+    if (slot_number == 39 && place == 0) begin
+      cover_header_at_48++;
+      header_at_48 = 1;
+    end
+    header_free_at[cls].push_back(edge_count + longint'($urandom_range(delay_max, delay_min)));
+
+    if (expected[cls].size() == 0) begin
+      fail($sformatf("slot %0d place %0d: header that the fabric never sent (%s)", slot_number, place, describe(header)));
+      return;
+    end
+    entry = expected[cls][0];
+    if (entry.header[63:2] != header[63:2]) begin
+      found = -1;
+      for (int i = 1; i < expected[cls].size(); i++)
+        if (found < 0 && expected[cls][i].header[63:2] == header[63:2]) found = i;
+      fail($sformatf("slot %0d place %0d: got %s, expected %s (%s)", slot_number, place, describe(header),
+                     describe(entry.header), found < 0 ? "never sent" : $sformatf("sent %0d later", found)));
+      if (found < 0) return;
+      entry = expected[cls][found];
+      expected[cls].delete(found);
+    end else begin
+      void'(expected[cls].pop_front());
+    end
+
+    latency = int'(appear_edge - longint'(entry.accept_edge));
+    last_latency = latency;
+    if (trace) $display("HEADER slot %0d place %0d accepted at edge %0d, at the outputs after edge %0d: %s",
+                        slot_number, place, entry.accept_edge, appear_edge, describe(header));
+    if (entry.at_empty && cls == probe_class) begin
+      probe_count++;
+      if (latency > probe_latency_max) probe_latency_max = latency;
+    end
+    if (header[5]) owed.push_back(entry);
+  endtask
+
+  task automatic read_header_slot(logic [127:0] slot);
+    int first = (slot_number == 0) ? 1 : 0;
+    int last = (slot_number == 39) ? 2 : 3;
+    int place = first;
+    int nulls = 0;
+    int owed_before = owed.size();
+    logic [31:0] word;
+    logic [63:0] header;
+
+    while (place <= last) begin
+      word = slot[32*place +: 32];
+      case (word[1:0])
+        2'b00: begin
+          if (word != 32'h0) fail($sformatf("slot %0d place %0d: null place holds %h", slot_number, place, word));
+          nulls++;
+          place++;
+        end
+        2'b01: begin
+          if (word[31:21] != 11'h0) fail($sformatf("slot %0d place %0d: short header with bits [31:21] set: %h", slot_number, place, word));
+          if (!context_valid[word[10:6]]) begin
+            fail($sformatf("slot %0d place %0d: short header %h on an invalid context", slot_number, place, word));
+          end else begin
+            header[63:29] = context_address[word[10:6]] + 35'd1;
+            header[28:17] = context_tag[word[10:6]] + 12'(word[20:17]);
+            header[16:0] = {word[16:2], 2'b01};
+            take_header(header, 1, place);
+            sector_places++;
+          end
+          place++;
+        end
+        2'b10: begin
+          if (place == last) begin
+            fail($sformatf("slot %0d place %0d: long header at the slot's last place", slot_number, place));
+          end else begin
+            take_header({slot[32*(place+1) +: 32], word}, 0, place);
+            sector_places += 2;
+          end
+          place += 2;
+        end
+        default: begin
+          fail($sformatf("slot %0d place %0d: reserved place kind in %h", slot_number, place, word));
+          place++;
+        end
+      endcase
+    end
+
+    sector_nulls += nulls;
+    last_slot_null = (nulls == 4);
+    if (slot_number == 39 && owed.size() >= owed_before + 2) cover_two_beats_from_39++;
+  endtask
+
+  // DATA
+  task automatic read_data_slot(logic [127:0] slot);
+    logic [127:0] want;
+
+    if (!beat_active) begin
+      in_flight = owed.pop_front();
+      beat_active = 1;
+      quarter = 0;
+    end
+    sector_data_slots++;
+    if (!beats.exists(int'(in_flight.data_number))) begin
+      fail($sformatf("slot %0d: beat of %s sent before the fabric gave it", slot_number, describe(in_flight.header)));
+    end else begin
+      want = beats[int'(in_flight.data_number)][128*quarter +: 128];
+      if (slot != want) begin
+        for (int b = 0; b < 16; b++)
+          if (slot[8*b +: 8] != want[8*b +: 8]) begin
+            fail($sformatf("slot %0d byte %0d: data %h, expected %h, quarter %0d of the beat of %s; the slot holds %s",
+                           slot_number, b, slot[8*b +: 8], want[8*b +: 8], quarter, describe(in_flight.header),
+                           describe_quarter(slot)));
+            break;
+          end
+      end
+    end
+    quarter++;
+    if (quarter == 4) begin
+      beat_active = 0;
+      beats.delete(int'(in_flight.data_number));
+      data_free_at[int'(in_flight.header[8:6])].push_back(edge_count + longint'($urandom_range(delay_max, delay_min)));
+    end
+  endtask
+
+  // SECTORS
+  task automatic read_sector(logic [3:0] index, logic [511:0] data);
+    logic [127:0] slot;
+    int filled;
+    bit skipped;
+    int headers_before;
+
+    if (trace) $display("SECTOR edge %0d index %0d %h", edge_count, index, data);
+    if (index == 4'd0) flits_out++;
+    if (int'(index) != expect_index)
+      fail($sformatf("sector index %0d, expected %0d", index, expect_index));
+    sector_headers = 0;
+    sector_places = 0;
+    header_at_48 = 0;
+    sector_data_slots = 0;
+    sector_nulls = 0;
+    last_slot_null = 0;
+
+    for (int m = 0; m < 4; m++) begin
+      slot_number = 4 * int'(index) + m;
+      slot = data[128*m +: 128];
+      if (slot_number == 0 && slot[31:0] != 32'h0)
+        fail($sformatf("flit header field is %h", slot[31:0]));
+      if (slot_number == 39 && slot[127:96] != 32'h0)
+        fail($sformatf("CRC field is %h", slot[127:96]));
+      last_slot_null = 0;
+      if (slot_number == 0 || slot_number == 39) begin
+        skipped = beat_active || owed.size() > 0;
+        headers_before = sector_headers;
+        read_header_slot(slot);
+        if (skipped && sector_headers != headers_before)
+          fail($sformatf("headers-only slot %0d carries a header although a beat skips it", slot_number));
+      end else if (beat_active || owed.size() > 0)
+        read_data_slot(slot);
+      else
+        read_header_slot(slot);
+      if (slot_number == 0 && previous_run_into_next && sector_headers > 0) cover_run_on_flit++;
+    end
+    previous_run_into_next = (index == 4'd9 && header_at_48 && !beat_active && owed.size() == 0);
+
+    if (sector_headers == 0 && sector_data_slots == 0)
+      fail($sformatf("sector %0d carries no header or data byte", index));
+
+    // A whole null slot at the end of a sector is closing padding. It is wrong when the
+    // next sector follows at once, full, with ready high all along, because its
+    // content was then granted before this sector was closed.
+    if (check_closing && previous_closed && previous_leave == edge_count - 1 && ready_run >= 8 && sector_nulls == 0)
+      fail($sformatf("sector before index %0d was closed with a null slot although the next sector was already full", index));
+    previous_closed = last_slot_null && index != 4'd9;
+    previous_leave = edge_count;
+
+    filled = 4 * sector_places + 16 * sector_data_slots;
+    if (index == 4'd0 || index == 4'd9) filled += 4;
+    total_filled_bytes += longint'(filled);
+    sectors_out++;
+    total_sectors++;
+    expect_index = (expect_index == 9) ? 0 : expect_index + 1;
+  endtask
+
+  // CREDITS
+  task automatic return_credits();
+    logic [71:0] bus;
+    int header_count;
+    int data_count;
+
+    since_release++;
+    if (since_release == relink_wait) begin
+      for (int c = 0; c < 8; c++) begin
+        owe_header[c] += header_buffer[c];
+        owe_data[c] += data_buffer[c];
+      end
+    end
+
+    for (int c = 0; c < 8; c++) begin
+      for (int i = header_free_at[c].size() - 1; i >= 0; i--)
+        if (header_free_at[c][i] <= edge_count) begin
+          owe_header[c]++;
+          header_free_at[c].delete(i);
+        end
+      for (int i = data_free_at[c].size() - 1; i >= 0; i--)
+        if (data_free_at[c][i] <= edge_count) begin
+          owe_data[c]++;
+          data_free_at[c].delete(i);
+        end
+
+      header_count = burst_header[c];
+      data_count = burst_data[c];
+      if (!hold[c]) begin
+        header_count += owe_header[c];
+        data_count += owe_data[c];
+      end
+      if (header_count > 31) header_count = 31;
+      if (data_count > 15) data_count = 15;
+      if (burst_header[c] >= header_count) begin
+        burst_header[c] -= header_count;
+      end else begin
+        owe_header[c] -= header_count - burst_header[c];
+        burst_header[c] = 0;
+      end
+      if (burst_data[c] >= data_count) begin
+        burst_data[c] -= data_count;
+      end else begin
+        owe_data[c] -= data_count - burst_data[c];
+        burst_data[c] = 0;
+      end
+      given_header[c] += header_count;
+      given_data[c] += data_count;
+      bus[9*c +: 9] = {4'(data_count), 5'(header_count)};
+    end
+    credit_return <= bus;
+  endtask
+
+  // CYCLE
+  always @(posedge clk) begin
+    edge_count++;
+    if (!rst_n) begin
+      if (fabric_header_ready || fabric_data_ready) fail("a fabric ready is high while rst_n is low");
+      link_reset();
+      credit_return <= '0;
+      free_edge = edge_count;
+    end else begin
+      watch_fabric();
+
+      if (held_last) begin
+        if (!sector_valid) fail("sector_valid fell before the sector left");
+        else if (sector_index != held_index || sector_data != held_data)
+          fail($sformatf("sector %0d changed while waiting for sector_ready", held_index));
+      end
+      held_last = sector_valid && !sector_ready;
+      held_index = sector_index;
+      held_data = sector_data;
+      if (sector_valid && !sector_ready) stall_cycles++;
+      ready_run = sector_ready ? ready_run + 1 : 0;
+
+      if (sector_valid && sector_ready) begin
+        appear_edge = free_edge;
+        read_sector(sector_index, sector_data);
+      end
+      if (!sector_valid || sector_ready) free_edge = edge_count;
+
+      return_credits();
+    end
+  end
+
+  // BENCH HOOKS
+  task automatic give(int cls, int header_credits, int data_credits);
+    burst_header[cls] += header_credits;
+    burst_data[cls] += data_credits;
+  endtask
+
+  // The packer lost the class's credits (its limit was set to zero), so they are owed again.
+  task automatic forfeit(int cls);
+    owe_header[cls] += given_header[cls] - taken_header[cls];
+    owe_data[cls] += given_data[cls] - taken_data[cls];
+    given_header[cls] = taken_header[cls];
+    given_data[cls] = taken_data[cls];
+  endtask
+
+  function automatic int pending();
+    int count = owed.size() + int'(beat_active);
+    for (int c = 0; c < 8; c++) count += expected[c].size();
+    return count;
+  endfunction
+
+  function automatic int class_pending(int cls);
+    return expected[cls].size();
+  endfunction
+
+endmodule

@@ -1,0 +1,32 @@
+# BENCH
+TB_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TB_FILES := tb/kit_cells.sv model/fakeregfile_128x64.sv tb/stream_receiver.sv tb/ring_master.sv tb/flit_packer_tb.sv
+TB_OUT := build/tb/obj
+
+.PHONY: bench bench-runs xcheck xcheck-bad
+
+$(TB_OUT)/sim: $(TB_RTL) $(TB_FILES) design.json
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module flit_packer_tb -Mdir $(TB_OUT) -o sim -j 4 $(TB_RTL) $(TB_FILES)
+
+bench: $(TB_OUT)/sim
+
+# Every run of design.json, with the clock period that the sign-off run adds
+bench-runs: bench
+	@failed=0; \
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > build/tb/runs.txt; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  $(TB_OUT)/sim $$args +period_ns=1.176 > build/tb/run.$$name.log 2>&1; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" build/tb/run.$$name.log | tail -1); \
+	  echo "$$name: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "BENCH PASS") ;; *) failed=$$((failed + 1)) ;; esac; \
+	done < build/tb/runs.txt; \
+	[ $$failed -eq 0 ]
+
+# FOUR-STATE CHECK
+xcheck:
+	sh tests/xcheck/run.sh
+
+xcheck-bad:
+	sh tests/xcheck/bad_input.sh
