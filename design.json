@@ -67,7 +67,7 @@
       "+test=ring_reset",
       "+test=flit_boundary",
       "+test=reorder",
-      "+test=mixed +seed=2",
+      "+test=mixed +seed=5",
       "+test=writes +seed=3"
     ]
   },

@@ -559,7 +559,6 @@ module flit_packer_tb;
   task automatic test_workload();
     real rate;
     real fill;
-    int probe_class;
     int probes = 0;
     int waited;
 
@@ -585,25 +584,33 @@ module flit_packer_tb;
       run(20);
     end
 
-    // Single reads at an empty class behind seven classes of backlogged writes
-    probe_class = $urandom_range(7, 0);
+    // Single reads at an empty class behind seven classes of backlogged writes, three
+    // for each class in turn
     profile(0, 100, 0, 0);
-    class_on[probe_class] = 0;
     data_mode = 1;
-    receiver.probe_class = probe_class;
     generating = 1;
     run(300);
-    while (probes < 24) begin
-      run($urandom_range(40, 8));
-      probe_beat = {64'h0, make_header(probe_class, READ)};
-      probe_pending = 1;
+    for (int probe_class = 0; probe_class < 8; probe_class++) begin
+      for (int c = 0; c < 8; c++) class_on[c] = (c != probe_class);
+      run(30);
       waited = 0;
-      while (receiver.probe_count == probes && waited < 400) begin
+      while (receiver.class_pending(probe_class) > 0 && waited < 2000) begin
         @(posedge clk);
         waited++;
       end
-      if (receiver.probe_count == probes) fail($sformatf("probe read of class %0d never left", probe_class));
-      probes++;
+      receiver.probe_class = probe_class;
+      for (int i = 0; i < 3; i++) begin
+        run($urandom_range(40, 8));
+        probe_beat = {64'h0, make_header(probe_class, READ)};
+        probe_pending = 1;
+        waited = 0;
+        while (receiver.probe_count == probes && waited < 400) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (receiver.probe_count == probes) fail($sformatf("probe read of class %0d never left", probe_class));
+        probes = receiver.probe_count;
+      end
     end
     wait_drained();
     $display("FIGURE empty_queue_latency %0d", receiver.probe_latency_max);
@@ -635,6 +642,7 @@ module flit_packer_tb;
     real rate;
     int per_class = 100;
     longint base;
+    int counts [8];
     for (int c = 0; c < 8; c++) receiver.header_buffer[c] = 127;
     receiver.delay_min = 2;
     receiver.delay_max = 12;
@@ -652,8 +660,15 @@ module flit_packer_tb;
     run(50);
     if (receiver.headers_out != 0) fail($sformatf("%0d headers left with no credit given", receiver.headers_out));
     base = receiver.total_headers;
+    for (int c = 0; c < 8; c++) counts[c] = receiver.class_headers_out[c];
+    receiver.check_rotation = 16;
     hold_all(0);
     header_drain_rate(base + 40, base + 8 * per_class - 200, rate);
+    receiver.check_rotation = 0;
+    for (int c = 0; c < 8; c++)
+      if (receiver.class_headers_out[c] - counts[c] < 60 || receiver.class_headers_out[c] - counts[c] > 90)
+        fail($sformatf("class %0d took %0d of the first %0d headers at equal weights", c,
+                       receiver.class_headers_out[c] - counts[c], receiver.total_headers - base));
     $display("FIGURE backlog_header_rate %0.3f", rate);
     if (rate < 3.9) fail($sformatf("only %0.3f headers a cycle left from eight backlogged classes", rate));
     wait_drained();
@@ -775,12 +790,12 @@ module flit_packer_tb;
 
   task automatic test_ready_pause();
     start();
-    pause_permille = 80;
-    pause_max = 3;
-    long_pause_permille = 3;
+    pause_permille = 100;
+    pause_max = 6;
+    long_pause_permille = 4;
     profile(30, 35, 15, 20);
     generating = 1;
-    run(3000);
+    run(5000);
     wait_drained();
     if (receiver.stall_cycles < 100) fail($sformatf("only %0d stall cycles", receiver.stall_cycles));
   endtask
@@ -789,7 +804,6 @@ module flit_packer_tb;
     logic [31:0] value;
     longint command_edge;
     longint base;
-    int share [2];
 
     start();
 
@@ -844,16 +858,15 @@ module flit_packer_tb;
     read_counters();
     wait_drained();
 
-    // Weights: share of class 0 in the first 160 headers of a backlog drain
-    for (int pass = 0; pass < 2; pass++) begin
-      int start_class0;
+    // Weights 1 to 8: shares of the first 288 headers of a backlog drain, eight rounds
+    begin
+      int counts [8];
       longint start_total;
-      for (int c = 0; c < 8; c++) receiver.header_buffer[c] = 127;
-      for (int c = 0; c < 8; c++) configure(c, 0, 0, (pass == 1 && c == 0) ? 8 : 1);
+      for (int c = 0; c < 8; c++) configure(c, 0, 0, c + 1);
       run_ring(RELOAD_RING_CYCLES);
       hold_all(1);
       for (int c = 0; c < 8; c++) receiver.forfeit(c);
-      for (int c = 0; c < 8; c++) configure(c, 127, 127, (pass == 1 && c == 0) ? 8 : 1);
+      for (int c = 0; c < 8; c++) configure(c, 127, 127, c + 1);
       run_ring(RELOAD_RING_CYCLES);
       profile(100, 0, 0, 0);
       round_robin = 1;
@@ -861,16 +874,19 @@ module flit_packer_tb;
       empty_lane_percent = 0;
       for (int i = 0; i < 400; i++) plan_random();
       while (receiver.headers_in < receiver.headers_out + 800) @(posedge clk);
-      start_class0 = receiver.class_headers_out[0];
+      for (int c = 0; c < 8; c++) counts[c] = receiver.class_headers_out[c];
       start_total = receiver.total_headers;
       for (int c = 0; c < 8; c++) receiver.give(c, 31, 15);
       hold_all(0);
-      while (receiver.total_headers < start_total + 160) @(posedge clk);
-      share[pass] = receiver.class_headers_out[0] - start_class0;
+      while (receiver.total_headers < start_total + 288) @(posedge clk);
+      for (int c = 0; c < 8; c++) begin
+        int share = receiver.class_headers_out[c] - counts[c];
+        if (share < 8 * (c + 1) - 4 - 2 * c || share > 8 * (c + 1) + 4 + 2 * c)
+          fail($sformatf("class %0d took %0d of the first %0d headers at weight %0d, about %0d expected",
+                         c, share, receiver.total_headers - start_total, c + 1, 8 * (c + 1)));
+      end
       wait_drained();
     end
-    if (share[0] < 10 || share[0] > 35) fail($sformatf("class 0 took %0d of 160 headers at equal weights", share[0]));
-    if (share[1] < 60) fail($sformatf("class 0 took only %0d of 160 headers at weight 8", share[1]));
     for (int c = 0; c < 8; c++) configure(c, 127, 127, 1);
 
     // Counters at rest are exact

@@ -30,6 +30,7 @@ module stream_receiver (
   int compression = 1;                  // 0 off, 1 on, 2 either
   int relink_wait = 3;                  // edge after release that drives the full credits, taken at the fourth
   bit check_closing = 0;
+  int check_rotation = 0;               // after this many headers, classes must follow 0 to 7 in turn
   int probe_class = -1;
   int report_limit = 20;
   bit trace = 0;                        // print every sector that leaves
@@ -76,6 +77,9 @@ module stream_receiver (
   logic [11:0]  context_tag [32];
   int           expect_index;
   longint       free_edge;
+  int           rotation_seen;
+  int           last_class;
+
   bit           held_last;
   logic [3:0]   held_index;
   logic [511:0] held_data;
@@ -257,6 +261,16 @@ module stream_receiver (
       probe_count++;
       if (latency > probe_latency_max) probe_latency_max = latency;
     end
+    if (check_rotation > 0) begin
+      rotation_seen++;
+      if (rotation_seen > check_rotation && cls != (last_class + 1) % 8)
+        fail($sformatf("slot %0d place %0d: class %0d follows class %0d with every class backlogged at equal weights",
+                       slot_number, place, cls, last_class));
+      last_class = cls;
+    end else begin
+      rotation_seen = 0;
+    end
+
     if (header[5]) owed.push_back(entry);
   endtask
 
