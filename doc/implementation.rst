@@ -29,7 +29,7 @@ G      2      grant, credit and deficit update, stream position update
 R      3      encode the group's headers, read address of the group's first beat (the second
               follows a cycle later)
 S      4      beat arrives from the macros early in the cycle, alignment shift into a
-              three-sector window
+              four-sector window
 O      5      merge with the held partial sector, load the sector register
 =====  =====  ===============================================================================
 
@@ -83,7 +83,7 @@ Units
        admission count
    * - Alignment shifter
      - ``alignment_shifter``
-     - headers at 4-byte places and one beat at 16-byte slots in a three-sector window
+     - headers at 4-byte places and one beat at 16-byte slots in a four-sector window
    * - Flit assembler
      - ``flit_assembler``
      - held partial sector, sector count in the flit, sector register with a one-sector skid

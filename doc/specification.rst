@@ -99,7 +99,8 @@ bits [1:0] give its kind.
 2'b11      reserved      never sent; a receiver treats it as a link error
 =========  ============  ===================================================================
 
-A long header never straddles two slots, so it never starts at a slot's last place. The short
+A long header never straddles two slots or covers a link layer field, so it never starts at
+the last place that its slot offers to headers (place 3, or place 2 in flit slot 39). The short
 header is laid out as follows.
 
 ===========  ==============================================================================
@@ -154,17 +155,20 @@ The decoding rule allows more streams than the packer writes. The packer keeps t
 * Each cycle the arbiter grants at most one group: up to ``GRANTS`` headers (4) from
   different queues, of which at most two carry data.
 * The group's headers take places in grant order, from the stream position. A long header
-  that would start at a slot's last place leaves a null there and starts the next slot.
+  that would start at the last place that its slot offers to headers leaves a null there and
+  starts the next slot.
 * A group without data may run on into the next slot, and the next group continues where it
   ended.
 * A group with data keeps all its headers in one slot. If they do not fit in what is left of
-  the current slot, the rest of the slot is nulls and the group starts the next slot. After
+  the current slot, the rest of the slot is nulls and the group starts in the next slot with
+  room for all of its headers. A headers-only slot that is too small carries nulls. After
   the group's last header the rest of its slot is nulls. Its beats then follow, in grant
   order, in the next slots that can take data.
 * A headers-only slot that a beat skips carries nulls.
-* A partial sector is closed with nulls only when it is the next sector to leave and no
-  granted header or beat can join it. A sector always carries at least one header or one
-  data byte.
+* A partial sector is closed with nulls, after the cycle's grant, once no more than four
+  sectors ahead of it are still to be accepted and at most one granted beat is still to be
+  read. It is never closed under sustained backlog. A sector always carries at least one
+  header or one data byte.
 * The flit's link layer fields are zero in every sector.
 
 Per-class order is kept from the fabric to the stream. Headers of different classes may leave
@@ -175,7 +179,9 @@ Admission limit
 
 The grant stage counts the slots committed to the stream and not yet sent in an accepted
 sector. A group is granted only while that count, with the group's slots, stays at or below
-26. The limit must keep at least the grant-to-output latency's worth of sectors in flight, so
+26. The count runs to the end of the group's last beat, with null padding and skipped
+headers-only slots included and a partly used slot counted whole. The grant stage compares
+the count registered at the start of the cycle. The limit must keep at least the grant-to-output latency's worth of sectors in flight, so
 that a sector can leave every cycle, and few enough that a newly granted header leaves within
 the latency bound. Four sectors in flight (16 slots), plus one group of two long headers with
 two beats (one header slot and eight data slots) and one slot for place padding, give 26.
@@ -224,8 +230,8 @@ Arbitration
 
 The arbiter is a weighted deficit round robin over the eight queues. Each class has a weight
 from 1 to 15 and a deficit count. A queue is eligible when its head header is present, its
-class holds the credits that header needs, and its deficit is above zero. When no queue with a
-present head header and credits has any deficit left, every deficit is reloaded with its
+class holds the credits that header needs, and its deficit is above zero. When no queue that has a
+present head header and credits and is not marked new has any deficit left, every deficit is reloaded with its
 class's weight. Each granted header takes one from its class's deficit.
 
 Within a cycle the arbiter takes eligible queues in rotating order from the one after the last
@@ -234,7 +240,8 @@ two beats, the slot rules above and the admission limit. A header-only head may 
 a data-carrying head that does not fit.
 
 A queue whose header arrived while it was empty is marked new. At its first grant a new queue
-goes ahead of the rotation and needs no deficit. Together with the admission limit this bounds
+goes ahead of the rotation and needs no deficit, and its deficit is left unchanged. No queue is granted after a new
+queue whose head does not fit, so that room builds up for it. Together with the admission limit this bounds
 the latency of a header that arrives at an empty queue.
 
 Register ring
@@ -316,8 +323,12 @@ and third.
   returns the last value copied before the reset. The core's configuration copy returns to the
   defaults and is reloaded from the ring's registers within 32 ``ring_clk`` cycles of the
   reset's end.
-* A core reset alone is a link reset. The link partner must clear its receive contexts and
-  return its full credits before traffic resumes, since the packer holds no credit after it.
+* A core reset alone is a link reset. The link partner must clear its receive contexts, drop
+  the data-carrying headers whose beats have not arrived and any beat in flight, and start a
+  new flit. ``rst_n`` stays asserted until the partner has taken the link reset. Credits that
+  the partner returned before it took the link reset must not reach ``credit_return`` after
+  the reset ends, and its full credits must reach it only after the reset ends, because
+  ``credit_return`` is ignored during the reset and the packer holds no credit after it.
 * Ring reset alone: the configuration registers return to their defaults, and the core takes
   the defaults within 32 ``ring_clk`` cycles of the reset's end, without stopping traffic.
   ``ring_out_valid`` is low, and ring input bytes are dropped, while the reset is asserted.
@@ -326,8 +337,8 @@ and third.
 Latency and throughput
 ----------------------
 
-A header accepted at an empty queue, with credits for its class and ``sector_ready`` high,
-appears at the sector outputs within 10 cycles of the clock edge that accepted it. With nothing
+A header accepted at an empty queue, with credits for its class, ``sector_ready`` high until it
+appears and no other queue marked new while it waits, appears at the sector outputs within 10 cycles of the clock edge that accepted it. With nothing
 ahead of it, it appears in cycle 6.
 
 One sector can leave per cycle. The fabric can offer one header beat (two headers) and one

@@ -1,0 +1,340 @@
+Protocol models
+===============
+
+Two Murphi models check the credit, ordering and compression rules of the sector stream and
+the grant pipeline that applies them. The message model (``model/murphi/stream_protocol.m``)
+has the packer and its link partner exchange slots, credit returns and the link reset of a
+core reset, and the partner reads every slot by the decoding rule of the specification. The
+pipeline model (``model/murphi/grant_pipeline.m``) steps the grant (G), read (R), shift (S)
+and output (O) stages one clock edge per rule, with the stream position, the admission limit,
+the beat reads and the sector register with its skid.
+
+Both are checked with rumur (Debian package ``rumur``). ``make model`` runs the message model
+and three configurations of the pipeline model, compiles each generated checker with
+``-O2 -mcx16`` and runs it on four threads. It fails when a run finds an error, gives no
+result within five minutes, or cannot be generated or built, and when rumur is missing.
+``make model-faults`` runs each model with one rule broken, selected by the model's ``FAULT``
+constant, and fails unless every such run ends with the error that guards that rule. On this
+machine ``make model`` takes about five and a half minutes and ``make model-faults`` about
+eleven. Scratch files go to ``build/model``, and every checker writes its counterexample
+trace to the log there.
+
+Message model
+-------------
+
+The packer holds a queue for each class, header and data credit counts, one stream context
+for each class, the compression enable and the committed stream. A grant takes one head
+header from one or two classes, as the credits allow, and writes the group by the packing
+rules. Any group that the rules allow may be granted, so every order that the weighted round
+robin can produce is covered. The beats of a group are placed one at a time after its header
+slot, and the next group waits until they are placed. A sector leaves once all its slots are
+written, and a partial sector may be closed with nulls when it is the only sector held and no
+beat is owed.
+
+The partner decodes each sector as it leaves. It keeps its own flit slot count, its contexts,
+the list of data-carrying headers whose beats have not started and the beat in flight, and a
+receive buffer for each class. Every slot carries, for checking only, what the packer put in
+it, so a slot that the decoding rule reads as data but which holds headers is an error, and so
+is the opposite. Freed buffers go back as single credits that arrive in any order.
+
+A core reset empties the queues and the committed stream, clears the credit counts and makes
+every context invalid. The partner takes the link reset later. It clears its contexts, its
+list and beat in flight, restarts its flit count, empties its buffers, discards the credits it
+returned before, and returns its full credits once the core reset has ended. The reset is
+released only after the partner has taken the link reset, and no sector leaves before then.
+
+========================================  ==========================  =====================
+Item                                      Model                       Design
+========================================  ==========================  =====================
+Classes                                   2, one stream each          8, four streams each
+Headers sent in one run                   3 in class 0, 2 in class 1  unbounded
+Header address                            2 values                    35 bits
+Header and data credit limits             1 and 1                     up to 127
+Slots in a sector, flit and beat          2, 6 and 2                  4, 40 and 4
+Headers-only slots                        0 and 5                     0 and 39
+Committed slots the packer holds          8                           26
+Core resets and compression toggles       1 and 2 in a run            any
+========================================  ==========================  =====================
+
+It checks the following.
+
+* Every decoded header is the next one of its class, and once all traffic has drained, every
+  header sent since the last reset has arrived.
+* A slot read as data is a data slot and holds the next quarter of the beat of the first
+  listed header (DR-1). A slot read as headers holds no data.
+* A short header, expanded with the partner's context, gives the address it was sent with,
+  with compression toggled at any time and across a core reset (DR-8).
+* The flit header and CRC fields are empty, no long header runs past the places of its slot,
+  and every sector carries a header or a data byte.
+* The partner never holds more headers or beats of a class than its credit limit.
+* Every state can drain. Headers, resets and toggles are bounded in a run, so every run ends
+  either drained, where the next run starts, or in a state with no enabled rule, which
+  rumur reports as a deadlock.
+
+The run covers 16,936,937 states in about 100 s with no error.
+
+The model leaves out tags (a header matches on its address alone), more than one stream for
+each class, the pairing of beats with headers at ingress and the buffer index lists (a beat is
+named by its header), the timing of the sector handshake (a sector leaves in one step), more
+than one reset in a run, and the register ring.
+
+Pipeline model
+--------------
+
+The model holds, for each queue, a head register (empty, refilling after a grant, or a short
+or long read or write), the new flag and the deficit, with every weight 1, and the rotation
+pointer. The grant stage keeps the position as places counted from the first sector not yet
+accepted, so the admission count is the position rounded up to whole slots. The read queue
+holds the beats owed in grant order. R and S registers carry each group's header slot and
+any null padding, the shifter keeps the end of what it has written, and the output holds the
+sector register and a one-sector skid. Each edge takes nondeterministic inputs:
+``sector_ready``, the next head of classes 0 and 1, and a header arriving at the empty class 2
+queue, whose latency is tracked.
+
+In each cycle the model does the following, all from registered state.
+
+#. The read port reads the oldest owed beat, which reaches the shifter in the next cycle.
+#. G grants only when no beat is owed after this cycle's read. It offers new queues first,
+   then the others, each in rotation after the last queue granted, and adds each eligible head
+   while the group stays within ``GRANTS`` headers, two beats, the slot rules and the limit.
+#. G closes the partial sector with nulls when the rule below allows.
+#. O loads the first complete sector into the sector register, or into the skid when the
+   register is held.
+#. S writes the beat read in the previous cycle and the header slot and padding of the group
+   granted two cycles before, in stream order.
+
+While the skid holds a sector, G, the read port, S and O hold. The queue heads and ingress go
+on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 32 12 8
+
+   * - Run
+     - Size
+     - Traffic
+     - States
+     - Time
+   * - ``pipeline_mixed``
+     - sector 2 slots, flit 3 sectors, beat 2 slots, limit 14, window 5
+     - any heads in classes 0 and 1, pauses of ``sector_ready``
+     - 2,161,755
+     - 65 s
+   * - ``pipeline_latency``
+     - as above
+     - as above, reads arriving at class 2, no pauses
+     - 1,276,781
+     - 115 s
+   * - ``pipeline_full``
+     - sector 4 slots, flit 10 sectors, beat 4 slots, limit 26, window 4
+     - writes always at both heads, any header arriving at class 2, pauses while none is
+       under way
+     - 291,389
+     - 10 s
+
+The checks are these.
+
+* Rate (DR-1). After 32 edges (64 at full size) in which both classes 0 and 1 hold writes and
+  ``sector_ready`` is high, a sector leaves in every cycle and none is closed with nulls
+  (DR-5).
+* Order. Every write of the shifter starts where the stream written so far ends, so a group's
+  headers never reach the stream ahead of an earlier group's beats, and no padding gets ahead
+  of a beat.
+* Window. No write ends more than ``WINDOW_SECTORS`` sectors past the first sector not yet
+  loaded into the sector register or skid, and the skid is never overwritten.
+* Latency (DR-2). A header accepted at an empty queue shows at the sector outputs no later
+  than the 10th cycle after the accepting edge, when ``sector_ready`` stays high and no other
+  queue is marked new while it waits.
+
+The model leaves out credits (a class without credits looks like an empty head), the
+compression decision (short and long are free choices), weights above 1, and the content of
+the stream, which the message model checks. With three classes the ``GRANTS`` limit never
+binds. The reduced size has a headers-only pair in every three sectors, which makes a write's
+footprint at a flit boundary 2.5 sectors against 1.75 at full size, so a write arriving at an
+empty queue is checked for latency at full size only, under write backlog.
+
+Findings
+--------
+
+Each finding below has a short trace, written at full size where the model ran at that size.
+Cycle *n* is counted from the edge that accepted the header under test, as in the
+specification.
+
+Stream rules
+~~~~~~~~~~~~
+
+* **Long header over the CRC field.** Read literally, "never starts at a slot's last place"
+  lets a long header start at place 2 of flit slot 39, where its second word lands on the CRC
+  field (``stream_fault_4``). Trace: a long header fills places 0 and 1 of slot 39 and the
+  next header of the group is long. It must leave place 2 null and start at place 1 of the next
+  flit's slot 0.
+* **Data group and a headers-only slot.** A data group that does not fit in the rest of its
+  slot "starts the next slot", but slot 39 and slot 0 offer only three places, and two long
+  headers need four. Trace: three short headers take places 0 to 2 of slot 38, then a long
+  read and a long write are granted together. Slot 38's last place, slot 39 and the next
+  flit's slot 0 must carry nulls, with the headers in slot 1 and the beats from slot 2.
+  ``stream_fault_5`` starts such a group in the next slot without checking its room and fails
+  at once.
+* **Partner state at a link reset.** Clearing only the contexts is not enough
+  (``stream_fault_6``). Trace: a read and a write are granted together, the sector with both
+  headers leaves, and the core is reset before the sector with the beat. After the link reset
+  the next read header lands in a slot that the partner, still owing the beat, reads as data.
+  The partner must also clear its list of owed beats and the beat in flight, and restart its
+  flit count.
+* **Full credits returned during the reset.** ``credit_return`` is ignored while the core is
+  in reset, so full credits that arrive then are lost, and the packer never grants again
+  (``stream_fault_7``, a deadlock). Trace: core reset, the partner takes the link reset and
+  returns its full credits, they arrive before ``rst_n`` is released, and the next header of
+  any class never leaves.
+* **Credits returned before the link reset.** A credit in flight when the reset ends is
+  counted on top of the full credits (``stream_fault_8``). Trace: with a header credit limit
+  of 1, a class 0 header sits in the partner's buffer. The core is reset and released, the
+  partner frees that header and its credit arrives, and the packer grants a new class 0 header
+  with it. The partner then takes the link reset, empties its buffer and returns one credit,
+  the packer grants again, and the partner receives two headers against one buffer.
+* **Contexts and compression.** A packer that updates a context only while compression is
+  enabled sends a short header that the partner expands wrongly (``stream_fault_3``). Trace:
+  header A at address *x* is sent with compression enabled, compression is disabled, B at
+  *x*\ +1 is sent long, compression is enabled, and C at *x*\ +1 again must be sent long,
+  because it does not follow B.
+
+Pipeline rules
+~~~~~~~~~~~~~~
+
+* **Closing only when next to leave misses the bound.** If a partial sector may be closed
+  only once every sector ahead of it has been accepted, it waits four cycles after the sector
+  ahead leaves (``pipeline_fault_5``, and a full-size run of 2,588,366 states). Trace: two
+  short writes are accepted at empty classes 0 and 1 one edge before a short read at an empty
+  class 2. The writes are granted together in cycle 1 (headers in flit slot 0, beats in slots
+  1 to 8), the read waits for the second beat read and is granted in cycle 3 into slot 9.
+  Sectors 0 and 1 show in cycles 5 and 6, sector 2 is closed in cycle 7 and shows in cycle 11.
+  With the rule below it is closed in cycle 3 and shows in cycle 7.
+* **Padding ahead of a beat.** Closing early exposed a second hazard. Trace: two short writes
+  granted in cycle 1 leave sector 2 partial, and closing it in the same cycle sends its
+  padding to the shifter in cycle 3, while the second beat arrives only in cycle 4. The close
+  must wait until at most one granted beat is still to be read.
+* **Deficit reload held back by a new queue.** A new queue keeps its deficit, so while it is
+  waiting the reload of exhausted queues does not happen (``pipeline_fault_6``). Trace: two
+  classes backlogged with writes, weight 1, both deficits spent, a read arrives at an empty
+  third queue. In its grant cycle only the read is granted, one slot instead of nine, and with
+  the limit at 26 the stream runs down to four sectors, so the next partial sector is closed
+  with nulls. With that reload rule the limit would have to be 27.
+* **A new write passed by reads.** Header-only heads may pass a data-carrying head that does
+  not fit, and a new write that waits for room is passed every cycle by reads of other queues,
+  which take the room as it frees (``pipeline_fault_4``). Trace at the reduced size: a long
+  write arrives at empty class 2 while classes 0 and 1 send reads each cycle, and the write is
+  granted six cycles late. Nothing may be granted after a new queue whose head does not fit.
+* **Several new queues at once.** New queues go ahead in rotation, so the last of several new
+  writes waits for room behind the others. With writes arriving at empty queues as fast as
+  the data channel allows, the demand exceeds one sector a cycle and no bound holds. The bound
+  can only be claimed for a header whose queue is the only new one while it waits.
+* **Window.** The region written by the shifter and not yet loaded reaches four sectors at
+  full size (five at the reduced size) with only the stalls of the specification. A full-size
+  run with free traffic and a three-sector window fails at once (6,373 states). Trace:
+  ``sector_ready`` low from reset, a read and a write granted in each of cycles 1 to 3, the
+  register and skid hold sectors 0 and 1, and the third write's beat ends 13 slots past the
+  start of sector 2. The same run with a four-sector window passes (10,911,263 states in
+  342 s, run outside ``make model`` because of its time).
+
+The admission limit
+~~~~~~~~~~~~~~~~~~~
+
+At full size under write backlog, with a header arriving at an empty queue, 26 slots keep a
+sector leaving every cycle with no null closing, and 25 do not (``pipeline_limit_25``). At
+the reduced size the limit is 14, and 13 fails (``pipeline_limit_13``). Both sizes follow the
+derivation in the specification,
+
+*L* = 4 *S* + (1 + 2 *B*) + 1
+
+where *S* is the slots in a sector and *B* the slots in a beat. Four sectors cover the four
+cycles from G to the sector outputs, one header slot and two beats make the largest group
+without a headers-only slot, and one slot is for padding. That gives 26 for *S* = *B* = 4 and
+14 for *S* = *B* = 2, so the specification's 26 stands.
+A group that crosses a flit boundary is two slots larger. Both runs include such groups, and
+they do not starve the output.
+
+With 26 slots, the latency of a header accepted at an empty queue while the other classes are
+backlogged with writes is at most 8 cycles at full size (bound 8 holds, 7 fails). With any
+traffic in the other classes a read header takes at most 9 cycles at full size (bound 9 holds
+in 3,789,323 states and 464 s, too long for ``make model``, and 8 fails) and at most 10 at
+the reduced size. In the 9-cycle case a write group's last sector is closed in cycle 3, while
+the read waits for the group's second beat read, and the read then starts a sector of its own
+in cycle 4, five sectors back.
+
+Rules we settled
+----------------
+
+These decisions were needed to write the models, and the RTL and the testbench should follow
+them.
+
+* A long header never starts at the last place that its slot offers to headers, which is
+  place 2 in flit slot 39.
+* A data group that does not fit in the rest of its slot passes over any headers-only slot
+  too small for it, and those slots carry nulls.
+* G grants only when no beat is owed after this cycle's read, so with two-beat groups it
+  grants every second cycle.
+* The admission count runs from the first sector not yet accepted to the end of the group's
+  last beat, with padding and skipped headers-only slots included and a partly used slot
+  counted whole. G compares the registered count, which does not yet reflect an acceptance in
+  the same cycle.
+* G closes the partial sector with nulls, after this cycle's grant, when at most four sectors
+  stand ahead of it (counting the sector register and skid) and at most one granted beat is
+  still to be read. Under sustained backlog this never happens.
+* A new queue's first grant leaves its deficit unchanged. The reload happens when no queue
+  that is present, has credits and is not new has any deficit left. Nothing is granted after
+  a new queue whose head does not fit.
+* While the skid holds a sector, G, the read port, S and O hold, and ingress goes on.
+* The shifter window, counted from the first sector not yet loaded into the sector register
+  or skid, spans four sectors, one more than the implementation plan has.
+* The latency is counted from the accepting edge to the first cycle in which the header's
+  sector shows at the outputs.
+
+Test cases
+----------
+
+Each counterexample gives one directed case for the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - Long header at slot 39
+     - Header-only traffic of long headers, arranged so that one ends at place 1 of flit
+       slot 39.
+     - Place 2 of slot 39 null, the next header at place 1 of slot 0, CRC field zero.
+   * - Data group at a flit boundary
+     - Three short headers end at place 2 of slot 38, then a long read and a long write in one
+       group.
+     - Slots 38 (place 3), 39 and 0 null, headers in slot 1, beats from slot 2.
+   * - Reset between header and beat
+     - Core reset after the sector with a write header has left and before the sector with
+       its beat.
+     - The partner model drops the owed beat at the link reset, and the first header after
+       the reset decodes as a header.
+   * - Credits during reset
+     - Core reset, with the partner returning credits while ``rst_n`` is low and its full
+       credits after release.
+     - Credits seen during reset are ignored, traffic resumes on the full credits, and no
+       class is sent more than its limit.
+   * - Compression toggled
+     - A at *x* with compression on, off, B at *x*\ +1, on, C at *x*\ +1, one stream.
+     - C sent long and decoded to *x*\ +1.
+   * - Close after two writes
+     - Two short writes at empty queues one edge before a short read at an empty queue,
+       ``sector_ready`` high.
+     - The read shows by cycle 7 (cycle 11 under the closing rule as written).
+   * - New read under backlog
+     - Two or more classes backlogged with writes at weight 1, a read at an empty queue.
+     - The read shows within 8 cycles. After the first 64 cycles no sector is closed with
+       nulls, so nulls appear only in the rest of a header slot and in skipped headers-only
+       slots.
+   * - New write behind reads
+     - Classes 0 to 3 backlogged with writes, classes 4 to 6 with long reads, a write at
+       empty class 7.
+     - The write header shows within 10 cycles.
+   * - Ready low from the start
+     - ``sector_ready`` low for ten cycles while reads and writes arrive, then high.
+     - Every sector leaves once and in order, and all beats pair with their headers.
