@@ -663,6 +663,27 @@ module grant_arbiter
     end
   end
 
+  logic [POSITIONS-1:0][4:0] header_place;
+
+  always_comb begin
+    for (int position = 0; position < POSITIONS; position++) begin
+      logic [4:0] place;
+      place = item_cursor[position];
+      if (item_data_group) begin
+        place = data_start + 5'(prefix_places[position]);
+      end else if (item_long[position]) begin
+        if (item_last_sector && (place == 5'd14 || place == 5'd15)) begin
+          place = 5'd17;
+        end else if (place[1:0] == 2'd3) begin
+          place = place + 5'd1;
+        end
+      end else if (item_last_sector && place == 5'd15) begin
+        place = 5'd17;
+      end
+      header_place[position] = place + {item_header_shift, 4'd0};
+    end
+  end
+
   always_comb begin
     slot_valid = '0;
     slot_queue = '0;
@@ -670,24 +691,11 @@ module grant_arbiter
     slot_place = '0;
     for (int grant = 0; grant < GRANTS; grant++) begin
       for (int position = 0; position < POSITIONS; position++) begin
-        logic [4:0] place;
-        place = item_cursor[position];
         if (item_group && item_chosen[position] && prefix_count[position] == 3'(grant)) begin
-          if (item_data_group) begin
-            place = data_start + 5'(prefix_places[position]);
-          end else if (item_long[position]) begin
-            if (item_last_sector && (place == 5'd14 || place == 5'd15)) begin
-              place = 5'd17;
-            end else if (place[1:0] == 2'd3) begin
-              place = place + 5'd1;
-            end
-          end else if (item_last_sector && place == 5'd15) begin
-            place = 5'd17;
-          end
           slot_valid[grant] = 1'b1;
           slot_queue[grant] = position_queue(position, item_rotation, item_newcomer);
           slot_long[grant]  = item_long[position];
-          slot_place[grant] = place + {item_header_shift, 4'd0};
+          slot_place[grant] = header_place[position];
         end
       end
     end

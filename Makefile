@@ -1,0 +1,5 @@
+.DEFAULT_GOAL := place
+
+include flow/flow.mk
+-include model/model.mk tb/tb.mk
+include tests/ci.mk

@@ -1,0 +1,103 @@
+FLOW_DIR ?= build/flow
+DESIGN_JSON ?= design.json
+THREADS ?= 4
+EFFORT ?= full
+$(if $(filter-out full quick,$(EFFORT)),$(error EFFORT must be full or quick))
+
+PLACED_ODB := $(FLOW_DIR)/3_2_place.odb
+HASH_DIR := $(FLOW_DIR)/hash
+LOG_DIR := $(FLOW_DIR)/logs
+REPORT_DIR := $(FLOW_DIR)/reports
+STAGE_ENV := FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) EFFORT=$(EFFORT)
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+
+# SOURCES
+DESIGN_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(wildcard rtl/*.sv))
+
+# CONTENT HASHES
+# A stage reruns only when the content of one of its inputs changes: each input
+# has a hash file that is rewritten only when the hash differs.
+hashes = $(addprefix $(HASH_DIR)/,$(addsuffix .sha256,$(1)))
+
+$(HASH_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+# Make variables that change results are inputs as well.
+$(HASH_DIR)/%.var: FORCE
+	@mkdir -p $(@D)
+	@echo "$($*)" | cmp -s - $@ || echo "$($*)" > $@
+
+FORCE:
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# Each stage logs to its own file, prints the log's end on failure and records its wall time.
+define run_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "$(1): running"
+	@start=$$(date +%s); \
+	$(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(1).log; echo "$(1): FAILED"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(REPORT_DIR)/time_$(1).txt; \
+	cat $(REPORT_DIR)/time_$(1).txt
+endef
+
+COMMON := flow/settings.tcl flow/open.tcl constraints/flit_packer.func.sdc
+ROAD_INPUTS = $(call hashes,$(COMMON) $(1)) $(HASH_DIR)/THREADS.var
+
+# STAGES
+$(FLOW_DIR)/1_synth.v: $(call hashes,$(DESIGN_FILES) flow/synth.tcl flow/settings.tcl flow/abc.script) \
+		$(if $(wildcard $(DESIGN_JSON)),$(call hashes,$(DESIGN_JSON)))
+	@test -n "$(DESIGN_FILES)" || { echo "synth: no RTL sources"; exit 1; }
+	$(call run_stage,1_synth,$(STAGE_ENV) FLOW_FILES="$(DESIGN_FILES)" yosys -c flow/synth.tcl)
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(call ROAD_INPUTS,flow/floorplan.tcl $(FLOW_DIR)/1_synth.v)
+	$(call run_stage,2_1_floorplan,$(STAGE_ENV) $(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW_DIR)/2_2_pdn.odb: $(call ROAD_INPUTS,flow/pdn.tcl $(FLOW_DIR)/2_1_floorplan.odb)
+	$(call run_stage,2_2_pdn,$(STAGE_ENV) $(OPENROAD) flow/pdn.tcl)
+
+$(FLOW_DIR)/2_3_scan.odb: $(call ROAD_INPUTS,flow/scan_swap.tcl $(FLOW_DIR)/2_2_pdn.odb)
+	$(call run_stage,2_3_scan,$(STAGE_ENV) $(OPENROAD) flow/scan_swap.tcl)
+
+$(FLOW_DIR)/3_1_global_place.odb: $(call ROAD_INPUTS,flow/global_place.tcl $(FLOW_DIR)/2_3_scan.odb) $(HASH_DIR)/EFFORT.var
+	$(call run_stage,3_1_global_place,$(STAGE_ENV) $(OPENROAD) flow/global_place.tcl)
+
+$(FLOW_DIR)/3_2_place.odb: $(call ROAD_INPUTS,flow/detail_place.tcl $(FLOW_DIR)/3_1_global_place.odb) $(HASH_DIR)/EFFORT.var
+	$(call run_stage,3_2_place,$(STAGE_ENV) $(OPENROAD) flow/detail_place.tcl)
+
+# The picture needs a display, so it runs under Xvfb.
+$(REPORT_DIR)/place.png: $(call hashes,flow/image.tcl $(FLOW_DIR)/3_2_place.odb)
+	$(call run_stage,image,$(STAGE_ENV) xvfb-run -a $(OPENROAD) flow/image.tcl)
+
+$(FLOW_DIR)/synth_units.done: $(call hashes,$(DESIGN_FILES) flow/synth.tcl flow/settings.tcl flow/abc.script)
+	$(call run_stage,synth_units,$(STAGE_ENV) SYNTH_HIERARCHICAL=1 FLOW_FILES="$(DESIGN_FILES)" yosys -c flow/synth.tcl)
+	@touch $@
+
+# TARGETS
+.PHONY: synth synth-units floorplan pdn scan global-place place image floorplan-check floorplan-check-test ci-flow flow-clean
+
+synth: $(FLOW_DIR)/1_synth.v
+synth-units: $(FLOW_DIR)/synth_units.done
+floorplan: $(FLOW_DIR)/2_1_floorplan.odb
+pdn: $(FLOW_DIR)/2_2_pdn.odb
+scan: $(FLOW_DIR)/2_3_scan.odb
+global-place: $(FLOW_DIR)/3_1_global_place.odb
+place: $(PLACED_ODB)
+image: $(REPORT_DIR)/place.png
+
+floorplan-check: $(PLACED_ODB)
+	$(STAGE_ENV) FLOORPLAN_DB=$(PLACED_ODB) $(OPENROAD) scripts/floorplan_check.tcl
+
+floorplan-check-test: $(PLACED_ODB)
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) bash tests/floorplan_check_bad.sh
+
+# CI places at quick effort to stay within its time.
+ci-flow:
+	$(MAKE) EFFORT=quick place image floorplan-check floorplan-check-test
+	@cat $(REPORT_DIR)/time_[1-9]*.txt $(REPORT_DIR)/time_image.txt
+
+flow-clean:
+	rm -rf $(FLOW_DIR)

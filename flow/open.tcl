@@ -1,0 +1,119 @@
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+set out_dir $::env(FLOW_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+suppress_message STA 1212
+
+# CORNERS
+# Placement works at the slow corner alone. A stage that needs hold sets
+# stage_corners to {ss ff} before it sources this file. The macro has a typical
+# view only, so every corner reads that.
+if {![info exists stage_corners]} {
+    set stage_corners {ss}
+}
+define_corners {*}$stage_corners
+foreach corner $stage_corners {
+    foreach lib [concat [cell_libs [string toupper $corner]] [list $macro_lib]] {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# A name in the constraints that matches nothing stops the run.
+proc read_constraints {file} {
+    rename ::sta::sta_warn ::sta::sta_warn_plain
+    proc ::sta::sta_warn {id message} {
+        if {[string match "*not found*" $message]} {
+            error "STA-$id $message"
+        }
+        ::sta::sta_warn_plain $id $message
+    }
+    set failed [catch {read_sdc $file} message]
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_plain ::sta::sta_warn
+    if {$failed} {
+        error "constraints $file: $message"
+    }
+}
+
+# An unconstrained endpoint or any other setup fault stops the run.
+proc require_clean_setup {} {
+    sta::redirect_string_begin
+    check_setup -verbose
+    set text [string trim [sta::redirect_string_end]]
+    if {$text ne ""} {
+        puts $text
+        error "check_setup found faults"
+    }
+    puts "check_setup: clean"
+}
+
+proc open_stage {odb} {
+    global out_dir rc_script dont_use_cells min_routing_layer max_routing_layer
+    read_db $out_dir/$odb
+    read_constraints constraints/flit_packer.func.sdc
+    source $rc_script
+    set_dont_use [get_lib_cells $dont_use_cells]
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+}
+
+# Macros must be fixed, inside the core, on the site grid in x, on the M4 track
+# grid in y (their pins are M4), and clear of each other.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set boxes {}
+    set faults 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            puts "macro $name is not fixed"
+            incr faults
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "macro $name lies outside the core"
+            incr faults
+        }
+        if {([$box xMin] - [$core xMin]) % $site_width != 0 || [$box yMin] % 48 != 0} {
+            puts "macro $name is off grid at [$box xMin] [$box yMin]"
+            incr faults
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                puts "macro $name overlaps $other"
+                incr faults
+            }
+        }
+        lappend boxes $name $box
+    }
+    if {$faults} {
+        error "$faults macro faults"
+    }
+    puts "macros: [expr {[llength $boxes] / 2}] legal"
+}
+
+# Every supply pin of every instance must sit on its own supply net.
+proc check_supplies {} {
+    set faults 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne $expected} {
+                if {[incr faults] <= 10} {
+                    puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+                }
+            }
+        }
+    }
+    if {$faults} {
+        error "$faults supply pins unconnected"
+    }
+    puts "supplies: every supply pin connected"
+}

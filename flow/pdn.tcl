@@ -1,0 +1,50 @@
+source flow/open.tcl
+read_db $out_dir/2_1_floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M7 stays free for signals, and M8 runs the same way as M6, so M8 is reached from
+# the M5 straps through stacked vias. Its straps lie in the gaps between M6 straps
+# to keep clear of those stacks. The cut pitch keeps the V5 to V8 arrays at the
+# deck's spacing.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $grid_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width \
+    -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -pitch $top_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width \
+    -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -pitch $top_strap_pitch -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MACRO GRID
+# Each macro draws about 6 mW with its clock energy, so it gets its own M5 straps,
+# at least two of each net, wide enough for multi-cut V4 and V5 arrays.
+define_pdn_grid -name macro -voltage_domains CORE -macro -cells $macro_master \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+add_pdn_stripe -grid macro -layer M5 -width 0.216 \
+    -spacing [expr {$macro_strap_pitch / 2 - 0.216}] -pitch $macro_strap_pitch -offset 0.5
+add_pdn_connect -grid macro -layers {M4 M5}
+add_pdn_connect -grid macro -layers {M5 M6}
+
+pdngen
+
+# CHECKS
+# M8 and M9 carry no resistance in the kit's RC set, which stops the grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out_dir/2_2_pdn.odb
