@@ -12,4 +12,4 @@ foreach name {VDD VSS} {
         }
     }
 }
-save_image -resolution 0.15 $::env(FLOW_DIR)/reports/place.png
+save_image -resolution 0.22 $::env(FLOW_DIR)/reports/place.png
