@@ -134,6 +134,7 @@ module flit_packer_tb;
   // TRAFFIC PROFILE
   int  mix [4];                         // read, write, read response, write response
   bit  class_on [8];
+  int  class_opcode [8];                // -1 takes the mix
   bit  round_robin = 0;
   int  same_class_percent = 2;
   int  empty_lane_percent = 3;
@@ -146,7 +147,10 @@ module flit_packer_tb;
 
   task automatic profile(int read, int write, int read_response, int write_response);
     mix = '{read, write, read_response, write_response};
-    for (int c = 0; c < 8; c++) class_on[c] = 1;
+    for (int c = 0; c < 8; c++) begin
+      class_on[c] = 1;
+      class_opcode[c] = -1;
+    end
     round_robin = 0;
     same_class_percent = 2;
     empty_lane_percent = 3;
@@ -183,6 +187,10 @@ module flit_packer_tb;
     stream_address[index] = address;
     stream_tag[index] = tag;
     return {address, tag, 6'($urandom), 2'(stream), 3'(cls), opcode, 2'b00};
+  endfunction
+
+  function automatic logic [63:0] header_at(int cls, int stream, logic [3:0] opcode, logic [34:0] address, logic [11:0] tag);
+    return {address, tag, 6'h0, 2'(stream), 3'(cls), opcode, 2'b00};
   endfunction
 
   // Each quarter names its header, so that a misplaced beat can be traced.
@@ -228,16 +236,28 @@ module flit_packer_tb;
     return choices[$urandom_range(choices.size() - 1, 0)];
   endfunction
 
+  int          probe_request = -1;      // class of a lone header to plan next
+  logic [3:0]  probe_opcode;
+
+  function automatic logic [3:0] class_pick_opcode(int cls);
+    return (class_opcode[cls] >= 0) ? 4'(class_opcode[cls]) : pick_opcode();
+  endfunction
+
   task automatic plan_random();
     int first = pick_class(-1);
     int second;
     logic [63:0] lane0;
     logic [63:0] lane1;
 
+    if (probe_request >= 0) begin
+      plan(make_header(probe_request, probe_opcode), 64'h0);
+      probe_request = -1;
+      return;
+    end
     if (first < 0) return;
     second = ($urandom_range(99, 0) < same_class_percent) ? first : pick_class(first);
-    lane0 = make_header(first, pick_opcode());
-    lane1 = (second < 0) ? 64'h0 : make_header(second, pick_opcode());
+    lane0 = make_header(first, class_pick_opcode(first));
+    lane1 = (second < 0) ? 64'h0 : make_header(second, class_pick_opcode(second));
     if ($urandom_range(99, 0) < empty_lane_percent) begin
       if ($urandom_range(1, 0) == 0) lane0 = 64'h0;
       else lane1 = 64'h0;
@@ -329,9 +349,13 @@ module flit_packer_tb;
   int pause_max = 3;
   int long_pause_permille = 0;
   int pause_left;
+  bit ready_forced = 0;
+  bit ready_value;
 
   always @(posedge clk) begin
-    if (pause_left > 0) begin
+    if (ready_forced) begin
+      sector_ready <= ready_value;
+    end else if (pause_left > 0) begin
       pause_left--;
       sector_ready <= 1'b0;
     end else if ($urandom_range(999, 0) < long_pause_permille) begin
@@ -555,6 +579,29 @@ module flit_packer_tb;
     for (int c = 0; c < 8; c++) receiver.hold[c] = value;
   endtask
 
+  // A lone header at an empty class, planned next among the generator's traffic
+  task automatic probe(int cls, logic [3:0] opcode, int limit = 400);
+    int count = receiver.probe_count;
+    int waited = 0;
+    receiver.probe_class = cls;
+    probe_opcode = opcode;
+    probe_request = cls;
+    while (receiver.probe_count == count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (receiver.probe_count == count) fail($sformatf("probe of class %0d never left", cls));
+  endtask
+
+  // One accepting edge of the sector port, with sector_ready forced low around it.
+  task automatic accept_one_sector();
+    skew();
+    ready_value = 1;
+    skew();
+    ready_value = 0;
+    run(2);
+  endtask
+
   // TESTS
   task automatic test_workload();
     real rate;
@@ -582,6 +629,28 @@ module flit_packer_tb;
       if (receiver.last_latency != 6)
         fail($sformatf("a lone read with nothing ahead reached the outputs after %0d cycles, not 6", receiver.last_latency));
       run(20);
+    end
+
+    // Two short writes at empty classes 0 and 1, then a short read at empty class 2 on
+    // the next edge. The writes leave sector 2 partial, and it must be closed early
+    // enough for the read to show by cycle 7, but not ahead of the second beat.
+    plan(header_at(0, 0, WRITE, 35'h100, 12'h010), header_at(1, 0, WRITE, 35'h200, 12'h020));
+    plan(header_at(2, 0, READ, 35'h300, 12'h030), 64'h0);
+    align_to_flit();
+    begin
+      int seen = receiver.class_headers_out[2];
+      int shorts = receiver.short_out;
+      data_mode = 1;
+      plan(header_at(0, 0, WRITE, 35'h101, 12'h011), header_at(1, 0, WRITE, 35'h201, 12'h021));
+      plan(header_at(2, 0, READ, 35'h301, 12'h031), 64'h0);
+      while (receiver.class_headers_out[2] == seen) @(posedge clk);
+      $display("FIGURE read_after_two_writes_latency %0d", receiver.last_latency);
+      if (receiver.last_latency > 7)
+        fail($sformatf("a short read one edge behind two short writes reached the outputs after %0d cycles, over 7", receiver.last_latency));
+      wait_drained();
+      if (receiver.short_out - shorts != 3)
+        fail($sformatf("%0d of the two writes and the read were sent short, not 3", receiver.short_out - shorts));
+      data_mode = 0;
     end
 
     // Single reads at an empty class behind seven classes of backlogged writes, three
@@ -789,7 +858,18 @@ module flit_packer_tb;
   endtask
 
   task automatic test_ready_pause();
+    // Ready low from reset while reads and writes arrive, so that the window fills
+    ready_value = 0;
+    ready_forced = 1;
     start();
+    profile(50, 50, 0, 0);
+    generating = 1;
+    run(10);
+    ready_forced = 0;
+    run(40);
+    generating = 0;
+    wait_drained();
+
     pause_permille = 100;
     pause_max = 6;
     long_pause_permille = 4;
@@ -858,6 +938,22 @@ module flit_packer_tb;
     read_counters();
     wait_drained();
 
+    // A at x with compression on, B at x+1 with it off, C at x+1 again with it on. C
+    // does not follow B, so it must go long, and D at x+2 follows C and goes short.
+    plan(header_at(4, 1, READ, 35'h2_4680, 12'h100), 64'h0);
+    wait_drained();
+    set_compression(0);
+    plan(header_at(4, 1, READ, 35'h2_4681, 12'h101), 64'h0);
+    wait_drained();
+    set_compression(1);
+    base = receiver.short_out;
+    plan(header_at(4, 1, READ, 35'h2_4681, 12'h102), 64'h0);
+    wait_drained();
+    if (receiver.short_out != base) fail("a header at its stream's last address was sent short after compression came back on");
+    plan(header_at(4, 1, READ, 35'h2_4682, 12'h103), 64'h0);
+    wait_drained();
+    if (receiver.short_out != base + 1) fail("the header after the one sent long was not sent short");
+
     // Weights 1 to 8: shares of the first 288 headers of a backlog drain, eight rounds
     begin
       int counts [8];
@@ -901,6 +997,25 @@ module flit_packer_tb;
     int out;
 
     start();
+
+    // Core reset while the partner owes the last quarter of a write whose header has left
+    align_to_flit();
+    ready_value = 0;
+    ready_forced = 1;
+    plan(make_header(4, WRITE), 64'h0);
+    run(40);
+    accept_one_sector();
+    if (!receiver.beat_active) fail("the sector with the write header did not leave the beat owed");
+    out = receiver.cover_reset_owed;
+    core_reset(40);
+    ready_forced = 0;
+    if (receiver.cover_reset_owed != out + 1) fail("the link reset did not drop an owed beat");
+    receiver.compression = 1;
+    run(10);
+    plan(make_header(4, READ), make_header(5, WRITE));
+    plan(make_header(4, READ), 64'h0);
+    wait_drained();
+
     set_compression(0);
     configure(3, 4, 127, 1);
     run_ring(RELOAD_RING_CYCLES);
@@ -938,6 +1053,23 @@ module flit_packer_tb;
       receiver.hold[3] = 0;
       receiver.give(3, 31, 0);
     end
+    wait_drained();
+
+    // Full credits returned while rst_n is low must be ignored, so only the two
+    // returned after release are used
+    receiver.header_buffer[5] = 2;
+    receiver.delay_min = 300;
+    receiver.delay_max = 300;
+    receiver.reset_noise = 1;
+    core_reset(40);
+    receiver.reset_noise = 0;
+    run(10);
+    for (int i = 0; i < 6; i++) plan(make_header(5, READ), 64'h0);
+    run(150);
+    if (receiver.class_headers_out[5] != 2)
+      fail($sformatf("class 5 sent %0d headers after a reset on 2 header credits", receiver.class_headers_out[5]));
+    receiver.delay_min = 4;
+    receiver.delay_max = 40;
     wait_drained();
   endtask
 
@@ -1089,6 +1221,31 @@ module flit_packer_tb;
     while (receiver.total_sectors < sectors + 600) @(posedge clk);
     wait_drained();
 
+    // Mixed traffic of long headers only, for long headers at slot 39 and groups of two
+    // long headers that pass over slots 39 and 0
+    set_compression(0);
+    profile(40, 35, 10, 15);
+    sectors = receiver.total_sectors;
+    generating = 1;
+    while (receiver.total_sectors < sectors + 1000) @(posedge clk);
+    wait_drained();
+
+    // Reads and writes alone, until a pair of long headers has passed over slots 39 and 0
+    for (int round = 0; round < 4 && receiver.cover_group_past_flit_end == 0; round++) begin
+      profile(60 - 10 * round, 40 + 10 * round, 0, 0);
+      same_class_percent = 0;
+      empty_lane_percent = 0;
+      sectors = receiver.total_sectors;
+      generating = 1;
+      while (receiver.total_sectors < sectors + 800) @(posedge clk);
+      wait_drained();
+    end
+    set_compression(1);
+    $display("long headers at slot 39 followed by one at slot 0 place 1: %0d, data groups in slot 1 after null slots 39 and 0: %0d, of which after three places in slot 38: %0d",
+             receiver.cover_long_over_crc, receiver.cover_group_past_flit_end, receiver.cover_group_after_three);
+    if (receiver.cover_long_over_crc == 0) fail("no long header at slot 39 place 0 was followed by a long header at slot 0 place 1");
+    if (receiver.cover_group_past_flit_end == 0) fail("no data group of four places passed over null slots 39 and 0");
+
     if (receiver.cover_data_header_at_40 == 0) fail("no data header was placed at sector 9 offset 40");
     if (receiver.cover_header_at_48 == 0) fail("no header was placed at sector 9 offset 48");
     if (receiver.cover_run_on_flit == 0) fail("no header group ran on from sector 9 offset 48 into the next flit");
@@ -1180,6 +1337,64 @@ module flit_packer_tb;
     $display("FIGURE write_sector_rate %0.3f", rate);
     $display("FIGURE write_sector_fill %0.3f", fill);
     wait_drained();
+
+    // Reads at empty class 7 while classes 0 and 1 are backlogged with writes
+    profile(0, 100, 0, 0);
+    for (int c = 2; c < 8; c++) class_on[c] = 0;
+    data_mode = 1;
+    generating = 1;
+    run(300);
+    receiver.probe_latency_max = 0;
+    for (int i = 0; i < 8; i++) begin
+      run($urandom_range(50, 20));
+      probe(7, READ);
+    end
+    $display("FIGURE backlog_read_latency %0d", receiver.probe_latency_max);
+    if (receiver.probe_latency_max > 8)
+      fail($sformatf("a read at an empty class behind two classes of writes took %0d cycles, over 8", receiver.probe_latency_max));
+    wait_drained();
+
+    // Writes at empty class 7 while classes 0 to 3 hold writes and 4 to 6 long reads.
+    // The reads are queued first with the port stalled, so that those queues stay
+    // backlogged and none of them is marked new while a probe waits.
+    ready_value = 0;
+    ready_forced = 1;
+    random_address = 1;
+    begin
+      int accepted = receiver.headers_in;
+      for (int i = 0; i < 150; i++) plan(make_header(4 + i % 3, READ), make_header(4 + (i + 1) % 3, READ));
+      while (receiver.headers_in < accepted + 300) @(posedge clk);
+    end
+    profile(0, 100, 0, 0);
+    for (int c = 4; c < 8; c++) class_on[c] = 0;
+    data_mode = 1;
+    generating = 1;
+    run(100);
+    ready_forced = 0;
+    run(60);
+    receiver.probe_latency_max = 0;
+    for (int i = 0; i < 5; i++) begin
+      run($urandom_range(30, 15));
+      if (receiver.class_pending(4) < 10 || receiver.class_pending(5) < 10 || receiver.class_pending(6) < 10)
+        fail("the read backlog of classes 4 to 6 ran dry before the write probes ended");
+      probe(7, WRITE);
+    end
+    $display("FIGURE write_behind_reads_latency %0d", receiver.probe_latency_max);
+    if (receiver.probe_latency_max > 10)
+      fail($sformatf("a write at an empty class behind writes and long reads took %0d cycles, over 10", receiver.probe_latency_max));
+    random_address = 0;
+    wait_drained();
+    $display("FIGURE closings_under_backlog %0d", receiver.closed_under_backlog);
+  endtask
+
+  // The closing check must fire when every sector counts as backlogged.
+  task automatic test_closing_bad();
+    start();
+    receiver.check_closing = 1;
+    receiver.backlog_depth = 0;
+    receiver.closing_after = 0;
+    for (int i = 0; i < 4; i++) plan(make_header(i, READ), 64'h0);
+    wait_drained();
   endtask
 
   // MAIN
@@ -1203,6 +1418,7 @@ module flit_packer_tb;
       "reorder":       test_reorder();
       "mixed":         test_mixed();
       "writes":        test_writes();
+      "closing_bad":   test_closing_bad();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 

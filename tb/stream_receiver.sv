@@ -30,6 +30,9 @@ module stream_receiver (
   int compression = 1;                  // 0 off, 1 on, 2 either
   int relink_wait = 3;                  // edge after release that drives the full credits, taken at the fourth
   bit check_closing = 0;
+  int closing_after = 64;               // cycles of write backlog before no sector may be closed with nulls
+  int backlog_depth = 12;               // next headers of a class that must all be writes to count as backlog
+  bit reset_noise = 0;                  // return full credits on every edge while rst_n is low
   int check_rotation = 0;               // after this many headers, classes must follow 0 to 7 in turn
   int probe_class = -1;
   int report_limit = 20;
@@ -58,6 +61,12 @@ module stream_receiver (
   int          cover_header_at_48;       // header at sector 9 offset 48
   int          cover_run_on_flit;        // headers run from slot 39 into the next flit
   int          cover_two_beats_from_39;  // two data headers in slot 39
+  int          cover_long_over_crc;      // long at slot 39 place 0, next long at slot 0 place 1
+  int          cover_group_past_flit_end;  // four-place data group in slot 1 after null slots 39 and 0
+  int          cover_group_after_three;  // the same after three places used in slot 38
+  int          cover_reset_owed;         // link resets that dropped owed beats
+  int          backlog_run;
+  int          closed_under_backlog;
   longint      flits_out;
   longint      last_data_header_place;   // place count from the start of the first flit
   int          given_header [8];
@@ -83,10 +92,11 @@ module stream_receiver (
   bit           held_last;
   logic [3:0]   held_index;
   logic [511:0] held_data;
-  int           ready_run;
-  bit           previous_closed;
-  longint       previous_leave;
   bit           previous_run_into_next;
+  bit           three_in_38;
+  bit           long_before_crc;
+  bit           empty_39;
+  bit           empty_0;
   longint       header_free_at [8][$];
   longint       data_free_at [8][$];
   int           owe_header [8];
@@ -104,6 +114,13 @@ module stream_receiver (
   longint       appear_edge;
   int           slot_number;
   bit           header_at_48;
+  bit           slot_as_headers;
+  int           slot_used;
+  int           slot_nulls;
+  bit           slot_long_first;
+  bit           slot_null_last;
+  bit           slot_data_header;
+  bit           slot_closing;
 
   initial begin
     for (int c = 0; c < 8; c++) begin
@@ -147,13 +164,18 @@ module stream_receiver (
       class_headers_out[c] = 0;
     end
     for (int i = 0; i < 32; i++) context_valid[i] = 0;
+    if (owed.size() > 0 || beat_active) cover_reset_owed++;
     beats.delete();
     owed.delete();
     beat_active = 0;
     expect_index = 0;
     held_last = 0;
-    previous_closed = 0;
     previous_run_into_next = 0;
+    three_in_38 = 0;
+    long_before_crc = 0;
+    empty_39 = 0;
+    empty_0 = 0;
+    backlog_run = 0;
     sectors_out = 0;
     stall_cycles = 0;
     headers_out = 0;
@@ -283,11 +305,13 @@ module stream_receiver (
     logic [31:0] word;
     logic [63:0] header;
 
+    slot_as_headers = 1;
     while (place <= last) begin
       word = slot[32*place +: 32];
       case (word[1:0])
         2'b00: begin
           if (word != 32'h0) fail($sformatf("slot %0d place %0d: null place holds %h", slot_number, place, word));
+          if (place == last) slot_null_last = 1;
           nulls++;
           place++;
         end
@@ -301,6 +325,8 @@ module stream_receiver (
             header[16:0] = {word[16:2], 2'b01};
             take_header(header, 1, place);
             sector_places++;
+            slot_used++;
+            if (header[5]) slot_data_header = 1;
           end
           place++;
         end
@@ -310,6 +336,9 @@ module stream_receiver (
           end else begin
             take_header({slot[32*(place+1) +: 32], word}, 0, place);
             sector_places += 2;
+            slot_used += 2;
+            if (word[5]) slot_data_header = 1;
+            if (place == first) slot_long_first = 1;
           end
           place += 2;
         end
@@ -321,7 +350,9 @@ module stream_receiver (
     end
 
     sector_nulls += nulls;
+    slot_nulls = nulls;
     last_slot_null = (nulls == 4);
+    if (nulls == 4) slot_closing = 1;
     if (slot_number == 39 && owed.size() >= owed_before + 2) cover_two_beats_from_39++;
   endtask
 
@@ -374,6 +405,7 @@ module stream_receiver (
     sector_data_slots = 0;
     sector_nulls = 0;
     last_slot_null = 0;
+    slot_closing = 0;
 
     for (int m = 0; m < 4; m++) begin
       slot_number = 4 * int'(index) + m;
@@ -383,8 +415,14 @@ module stream_receiver (
       if (slot_number == 39 && slot[127:96] != 32'h0)
         fail($sformatf("CRC field is %h", slot[127:96]));
       last_slot_null = 0;
+      slot_as_headers = 0;
+      slot_used = 0;
+      slot_nulls = 0;
+      slot_long_first = 0;
+      slot_null_last = 0;
+      slot_data_header = 0;
+      skipped = beat_active || owed.size() > 0;
       if (slot_number == 0 || slot_number == 39) begin
-        skipped = beat_active || owed.size() > 0;
         headers_before = sector_headers;
         read_header_slot(slot);
         if (skipped && sector_headers != headers_before)
@@ -394,19 +432,34 @@ module stream_receiver (
       else
         read_header_slot(slot);
       if (slot_number == 0 && previous_run_into_next && sector_headers > 0) cover_run_on_flit++;
+
+      // Flit end patterns
+      if (slot_number == 38) three_in_38 = slot_as_headers && slot_used == 3 && slot_null_last;
+      if (slot_number == 39) begin
+        long_before_crc = !skipped && slot_long_first && slot_null_last;
+        empty_39 = !skipped && slot_nulls == 3;
+      end
+      if (slot_number == 0) begin
+        if (long_before_crc && slot_long_first) cover_long_over_crc++;
+        empty_0 = empty_39 && !skipped && slot_nulls == 3;
+      end
+      if (slot_number == 1 && empty_0 && slot_as_headers && slot_used == 4 && slot_data_header) begin
+        cover_group_past_flit_end++;
+        if (three_in_38) cover_group_after_three++;
+      end
     end
     previous_run_into_next = (index == 4'd9 && header_at_48 && !beat_active && owed.size() == 0);
 
     if (sector_headers == 0 && sector_data_slots == 0)
       fail($sformatf("sector %0d carries no header or data byte", index));
 
-    // A whole null slot at the end of a sector is closing padding. It is wrong when the
-    // next sector follows at once, full, with ready high all along, because its
-    // content was then granted before this sector was closed.
-    if (check_closing && previous_closed && previous_leave == edge_count - 1 && ready_run >= 8 && sector_nulls == 0)
-      fail($sformatf("sector before index %0d was closed with a null slot although the next sector was already full", index));
-    previous_closed = last_slot_null && index != 4'd9;
-    previous_leave = edge_count;
+    // Packing leaves nulls only in the rest of a header slot and in headers-only slots,
+    // so a whole null slot elsewhere is closing padding.
+    if (slot_closing && backlog_run >= closing_after) begin
+      closed_under_backlog++;
+      if (check_closing)
+        fail($sformatf("sector %0d was closed with nulls after %0d cycles of write backlog", index, backlog_run));
+    end
 
     filled = 4 * sector_places + 16 * sector_data_slots;
     if (index == 4'd0 || index == 4'd9) filled += 4;
@@ -415,6 +468,20 @@ module stream_receiver (
     total_sectors++;
     expect_index = (expect_index == 9) ? 0 : expect_index + 1;
   endtask
+
+  // WRITE BACKLOG
+  // Scoreboard entries include headers still in the packer's pipeline, so a class
+  // counts only when its next backlog_depth headers are all writes.
+  function automatic bit write_backlog();
+    int classes = 0;
+    bit writes;
+    for (int c = 0; c < 8; c++) begin
+      writes = expected[c].size() >= backlog_depth;
+      for (int i = 0; i < backlog_depth && writes; i++) writes = expected[c][i].header[5];
+      if (writes) classes++;
+    end
+    return classes >= 2;
+  endfunction
 
   // CREDITS
   task automatic return_credits();
@@ -475,7 +542,7 @@ module stream_receiver (
     if (!rst_n) begin
       if (fabric_header_ready || fabric_data_ready) fail("a fabric ready is high while rst_n is low");
       link_reset();
-      credit_return <= '0;
+      credit_return <= reset_noise ? {8{4'd15, 5'd31}} : '0;
       free_edge = edge_count;
     end else begin
       watch_fabric();
@@ -489,7 +556,7 @@ module stream_receiver (
       held_index = sector_index;
       held_data = sector_data;
       if (sector_valid && !sector_ready) stall_cycles++;
-      ready_run = sector_ready ? ready_run + 1 : 0;
+      backlog_run = (sector_ready && write_backlog()) ? backlog_run + 1 : 0;
 
       if (sector_valid && sector_ready) begin
         appear_edge = free_edge;

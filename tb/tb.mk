@@ -3,7 +3,7 @@ TB_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design
 TB_FILES := tb/kit_cells.sv model/fakeregfile_128x64.sv tb/stream_receiver.sv tb/ring_master.sv tb/flit_packer_tb.sv
 TB_OUT := build/tb/obj
 
-.PHONY: bench bench-runs xcheck xcheck-bad
+.PHONY: bench bench-runs bench-bad xcheck xcheck-bad
 
 $(TB_OUT)/sim: $(TB_RTL) $(TB_FILES) design.json
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
@@ -23,6 +23,15 @@ bench-runs: bench
 	  case "$$verdict" in "BENCH PASS") ;; *) failed=$$((failed + 1)) ;; esac; \
 	done < build/tb/runs.txt; \
 	[ $$failed -eq 0 ]
+
+# The closing check must fire when every sector counts as backlogged
+bench-bad: bench
+	@$(TB_OUT)/sim +test=closing_bad +period_ns=1.176 > build/tb/run.closing_bad.log 2>&1; \
+	if grep -q "^BENCH FAIL closing_bad: sector .* closed with nulls after" build/tb/run.closing_bad.log; then \
+	  echo "closing_bad: the closing check fails as it must"; \
+	else \
+	  echo "closing_bad: the closing check did not fire"; exit 1; \
+	fi
 
 # FOUR-STATE CHECK
 xcheck:
