@@ -17,15 +17,15 @@ clock by far (see below). The clock tree, routing and sign-off runs have not bee
 | Target (specification) | Goal | Measured | From |
 |---|---|---|---|
 | Core clock at SS, placed | 1,176 ps, WNS no worse than -59 ps at placement | WNS -983 ps, TNS -1,866 ns | place-1, RTL of commit fe93f5b |
-| Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 0.999 | bench `+test=workload` |
+| Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 0.999 | bench `+test=workload`, before its new latency case |
 | Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | bench `+test=header_rate` |
 | Headers granted, all queues backlogged | at least 4.0 a cycle | 4.007 | bench `+test=backlog` |
-| Latency, header at an empty queue | at most 10 cycles | 8 | bench `+test=workload` |
+| Latency, header at an empty queue | at most 10 cycles | 8; 11 for a read one edge behind two new writes (bound 7 by the corrected rule) | bench `+test=workload` |
 | Cells | about 50,000 planned, 100,000 ceiling | 91,892 synthesized, 100,972 placed with taps and repair | synth-1, place-1 |
 | Utilization of the placed scan netlist | 46% | 46.5% | place-1 |
 | Outline | about 1.3:1, wide east-west | 219.9 x 168.5 um core (1.305) | place-1 |
 | SLVT share | at most 25% of cells | 11.4% | synth-1 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | bench mutants |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 before the new cases; not judged now | bench mutants |
 | Setup and hold at SS and FF, IR drop, DRC, LVS | sign-off | not run | |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
@@ -33,16 +33,21 @@ The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 ## What is open
 
 - Placed timing: the worst path runs through 97 cells of the grant loop, against about 45
-  gate levels that fit the clock. The grant arbiter is being restructured (eligibility precomputed a cycle early, a
-  one-hot space check) before the clock tree and routing are started.
+  gate levels that fit the clock. The next step is to restructure the grant arbiter
+  (eligibility precomputed a cycle early, a one-hot space check) before the clock tree and
+  routing are started.
 - The four-state Icarus simulation (`make xcheck`) does not build: Icarus 13 rejects
   constructs in the core RTL.
-- The sector rate reads 0.999 against 1.0, and write-only traffic fills 84% of the sector
-  bytes, because most groups under write backlog carry one write.
-- The rules that the protocol models added to the specification (closing of partial sectors,
-  the deficit reload with new queues) are not yet all checked by the testbench.
+- The sector rate reads 0.999 against 1.0 in the last passing workload run, and write-only
+  traffic fills 84% of the sector bytes, because most groups under write backlog carry one
+  write.
+- The protocol models corrected the specification (closing of partial sectors, the deficit
+  reload with new queues, the partner's link-reset duties). The RTL does not yet follow the
+  corrected closing rule, so the `workload` run fails its latency case (cycle 11 against 7),
+  and the `flit_boundary` run fails because one of its new cases is not reached. Both stay in
+  as listed misses, and mutants cannot be judged until they pass.
 
-`signoff/pending` and `tb/pending` list each miss with its figure.
+`signoff/pending` lists each miss with its figure or cause.
 
 ## Building
 
