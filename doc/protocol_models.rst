@@ -279,7 +279,9 @@ them.
   the same cycle.
 * G closes the partial sector with nulls, after this cycle's grant, when at most four sectors
   stand ahead of it (counting the sector register and skid) and at most one granted beat is
-  still to be read. Under sustained backlog this never happens.
+  still to be read. Under sustained backlog this never happens. The RTL closes later, with at
+  most eight committed slots (two sectors) ahead, which the bench's closing check needed; the
+  pipeline model has not been run with that threshold.
 * A new queue's first grant leaves its deficit unchanged. The reload happens when no queue
   that is present, has credits and is not new has any deficit left. Nothing is granted after
   a new queue whose head does not fit.

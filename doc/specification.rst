@@ -165,9 +165,9 @@ The decoding rule allows more streams than the packer writes. The packer keeps t
   the group's last header the rest of its slot is nulls. Its beats then follow, in grant
   order, in the next slots that can take data.
 * A headers-only slot that a beat skips carries nulls.
-* A partial sector is closed with nulls, after the cycle's grant, once no more than four
-  sectors ahead of it are still to be accepted and at most one granted beat is still to be
-  read. It is never closed under sustained backlog. A sector always carries at least one
+* A partial sector is closed with nulls, after the cycle's grant, once no more than eight
+  committed slots (two sectors) ahead of it are still to be accepted and at most one granted
+  beat is still to be read. It is never closed under sustained backlog. A sector always carries at least one
   header or one data byte.
 * The flit's link layer fields are zero in every sector.
 

@@ -105,10 +105,14 @@ module flit_assembler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sector_valid <= 1'b0;
+      sector_index <= 4'd0;
       skid_valid   <= 1'b0;
     end else begin
       if (output_load) begin
         sector_valid <= skid_valid | emit;
+      end
+      if (output_load && (skid_valid || emit)) begin
+        sector_index <= skid_valid ? skid_index : flit_count;
       end
       skid_valid <= skid_valid_next;
     end
@@ -122,8 +126,7 @@ module flit_assembler
   );
 
   always_ff @(posedge output_clk) begin
-    sector_data  <= skid_valid ? skid_data : emitted;
-    sector_index <= skid_valid ? skid_index : flit_count;
+    sector_data <= skid_valid ? skid_data : emitted;
   end
 
   clock_gate u_skid_clock_gate (

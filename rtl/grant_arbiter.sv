@@ -36,10 +36,8 @@ module grant_arbiter
   output logic [1:0]             event_beats
 );
 
-  // Scan positions: the first new queue, then every queue in rotation with
-  // deficit, then, if that round ends within the cycle, the rest after a reload.
-  localparam int POSITIONS = 2 * QUEUES + 1;
-  localparam int RELOADED = QUEUES + 1;        // first position after the reload
+  // Scan positions: the first new queue, then every queue in rotation order
+  localparam int POSITIONS = QUEUES + 1;
   localparam int CURSORS = 32;                 // window places a header-only group can reach
 
   // STREAM POSITION AND ARBITER STATE
@@ -63,9 +61,8 @@ module grant_arbiter
   logic [QUEUES-1:0] credit_ok;
   logic [QUEUES-1:0] present;
   logic [QUEUES-1:0] has_deficit;
-  logic [QUEUES-1:0] last_unit;
   logic [QUEUES-1:0] send_long;
-  logic [QUEUES-1:0] round_member;      // may go before any reload in this cycle
+  logic [QUEUES-1:0] round_member;      // deficit left, new, or a reload in this cycle
   logic              reload;
   logic              grant_open;
 
@@ -74,7 +71,6 @@ module grant_arbiter
       credit_ok[queue]   = header_available[queue] & (~head_data[queue] | data_available[queue]);
       present[queue]     = head_valid[queue] & credit_ok[queue];
       has_deficit[queue] = deficit[queue] != 4'd0;
-      last_unit[queue]   = deficit[queue] == 4'd1;
       send_long[queue]   = ~(head_match[queue] & config_compress);
     end
   end
@@ -122,12 +118,9 @@ module grant_arbiter
       logic       open;
       queue = rotation + 3'(position);
       open = grant_open & present[queue] & ~newcomer[queue];
-      candidate_valid[1 + position]        = open & round_member[queue];
-      candidate_valid[RELOADED + position] = open & ~round_member[queue];
-      candidate_long[1 + position]         = send_long[queue];
-      candidate_long[RELOADED + position]  = send_long[queue];
-      candidate_data[1 + position]         = head_data[queue];
-      candidate_data[RELOADED + position]  = head_data[queue];
+      candidate_valid[1 + position] = open & round_member[queue];
+      candidate_long[1 + position]  = send_long[queue];
+      candidate_data[1 + position]  = head_data[queue];
     end
   end
 
@@ -260,28 +253,11 @@ module grant_arbiter
     assign scan_chosen[position] = |scan_take[position];
   end
 
-  // The queues after the reload count only when every queue that had deficit
-  // left spent its last unit before it
-  logic [RELOADED-1:0] holds_round;
-  logic                round_spent;
-
-  always_comb begin
-    holds_round[0] = |(newcomer & present & has_deficit) & ~(scan_chosen[0] & |(newcomer & last_unit));
-    for (int position = 0; position < QUEUES; position++) begin
-      logic [2:0] queue;
-      queue = rotation + 3'(position);
-      holds_round[1 + position] = present[queue] & has_deficit[queue] & ~newcomer[queue]
-                                & ~(scan_chosen[1 + position] & last_unit[queue]);
-    end
-  end
-
-  assign round_spent = ~|holds_round & ~reload;
-
-  logic [POSITIONS-1:0]     chosen_position;
+  logic [POSITIONS-1:0]      chosen_position;
   logic [GRANTS:0][2:0][5:0] final_state;
 
-  assign chosen_position = scan_chosen & {{QUEUES{round_spent}}, {RELOADED{1'b1}}};
-  assign final_state = round_spent ? scan_state[POSITIONS] : scan_state[RELOADED];
+  assign chosen_position = scan_chosen;
+  assign final_state = scan_state[POSITIONS];
 
   // Group shape after the last candidate
   logic [2:0] group_beats;      // one-hot: no beat, one, two
@@ -346,7 +322,7 @@ module grant_arbiter
     end
   end
 
-  assign cursor_end = round_spent ? cursor[POSITIONS] : cursor[RELOADED];
+  assign cursor_end = cursor[POSITIONS];
 
   // END OPTIONS
 
@@ -458,13 +434,7 @@ module grant_arbiter
   // GRANTS TO QUEUES
 
   function automatic logic [2:0] position_queue(input int position, input logic [2:0] start, input logic [2:0] first_new);
-    if (position == 0) begin
-      return first_new;
-    end else if (position < RELOADED) begin
-      return start + 3'(position - 1);
-    end else begin
-      return start + 3'(position - RELOADED);
-    end
+    return (position == 0) ? first_new : start + 3'(position - 1);
   endfunction
 
   logic [4:0] last_position;
@@ -493,7 +463,7 @@ module grant_arbiter
     for (int queue = 0; queue < QUEUES; queue++) begin
       logic [2:0] offset;
       offset = 3'(queue) - rotation;
-      granted[queue] |= chosen_position[1 + int'(offset)] | chosen_position[RELOADED + int'(offset)];
+      granted[queue] |= chosen_position[1 + int'(offset)];
     end
   end
 
@@ -528,13 +498,10 @@ module grant_arbiter
             end
           end
         end
-        // A round that ends within the cycle reloads before the queues after it
         for (int queue = 0; queue < QUEUES; queue++) begin
           logic [3:0] refill;
-          logic       taken;
-          refill = (reload | round_spent) ? config_weight[queue] : deficit[queue];
-          taken = round_spent ? chosen_position[RELOADED + int'(3'(3'(queue) - rotation))] : granted[queue];
-          deficit[queue] <= (taken && refill != 4'd0) ? refill - 4'd1 : refill;
+          refill = reload ? config_weight[queue] : deficit[queue];
+          deficit[queue] <= (granted[queue] && refill != 4'd0) ? refill - 4'd1 : refill;
         end
       end
     end
