@@ -17,15 +17,15 @@ clock by far (see below). The clock tree, routing and sign-off runs have not bee
 | Target (specification) | Goal | Measured | From |
 |---|---|---|---|
 | Core clock at SS, placed | 1,176 ps, WNS no worse than -59 ps at placement | WNS -983 ps, TNS -1,866 ns | place-1, RTL of commit fe93f5b |
-| Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 0.999 | bench `+test=workload`, before its new latency case |
-| Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | bench `+test=header_rate` |
-| Headers granted, all queues backlogged | at least 4.0 a cycle | 4.007 | bench `+test=backlog` |
-| Latency, header at an empty queue | at most 10 cycles | 8; 11 for a read one edge behind two new writes (bound 7 by the corrected rule) | bench `+test=workload` |
+| Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 0.993 | bench `+test=workload`, commit 2535ba8 |
+| Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | bench `+test=header_rate`, commit 2535ba8 |
+| Headers granted, all queues backlogged | at least 4.0 a cycle | 4.014 | bench `+test=backlog`, commit 2535ba8 |
+| Latency, header at an empty queue | at most 10 cycles | 8 (7 for a read one edge behind two new writes) | bench `+test=workload`, commit 2535ba8 |
 | Cells | about 50,000 planned, 100,000 ceiling | 91,892 synthesized, 100,972 placed with taps and repair | synth-1, place-1 |
 | Utilization of the placed scan netlist | 46% | 46.5% | place-1 |
 | Outline | about 1.3:1, wide east-west | 219.9 x 168.5 um core (1.305) | place-1 |
 | SLVT share | at most 25% of cells | 11.4% | synth-1 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 before the new cases; not judged now | bench mutants |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants, commit 2535ba8 |
 | Setup and hold at SS and FF, IR drop, DRC, LVS | sign-off | not run | |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
@@ -38,14 +38,14 @@ The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
   routing are started.
 - The four-state Icarus simulation (`make xcheck`) does not build: Icarus 13 rejects
   constructs in the core RTL.
-- The sector rate reads 0.999 against 1.0 in the last passing workload run, and write-only
+- The sector rate reads 0.993 against 1.0. Each deficit round ends with cycles that grant
+  one header, and no data group can follow a two-beat group in the next cycle. Write-only
   traffic fills 84% of the sector bytes, because most groups under write backlog carry one
   write.
-- The protocol models corrected the specification (closing of partial sectors, the deficit
-  reload with new queues, the partner's link-reset duties). The RTL does not yet follow the
-  corrected closing rule, so the `workload` run fails its latency case (cycle 11 against 7),
-  and the `flit_boundary` run fails because one of its new cases is not reached. Both stay in
-  as listed misses, and mutants cannot be judged until they pass.
+- Six mutants survive in the grant arbiter (stall-path sector bits, rotation details, the
+  space check) and wait for better tests.
+- The placement figures above come from the RTL of commit fe93f5b, before the grant
+  arbiter went back to a nine-position scan.
 
 `signoff/pending` lists each miss with its figure or cause.
 
