@@ -2,4 +2,5 @@
 
 include flow/flow.mk
 -include model/model.mk tb/tb.mk
+include tests/checks.mk
 include tests/ci.mk

@@ -34,8 +34,10 @@ bench-bad: bench
 	fi
 
 # FOUR-STATE CHECK
-xcheck:
-	sh tests/xcheck/run.sh
+XCHECK_NETLIST ?= $(FLOW_DIR)/1_synth.v
 
-xcheck-bad:
-	sh tests/xcheck/bad_input.sh
+xcheck: $(XCHECK_NETLIST)
+	sh tests/xcheck/run.sh $(XCHECK_NETLIST) build/checks/xcheck
+
+xcheck-bad: $(XCHECK_NETLIST)
+	sh tests/xcheck/bad_input.sh $(XCHECK_NETLIST) build/checks/xcheck_bad

@@ -2,7 +2,13 @@
 
 module xcheck_tb;
 
-  localparam int CYCLES = 400;
+  localparam int RESET_CYCLES = 48;      // core cycles, over five ring cycles
+  localparam int CHECK_FROM = 1;         // core cycles from the release of rst_n
+  localparam int TRAFFIC_FROM = 8;
+  localparam int CHECK_CYCLES = 600;
+  localparam int BEATS = 24;
+  localparam real CORE_HALF = 0.588;
+  localparam real RING_HALF = 5.0;
 
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
@@ -25,13 +31,8 @@ module xcheck_tb;
   wire  [7:0]   ring_out_data;
   wire  [15:0]  scan_out;
 
-  int checked;
-  int unknown;
-  int traffic;
-  bit armed = 0;
-
-  always #0.588 clk = ~clk;
-  always #5.0 ring_clk = ~ring_clk;
+  always #(CORE_HALF) clk = ~clk;
+  always #(RING_HALF) ring_clk = ~ring_clk;
 
   flit_packer dut (
     .clk                 (clk),
@@ -59,65 +60,179 @@ module xcheck_tb;
     .scan_out            (scan_out)
   );
 
-  // CHECK
-  always @(negedge clk)
-    if (armed) begin
-      checked++;
-      // A reduction is unknown when any bit is X or Z. Icarus gets $isunknown of a concatenation wrong.
-      if ((^{fabric_header_ready, fabric_data_ready, sector_valid, ring_out_valid}) === 1'bx) begin
-        unknown++;
-        if (unknown <= 10)
-          $display("UNKNOWN at %0t: fabric_header_ready %b fabric_data_ready %b sector_valid %b ring_out_valid %b",
-                   $realtime, fabric_header_ready, fabric_data_ready, sector_valid, ring_out_valid);
-      end
-      if (sector_valid === 1'b1 && (^sector_index) === 1'bx) begin
-        unknown++;
-        if (unknown <= 10) $display("UNKNOWN at %0t: sector_index %b with sector_valid high", $realtime, sector_index);
-      end
-    end
+  // OUTPUT CHECK
+  // Each port is reduced on its own, because Icarus gets $isunknown of a
+  // concatenation wrong.
+  localparam int PORTS = 8;
 
-  // LIGHT TRAFFIC
-  function automatic logic [63:0] header(int cls, logic [3:0] opcode, int number);
-    return {35'(number * 7), 12'(number), 6'h0, 2'h0, 3'(cls), opcode, 2'b00};
+  bit checking = 1'b0;
+  bit started = 1'b0;
+  int checked = 0;
+  int unknown = 0;
+  int unknown_by_port [PORTS];
+  int sectors = 0;
+  int ring_bytes = 0;
+
+  function automatic string port_name(int port);
+    case (port)
+      0: return "fabric_header_ready";
+      1: return "fabric_data_ready";
+      2: return "sector_valid";
+      3: return "ring_out_valid";
+      4: return "scan_out";
+      5: return "sector_index";
+      6: return "sector_data";
+      default: return "ring_out_data";
+    endcase
   endfunction
 
+  function automatic bit is_unknown(int port);
+    case (port)
+      0: return (^fabric_header_ready) === 1'bx;
+      1: return (^fabric_data_ready) === 1'bx;
+      2: return (^sector_valid) === 1'bx;
+      3: return (^ring_out_valid) === 1'bx;
+      4: return (^scan_out) === 1'bx;
+      5: return (^sector_index) === 1'bx;
+      6: return (^sector_data) === 1'bx;
+      default: return (^ring_out_data) === 1'bx;
+    endcase
+  endfunction
+
+  always @(negedge clk)
+    if (checking) begin
+      checked++;
+      for (int port = 0; port < PORTS; port++) begin
+        if (!is_unknown(port)) continue;
+        unknown++;
+        unknown_by_port[port]++;
+        if (unknown <= 20)
+          $display("UNKNOWN at %0.3f ns, cycle %0d after reset release: %s", $realtime, checked + CHECK_FROM - 1, port_name(port));
+      end
+      if (sector_valid === 1'b1 && sector_ready === 1'b1) sectors++;
+    end
+
+  always @(negedge ring_clk)
+    if (checking && ring_out_valid === 1'b1) ring_bytes++;
+
+  // RESET
   initial begin
-    repeat (4) @(posedge clk);
-    armed = 1;
-    repeat (8) @(posedge clk);
-    #0.2;
-    ring_rst_n = 1'b1;
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(CORE_HALF / 2);
     rst_n = 1'b1;
-    repeat (4) @(posedge clk);
+    ring_rst_n = 1'b1;
+    repeat (CHECK_FROM) @(posedge clk);
+    #(CORE_HALF / 2);
+    checking = 1'b1;
+    repeat (TRAFFIC_FROM - CHECK_FROM) @(posedge clk);
+    started = 1'b1;
+  end
+
+  // CREDITS
+  initial begin
+    wait (started);
+    @(posedge clk);
     #0.1;
     for (int c = 0; c < 8; c++) credit_return[9*c +: 9] = {4'd8, 5'd16};
     @(posedge clk);
     #0.1;
     credit_return = '0;
+  end
 
-    for (int i = 0; i < 24; i++) begin
-      fabric_data = {16{32'(i)}};
-      fabric_data_valid = 1'b1;
+  // HEADER CHANNEL
+  // Lane 0 is a write request with one data beat, lane 1 a read request.
+  function automatic logic [63:0] header(int class_number, logic [3:0] opcode, int number);
+    return {35'(number * 7), 12'(number), 6'h0, 2'h0, 3'(class_number), opcode, 2'b00};
+  endfunction
+
+  int headers_sent = 0;
+  int beats_sent = 0;
+
+  initial begin
+    wait (started);
+    repeat (2) @(posedge clk);
+    for (int i = 0; i < BEATS; i++) begin
+      #0.1;
       fabric_header = {header((i + 1) % 8, 4'h1, i), header(i % 8, 4'h9, i)};
       fabric_header_valid = 1'b1;
-      @(posedge clk);
-      while (!(fabric_header_ready === 1'b1 && fabric_data_ready === 1'b1)) @(posedge clk);
+      do @(posedge clk); while (fabric_header_ready !== 1'b1);
+      headers_sent++;
       #0.1;
       fabric_header_valid = 1'b0;
-      fabric_data_valid = 1'b0;
-      sector_ready = (i % 5 != 3);
       repeat (i % 3) @(posedge clk);
-      #0.1;
-      traffic++;
     end
-    sector_ready = 1'b1;
+  end
+
+  // DATA CHANNEL
+  initial begin
+    wait (started);
+    repeat (3) @(posedge clk);
+    for (int i = 0; i < BEATS; i++) begin
+      #0.1;
+      fabric_data = {16{32'(i)}};
+      fabric_data_valid = 1'b1;
+      do @(posedge clk); while (fabric_data_ready !== 1'b1);
+      beats_sent++;
+      #0.1;
+      fabric_data_valid = 1'b0;
+      repeat (i % 2) @(posedge clk);
+    end
+  end
+
+  // SECTOR BACKPRESSURE
+  initial begin
+    wait (started);
+    forever begin
+      @(posedge clk);
+      #0.1;
+      sector_ready = ($urandom % 5) != 3;
+    end
+  end
+
+  // RING
+  // A write of CONTROL and a read of SECTOR_COUNT, both addressed to this stop
+  task automatic ring_packet(logic [1:0] operation, logic [7:0] address, logic [31:0] data);
+    logic [7:0] bytes [6] = '{{operation, 6'd0}, address, data[7:0], data[15:8], data[23:16], data[31:24]};
+    foreach (bytes[k]) begin
+      @(posedge ring_clk);
+      #1;
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[k];
+    end
+    @(posedge ring_clk);
+    #1;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  initial begin
+    wait (started);
+    repeat (4) @(posedge ring_clk);
+    ring_packet(2'b01, 8'h08, 32'h1);
+    repeat (10) @(posedge ring_clk);
+    ring_packet(2'b10, 8'h10, 32'h0);
+  end
+
+  // VERDICT
+  initial begin
+    wait (started);
+    repeat (CHECK_CYCLES) @(posedge clk);
+    $display("xcheck: %0d header beats and %0d data beats accepted, %0d sectors taken, %0d ring bytes out",
+             headers_sent, beats_sent, sectors, ring_bytes);
+    for (int port = 0; port < PORTS; port++)
+      if (unknown_by_port[port] > 0) $display("xcheck: %s unknown in %0d cycles", port_name(port), unknown_by_port[port]);
+    if (unknown > 0)
+      $display("XCHECK FAIL: %0d unknown outputs in %0d cycles from cycle %0d after reset release", unknown, checked, CHECK_FROM);
+    else if (headers_sent < BEATS || beats_sent < BEATS || sectors == 0 || ring_bytes == 0)
+      $display("XCHECK FAIL: the traffic did not complete, so the outputs were not exercised");
+    else
+      $display("XCHECK PASS: every output known in %0d cycles from cycle %0d after reset release", checked, CHECK_FROM);
+    $finish;
   end
 
   initial begin
-    repeat (CYCLES) @(posedge clk);
-    if (traffic < 24) $display("XCHECK FAIL: only %0d of 24 beats were accepted", traffic);
-    if (unknown > 0) $display("XCHECK FAIL: %0d unknown control outputs in %0d cycles", unknown, checked);
-    if (traffic == 24 && unknown == 0) $display("XCHECK PASS: %0d cycles with known control outputs", checked);
+    #(2.0 * CORE_HALF * (RESET_CYCLES + TRAFFIC_FROM + CHECK_CYCLES + 200));
+    $display("XCHECK FAIL: the testbench did not finish");
     $finish;
   end
 
