@@ -32,8 +32,10 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 # Fabric header and data channels
+# Every fabric output (the two ready outputs, the core ready and the space count) has
+# the ready budget, so they are found by direction rather than by name.
 set fabric_inputs [get_ports {fabric_header_valid fabric_header[*] fabric_data_valid fabric_data[*]}]
-set fabric_outputs [get_ports {fabric_header_ready fabric_data_ready}]
+set fabric_outputs [get_ports -filter "direction == output" fabric_*]
 set_input_delay {*}$core_clock -max 530 $fabric_inputs
 set_input_delay {*}$core_clock -min 0 $fabric_inputs
 set_output_delay {*}$core_clock -max 530 $fabric_outputs
@@ -49,6 +51,11 @@ set_input_delay {*}$core_clock -min 0 [get_ports sector_ready]
 # Credit return
 set_input_delay {*}$core_clock -max 530 [get_ports {credit_return[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {credit_return[*]}]
+# The credit ready output has the default output budget. The list stays empty until
+# the RTL has the port.
+set credit_outputs [get_ports -filter "direction == output" credit_*]
+set_output_delay {*}$core_clock -max 530 $credit_outputs
+set_output_delay {*}$core_clock -min 0 $credit_outputs
 
 # Scan chains 0 to 14
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]

@@ -31,12 +31,14 @@ set_load 5 [all_outputs]
 # Every port is budgeted at 40% of the shift period.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
-set core_inputs [get_ports {fabric_header_valid fabric_header[*] fabric_data_valid fabric_data[*] sector_ready
-    credit_return[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set core_outputs [get_ports {fabric_header_ready fabric_data_ready sector_valid sector_index[*] sector_data[*]
-    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+# Fabric, sector and credit ports are found by direction, so that outputs added to
+# those interfaces are budgeted as soon as the RTL has them.
+set core_inputs [concat [get_ports -filter "direction == input" {fabric_* sector_* credit_*}] \
+    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]]
+set core_outputs [concat [get_ports -filter "direction == output" {fabric_* sector_* credit_*}] \
+    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]]
 set_input_delay {*}$core_clock -max 4000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 4000 $core_outputs

@@ -7,6 +7,10 @@ of failure (ordinary operation, limits and mode changes, and budgets across boun
 corners), recomputed its budgets, and reported only faults they could show. The plan was then
 fixed, and the implementation plan (*Flit packer implementation plan*) is the fixed version.
 
+A second review of the fixed plan worked six more cases through it in the same way, and they
+stand in the table as R2-1 to R2-6. The plan already handled R2-1. The other five needed
+changes to the specification and the RTL.
+
 The table keeps the result. Testbench runs are named by their ``+test=`` argument, and
 ``make model`` runs the message and pipeline models. A run marked "not yet run" needs a
 routed database and has not been done.
@@ -73,8 +77,8 @@ routed database and has not been done.
      - medium
      - A true valid/ready handshake. Ready drives the sector register's clock-gate enables
        directly, and a one-sector skid lets the pipeline stall a cycle later.
-     - ``+test=pauses`` (``sector_ready`` low for one or more cycles at random points in a
-       flit, every sector seen once and in order)
+     - ``+test=ready_pause`` (``sector_ready`` low for one or more cycles at random points
+       in a flit, every sector seen once and in order)
    * - DR-7
      - With one update toggle, a ring reset after one update made the core copy the defaults
        in mid-traffic, and after two updates did nothing. The counter acknowledge failed the
@@ -132,6 +136,68 @@ routed database and has not been done.
        flop at the scan flop's area and an allowance for hold buffers.
      - The CI floorplan check on the placed database after the scan swap (utilization against
        46%)
+   * - R2-1
+     - At the start of a flit, the long writes {W1, W2} and {W1} alone could both begin with
+       W1 in slot 0, and in an ordinary slot {W1, W2} and {W1, W2, R3, R4} begin alike, so
+       a receiver might not tell header slots from data slots.
+     - none
+     - None needed. A data group keeps its headers in one slot, so {W1, W2} leaves slot 0
+       empty, and a slot that can take data carries data whenever a beat is owed.
+     - ``+test=flit_boundary`` (each of the four groups released in one cycle, decoded from
+       the stream alone)
+   * - R2-2
+     - Class 0 holds 128 writes without credits and their beats fill all 128 buffer
+       entries. A class 4 read response with credits finds no entry, and a 129th class 0
+       write at the head of the header channel holds back header-only responses. Two ports
+       linked this way wait on each other for good.
+     - high
+     - Buffer entries reserved for each class, and a registered ``fabric_space`` output by
+       class, covering header queue and buffer. The fabric offers only classes with space.
+     - ``+test=credits`` (200 class 0 writes without credits, then a class 4 read response
+       and write responses of the other classes, which must leave within 200 cycles)
+   * - R2-3
+     - Beat D1 is taken, header H1 still waits at the port, and a core reset frees every
+       entry. The fabric, not reset, keeps H1 and offers D2, so H1 leaves with D2, H2 with
+       D3 and so on.
+     - high
+     - A registered ``fabric_core_ready`` output, low from the assertion of ``rst_n`` until
+       the core has left reset. The fabric drops what it has not transferred while it is
+       low and restarts both channels at a transaction boundary.
+     - ``+test=core_reset`` (beats taken while the fabric still holds their headers, a core
+       reset, and writes after it in every beat order, each checked against its own beat)
+   * - R2-4
+     - ``credit_return`` has no handshake. Returns in the two cycles after ``rst_n`` rises
+       are lost, and after a short reset a return from before it adds to the new allotment,
+       so the packer overruns the partner.
+     - high
+     - A registered ``credit_ready`` output. Returns count only in cycles in which it is
+       high, both sides discard the others, and the partner sends its allotment only after
+       it rises.
+     - ``+test=core_reset`` (full fields returned in every cycle with ``credit_ready`` low,
+       the allotment at the first counted cycle and later, a one-cycle reset in traffic, and
+       each class sending exactly its allotment)
+   * - R2-5
+     - ``sector_ready`` gates the sector register's clock and resets are synchronous. With
+       ready low, a core reset leaves ``sector_valid`` and the old sector, power-up leaves
+       ``sector_valid`` unknown, and an empty register cannot load, so a link layer that
+       waits for valid before raising ready hangs.
+     - medium
+     - The sector register's clock is enabled when ``sector_ready`` is high, when
+       ``sector_valid`` is low or during a core reset, and every other gated bank with a
+       synchronous reset has the reset in its enable.
+     - ``+test=core_reset`` (a sector waiting at ``sector_ready`` low across a reset) and
+       ``+test=ready_pause`` (power-up with ready low, and a link layer that raises ready
+       only after valid)
+   * - R2-6
+     - Class 0 backlogged with writes, and write headers for empty classes 1 and 2 at one
+       edge, 3 and 4 at the next, 5 and 6 at the next and 7 at the fourth. Up to 22 slots
+       committed at the first grant and the six earlier writes put header 7 in slot 50 or
+       later, 11 cycles after it was taken.
+     - medium
+     - Not yet in the RTL. ``fabric_header_ready`` is to fall while the committed slots, with
+       those that ungranted first headers will need, would push a new header past the bound.
+     - ``+test=workload`` (four such bursts, counted in ``empty_queue_latency``), which
+       still reads 12 cycles
 
 Worked and found sound
 ----------------------

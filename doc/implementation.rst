@@ -37,15 +37,35 @@ The sector register's output shows in cycle 6, so a header accepted at an empty 
 nothing ahead of it leaves in cycle 6.
 
 The G stage is a one-cycle loop. Grant, credit decrement, stream-context update and fill
-offset all feed the next grant, so every input of the stage comes from a register: the head
-entries with their precomputed match bits, the credit counts, the deficit counts and the
-stream position. The context compare is kept out of the loop. A stream belongs to one class,
-only its own queue can change its context, and a queue gives at most one header a cycle. The
-second head entry's match bit is therefore computed against the first entry when both share
-a stream, and against the stored context otherwise. The space check is a prefix sum over at
-most ``GRANTS`` header sizes (4 or 8 bytes) and at most two beats. Long paths found at the
-first placement are fixed in the RTL, for example with a one-hot prefix sum or with queue
-eligibility precomputed a cycle early.
+offset all feed the next grant, so every input of the stage comes from a register. Whatever
+depends on the grant is prepared a cycle early for both outcomes, and the grant only selects
+one. The first placement put 97 cells on the loop, and we cut it as follows.
+
+* Eligibility. The arbiter keeps its own registers of the queues whose head is present with
+  its credits, of those that may take part without a reload, and of whether the next cycle
+  reloads. Each queue's bits are loaded from the two outcomes of its grant, which the header
+  queue (next head present, its data bit) and the credit tracker (a credit left, taken or
+  not) prepare from their own registers.
+* Order. The rank order is a registered mask for each queue of the queues that rank before
+  it, loaded from the next rotation start, new flags and deficits. No queue attribute is
+  ever shifted into scan order.
+* Group. A queue's rank is the count of eligible queues before it, a balanced tree that
+  saturates at ``GRANTS``. The data and long bits of the queues of rank 0 to ``GRANTS`` - 1
+  are picked out, and the beats and places up to each rank are thermometer sums, so the fit
+  of each rank is looked up before it is known which ranks join. The group is the run of
+  ranks that fit.
+* Next state. Every end of the group (each pattern of long and short headers, each data
+  shape, and the close that may follow) is worked out from the registers, and the group's
+  shape selects one. R works out the header places and beat slots again from the picked
+  queues, outside the loop.
+* Header queue. The head prefetch is a ring of three entries, so a pop moves a pointer and
+  no header data, and the head's data and match bits have registers of their own.
+
+The context compare is kept out of the loop. A stream belongs to one class, only its own
+queue can change its context, and a queue gives at most one header a cycle. The second head
+entry's match bit is therefore computed against the first entry when both share a stream,
+and against the stored context otherwise. A context holds the address that the stream's next
+header must carry, so the compare needs no decrement.
 
 Units
 -----
@@ -60,13 +80,14 @@ Units
    * - Ingress
      - ``ingress``
      - registered inputs, two-entry skid buffers with registered ready, class sort,
-       pairing of beats with headers
+       pairing of beats with headers, class space counts for ``fabric_space``
    * - Free list
      - ``free_list``
      - 128-bit free map in flops, next free index prepared a cycle ahead
    * - Header queues
      - ``header_queue`` (x8)
-     - one macro each, pointers, head prefetch with match bits, bypass into an empty head
+     - one macro each, pointers, three-entry head prefetch ring with match bits, bypass into
+       an empty head
    * - Write-data buffer
      - ``data_buffer``
      - eight macros as one 128 x 512 memory, one read a cycle in grant order, one linked
@@ -131,20 +152,52 @@ only while the count with the group stays at or below 26. The figure comes from 
   flight for a sector to leave every cycle. On top of that one whole group must fit, which is
   at most one header slot and eight data slots for two long headers with two beats. One more
   slot covers place padding. That gives 16 + 1 + 8 + 1 = 26.
-* Latency. A header that arrives at an empty queue is granted in cycle 2 because a new queue
-  goes ahead of the rotation. Only the limit can hold it back, and only for one cycle,
-  because four slots leave every cycle and it goes first again in the next. So it is granted
-  in cycle *g* = 2 or 3. At most 25 committed slots then lie ahead of it, and its slot is in
-  the seventh committed sector at the latest. The oldest committed sector is on the outputs
-  in cycle *g* and one leaves every cycle, so its sector shows by cycle *g* + 6, that is by
-  cycle 9. The bound of 10 therefore holds with about one cycle to spare.
+* Latency. New queues rank first, so a header that arrives at an empty queue is considered
+  in cycle 2, and only the limit can hold it back. While it does, nothing else is granted and
+  the count falls by four slots a cycle. A read therefore waits at most one cycle, and a
+  write, which needs up to nine slots, at most three. Granted in cycle *g*, the header has at
+  most 26 - 4(*g* - 2) committed slots ahead of it. The oldest committed sector is on the
+  outputs in cycle *g* and one leaves every cycle, so its sector shows by cycle 8, or by
+  *g* + 4 = 9 when the pipeline sets the pace. The bound of 10 holds with a cycle to spare
+  while its queue is the only one marked new.
 
-Under backlog with writes, groups of two headers and two beats take 144 bytes (or 136 bytes
-and 8 bytes of nulls with short headers) every two cycles, at the buffer's read rate of one
-beat a cycle. That is 72 bytes a cycle against the 64 that leave, so the output sets the
-pace, the limit keeps the stream full, and a sector leaves every cycle. The testbench
-measures both figures (``sector_rate`` and ``empty_queue_latency``), and the pipeline model
-checks the limit.
+Several queues marked new at once rank in rotation order, and each waits for those before
+it. The grant stage cannot bound such a burst on its own. The stream ahead was committed
+before the burst arrived, and seven writes in four cycles need about 32 slots of their own,
+so in the testbench's burst behind a class 0 write backlog the last headers leave up to 12
+cycles after acceptance. The room has to be kept before the headers are taken. Ingress would
+let a class whose queue is empty begin a transaction only while the committed slots and the
+slots that begun first headers will need stay within the bound, and the grant stage would
+count those slots against the admission of the other queues.
+
+Under backlog with writes the buffer is read every cycle. The second beat of a two-beat
+group is read a cycle after the first, and the group granted in between may carry one beat,
+which is read a cycle later again. With a header slot per group that is 64 bytes of data
+and some headers a cycle against the 64 that leave, so the output sets the pace and the
+limit keeps the stream full. Under mixed backlog the last queues of a deficit round would
+leave groups of one or two header-only heads, which lets the stream run down to fewer sectors
+than the pipeline holds. Queues that have spent their deficit may therefore borrow one grant
+from the next round. The testbench measures both figures (``sector_rate`` and
+``empty_queue_latency``).
+
+Buffer reserve and class space
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule for ``fabric_space`` and its numbers are in the specification (*Transmit flit
+packer specification*, Class space). Ingress implements it with three counts for each class
+and one pool count, all beside the west strip.
+
+* A beat is stored ahead of its header only while fewer than five such beats are stored, so
+  the pairing queue is eight entries of 7 bits. A sixth and seventh leading beat wait in the
+  data skid buffer, and ``fabric_data_ready`` then falls.
+* The header and beat counts rise when a lane leaves the header skid buffer and fall on a
+  grant or a beat read. Grants and reads arrive late in the cycle from the middle band, so
+  they are registered before they lower the counts. A count that falls a cycle late only
+  holds a bit low one cycle longer.
+* The pool count is kept as a running sum. It rises when a class at or above its reserve of
+  12 pairs a beat and falls when a class above it has a beat read. A simulation check compares
+  it with the sum over the classes every cycle.
+* Each space bit is a register, ANDed with the fabric port gate like the ready outputs.
 
 Floorplan
 ---------
@@ -296,6 +349,13 @@ registered copy a cycle later. With a 530 ps input budget the pin has 1,176 - 53
 picoseconds before the mean, and the enable setup at the slow corner is 40 to 55 ps. That
 still leaves about 500 ps for a pin buffer and a small fanout tree.
 
+The sector register's gate is also open while the core reset is asserted, and the register
+then loads zeros, so a reset empties it whatever ``sector_ready`` does. ``sector_valid`` and
+the skid's valid flag sit on the ungated clock with the other control flops. No other gated
+bank has a synchronous reset. The banks behind the gates in ``data_buffer``,
+``alignment_shifter``, ``flit_assembler``, ``header_queue`` and ``header_compressor`` hold
+data only, and their valid flags are reset on the ungated clock.
+
 Ring clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -314,15 +374,33 @@ Resets
 Each reset is asserted asynchronously and released through a ``reset_synchronizer`` (two
 flops with asynchronous reset) in its own domain. ``test_mode`` bypasses the synchronizers.
 Every other flop has a synchronous reset, because ASAP7's scan flops have no asynchronous
-one. The two fabric ready outputs are the ready register ANDed with the synchronized core
-reset, so they fall as soon as ``rst_n`` falls. This leaves a combinational path from
-``rst_n`` to both ready pins, which is timed as part of the reset's bound.
+one, except the two port gates below.
+
+The ports that tell the partners whether the core can take a transfer are driven from two
+port gates, each a one-stage ``reset_synchronizer`` beside its pins. A gate flop is cleared by
+``rst_n`` and loads the synchronized core reset, so it rises one edge after the core leaves
+reset and falls as soon as ``rst_n`` falls.
+
+* ``u_fabric_gate``, in the west strip, drives ``fabric_core_ready`` and is ANDed into
+  ``fabric_header_ready``, ``fabric_data_ready`` and ``fabric_space``.
+* ``u_credit_gate``, beside the credit-return registers, drives ``credit_ready`` and gates
+  the credit return at its pin register.
+
+The synchronized core reset fans out to every flop of the core, and in the first placement
+its tree lay on the ready outputs' path and made it fail. From the gate flop the path to the
+pin is one AND gate and a buffer. The data input of the gate flop is an ordinary
+register path of one period. The combinational path from ``rst_n`` through the gate's clear
+to the pins is timed as part of the reset's bound. The skid buffers take a beat only when
+their ready output is high, so no transfer is counted in the cycle between the core leaving
+reset and the gate rising.
 
 A core reset alone empties the queues, frees the buffer, invalidates every context, clears
-credits, counters and the partial sector, and ignores the credit return. The ring keeps
-running, and the core reloads its configuration from the ring bank once the reset ends. A ring
-reset alone returns the bank to its defaults without stopping traffic. The outcomes at the
-ports are in the interface document (*Flit packer interface*).
+credits, counters, the partial sector and the sector register, and ignores the credit return
+until ``credit_ready`` rises. The ring keeps running, and the core reloads its configuration
+from the ring bank once the reset ends. A ring reset alone returns the bank to its defaults
+without stopping traffic. The outcomes at the ports are in the interface document (*Flit
+packer interface*).
+
 
 Port budgets at the registers
 -----------------------------
@@ -336,8 +414,9 @@ The room inside the block is the period less the budget and the 28 ps setup unce
 Port                   Budget          Room inside  What uses it
 =====================  ==============  ===========  ========================================
 ``fabric_*`` inputs    530 ps          618 ps       pin buffer and wire to the input register
-``fabric_*_ready``     530 ps          618 ps       clock to output (70 to 90 ps), AND gate,
-                                                    pin buffer
+``fabric_*_ready``,    530 ps          618 ps       clock to output (70 to 90 ps), AND gate,
+``fabric_space``,                                   pin buffer
+``fabric_core_ready``
 ``sector_*`` outputs   470 ps          678 ps       clock to output, pin buffer (about 35 ps)
 ``sector_*`` (ECO)     560 ps          588 ps       the same, registers against the east edge
 ``sector_ready``       530 ps          618 ps       fanout tree to the sector clock gates
@@ -356,9 +435,9 @@ spans.
 Test
 ----
 
-Every flop except the four in the reset synchronizers is scanned. There are 16 chains,
-fifteen on ``clk`` and one on ``ring_clk``, so no chain crosses a clock domain and no lockup
-latch is needed. The scan ports stand in the RTL with outputs tied low until insertion. Flops
+Every flop except the six with an asynchronous reset (four in the two reset synchronizers and
+the two port gates) is scanned. There are 16 chains, fifteen on ``clk`` and one on
+``ring_clk``, so no chain crosses a clock domain and no lockup latch is needed. The scan ports stand in the RTL with outputs tied low until insertion. Flops
 are swapped for ``SDFHx1`` after the floorplan and stitched by location after global
 placement. ``SDFHx1`` has only an inverting output, so each chain inverts at every stage. Mode
 ``shift`` runs both clocks at 10 ns with ``scan_en`` and ``test_mode`` high, and a scan shift

@@ -53,11 +53,14 @@ and south edges.
 ==============  ======================================  ===============================
 Edge            Ports                                   Span
 ==============  ======================================  ===============================
-West            ``fabric_header_*``                     northern quarter
+West            ``fabric_header_*``,                    northern quarter
+                ``fabric_core_ready``,
+                ``fabric_space[7:0]``
 West            ``fabric_data_*``                       southern three quarters
 East            ``sector_*``                            southern three quarters
 East            (kept free)                             northern quarter
-North           ``credit_return[71:0]``                 east of the header-queue row
+North           ``credit_return[71:0]``,                east of the header-queue row
+                ``credit_ready``
 South           clocks, resets, ring, scan              east of the data-buffer row
 ==============  ======================================  ===============================
 
@@ -83,9 +86,9 @@ The top must provide:
   run at 10 ns, and ``test_mode`` and ``scan_en`` are high. ``test_mode`` bypasses the reset
   synchronizers, so the tester drives the resets directly.
 
-The Liberty model has a combinational arc from ``rst_n`` to ``fabric_header_ready`` and
-``fabric_data_ready``, because both ready outputs fall with the reset without waiting for a
-clock.
+The Liberty model has a combinational arc from ``rst_n`` to ``fabric_header_ready``,
+``fabric_data_ready``, ``fabric_core_ready`` and ``credit_ready``, because these outputs fall
+with the reset without waiting for a clock.
 
 Port budgets
 ------------
@@ -105,6 +108,7 @@ Ports                               Base revision       ECO revision
 ``_data`` outputs
 ``sector_ready`` input              530 ps              530 ps
 ``credit_return`` input             530 ps              640 ps
+``credit_ready`` output             530 ps              530 ps
 ``ring_*``                          4.0 ns (40%)        4.0 ns (40%)
 scan ports in shift                 4.0 ns (40%)        4.0 ns (40%)
 ==================================  ==================  ==================
@@ -116,26 +120,43 @@ Link partner and fabric
 -----------------------
 
 The data link layer fills the flit header and CRC fields, which the block leaves zero. It may
-drop ``sector_ready`` in any cycle and for any time.
+drop ``sector_ready`` in any cycle and for any time, and it may wait for ``sector_valid``
+before it raises ``sector_ready``, since the block offers a sector whatever ``sector_ready``
+is.
 
 The link partner returns credits on ``credit_return`` on ``clk``:
 
 * Every cycle, one 9-bit field for each class with up to 31 header credits and 15 data
   credits. A zero field returns nothing.
+* A return counts only in a cycle in which ``credit_ready`` is high. The partner must look at
+  ``credit_ready`` in the cycle of the return itself, not at a copy registered a cycle
+  earlier, because the first cycle with ``credit_ready`` high already counts.
 * Each credit is returned once, when its receive buffer entry frees.
-* The block holds no credit after its own reset. The partner returns its full credits at
-  start-up and after every core reset. Credits returned while the block is in reset are lost.
+* The block holds no credit after its own reset. At start-up and after every core reset, the
+  partner returns the full allotment of every class once ``credit_ready`` has risen, and none
+  of it before. Returns made while ``credit_ready`` is low are discarded by both sides.
 * The credit limits in ``CLASS_CONFIG`` should be set to the partner's buffer sizes, so that a
   return beyond them cannot raise the count. Their default of 127 caps nothing.
 
-A core reset alone is a link reset. The top must pass it on to the link partner, which must
-clear its receive contexts and drop the part of the flit it holds before it returns the first
-credit. The block grants nothing until it holds credits, so this order keeps both sides in
-step. The next sector after the reset has index 0.
+A core reset alone is a link reset. The partner can take it from ``credit_ready``, which
+falls with ``rst_n``. Before it returns the allotment, the partner must clear its receive
+contexts and drop the part of the flit and the owed beats that it holds. The block grants
+nothing until it holds credits, so this order keeps both sides in step, and the next sector
+after the reset has index 0.
 
-The fabric must restart both of its channels at a transaction boundary after a core reset
-alone. The block drops every header and beat it took before the reset, and pairs the first
-beat after the reset with the first data-carrying header after it.
+The fabric holds its transactions by class and begins one of class *c* only while
+``fabric_space[c]`` is high, as the specification's class space rule sets out. It must offer
+the header of every beat it has transferred without waiting for a later beat to be taken. A
+fabric that keeps to these rules never finds the block's queues or buffer full, and a class
+that holds no credits cannot block the others. Two linked ports therefore cannot wait on
+each other through their buffers.
+
+The fabric must watch ``fabric_core_ready``, which also falls with ``rst_n``. While it is low,
+the fabric drops every header and beat it has not transferred and every transferred beat
+whose header it has not transferred. Once it is high, the fabric restarts both channels with
+new transactions, each header with its own beat. The block drops everything it took before
+the reset. Transactions lost at a core reset are the fabric's to report, or to send again as
+new transactions.
 
 Register ring
 -------------
@@ -165,8 +186,8 @@ at about 97 mW at 850 MHz with every macro clock running.
 ECO revision
 ------------
 
-The ECO revision moves ``credit_return[71:0]`` from the north edge to the northern quarter of
-the east edge, beside the sector port, on M4 and M6. The credit input budget tightens to
+The ECO revision moves ``credit_return[71:0]`` and ``credit_ready`` from the north edge to the
+northern quarter of the east edge, beside the sector port, on M4 and M6. The credit input budget tightens to
 640 ps and the sector output budget to 560 ps. The outline, the supply pins, the keep-out,
 the macros and every west and south pin stay where they are. The netlist is equivalent to the
 base's, and the clock tree is unchanged, so the clock insertion delay in the Liberty is the

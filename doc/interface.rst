@@ -32,11 +32,14 @@ Name                     Width  Dir  Clock     Edge          Budget        Meani
 ``fabric_data_valid``    1      in   ``clk``   west, south   530 ps        a data beat is offered
 ``fabric_data``          512    in   ``clk``   west, south   530 ps        beat, byte *b* in [8\ *b*\ +7:8\ *b*]
 ``fabric_data_ready``    1      out  ``clk``   west, south   530 ps        the data beat is taken at this edge
+``fabric_core_ready``    1      out  ``clk``   west, north   530 ps        the core can hold fabric transfers
+``fabric_space``         8      out  ``clk``   west, north   530 ps        bit *c*: a class *c* transaction may begin
 ``sector_valid``         1      out  ``clk``   east, south   470 (560) ps  a sector is offered
 ``sector_index``         4      out  ``clk``   east, south   470 (560) ps  sector number in its flit, 0 to 9
 ``sector_data``          512    out  ``clk``   east, south   470 (560) ps  sector, byte *b* in [8\ *b*\ +7:8\ *b*]
 ``sector_ready``         1      in   ``clk``   east, south   530 ps        the link layer takes the sector
 ``credit_return``        72     in   ``clk``   north (east)  530 (640) ps  field *c* in [9\ *c*\ +8:9\ *c*]
+``credit_ready``         1      out  ``clk``   north (east)  530 ps        returns are counted in this cycle
 ``ring_in_valid``        1      in   ring_clk  south         4.0 ns        ring byte valid
 ``ring_in_data``         8      in   ring_clk  south         4.0 ns        ring byte
 ``ring_out_valid``       1      out  ring_clk  south         4.0 ns        ring byte valid, two cycles after input
@@ -113,12 +116,13 @@ either is asserted, no port behind it accepts a transfer.
 
 Release is counted in rising edges of the domain's clock after the reset pin rises. The logic
 is out of reset from the third such edge, or from the fourth when the pin rises too close to
-an edge for the first synchronizer stage. Ports with a handshake (the fabric channels) need no
-count, since ready rises when the logic can take a beat. Inputs without a handshake
-(``credit_return`` and ``ring_in_*``) are ignored while the pin is low and at the first edge
-after it rises, and are always taken from the fourth. At the second and third edges the
-outcome is free, so a partner waits for the fourth. "The first cycle after the reset ends"
-means the cycle ending at the fourth edge.
+an edge for the first synchronizer stage. The core's ports need no count. The fabric ready
+outputs, ``fabric_core_ready`` and ``credit_ready`` are registered, fall with ``rst_n``
+without waiting for a clock, and rise when the core can take a transfer, by the sixth edge
+after ``rst_n`` rises. "The first cycle after a core reset" means the first cycle in which
+they are high. The ring inputs have no handshake. They are ignored while ``ring_rst_n`` is
+low and at the first edge after it rises, and are always taken from the fourth. At the second
+and third edges the outcome is free, so the ring master waits for the fourth.
 
 Where requests meet
 -------------------
@@ -147,7 +151,9 @@ Fabric channels
        empty queues nothing.
    * - Beat arrives before its header
      - The beat is stored in a free buffer entry and waits. The header joins its queue when it
-       arrives. Beats may run ahead of their headers until the buffer is full.
+       arrives. At most five stored beats wait for headers and two more can be taken into
+       the data skid buffer, and ``fabric_data_ready`` is then low until a header claims a
+       stored beat.
    * - Beat arrives in the same cycle as its header
      - The beat is stored and the header joins its queue in that cycle.
    * - Beat arrives after its header
@@ -157,12 +163,22 @@ Fabric channels
      - ``fabric_header_ready`` is low while a queue that the next beat needs is full or the
        header skid buffer is full, so a full queue stops the channel for every class. No
        header is lost, and the channel resumes when the queue frees an entry. The cycles in
-       which ready falls and rises are free.
+       which ready falls and rises are free. A fabric that keeps to the space rule never
+       meets this case.
    * - A beat arrives at a full buffer
      - ``fabric_data_ready`` is low while no entry is free, and no beat is lost. Entries are
        freed as granted beats are read. The cycles in which ready falls and rises are free.
        The header channel keeps running for headers that carry no data or whose beats are
-       already stored.
+       already stored. A fabric that keeps to the space rule meets this case only for the
+       few cycles in which the entries of beats already read are being freed.
+   * - A class without credits, its fabric holding more writes than the buffer has entries
+     - ``fabric_space`` falls for that class once its reserve and the pool are used, and the
+       fabric holds its writes back. Transactions of classes with credits still begin and
+       leave, read responses with beats included.
+   * - Headers at several empty queues in consecutive cycles, other classes backlogged
+     - Each appears at the sector outputs within 10 cycles of the edge that took it.
+       ``fabric_header_ready`` may be low to hold later headers back until the stream has
+       room, and the cycles in which it falls and rises are free.
 
 Sector port
 ~~~~~~~~~~~
@@ -211,6 +227,10 @@ Credit counters
    * - A limit lowered below the current count
      - The count falls to the new limit at its next update and the excess is lost. Raising a
        limit adds no credit.
+   * - A return in a cycle with ``credit_ready`` low
+     - Ignored by the packer and discarded by the partner, who does not make it again. This
+       covers the whole core reset and the cycles after ``rst_n`` rises until
+       ``credit_ready`` rises.
 
 Configuration and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,23 +278,42 @@ Resets in mid-traffic
    * - Case
      - Outcome
    * - Core reset alone, assertion
-     - ``fabric_header_ready`` and ``fabric_data_ready`` fall when ``rst_n`` falls, without
-       waiting for a clock, so no beat is taken at the next edge. ``sector_valid`` is low
-       from the first rising edge of ``clk`` after ``rst_n`` falls. Whether a sector leaves
-       at that edge is free. ``credit_return`` is ignored.
+     - ``fabric_header_ready``, ``fabric_data_ready``, ``fabric_core_ready`` and
+       ``credit_ready`` fall when ``rst_n`` falls, without waiting for a clock, so no beat is
+       taken and no return counted at the next edge. ``sector_valid`` is low from the first
+       rising edge of ``clk`` after ``rst_n`` falls, whatever ``sector_ready`` does. Whether a
+       sector leaves at that edge is free.
    * - Core reset alone, state lost
      - The queues empty, every buffer entry is freed, every stream context becomes invalid,
        the credit counts and the held partial sector clear, and the core counters clear.
        Every header and beat taken before the reset and not yet sent is dropped.
    * - Core reset alone, fabric side
-     - The pairing of beats with headers restarts. The first beat taken after the reset
-       belongs to the first data-carrying header taken after it, so the fabric restarts both
-       channels at a transaction boundary. A beat that was offered and not taken may stay
-       offered.
+     - While ``fabric_core_ready`` is low the fabric drops every header and beat it has not
+       transferred, and every transferred beat whose header it has not transferred. Once it
+       is high, both channels start from a transaction boundary, and the first beat taken
+       belongs to the first data-carrying header taken. A beat taken before the reset whose
+       header was still offered is lost, and that header never takes a later beat.
+   * - Beat taken, its header waiting, then a core reset
+     - The beat is lost with the reset. The fabric drops the header and every later beat
+       still offered. After ``fabric_core_ready`` rises, every write leaves with its own beat.
    * - Core reset alone, after the reset
      - The next sector has index 0. The configuration copy is the default one until it is
        reloaded from the ring registers, within 32 ``ring_clk`` cycles of the reset's end.
-       The packer holds no credit, so nothing is granted until the partner returns credits.
+       The packer holds no credit, so nothing is granted until the partner returns its
+       allotment after ``credit_ready`` rises.
+   * - Credit returns in the cycles around the reset's end
+     - A return in a cycle with ``credit_ready`` low is ignored, and one in a cycle with it
+       high is counted. The allotment that the partner sends after ``credit_ready`` rises
+       becomes the new counts, with no return from before the reset added and none lost,
+       also after a reset of one or two cycles.
+   * - Core reset with ``sector_ready`` low and a sector offered
+     - The sector is dropped. ``sector_valid`` stays low after the reset until a new sector
+       loads, whatever ``sector_ready`` does, and the first sector after the reset has
+       index 0.
+   * - Power-up with ``sector_ready`` low
+     - ``sector_valid`` is low from the first edge of ``clk`` with ``rst_n`` low. The first
+       sector loads with ``sector_ready`` low, so a link layer that waits for
+       ``sector_valid`` before it raises ``sector_ready`` is served.
    * - Core reset alone, ring side
      - The ring keeps running. Ring writes during the reset land in the ring registers and
        reach the core after the reset ends.

@@ -63,9 +63,97 @@ high the payload holds until the transfer.
   may arrive before its header, with it or after it. A beat is stored in a free buffer entry.
   A data-carrying header joins its queue only once its beat has been stored or is stored in
   the same cycle, so a header channel beat can wait there for data.
-* ``fabric_data_ready`` is low while the 128-entry buffer has no free entry.
-  ``fabric_header_ready`` is low while a queue that the next beat needs is full or the
-  header skid buffer is full. A full queue holds up the header channel for every class.
+* At most five stored beats wait for their headers. Two more beats can be taken into the data
+  skid buffer, and ``fabric_data_ready`` is then low until a header claims a stored beat. The
+  fabric must therefore offer the header of a transferred beat without waiting for a later
+  beat to be taken.
+* ``fabric_data_ready`` is also low while the 128-entry buffer has no free entry, and
+  ``fabric_header_ready`` is low while a queue that the next beat needs is full or the header
+  skid buffer is full. A fabric that keeps to the space rule below never fills a queue, and
+  finds the buffer full only for the few cycles in which the entries of beats already read
+  are being freed.
+
+Class space
+~~~~~~~~~~~
+
+A transaction is one header together with its beat, if it carries one. The fabric begins a
+transaction when it first offers its header or, for a data-carrying header, its beat.
+``fabric_space[c]`` is a registered output that tells the fabric whether it may begin a
+transaction of class *c*. The fabric keeps to these rules:
+
+* A transaction of class *c* begins in a cycle only if ``fabric_space[c]`` was high at the
+  rising edge that starts the cycle. Looking at the bit during the cycle itself is also
+  allowed.
+* Once a transaction has begun, its other part is offered in channel order whatever
+  ``fabric_space`` shows.
+* A header beat is offered only when each of its lanes belongs to a transaction that has
+  begun or may begin under the first rule.
+
+``fabric_space`` is low while ``fabric_core_ready`` is low. Otherwise each bit is computed
+from three counts, and it is high in the cycle after one in which *H(c)* is at most 110 and
+either *B(c)* is at most 2 or *P* is at most 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Count
+     - Meaning
+   * - *H(c)*
+     - headers of class *c* that have left the header skid buffer for their queue and have
+       not been granted
+   * - *B(c)*
+     - beats of class *c* in the buffer whose headers have joined their queue and that have
+       not been read
+   * - *P*
+     - the pool: the sum over the classes of *B(c)* - 12 where that is positive
+
+A grant or a read lowers its count one cycle later, so a bit may rise one cycle after the
+counts allow it. A beat that waits for its header is in no count.
+
+The buffer is thus shared out as a reserve of 12 entries for each class (96) and a pool of
+32. The thresholds cover what the fabric can still send after the cycle whose counts set a
+bit, up to the cycle in which it acts on the bit two cycles later:
+
+* Begun transactions whose headers have not joined a queue are open. Their headers are in
+  the two header beats of the skid buffer or on the channel, at most 6. Their beats are among
+  the 5 stored, the 2 in the skid buffer and the one on the channel, at most 8. Both follow
+  one order, so at most 8 data transactions and 14 headers are open.
+* In the two cycles, at most 2 headers and 2 beats of one class join, and 4 beats overall.
+* Reserve: 2 + 2 + 8 = 12. Pool: 20 + 4 + 8 = 32. Queue: 110 + 2 + 14 = 126, which a queue
+  always takes.
+
+With this rule a class that holds credits cannot be blocked by classes that hold none. Let
+*D(c)* be *B(c)* plus the open data transactions of class *c*. *D(c)* grows only when a
+class *c* transaction begins, and it then stays within 12 if the bit was set by the reserve
+test. If it was set by the pool test, the sum over the classes of *D(c)* - 12, where
+positive, stays within 20 + 4 + 8 = 32. So that sum never exceeds 32 and the *D(c)* together
+never exceed 128 entries. The same count gives each begun header a place in its queue. A
+begun transaction therefore completes without any grant, and neither channel stays blocked,
+whatever the credits. A class with credits is granted, its counts fall, and its bit rises
+again once it holds at most 2 beats and 110 headers, whatever the other classes hold. A
+fabric that ignores ``fabric_space`` can still fill a queue or the buffer with a class that
+has no credits, and then stops both channels for every class.
+
+Restart after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fabric_core_ready`` is a registered output that tells the fabric whether the core can hold
+its transfers. It falls when ``rst_n`` falls, without waiting for a clock, and rises at the
+edge at which ``fabric_header_ready`` and ``fabric_data_ready`` may first be high again.
+Neither ready output is high while ``fabric_core_ready`` is low.
+
+While ``fabric_core_ready`` is low, the fabric drops every header and beat that it has not
+transferred, and every transferred beat whose header it has not transferred. Such a beat is
+lost like the headers and beats that the packer held at the reset. Once
+``fabric_core_ready`` is high, both channels start again from a transaction boundary, with new
+headers and their own beats under the order rule above. The fabric may offer a dropped
+transaction again, but only as a new one, with its header and its beat.
+
+For example, beat D1 has been taken, its header H1 is still offered, and beat D2 of the next
+write H2 is offered when the core is reset. The fabric drops H1, H2 and D2. After
+``fabric_core_ready`` rises it may send H2 with D2 again, or H1 with D1 again, but H1 never
+takes D2 as its beat.
 
 
 Sector stream format
@@ -138,6 +226,15 @@ Reading a slot as headers takes its places in order. A null is skipped, a short 
 one place and a long header two. Each header is expanded with its stream's context, then
 updates that context, and a data-carrying header is appended to the list.
 
+Rule 2 is what separates groups that look alike at first. At the start of a flit, a group of
+two long write headers W1 and W2 needs four places and slot 0 offers three, so slot 0 carries
+nulls, W1 and W2 fill slot 1 and their beats take slots 2 to 9. A group of W1 alone puts W1
+in places 1 and 2 of slot 0, and slot 1 holds quarter 0 of its beat, because W1 is owed a
+beat when slot 1 is reached. In an ordinary slot, the short groups {W1, W2} and
+{W1, W2, R3, R4} (R3 and R4 reads) both begin with W1 and W2 in places 0 and 1. Places 2 and
+3 then hold nulls or R3 and R4, and the receiver reads all four places before it turns to
+data in the next slot.
+
 Sector port
 -----------
 
@@ -147,13 +244,23 @@ The sector port is a valid/ready handshake on ``clk``. A sector leaves at a risi
 any cycle and for any time. Sectors leave in stream order, with no sector lost or repeated,
 and ``sector_valid`` may be low between sectors.
 
+``sector_valid`` never waits for ``sector_ready``. The sector register loads at every edge at
+which it is empty or its sector leaves, and during a core reset it is emptied whatever
+``sector_ready`` does. ``sector_valid`` is therefore low from the first rising edge of
+``clk`` after ``rst_n`` falls, also at power-up, and stays low after the reset until a new
+sector loads. A sector that was offered when the reset came is never offered after it. A
+link layer may wait for ``sector_valid`` before it raises ``sector_ready``.
+
 Packing rules of this packer
 ----------------------------
 
 The decoding rule allows more streams than the packer writes. The packer keeps to these rules.
 
 * Each cycle the arbiter grants at most one group: up to ``GRANTS`` headers (4) from
-  different queues, of which at most two carry data.
+  different queues, of which at most two carry data, or one while a beat of the previous
+  group is still to be read. The buffer is read one beat a cycle in grant order. A group's
+  first beat is read in the cycle after its grant, and its second beat, or the only beat of
+  a group granted while a beat is still to be read, one cycle later.
 * The group's headers take places in grant order, from the stream position. A long header
   that would start at the last place that its slot offers to headers leaves a null there and
   starts the next slot.
@@ -225,24 +332,42 @@ the smaller of its limit and the old count minus the credits granted plus the cr
 returned. Credits returned beyond the limit are lost. The limits default to 127, the largest
 count, so nothing is lost before software sets them.
 
+``credit_ready`` is a registered output that says whether the counts take returns. A return
+is counted when ``credit_ready`` is high in the cycle in which the return is on the bus, and
+ignored in every other cycle. If ``credit_ready`` rises at edge *e*, a return sampled at
+*e* is ignored and one sampled at *e* + 1 is counted. ``credit_ready`` falls when ``rst_n``
+falls, without waiting for a clock, and rises once the core has left reset and the counts are
+cleared.
+
+The link partner keeps the same account. Returns that it made while ``credit_ready`` was low
+are discarded by both sides, and are not made again. After ``credit_ready`` rises, the
+partner returns the full allotment of every class (its receive buffer sizes), in as many
+cycles as the field widths need. It returns nothing of the allotment before then.
+
 Arbitration
 -----------
 
 The arbiter is a weighted deficit round robin over the eight queues. Each class has a weight
-from 1 to 15 and a deficit count. A queue is eligible when its head header is present, its
-class holds the credits that header needs, and its deficit is above zero. When no queue that has a
-present head header and credits and is not marked new has any deficit left, every deficit is reloaded with its
-class's weight. Each granted header takes one from its class's deficit.
+from 1 to 15 and a deficit count. A queue takes part in a cycle when its head header is
+present, its class holds the credits that header needs, and the queue is new, has deficit
+left or has not borrowed since the last reload. When no queue that has a present head header
+and credits and is not marked new has any deficit left, every deficit is reloaded with its
+class's weight, less one for a queue that borrowed, and in that cycle every queue with a
+present head header and credits takes part. Each granted header takes one from its class's
+deficit. A queue with no deficit left borrows instead, once before the next reload, so that
+the last queues of a round do not leave groups short.
 
-Within a cycle the arbiter takes eligible queues in rotating order from the one after the last
-queue granted, and adds each to the group while the group stays within ``GRANTS`` headers,
-two beats, the slot rules above and the admission limit. A header-only head may therefore pass
-a data-carrying head that does not fit.
+Within a cycle the queues that take part are ranked: new queues first, then queues with
+deficit left, then the others, each tier in rotating order from the one after the last queue
+granted. In a cycle that reloads, the last two tiers rank as one. The arbiter adds queues to
+the group in rank order while the group stays within ``GRANTS`` headers, the beats it may
+carry, the slot rules above and the admission limit. The first queue that does not fit ends
+the group, and the queues ranked after it wait for the next cycle.
 
 A queue whose header arrived while it was empty is marked new. At its first grant a new queue
-goes ahead of the rotation and needs no deficit, and its deficit is left unchanged. No queue is granted after a new
-queue whose head does not fit, so that room builds up for it. Together with the admission limit this bounds
-the latency of a header that arrives at an empty queue.
+needs no deficit, and its deficit is left as it was. New queues rank first, so no queue is
+granted after a new queue whose head does not fit, and room builds up for it. Together with
+the admission limit this bounds the latency of a header that arrives at an empty queue.
 
 Register ring
 -------------
@@ -311,24 +436,27 @@ Resets
 asynchronously and released through a two-stage synchronizer in its own domain. While either
 is asserted, the logic behind it accepts no transfer.
 
-An input without a handshake (``credit_return``, ``ring_in_valid``) is ignored up to and including the first edge
-after the pin rises, is taken from the fourth edge on, and may be taken or ignored at the second
-and third.
+``ring_in_valid``, which has no handshake, is ignored up to and including the first edge
+after ``ring_rst_n`` rises, is taken from the fourth edge on, and may be taken or ignored at
+the second and third. The core's ports need no such count, because ``fabric_core_ready``,
+the fabric ready outputs and ``credit_ready`` rise when the core can take a transfer. They
+rise by the sixth rising edge of ``clk`` after ``rst_n`` rises.
 
 * Core reset alone: the queues empty, every buffer entry is freed, every context becomes
-  invalid, the credit counts and the held partial sector clear, and the next sector starts a
-  new flit at index 0. ``fabric_header_ready`` and ``fabric_data_ready`` fall at the edge on
-  which ``rst_n`` falls, without waiting for a clock, and ``credit_return`` is ignored until the
-  reset ends. The core counters clear. The ring keeps running: a counter read during the reset
+  invalid, the credit counts, the held partial sector and the sector register clear, and the
+  next sector starts a new flit at index 0. ``fabric_header_ready``, ``fabric_data_ready``,
+  ``fabric_core_ready`` and ``credit_ready`` fall at the edge on which ``rst_n`` falls,
+  without waiting for a clock. The fabric restarts both channels as set out in
+  `Restart after a core reset`_, and ``credit_return`` is ignored until ``credit_ready``
+  rises. The core counters clear. The ring keeps running: a counter read during the reset
   returns the last value copied before the reset. The core's configuration copy returns to the
   defaults and is reloaded from the ring's registers within 32 ``ring_clk`` cycles of the
   reset's end.
-* A core reset alone is a link reset. The link partner must clear its receive contexts, drop
-  the data-carrying headers whose beats have not arrived and any beat in flight, and start a
-  new flit. ``rst_n`` stays asserted until the partner has taken the link reset. Credits that
-  the partner returned before it took the link reset must not reach ``credit_return`` after
-  the reset ends, and its full credits must reach it only after the reset ends, because
-  ``credit_return`` is ignored during the reset and the packer holds no credit after it.
+* A core reset alone is a link reset. Before it returns the allotment after ``credit_ready``
+  rises, the link partner must clear its receive contexts, drop the data-carrying headers
+  whose beats have not arrived and any beat in flight, and expect a new flit. It may take the
+  fall of ``credit_ready`` as the link reset. The packer sends no sector between the reset and
+  the first counted return, so the two sides meet again in step.
 * Ring reset alone: the configuration registers return to their defaults, and the core takes
   the defaults within 32 ``ring_clk`` cycles of the reset's end, without stopping traffic.
   ``ring_out_valid`` is low, and ring input bytes are dropped, while the reset is asserted.
@@ -337,9 +465,12 @@ and third.
 Latency and throughput
 ----------------------
 
-A header accepted at an empty queue, with credits for its class, ``sector_ready`` high until it
-appears and no other queue marked new while it waits, appears at the sector outputs within 10 cycles of the clock edge that accepted it. With nothing
-ahead of it, it appears in cycle 6.
+Every header accepted at an empty queue, with credits for its class and ``sector_ready`` high
+until it appears, appears at the sector outputs within 10 cycles of the clock edge that
+accepted it. Bursts are included. Behind a class 0 write backlog, write headers may arrive
+at empty classes 1 and 2 at one edge, 3 and 4 at the next, 5 and 6 at the next and 7 at the
+fourth, their beats already stored, and each of the seven must still appear within 10
+cycles. With nothing ahead of it, a header appears in cycle 6.
 
 One sector can leave per cycle. The fabric can offer one header beat (two headers) and one
 data beat per cycle, and the packer accepts two headers a cycle sustained for header-only

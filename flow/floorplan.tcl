@@ -216,7 +216,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-proc ports_matching {patterns} {
+# A pattern that matches nothing stops the run, unless the ports are optional.
+proc ports_matching {patterns {optional 0}} {
     global block
     set names {}
     foreach pattern $patterns {
@@ -225,7 +226,7 @@ proc ports_matching {patterns} {
         foreach bterm [$block getBTerms] {
             if {[string match $glob [$bterm getName]]} { lappend found [$bterm getName] }
         }
-        if {![llength $found]} { error "no port matches $pattern" }
+        if {![llength $found] && !$optional} { error "no port matches $pattern" }
         lappend names {*}[lsort -dictionary $found]
     }
     return $names
@@ -256,18 +257,22 @@ set quarter_y [expr {$core_y0 + 0.75 * $core_height}]
 set east_span_x0 [expr {$row_x1 + 2.0}]
 set east_span_x1 [expr {$core_x1 - 2.0}]
 
-# West edge: data channel below, header channel above
-spread_pins [ports_matching {fabric_data_valid fabric_data[*] fabric_data_ready}] \
+# West edge: data channel below, header channel above. The core ready and the
+# space outputs are placed only where the RTL has them.
+spread_pins [concat [ports_matching {fabric_data_valid fabric_data[*] fabric_data_ready}] \
+        [ports_matching {fabric_core_ready} 1]] \
     west $core_y0 $quarter_y $pin_layers_vertical_edge
-spread_pins [ports_matching {fabric_header_valid fabric_header[*] fabric_header_ready}] \
+spread_pins [concat [ports_matching {fabric_header_valid fabric_header[*] fabric_header_ready}] \
+        [ports_matching {fabric_space[*]} 1]] \
     west $quarter_y $core_y1 $pin_layers_vertical_edge
 
 # East edge: sector output below, northern quarter left free
 spread_pins [ports_matching {sector_valid sector_index[*] sector_data[*] sector_ready}] \
     east $core_y0 $quarter_y $pin_layers_vertical_edge
 
-# North edge: credit return east of the header-queue row
-spread_pins [ports_matching {credit_return[*]}] north $east_span_x0 $east_span_x1 $pin_layers_horizontal_edge
+# North edge: credit return east of the header-queue row, with its ready output once the RTL has it
+spread_pins [concat [ports_matching {credit_return[*]}] [ports_matching {credit_ready} 1]] \
+    north $east_span_x0 $east_span_x1 $pin_layers_horizontal_edge
 
 # South edge: clocks, resets, test and ring east of the data-buffer row
 set scan_pins {}

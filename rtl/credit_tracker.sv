@@ -6,12 +6,13 @@ module credit_tracker
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [71:0]            credit_return,
+  input  logic                   return_enable,  // credit_ready: returns on the bus are counted
   input  logic [QUEUES-1:0][6:0] header_limit,
   input  logic [QUEUES-1:0][6:0] data_limit,
   input  logic [QUEUES-1:0]      header_taken,   // grants at the end of G
   input  logic [QUEUES-1:0]      data_taken,
-  output logic [QUEUES-1:0]      header_available,
-  output logic [QUEUES-1:0]      data_available
+  output logic [QUEUES-1:0][1:0] header_left,    // a credit is left next cycle, [1] if taken now
+  output logic [QUEUES-1:0][1:0] data_left
 );
 
   // RETURN REGISTER AT THE PIN
@@ -19,7 +20,7 @@ module credit_tracker
   logic [71:0] returned;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !return_enable) begin
       returned <= '0;
     end else begin
       returned <= credit_return;
@@ -55,22 +56,18 @@ module credit_tracker
       data_used = (data_sum_taken > {1'b0, data_limit[class_id]}) ? data_limit[class_id] : data_sum_taken[6:0];
       header_count_next[class_id] = header_taken[class_id] ? header_used : header_kept;
       data_count_next[class_id] = data_taken[class_id] ? data_used : data_kept;
+      header_left[class_id] = {header_used != 7'd0, header_kept != 7'd0};
+      data_left[class_id] = {data_used != 7'd0, data_kept != 7'd0};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_count     <= '0;
-      data_count       <= '0;
-      header_available <= '0;
-      data_available   <= '0;
+      header_count <= '0;
+      data_count   <= '0;
     end else begin
       header_count <= header_count_next;
       data_count   <= data_count_next;
-      for (int class_id = 0; class_id < QUEUES; class_id++) begin
-        header_available[class_id] <= header_count_next[class_id] != 7'd0;
-        data_available[class_id]   <= data_count_next[class_id] != 7'd0;
-      end
     end
   end
 

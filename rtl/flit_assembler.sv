@@ -118,15 +118,21 @@ module flit_assembler
     end
   end
 
+  // The gate opens in reset as well, so that reset clears the data whatever
+  // sector_ready does.
   clock_gate u_output_clock_gate (
     .clk         (clk),
-    .enable      (output_load & (skid_valid | emit)),
+    .enable      ((output_load & (skid_valid | emit)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    sector_data <= skid_valid ? skid_data : emitted;
+    if (!rst_n) begin
+      sector_data <= '0;
+    end else begin
+      sector_data <= skid_valid ? skid_data : emitted;
+    end
   end
 
   clock_gate u_skid_clock_gate (

@@ -15,11 +15,14 @@ module flit_packer
   input  logic         fabric_data_valid,
   input  logic [511:0] fabric_data,
   output logic         fabric_data_ready,
+  output logic [7:0]   fabric_space,
+  output logic         fabric_core_ready,
   output logic         sector_valid,
   output logic [3:0]   sector_index,
   output logic [511:0] sector_data,
   input  logic         sector_ready,
   input  logic [71:0]  credit_return,
+  output logic         credit_ready,
   input  logic         ring_in_valid,
   input  logic [7:0]   ring_in_data,
   output logic         ring_out_valid,
@@ -41,6 +44,7 @@ module flit_packer
   reset_synchronizer u_core_reset (
     .clk         (clk),
     .reset_in_n  (rst_n),
+    .release_n   (1'b1),
     .test_mode   (test_mode),
     .reset_out_n (core_rst_n)
   );
@@ -48,9 +52,42 @@ module flit_packer
   reset_synchronizer u_ring_reset (
     .clk         (ring_clk),
     .reset_in_n  (ring_rst_n),
+    .release_n   (1'b1),
     .test_mode   (test_mode),
     .reset_out_n (ring_core_rst_n)
   );
+
+  // PORT GATES
+
+  // Each gate is one flop beside its pins that copies the synchronized core
+  // reset a cycle late and clears with rst_n. The ready outputs then fall with
+  // the pin and rise only after the core is out of reset, without waiting on the
+  // core reset tree.
+  logic fabric_running;
+  logic credit_running;
+
+  reset_synchronizer #(
+    .STAGES (1)
+  ) u_fabric_gate (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .release_n   (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (fabric_running)
+  );
+
+  reset_synchronizer #(
+    .STAGES (1)
+  ) u_credit_gate (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .release_n   (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (credit_running)
+  );
+
+  assign fabric_core_ready = fabric_running;
+  assign credit_ready = credit_running;
 
   // INGRESS AND WRITE-DATA BUFFER
 
@@ -69,16 +106,19 @@ module flit_packer
   logic [511:0]       beat_read_data;
   logic               release_valid;
   logic [6:0]         release_index;
+  logic [QUEUES-1:0]  granted;
 
   ingress u_ingress (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .fabric_running      (fabric_running),
     .fabric_header_valid (fabric_header_valid),
     .fabric_header       (fabric_header),
     .fabric_header_ready (fabric_header_ready),
     .fabric_data_valid   (fabric_data_valid),
     .fabric_data         (fabric_data),
     .fabric_data_ready   (fabric_data_ready),
+    .fabric_space        (fabric_space),
     .enqueue_valid       (enqueue_valid),
     .enqueue_header      (enqueue_header),
     .enqueue_index       (enqueue_index),
@@ -88,7 +128,10 @@ module flit_packer
     .alloc_take          (alloc_take),
     .beat_write_valid    (beat_write_valid),
     .beat_write_index    (beat_write_index),
-    .beat_write_data     (beat_write_data)
+    .beat_write_data     (beat_write_data),
+    .header_granted      (granted),
+    .beat_read_valid     (beat_read_valid),
+    .beat_read_class     (beat_read_class)
   );
 
   free_list u_free_list (
@@ -122,12 +165,13 @@ module flit_packer
 
   logic [QUEUES-1:0]            queue_enqueue;
   logic [QUEUES-1:0][63:0]      queue_header;
-  logic [QUEUES-1:0]            head_valid;
+  logic [QUEUES-1:0][1:0]       head_valid_next;
+  logic [QUEUES-1:0][1:0]       head_data_next;
   logic [QUEUES-1:0]            head_data;
   logic [QUEUES-1:0]            head_match;
   logic [QUEUES-1:0]            head_new;
+  logic [QUEUES-1:0]            head_new_next;
   logic [QUEUES-1:0][63:0]      head_header;
-  logic [QUEUES-1:0]            granted;
   logic [QUEUES-1:0]            granted_data;
   logic [QUEUES-1:0][63:0]      candidate_header;
   logic [QUEUES-1:0][1:0][63:0] ahead_header;
@@ -157,10 +201,12 @@ module flit_packer
       .enqueue          (queue_enqueue[queue]),
       .enqueue_header   (queue_header[queue]),
       .queue_space      (queue_space[queue]),
-      .head_valid       (head_valid[queue]),
+      .head_valid_next  (head_valid_next[queue]),
+      .head_data_next   (head_data_next[queue]),
       .head_data        (head_data[queue]),
       .head_match       (head_match[queue]),
       .head_new         (head_new[queue]),
+      .head_new_next    (head_new_next[queue]),
       .head_header      (head_header[queue]),
       .pop              (granted[queue]),
       .candidate_header (candidate_header[queue]),
@@ -207,19 +253,20 @@ module flit_packer
 
   // CREDITS
 
-  logic [QUEUES-1:0] header_available;
-  logic [QUEUES-1:0] data_available;
+  logic [QUEUES-1:0][1:0] header_left;
+  logic [QUEUES-1:0][1:0] data_left;
 
   credit_tracker u_credit_tracker (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .credit_return    (credit_return),
+    .return_enable    (credit_running),
     .header_limit     (config_header_limit),
     .data_limit       (config_data_limit),
     .header_taken     (granted),
     .data_taken       (granted_data),
-    .header_available (header_available),
-    .data_available   (data_available)
+    .header_left      (header_left),
+    .data_left        (data_left)
   );
 
   // GRANT
@@ -242,12 +289,14 @@ module flit_packer
   ) u_grant_arbiter (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .head_valid          (head_valid),
     .head_data           (head_data),
     .head_match          (head_match),
     .head_new            (head_new),
-    .header_available    (header_available),
-    .data_available      (data_available),
+    .head_new_next       (head_new_next),
+    .head_valid_next     (head_valid_next),
+    .head_data_next      (head_data_next),
+    .header_left         (header_left),
+    .data_left           (data_left),
     .config_weight       (config_weight),
     .config_compress     (config_compress),
     .pipe_advance        (pipe_advance),

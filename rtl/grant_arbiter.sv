@@ -7,12 +7,14 @@ module grant_arbiter
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic [QUEUES-1:0]      head_valid,
   input  logic [QUEUES-1:0]      head_data,
   input  logic [QUEUES-1:0]      head_match,
   input  logic [QUEUES-1:0]      head_new,
-  input  logic [QUEUES-1:0]      header_available,
-  input  logic [QUEUES-1:0]      data_available,
+  input  logic [QUEUES-1:0]      head_new_next,     // new flag next cycle unless granted now
+  input  logic [QUEUES-1:0][1:0] head_valid_next,   // head present next cycle, [1] if granted now
+  input  logic [QUEUES-1:0][1:0] head_data_next,
+  input  logic [QUEUES-1:0][1:0] header_left,       // header credit left next cycle, [1] if granted now
+  input  logic [QUEUES-1:0][1:0] data_left,         // data credit left next cycle, [1] if a beat is granted now
   input  logic [QUEUES-1:0][3:0] config_weight,
   input  logic                   config_compress,
   input  logic                   pipe_advance,      // registered stall release from the assembler
@@ -36,91 +38,124 @@ module grant_arbiter
   output logic [1:0]             event_beats
 );
 
-  // Scan positions: the first new queue, then every queue in rotation order
-  localparam int POSITIONS = QUEUES + 1;
-  localparam int CURSORS = 32;                 // window places a header-only group can reach
+  localparam int PATTERNS = 1 << GRANTS;     // long and short patterns of a header-only group
 
   // STREAM POSITION AND ARBITER STATE
 
-  logic [3:0]              position_sector;    // sector in the flit, 0 to 9
-  logic [1:0]              position_slot;
-  logic [1:0]              position_place;
-  logic [1:0]              position_ring;      // sector count modulo the four ring sectors
-  logic [4:0]              base;               // committed slots in sectors before the current one
-  logic [2:0]              rotation;           // queue after the last one granted
-  logic [QUEUES-1:0][3:0]  deficit;
-  logic                    beat2_pending;
-  logic [2:0]              beat2_class;
-  logic [3:0]              beat2_sector;
-  logic [1:0]              beat2_ring;
-  logic [1:0]              beat2_first;        // slot of the second beat in its sector
-  logic [1:0]              beat2_sectors;      // sectors from the second beat to the group end
+  logic [3:0]             position_sector;   // sector in the flit, 0 to 9
+  logic [1:0]             position_slot;
+  logic [1:0]             position_place;
+  logic [1:0]             position_ring;     // sector count modulo the four ring sectors
+  logic [4:0]             room;              // admission limit less the committed slots before the current sector
+  logic [QUEUES-1:0]      rotation_mask;     // queues at or after the rotation start
+  logic [QUEUES-1:0][QUEUES-1:0] ahead;      // ahead[q][j]: queue j comes before queue q
+  logic [QUEUES-1:0][3:0] deficit;
+  logic [QUEUES-1:0]      has_deficit;
+  logic [QUEUES-1:0]      borrowed;          // granted once ahead of the next reload
+  logic [QUEUES-1:0]      present;           // head present with the credits it needs
+  logic [QUEUES-1:0]      open;              // present, and new, with deficit left or not yet borrowed
+  logic                   reload;
+  logic                   pending_valid;     // a granted beat waits for the next cycle's item
+  logic [2:0]             pending_class;
+  logic [3:0]             pending_sector;
+  logic [1:0]             pending_ring;
+  logic [1:0]             pending_first;     // slot of the pending beat in its sector
+  logic [1:0]             pending_sectors;   // sectors from the pending beat to the stream position
 
   // ELIGIBILITY
 
-  logic [QUEUES-1:0] credit_ok;
-  logic [QUEUES-1:0] present;
-  logic [QUEUES-1:0] has_deficit;
   logic [QUEUES-1:0] send_long;
-  logic [QUEUES-1:0] round_member;      // deficit left, new, or a reload in this cycle
-  logic              reload;
-  logic              grant_open;
+  logic [QUEUES-1:0] eligible;
 
-  always_comb begin
+  assign send_long = ~(head_match & {QUEUES{config_compress}});
+  assign eligible = reload ? present : open;
+
+  // PRIORITY
+
+  // New queues come first, then queues with deficit left, then the rest,
+  // each tier in rotation order. The order is kept as a registered mask for
+  // each queue of the queues before it, so that no queue is ever shifted into
+  // scan order.
+  function automatic logic [QUEUES-1:0][QUEUES-1:0] order(input logic [QUEUES-1:0] start_mask,
+                                                          input logic [QUEUES-1:0] new_queue,
+                                                          input logic [QUEUES-1:0] member);
     for (int queue = 0; queue < QUEUES; queue++) begin
-      credit_ok[queue]   = header_available[queue] & (~head_data[queue] | data_available[queue]);
-      present[queue]     = head_valid[queue] & credit_ok[queue];
-      has_deficit[queue] = deficit[queue] != 4'd0;
-      send_long[queue]   = ~(head_match[queue] & config_compress);
+      for (int other = 0; other < QUEUES; other++) begin
+        logic       earlier;
+        logic [1:0] tier;
+        logic [1:0] other_tier;
+        if (start_mask[queue]) begin
+          earlier = start_mask[other] && other < queue;
+        end else begin
+          earlier = start_mask[other] || other < queue;
+        end
+        tier = new_queue[queue] ? 2'd0 : (member[queue] ? 2'd1 : 2'd2);
+        other_tier = new_queue[other] ? 2'd0 : (member[other] ? 2'd1 : 2'd2);
+        order[queue][other] = other != queue && (other_tier < tier || (other_tier == tier && earlier));
+      end
     end
-  end
+  endfunction
 
-  assign reload = ~|(present & has_deficit);
-  assign grant_open = pipe_advance;
-  assign round_member = has_deficit | head_new | {QUEUES{reload}};
+  // Count of set bits as a thermometer saturating at GRANTS, built as a
+  // balanced tree so that each rank is a few gates deep.
+  function automatic logic [GRANTS:1] count_at_least(input logic [QUEUES-1:0] bits);
+    logic [QUEUES-1:0][GRANTS:0] level;
+    int width;
+    for (int index = 0; index < QUEUES; index++) begin
+      level[index] = {{GRANTS{1'b0}}, 1'b1} | ((GRANTS + 1)'(bits[index]) << 1);
+    end
+    width = QUEUES;
+    while (width > 1) begin
+      for (int pair = 0; pair < width / 2; pair++) begin
+        logic [GRANTS:0] merged;
+        merged = '0;
+        for (int left = 0; left <= GRANTS; left++) begin
+          for (int right = 0; right <= GRANTS; right++) begin
+            merged[left + right > GRANTS ? GRANTS : left + right] |= level[2 * pair][left] & level[2 * pair + 1][right];
+          end
+        end
+        level[pair] = merged;
+      end
+      width = width / 2;
+    end
+    return level[0][GRANTS:1];
+  endfunction
 
-  // FIRST NEW QUEUE
+  // CANDIDATES
 
-  // Found from registers alone, in rotation order from the rotation start
-  logic [QUEUES-1:0] waiting_new;
-  logic [QUEUES-1:0] upper_new;
-  logic [QUEUES-1:0] newcomer;          // one-hot
-  logic [2:0]        newcomer_queue;
+  logic [QUEUES-1:0][GRANTS:1]   rank_at_least;
+  logic [GRANTS-1:0][QUEUES-1:0] pick;   // pick[k]: the eligible queue of rank k
 
-  function automatic logic [QUEUES-1:0] lowest(input logic [QUEUES-1:0] bits);
-    return bits & (~bits + QUEUES'(1));
+  function automatic logic rank_is(input logic [GRANTS:1] at_least, input int k);
+    if (k == 0) begin
+      return ~at_least[1];
+    end
+    return at_least[k == 0 ? 1 : k] & ~at_least[k + 1];
   endfunction
 
   always_comb begin
-    waiting_new = head_valid & head_new;
     for (int queue = 0; queue < QUEUES; queue++) begin
-      upper_new[queue] = waiting_new[queue] & (3'(queue) >= rotation);
-    end
-    newcomer = (upper_new != '0) ? lowest(upper_new) : lowest(waiting_new);
-    newcomer_queue = 3'd0;
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      newcomer_queue |= newcomer[queue] ? 3'(queue) : 3'd0;
+      rank_at_least[queue] = count_at_least(eligible & ahead[queue]);
+      for (int k = 0; k < GRANTS; k++) begin
+        pick[k][queue] = eligible[queue] & rank_is(rank_at_least[queue], k);
+      end
     end
   end
 
-  // CANDIDATES IN SCAN ORDER
-
-  logic [POSITIONS-1:0] candidate_valid;
-  logic [POSITIONS-1:0] candidate_long;
-  logic [POSITIONS-1:0] candidate_data;
+  logic [GRANTS-1:0]      pick_valid;
+  logic [GRANTS-1:0]      pick_data;
+  logic [GRANTS-1:0]      pick_long;
+  logic [GRANTS-1:0][2:0] pick_queue;
 
   always_comb begin
-    candidate_valid[0] = grant_open & |(newcomer & present);
-    candidate_long[0]  = |(newcomer & send_long);
-    candidate_data[0]  = |(newcomer & head_data);
-    for (int position = 0; position < QUEUES; position++) begin
-      logic [2:0] queue;
-      logic       open;
-      queue = rotation + 3'(position);
-      open = grant_open & present[queue] & ~newcomer[queue];
-      candidate_valid[1 + position] = open & round_member[queue];
-      candidate_long[1 + position]  = send_long[queue];
-      candidate_data[1 + position]  = head_data[queue];
+    for (int k = 0; k < GRANTS; k++) begin
+      pick_valid[k] = |pick[k];
+      pick_data[k]  = |(pick[k] & head_data);
+      pick_long[k]  = |(pick[k] & send_long);
+      pick_queue[k] = 3'd0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        pick_queue[k] |= pick[k][queue] ? 3'(queue) : 3'd0;
+      end
     end
   end
 
@@ -130,7 +165,7 @@ module grant_arbiter
   logic [3:0]  window_start;         // window place of the position, slot and place
   logic [2:0]  room_current;         // free places in the current slot
   logic [2:0]  room_next;            // places of the next slot
-  logic        skip_valid;           // flit slot 39 lies in the window
+  logic        skip_valid;           // flit slot 39 lies in the window, registered with the sector
   logic [3:0]  skip_slot;            // its window slot
   logic [1:0][3:0]      first_data;  // first data slot, headers in the current or next slot
   logic [1:0][2:1][3:0] data_end;    // slot after the last beat
@@ -140,8 +175,6 @@ module grant_arbiter
   assign window_start = {position_slot, position_place};
   assign room_current = (last_sector && position_slot == 2'd3) ? 3'd3 - 3'(position_place) : 3'd4 - 3'(position_place);
   assign room_next = (last_sector && position_slot[1]) ? 3'd3 : 3'd4;
-  assign skip_valid = position_sector >= 4'd7;
-  assign skip_slot = 4'((4'd9 - position_sector) * 4'd4 + 4'd3);
 
   // Data slots skip flit slots 39 and 0, which sit at the skip slot and the one after
   function automatic logic [3:0] data_slot(input logic [3:0] first, input logic [3:0] index,
@@ -169,177 +202,168 @@ module grant_arbiter
   end
 
   // Admission: the group's slots on top of the count stay within the limit.
-  // While the second beat is read, only headers go, and only as far as the
-  // shifter reaches behind that beat.
+  // While a beat is pending, headers go only as far as the shifter reaches
+  // behind that beat, and the group may take one beat.
   logic [GRANTS:1] fits_header;
   logic [2:1][4:1] fits_data;
   logic [5:0]      header_reach;
 
-  assign header_reach = beat2_pending ? 6'd32 - {beat2_sectors, 4'd0} : 6'd32;
+  assign header_reach = pending_valid ? 6'd32 - {pending_sectors, 4'd0} : 6'd32;
 
   always_comb begin
     for (int count = 1; count <= GRANTS; count++) begin
-      // Every header is counted as long with a padding place, plus the two link layer places
-      fits_header[count] = (6'(base) + 6'((5'(window_start) + 5'(3 * count + 2) + 5'd3) / 5'd4) <= 6'(ADMISSION_LIMIT))
-                         && (6'(window_start) + 6'(3 * count + 2) <= header_reach);
+      // Every header is counted as long with a padding place, plus the two
+      // link layer places where the window starts at flit sector 9
+      fits_header[count] = pipe_advance && ((6'(window_start) + 6'(3 * count + 5)) / 6'd4 <= 6'(room))
+                         && (6'(window_start) + 6'(3 * count) + (last_sector ? 6'd2 : 6'd0) <= header_reach);
     end
     for (int beats = 1; beats <= 2; beats++) begin
       for (int places = 1; places <= 4; places++) begin
-        fits_data[beats][places] = ~beat2_pending
-                                 & (((3'(places) <= room_current) && (6'(base) + 6'(data_end[0][beats]) <= 6'(ADMISSION_LIMIT)))
-                                  | ((3'(places) <= room_next) && (6'(base) + 6'(data_end[1][beats]) <= 6'(ADMISSION_LIMIT))));
+        logic current_fits;
+        logic next_fits;
+        current_fits = (3'(places) <= room_current) && (5'(data_end[0][beats]) <= room)
+                     && ({2'b00, position_slot, 2'b00} + 6'd4 <= header_reach);
+        next_fits = (3'(places) <= room_next) && (5'(data_end[1][beats]) <= room)
+                  && ({2'b00, position_slot, 2'b00} + 6'd8 <= header_reach);
+        fits_data[beats][places] = pipe_advance && (beats == 1 || !pending_valid) && (current_fits || next_fits);
       end
     end
   end
 
-  // GROUP SCAN
+  // GROUP
 
-  // One-hot state over (headers, beats, places). Each candidate only moves the
-  // state bit, so the chain costs one AND-OR level a candidate. A move adds
-  // one header, the candidate's beat and its places, five meaning too many
-  // for a data group.
-  logic [POSITIONS:0][GRANTS:0][2:0][5:0]             scan_state;
-  logic [POSITIONS-1:0][GRANTS:0][2:0][5:0][1:0][1:0] scan_take;   // by data and long
-  logic [POSITIONS-1:0]                               scan_chosen;
-
-  assign scan_state[0] = {{((GRANTS + 1) * 18 - 1){1'b0}}, 1'b1};   // nothing taken yet
-
-  for (genvar position = 0; position < POSITIONS; position++) begin : gen_scan
-    for (genvar count = 0; count <= GRANTS; count++) begin : gen_count
-      for (genvar beats = 0; beats <= 2; beats++) begin : gen_beats
-        for (genvar places = 0; places <= 5; places++) begin : gen_places
-          logic [1:0][1:0][5:0] arrive;
-
-          // Moves out of this state
-          for (genvar data = 0; data < 2; data++) begin : gen_data
-            for (genvar long_form = 0; long_form < 2; long_form++) begin : gen_long
-              localparam int PLACES_NEXT = (places + long_form + 1 > 5) ? 5 : places + long_form + 1;
-              logic fits;
-              if (count == GRANTS || beats + data > 2) begin : gen_full
-                assign fits = 1'b0;
-              end else if (beats + data == 0) begin : gen_header
-                assign fits = fits_header[count + 1];
-              end else if (PLACES_NEXT <= 4) begin : gen_with_data
-                assign fits = fits_data[beats + data][PLACES_NEXT];
-              end else begin : gen_wide
-                assign fits = 1'b0;
-              end
-              assign scan_take[position][count][beats][places][data][long_form] =
-                scan_state[position][count][beats][places] & candidate_valid[position]
-                & (candidate_data[position] == 1'(data)) & (candidate_long[position] == 1'(long_form)) & fits;
-            end
-          end
-
-          // Moves into this state
-          for (genvar data = 0; data < 2; data++) begin : gen_arrive_data
-            for (genvar long_form = 0; long_form < 2; long_form++) begin : gen_arrive_long
-              for (genvar from = 0; from <= 5; from++) begin : gen_from
-                localparam int REACHED = (from + long_form + 1 > 5) ? 5 : from + long_form + 1;
-                if (count > 0 && beats >= data && REACHED == places) begin : gen_move
-                  assign arrive[data][long_form][from] = scan_take[position][count - 1][beats - data][from][data][long_form];
-                end else begin : gen_none
-                  assign arrive[data][long_form][from] = 1'b0;
-                end
-              end
-            end
-          end
-
-          assign scan_state[position + 1][count][beats][places] =
-            (scan_state[position][count][beats][places] & ~|scan_take[position][count][beats][places]) | (|arrive);
-        end
-      end
-    end
-
-    assign scan_chosen[position] = |scan_take[position];
-  end
-
-  logic [POSITIONS-1:0]      chosen_position;
-  logic [GRANTS:0][2:0][5:0] final_state;
-
-  assign chosen_position = scan_chosen;
-  assign final_state = scan_state[POSITIONS];
-
-  // Group shape after the last candidate
-  logic [2:0] group_beats;      // one-hot: no beat, one, two
-  logic [5:0] group_places;     // one-hot place count, 5 meaning more than four
-  logic       group_data;
-  logic       group_next;       // data group headers start the next slot
+  // The group is the longest run of picks, in rank order, that fits. A pick
+  // that does not fit ends the group, so the shape of the group after each
+  // rank is known before the ranks are known to fit. Beats and long headers
+  // up to each rank are counted as thermometers.
+  logic [GRANTS-1:0][2:0]      beats_upto;
+  logic [GRANTS-1:0]           next_upto;      // data group headers start the next slot
+  logic [GRANTS-1:0]           fit;
+  logic [GRANTS:0]             group_size;     // one-hot header count
+  logic [GRANTS-1:0]           granted_rank;
 
   always_comb begin
-    group_beats = '0;
-    group_places = '0;
-    for (int count = 0; count <= GRANTS; count++) begin
-      for (int beats = 0; beats <= 2; beats++) begin
-        for (int places = 0; places <= 5; places++) begin
-          group_beats[beats] |= final_state[count][beats][places];
-          group_places[places] |= final_state[count][beats][places];
+    logic [GRANTS:0] beats;
+    logic [GRANTS:0] longs;
+    beats = {{GRANTS{1'b0}}, 1'b1};
+    longs = {{GRANTS{1'b0}}, 1'b1};
+    for (int k = 0; k < GRANTS; k++) begin
+      logic [4:1] places_within;   // places up to this rank at most 1 to 4
+      beats = pick_data[k] ? {beats[GRANTS-1:0], 1'b1} : beats;
+      longs = pick_long[k] ? {longs[GRANTS-1:0], 1'b1} : longs;
+      beats_upto[k] = beats[2] ? 3'd2 : (beats[1] ? 3'd1 : 3'd0);
+      for (int places = 1; places <= 4; places++) begin
+        if (places < k + 1) begin
+          places_within[places] = 1'b0;
+        end else if (places - k - 1 >= GRANTS) begin
+          places_within[places] = 1'b1;
+        end else begin
+          places_within[places] = ~longs[places - k];
         end
       end
-    end
-    group_data = ~group_beats[0];
-    group_next = 1'b0;
-    for (int places = 1; places <= 4; places++) begin
-      group_next |= group_places[places] & (3'(places) > room_current);
-    end
-  end
-
-  // HEADER-ONLY LAYOUT
-
-  // Cursor over window places. Place 15 is the CRC field and 16 the flit
-  // header field when the window starts at sector 9.
-  logic [POSITIONS:0][CURSORS-1:0] cursor;
-  logic [CURSORS-1:0]              cursor_end;
-
-  always_comb begin
-    cursor = '0;
-    cursor[0][5'(window_start)] = 1'b1;
-    for (int position = 0; position < POSITIONS; position++) begin
-      logic [CURSORS-1:0] short_step;
-      logic [CURSORS-1:0] long_step;
-      short_step = '0;
-      long_step = '0;
-      for (int place = 0; place < CURSORS; place++) begin
-        if (cursor[position][place]) begin
-          if (last_sector && place == 15) begin
-            short_step[18] = 1'b1;
-          end else if (place + 1 < CURSORS) begin
-            short_step[place + 1] = 1'b1;
-          end
-          if (last_sector && (place == 14 || place == 15)) begin
-            long_step[19] = 1'b1;
-          end else if (place % 4 == 3 && place + 3 < CURSORS) begin
-            long_step[place + 3] = 1'b1;
-          end else if (place % 4 != 3 && place + 2 < CURSORS) begin
-            long_step[place + 2] = 1'b1;
-          end
+      next_upto[k] = 1'b1;
+      for (int places = 1; places <= 4; places++) begin
+        if (3'(places) == room_current) begin
+          next_upto[k] = ~places_within[places];
         end
       end
-      if (scan_chosen[position]) begin
-        cursor[position + 1] = candidate_long[position] ? long_step : short_step;
+      if (!beats[1]) begin
+        fit[k] = pick_valid[k] & fits_header[k + 1];
+      end else if (!beats[3]) begin
+        fit[k] = pick_valid[k] & |(places_within & fits_data[beats[2] ? 2 : 1]);
       end else begin
-        cursor[position + 1] = cursor[position];
+        fit[k] = 1'b0;
       end
     end
   end
 
-  assign cursor_end = cursor[POSITIONS];
+  always_comb begin
+    logic run;
+    run = 1'b1;
+    group_size = '0;
+    for (int k = 0; k < GRANTS; k++) begin
+      group_size[k] = run & ~fit[k];
+      run = run & fit[k];
+      granted_rank[k] = run;
+    end
+    group_size[GRANTS] = run;
+  end
+
+  always_comb begin
+    granted = '0;
+    for (int k = 0; k < GRANTS; k++) begin
+      granted |= pick[k] & {QUEUES{granted_rank[k]}};
+    end
+  end
+
+  assign granted_data = granted & head_data;
+
+  // Group shape
+  logic       any_chosen;
+  logic [2:0] group_beats;
+  logic       group_data;
+  logic       group_next;
+  logic [2:0] group_count;
+
+  always_comb begin
+    group_beats = 3'd0;
+    group_next = 1'b0;
+    group_count = 3'd0;
+    for (int k = 0; k < GRANTS; k++) begin
+      if (group_size[k + 1]) begin
+        group_beats = beats_upto[k];
+        group_next = next_upto[k];
+        group_count = 3'(k + 1);
+      end
+    end
+  end
+
+  assign any_chosen = ~group_size[0];
+  assign group_data = group_beats != 3'd0;
+
+  // Beat classes of the group, in grant order
+  logic [2:0] first_data_queue;
+  logic [2:0] second_data_queue;
+
+  always_comb begin
+    logic [1:0] seen;
+    seen = 2'd0;
+    first_data_queue = 3'd0;
+    second_data_queue = 3'd0;
+    for (int k = 0; k < GRANTS; k++) begin
+      if (pick_data[k] && seen == 2'd0) begin
+        first_data_queue = pick_queue[k];
+      end
+      if (pick_data[k] && seen == 2'd1) begin
+        second_data_queue = pick_queue[k];
+      end
+      seen = seen + 2'(pick_data[k] && seen != 2'd2);
+    end
+  end
 
   // END OPTIONS
 
   // Every possible end of the group is worked out from the registers, and the
-  // scan result only selects one. Closing applies when the partial sector has
-  // at most CLOSE_AHEAD_LIMIT committed slots ahead of it.
-  logic [3:0] ahead_ok;
+  // group shape only selects one. A partial sector is closed when it has at
+  // most CLOSE_AHEAD_LIMIT committed slots ahead of it and the group leaves no
+  // beat pending.
+  logic [4:0] ahead_ok;
+  logic [4:0] flit_start;            // the sector that many ahead starts a flit
+  logic [4:0][3:0] sector_ahead;
+  logic [4:0] skip_valid_ahead;
+  logic [4:0][3:0] skip_slot_ahead;
 
   always_comb begin
-    for (int sectors = 0; sectors < 4; sectors++) begin
-      ahead_ok[sectors] = 6'(base) + 6'(4 * sectors) <= 6'(CLOSE_AHEAD_LIMIT);
+    for (int sectors = 0; sectors < 5; sectors++) begin
+      logic [4:0] sum;
+      sum = 5'(position_sector) + 5'(sectors);
+      sector_ahead[sectors] = (sum >= 5'(FLIT_SECTORS)) ? 4'(sum - 5'(FLIT_SECTORS)) : 4'(sum);
+      flit_start[sectors] = sector_ahead[sectors] == 4'd0;
+      skip_valid_ahead[sectors] = sector_ahead[sectors] >= 4'd7;
+      skip_slot_ahead[sectors] = 4'((4'd9 - sector_ahead[sectors]) * 4'd4 + 4'd3);
+      ahead_ok[sectors] = 6'(room) >= 6'(ADMISSION_LIMIT - CLOSE_AHEAD_LIMIT + 4 * sectors);
     end
   end
-
-  function automatic logic flit_start(input logic [3:0] sector, input int advance);
-    return (sector == 4'(FLIT_SECTORS - advance)) || (advance == 0 && sector == 4'd0);
-  endfunction
 
   // One end: window place reached after the group and any close
   typedef struct packed {
@@ -349,210 +373,273 @@ module grant_arbiter
 
   localparam int OPTION_BITS = 7;
 
-  function automatic end_option_t end_option(input int reached, input logic may_close,
-                                             input logic [3:0] sector, input logic [3:0] ahead);
+  function automatic end_option_t end_option(input logic [5:0] reached, input logic may_close,
+                                             input logic [4:0] starts, input logic [4:0] room_ahead);
     end_option_t option;
-    int place;
-    int advance;
-    logic empty;
-    place = reached;
-    advance = place / 16;
-    empty = (place % 16 == 0) || (place % 16 == 1 && flit_start(sector, advance));
-    option.close = may_close & ~empty & ahead[advance];
+    logic [1:0] advance;
+    logic       empty;
+    advance = reached[5:4];
+    empty = (reached[3:0] == 4'd0) || (reached[3:0] == 4'd1 && starts[3'(advance)]);
+    option.close = may_close & ~empty & room_ahead[3'(advance)];
     if (option.close) begin
-      place = 16 * (advance + 1);
-      if (flit_start(sector, advance + 1)) begin
-        place = place + 1;
-      end
-    end else if (place % 16 == 0 && flit_start(sector, advance)) begin
-      place = place + 1;
+      option.place = {advance + 2'd1, 3'b000, starts[3'(advance) + 3'd1]};
+    end else if (reached[3:0] == 4'd0 && starts[3'(advance)]) begin
+      option.place = reached + 6'd1;
+    end else begin
+      option.place = reached;
     end
-    option.place = 6'(place);
     return option;
   endfunction
 
-  end_option_t [CURSORS-1:0] header_end;
-  end_option_t [1:0]         data_end_1;
-  end_option_t [1:0]         data_end_2;
+  // Header-only cursors for every pattern, bit k set for a long k-th header.
+  // Place 15 is the CRC field and 16 the flit header field when the window
+  // starts at sector 9.
+  function automatic logic [5:0] header_step(input logic [5:0] place, input logic long_form, input logic last);
+    if (long_form) begin
+      if (last && (place == 6'd14 || place == 6'd15)) begin
+        return 6'd19;
+      end else if (place[1:0] == 2'd3) begin
+        return place + 6'd3;
+      end
+      return place + 6'd2;
+    end
+    if (last && place == 6'd15) begin
+      return 6'd18;
+    end
+    return place + 6'd1;
+  endfunction
+
+  logic [GRANTS:0][PATTERNS-1:0][5:0]  cursor;
+  logic [GRANTS:1][PATTERNS-1:0]       header_close;
+  logic [GRANTS:1][PATTERNS-1:0][5:0]  header_place;
 
   always_comb begin
-    for (int place = 0; place < CURSORS; place++) begin
-      int reached;
-      reached = place;
-      // A cursor on the CRC field moves past the flit header field
-      if ((last_sector && place == 15) || (position_sector == 4'd8 && place == 31)) begin
-        reached = place + 2;
+    cursor = '0;
+    header_close = '0;
+    header_place = '0;
+    for (int pattern = 0; pattern < PATTERNS; pattern++) begin
+      cursor[0][pattern] = 6'(window_start);
+    end
+    for (int count = 1; count <= GRANTS; count++) begin
+      for (int pattern = 0; pattern < (1 << count); pattern++) begin
+        logic [5:0]  reached;
+        end_option_t option;
+        cursor[count][pattern] = header_step(cursor[count - 1][pattern % (1 << (count - 1))],
+                                             1'((pattern >> (count - 1)) & 1), last_sector);
+        reached = cursor[count][pattern];
+        // A cursor on the CRC field moves past the flit header field
+        if ((last_sector && reached == 6'd15) || (position_sector == 4'd8 && reached == 6'd31)) begin
+          reached = reached + 6'd2;
+        end
+        option = end_option(reached, 1'b1, flit_start, ahead_ok);
+        header_close[count][pattern] = option.close;
+        header_place[count][pattern] = option.place;
       end
-      header_end[place] = end_option(reached, 1'b1, position_sector, ahead_ok);
     end
   end
 
-  for (genvar next = 0; next < 2; next++) begin : gen_data_end
-    always_comb begin
-      data_end_1[next] = '0;
-      data_end_2[next] = '0;
-      for (int slot = 0; slot < 16; slot++) begin
-        if (data_end[next][1] == 4'(slot)) begin
-          data_end_1[next] = end_option(4 * slot, 1'b1, position_sector, ahead_ok);
-        end
-        if (data_end[next][2] == 4'(slot)) begin
-          data_end_2[next] = end_option(4 * slot, 1'b0, position_sector, ahead_ok);
-        end
-      end
-    end
-  end
-
-  // Selection by the scan result
-  end_option_t chosen;
+  // Data ends, by next slot and beats. A group that leaves a beat pending
+  // never closes its sector.
+  end_option_t [1:0][2:1] data_option;
+  end_option_t            idle_option;
 
   always_comb begin
-    chosen = '0;
-    for (int place = 0; place < CURSORS; place++) begin
-      chosen |= {OPTION_BITS{cursor_end[place] & ~group_data}} & header_end[place];
-    end
     for (int next = 0; next < 2; next++) begin
-      chosen |= {OPTION_BITS{group_beats[1] & (group_next == 1'(next))}} & data_end_1[next];
-      chosen |= {OPTION_BITS{group_beats[2] & (group_next == 1'(next))}} & data_end_2[next];
+      data_option[next][1] = end_option({data_end[next][1], 2'b00}, ~pending_valid, flit_start, ahead_ok);
+      data_option[next][2] = end_option({data_end[next][2], 2'b00}, 1'b0, flit_start, ahead_ok);
+    end
+    idle_option = end_option(6'(window_start), 1'b1, flit_start, ahead_ok);
+  end
+
+  // Selection: the option of each group size follows the picks, and the group size picks one
+  end_option_t [GRANTS-1:0] size_option;
+  end_option_t              chosen;
+
+  always_comb begin
+    for (int k = 0; k < GRANTS; k++) begin
+      logic [GRANTS-1:0] pattern;
+      pattern = pick_long & GRANTS'((1 << (k + 1)) - 1);
+      if (beats_upto[k] == 3'd0) begin
+        size_option[k].close = header_close[k + 1][pattern];
+        size_option[k].place = header_place[k + 1][pattern];
+      end else begin
+        size_option[k] = data_option[next_upto[k]][beats_upto[k] == 3'd1 ? 1 : 2];
+      end
+    end
+    chosen = {OPTION_BITS{group_size[0]}} & idle_option;
+    for (int k = 0; k < GRANTS; k++) begin
+      chosen |= {OPTION_BITS{group_size[k + 1]}} & size_option[k];
     end
   end
 
-  // NEXT POSITION
+  // PENDING BEAT
 
-  logic [1:0]      advance;
-  logic [3:0][3:0] sector_ahead;
+  // A two-beat group leaves its second beat for the next cycle, and a group
+  // granted while a beat is pending leaves its only beat. Its place is worked
+  // out for both header slots, and the group only selects one.
+  logic                  pending_next;
+  logic [2:0]            pending_class_next;
+  logic [1:0][3:0]       left_slot;
+  logic [1:0][1:0]       left_sectors;       // sectors from the beat left to the group end
+  logic [3:0]            pending_slot_next;
+  logic [1:0]            pending_sectors_next;
+
+  always_comb begin
+    for (int next = 0; next < 2; next++) begin
+      if (pending_valid) begin
+        left_slot[next]    = first_data[next];
+        left_sectors[next] = data_end[next][1][3:2] - first_data[next][3:2];
+      end else begin
+        left_slot[next]    = second_beat[next];
+        left_sectors[next] = data_end[next][2][3:2] - second_beat[next][3:2];
+      end
+    end
+  end
+
+  assign pending_next = pending_valid ? group_data : group_beats == 3'd2;
+  assign pending_class_next = pending_valid ? first_data_queue : second_data_queue;
+  assign pending_slot_next = left_slot[group_next];
+  assign pending_sectors_next = left_sectors[group_next];
+
+  // NEXT ELIGIBILITY
+
+  // Both outcomes of each queue's grant are prepared from registers, and the
+  // grant only selects between them. A queue with no deficit left may still
+  // join a group behind the round's members, once, and that grant is repaid
+  // at the next reload.
+  logic [QUEUES-1:0]      present_next;
+  logic [QUEUES-1:0]      new_next;
+  logic [QUEUES-1:0]      has_deficit_next;
+  logic [QUEUES-1:0]      borrowed_next;
+  logic [QUEUES-1:0][3:0] deficit_next;
+
+  assign new_next = head_new_next & ~granted;
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      logic       present_granted;
+      logic       present_kept;
+      logic [3:0] refill;
+      logic       kept_borrow;
+      logic       spend;
+      present_granted = head_valid_next[queue][1] & header_left[queue][1]
+                      & (~head_data_next[queue][1] | data_left[queue][head_data[queue]]);
+      present_kept = head_valid_next[queue][0] & header_left[queue][0]
+                   & (~head_data_next[queue][0] | data_left[queue][0]);
+      present_next[queue] = granted[queue] ? present_granted : present_kept;
+
+      // A new queue's first grant leaves its deficit as it was
+      refill = reload ? config_weight[queue] - 4'(borrowed[queue]) : deficit[queue];
+      kept_borrow = ~reload & borrowed[queue];
+      spend = granted[queue] & ~head_new[queue];
+      if (!pipe_advance) begin
+        deficit_next[queue] = deficit[queue];
+        has_deficit_next[queue] = has_deficit[queue];
+        borrowed_next[queue] = borrowed[queue];
+      end else begin
+        deficit_next[queue] = (spend && refill != 4'd0) ? refill - 4'd1 : refill;
+        has_deficit_next[queue] = spend ? refill > 4'd1 : refill != 4'd0;
+        borrowed_next[queue] = kept_borrow | (spend & (refill == 4'd0));
+      end
+    end
+  end
+
+  // STATE UPDATE
+
+  logic [GRANTS-1:0][QUEUES-1:0] rotation_after;   // rotation mask after the rank-k pick
+
+  always_comb begin
+    for (int k = 0; k < GRANTS; k++) begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        rotation_after[k][queue] = |(pick[k] & QUEUES'((1 << queue) - 1));
+      end
+    end
+  end
+
+  logic [1:0] advance;
+  logic [QUEUES-1:0] rotation_next;
 
   assign advance = chosen.place[5:4];
 
   always_comb begin
-    for (int sectors = 0; sectors < 4; sectors++) begin
-      logic [4:0] sum;
-      sum = 5'(position_sector) + 5'(sectors);
-      sector_ahead[sectors] = (sum >= 5'(FLIT_SECTORS)) ? 4'(sum - 5'(FLIT_SECTORS)) : 4'(sum);
+    rotation_next = rotation_mask;
+    for (int k = 0; k < GRANTS; k++) begin
+      if (group_size[k + 1]) begin
+        rotation_next = rotation_after[k];
+      end
     end
   end
-
-  // GRANTS TO QUEUES
-
-  function automatic logic [2:0] position_queue(input int position, input logic [2:0] start, input logic [2:0] first_new);
-    return (position == 0) ? first_new : start + 3'(position - 1);
-  endfunction
-
-  logic [4:0] last_position;
-  logic [4:0] first_data_position;
-  logic [4:0] second_data_position;
-  logic       any_chosen;
-
-  always_comb begin
-    last_position = 5'd0;
-    first_data_position = 5'd0;
-    second_data_position = 5'd0;
-    for (int position = 0; position < POSITIONS; position++) begin
-      if (chosen_position[position]) begin
-        last_position = 5'(position);
-      end
-      if (chosen_position[position] && candidate_data[position]) begin
-        second_data_position = 5'(position);
-      end
-    end
-    for (int position = POSITIONS - 1; position >= 0; position--) begin
-      if (chosen_position[position] && candidate_data[position]) begin
-        first_data_position = 5'(position);
-      end
-    end
-    granted = newcomer & {QUEUES{chosen_position[0]}};
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      logic [2:0] offset;
-      offset = 3'(queue) - rotation;
-      granted[queue] |= chosen_position[1 + int'(offset)];
-    end
-  end
-
-  assign any_chosen = |chosen_position;
-  assign granted_data = granted & head_data;
-
-  // STATE UPDATE
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position_sector <= 4'd0;
+      skip_valid      <= 1'b0;
+      skip_slot       <= 4'd0;
       position_slot   <= 2'd0;
       position_place  <= 2'd1;
       position_ring   <= 2'd0;
-      base            <= 5'd0;
-      rotation        <= 3'd0;
+      room            <= 5'(ADMISSION_LIMIT);
+      rotation_mask   <= '1;
+      ahead           <= order('1, '0, '0);
       deficit         <= '0;
-      beat2_pending   <= 1'b0;
+      has_deficit     <= '0;
+      present         <= '0;
+      open            <= '0;
+      borrowed        <= '0;
+      reload          <= 1'b1;
+      pending_valid   <= 1'b0;
     end else begin
-      base <= base + (pipe_advance ? {1'b0, advance, 2'b00} : 5'd0) - (sector_accept ? 5'd4 : 5'd0);
+      room <= room - (pipe_advance ? {1'b0, advance, 2'b00} : 5'd0) + (sector_accept ? 5'd4 : 5'd0);
+      present     <= present_next;
+      open        <= present_next & (has_deficit_next | new_next | ~borrowed_next);
+      deficit     <= deficit_next;
+      has_deficit <= has_deficit_next;
+      borrowed    <= borrowed_next;
+      reload      <= ~|(present_next & has_deficit_next & ~new_next);
+      ahead       <= order(pipe_advance ? rotation_next : rotation_mask, new_next, has_deficit_next);
       if (pipe_advance) begin
-        position_sector <= sector_ahead[advance];
+        position_sector <= sector_ahead[3'(advance)];
+        skip_valid      <= skip_valid_ahead[3'(advance)];
+        skip_slot       <= skip_slot_ahead[3'(advance)];
         position_slot   <= chosen.place[3:2];
         position_place  <= chosen.place[1:0];
         position_ring   <= position_ring + advance;
-        beat2_pending   <= group_beats[2];
-        if (any_chosen) begin
-          rotation <= position_queue(0, rotation, newcomer_queue) + 3'd1;
-          for (int position = 1; position < POSITIONS; position++) begin
-            if (5'(position) == last_position) begin
-              rotation <= position_queue(position, rotation, newcomer_queue) + 3'd1;
-            end
-          end
-        end
-        for (int queue = 0; queue < QUEUES; queue++) begin
-          logic [3:0] refill;
-          refill = reload ? config_weight[queue] : deficit[queue];
-          deficit[queue] <= (granted[queue] && refill != 4'd0) ? refill - 4'd1 : refill;
-        end
+        pending_valid   <= pending_next;
+        rotation_mask   <= rotation_next;
       end
     end
   end
 
-  // The second beat's place is kept for the cycle after the group
   always_ff @(posedge clk) begin
-    if (pipe_advance && group_beats[2]) begin
-      logic [3:0] beat_slot_index;
-      beat_slot_index = second_beat[group_next];
-      beat2_class   <= position_queue(0, rotation, newcomer_queue);
-      for (int position = 1; position < POSITIONS; position++) begin
-        if (5'(position) == second_data_position) begin
-          beat2_class <= position_queue(position, rotation, newcomer_queue);
-        end
-      end
-      beat2_sector  <= sector_ahead[beat_slot_index[3:2]];
-      beat2_ring    <= position_ring + beat_slot_index[3:2];
-      beat2_first   <= beat_slot_index[1:0];
-      beat2_sectors <= data_end[group_next][2][3:2] - beat_slot_index[3:2];
+    if (pipe_advance && pending_next) begin
+      pending_class   <= pending_class_next;
+      pending_sector  <= sector_ahead[3'(pending_slot_next[3:2])];
+      pending_ring    <= position_ring + pending_slot_next[3:2];
+      pending_first   <= pending_slot_next[1:0];
+      pending_sectors <= pending_sectors_next;
     end
   end
 
   // ITEM REGISTER FOR R
 
-  logic [POSITIONS-1:0][4:0] cursor_index;
+  logic                   item_group;
+  logic [2:0]             item_count;
+  logic [GRANTS-1:0][2:0] item_queue;
+  logic [GRANTS-1:0]      item_long;
+  logic [1:0]             item_beats;
+  logic                   item_data_group;
+  logic                   item_next;
+  logic [3:0]             item_window_start;
+  logic                   item_header_last;    // the group's headers start in flit sector 9
+  logic                   item_header_shift;   // headers sit one sector after the item base
+  logic [3:0]             item_sector;
+  logic                   item_beat;
+  logic [2:0]             item_beat_class;
+  logic [3:0]             item_beat_first;
 
-  always_comb begin
-    for (int position = 0; position < POSITIONS; position++) begin
-      cursor_index[position] = '0;
-      for (int place = 0; place < CURSORS; place++) begin
-        cursor_index[position] |= cursor[position][place] ? 5'(place) : 5'd0;
-      end
-    end
-  end
+  logic [1:0] beat_left_offset;                // sector of the beat left pending
 
-  logic                         item_group;
-  logic [POSITIONS-1:0]         item_chosen;
-  logic [POSITIONS-1:0]         item_long;
-  logic [POSITIONS-1:0]         item_data;
-  logic [POSITIONS-1:0][4:0]    item_cursor;
-  logic [2:0]                   item_rotation;
-  logic [2:0]                   item_newcomer;
-  logic                         item_data_group;
-  logic                         item_next;
-  logic [3:0]                   item_window_start;
-  logic                         item_header_shift;   // headers sit one sector after the item base
-  logic [3:0]                   item_sector;
-  logic                         item_beat;
-  logic [2:0]                   item_beat_class;
-  logic [3:0]                   item_beat_first;
+  assign beat_left_offset = pending_slot_next[3:2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -560,42 +647,36 @@ module grant_arbiter
       item_group <= 1'b0;
       item_beat  <= 1'b0;
     end else if (pipe_advance) begin
-      item_valid <= beat2_pending | any_chosen | chosen.close;
+      item_valid <= pending_valid | any_chosen | chosen.close;
       item_group <= any_chosen;
-      item_beat  <= beat2_pending | (any_chosen & group_data);
+      item_beat  <= pending_valid | group_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pipe_advance) begin
-      item_chosen       <= chosen_position;
-      item_long         <= candidate_long;
-      item_data         <= candidate_data;
-      item_cursor       <= cursor_index;
-      item_rotation     <= rotation;
-      item_newcomer     <= newcomer_queue;
+      item_count        <= group_count;
+      item_queue        <= pick_queue;
+      item_long         <= pick_long;
+      item_beats        <= 2'(group_beats);
       item_data_group   <= group_data;
       item_next         <= group_next;
       item_window_start <= window_start;
-      item_header_shift <= beat2_pending & (beat2_sectors == 2'd1);
-      if (beat2_pending) begin
-        item_sector     <= beat2_sector;
-        item_ring       <= beat2_ring;
+      item_header_last  <= last_sector;
+      item_header_shift <= pending_valid & (pending_sectors == 2'd1);
+      if (pending_valid) begin
+        item_sector     <= pending_sector;
+        item_ring       <= pending_ring;
         item_fresh      <= 1'b0;
-        item_complete   <= beat2_sectors + advance;
-        item_beat_class <= beat2_class;
-        item_beat_first <= {2'b00, beat2_first};
+        item_complete   <= pending_sectors + (pending_next ? beat_left_offset : advance);
+        item_beat_class <= pending_class;
+        item_beat_first <= {2'b00, pending_first};
       end else begin
         item_sector     <= position_sector;
         item_ring       <= position_ring;
         item_fresh      <= window_start == 4'd0 || (window_start == 4'd1 && position_sector == 4'd0);
-        item_complete   <= group_beats[2] ? second_beat[group_next][3:2] : advance;
-        item_beat_class <= position_queue(0, rotation, newcomer_queue);
-        for (int position = 1; position < POSITIONS; position++) begin
-          if (5'(position) == first_data_position) begin
-            item_beat_class <= position_queue(position, rotation, newcomer_queue);
-          end
-        end
+        item_complete   <= pending_next ? beat_left_offset : advance;
+        item_beat_class <= first_data_queue;
         item_beat_first <= first_data[group_next];
       end
     end
@@ -604,67 +685,38 @@ module grant_arbiter
   assign beat_read_valid = item_beat & pipe_advance;
   assign beat_read_class = item_beat_class;
 
-  // R STAGE: GRANT SLOTS AND PLACES
+  // R STAGE: HEADER PLACES
 
-  logic [POSITIONS-1:0][2:0] prefix_count;
-  logic [POSITIONS-1:0][3:0] prefix_places;
-  logic [4:0]                data_start;
-  logic                      item_last_sector;
+  logic [4:0] data_start;
 
-  assign item_last_sector = item_sector == 4'd9;
-  assign data_start = item_next ? 5'({item_window_start[3:2], 2'b00}) + 5'd4 + ((item_last_sector && item_window_start[3:2] == 2'd3) ? 5'd1 : 5'd0)
+  assign data_start = item_next ? 5'({item_window_start[3:2], 2'b00}) + 5'd4 + ((item_header_last && item_window_start[3:2] == 2'd3) ? 5'd1 : 5'd0)
                                 : 5'(item_window_start);
 
   always_comb begin
-    logic [2:0] count;
-    logic [3:0] places;
-    count = 3'd0;
-    places = 4'd0;
-    for (int position = 0; position < POSITIONS; position++) begin
-      prefix_count[position] = count;
-      prefix_places[position] = places;
-      if (item_chosen[position]) begin
-        count = count + 3'd1;
-        places = places + (item_long[position] ? 4'd2 : 4'd1);
-      end
-    end
-  end
-
-  logic [POSITIONS-1:0][4:0] header_place;
-
-  always_comb begin
-    for (int position = 0; position < POSITIONS; position++) begin
+    logic [4:0] cursor_at;
+    logic [4:0] places;
+    cursor_at = 5'(item_window_start);
+    places = 5'd0;
+    for (int grant = 0; grant < GRANTS; grant++) begin
       logic [4:0] place;
-      place = item_cursor[position];
+      place = cursor_at;
       if (item_data_group) begin
-        place = data_start + 5'(prefix_places[position]);
-      end else if (item_long[position]) begin
-        if (item_last_sector && (place == 5'd14 || place == 5'd15)) begin
+        place = data_start + places;
+      end else if (item_long[grant]) begin
+        if (item_header_last && (place == 5'd14 || place == 5'd15)) begin
           place = 5'd17;
         end else if (place[1:0] == 2'd3) begin
           place = place + 5'd1;
         end
-      end else if (item_last_sector && place == 5'd15) begin
+      end else if (item_header_last && place == 5'd15) begin
         place = 5'd17;
       end
-      header_place[position] = place + {item_header_shift, 4'd0};
-    end
-  end
-
-  always_comb begin
-    slot_valid = '0;
-    slot_queue = '0;
-    slot_long = '0;
-    slot_place = '0;
-    for (int grant = 0; grant < GRANTS; grant++) begin
-      for (int position = 0; position < POSITIONS; position++) begin
-        if (item_group && item_chosen[position] && prefix_count[position] == 3'(grant)) begin
-          slot_valid[grant] = 1'b1;
-          slot_queue[grant] = position_queue(position, item_rotation, item_newcomer);
-          slot_long[grant]  = item_long[position];
-          slot_place[grant] = header_place[position];
-        end
-      end
+      cursor_at = place + (item_long[grant] ? 5'd2 : 5'd1);
+      places = places + (item_long[grant] ? 5'd2 : 5'd1);
+      slot_valid[grant] = item_group && 3'(grant) < item_count;
+      slot_queue[grant] = item_queue[grant];
+      slot_long[grant]  = item_long[grant];
+      slot_place[grant] = place + {item_header_shift, 4'd0};
     end
   end
 
@@ -685,14 +737,14 @@ module grant_arbiter
 
   // EVENTS
 
-  function automatic logic [2:0] ones(input logic [POSITIONS-1:0] bits);
-    logic [4:0] total;
-    total = 5'd0;
-    for (int position = 0; position < POSITIONS; position++) begin
-      total = total + 5'(bits[position]);
+  logic [2:0] item_shorts;
+
+  always_comb begin
+    item_shorts = 3'd0;
+    for (int grant = 0; grant < GRANTS; grant++) begin
+      item_shorts = item_shorts + 3'(slot_valid[grant] && !item_long[grant]);
     end
-    return 3'(total);
-  endfunction
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -704,9 +756,9 @@ module grant_arbiter
       event_short_headers <= 3'd0;
       event_beats         <= 2'd0;
       if (pipe_advance && item_valid && item_group) begin
-        event_headers       <= ones(item_chosen);
-        event_short_headers <= ones(item_chosen & ~item_long);
-        event_beats         <= 2'(ones(item_chosen & item_data));
+        event_headers       <= item_count;
+        event_short_headers <= item_shorts;
+        event_beats         <= item_beats;
       end
     end
   end
@@ -715,8 +767,9 @@ module grant_arbiter
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (6'(base) + 6'(position_slot) + 6'(position_place != 2'd0) <= 6'(ADMISSION_LIMIT));
-      assert (!(sector_accept && base < 5'd4));
+      assert (6'(position_slot) + 6'(position_place != 2'd0) <= 6'(room));
+      assert (!(sector_accept && room > 5'(ADMISSION_LIMIT - 4)));
+      assert (!(pipe_advance && pending_valid && group_beats > 3'd1));
     end
   end
 

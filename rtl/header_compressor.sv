@@ -24,7 +24,9 @@ module header_compressor
 
   // CONTEXTS
 
-  // A stream belongs to one class, so queue c owns contexts 4c to 4c+3
+  // A stream belongs to one class, so queue c owns contexts 4c to 4c+3. Each
+  // context holds the address that the stream's next header must carry to
+  // match, so that the match is a plain compare.
   logic [QUEUES-1:0][3:0][ADDRESS_BITS-1:0] context_address;
   logic [QUEUES-1:0][3:0][TAG_BITS-1:0]     context_tag;
   logic [QUEUES-1:0][3:0]                   context_valid;
@@ -60,7 +62,7 @@ module header_compressor
       );
 
       always_ff @(posedge context_clk) begin
-        address <= head_header[queue][ADDRESS_LSB +: ADDRESS_BITS];
+        address <= head_header[queue][ADDRESS_LSB +: ADDRESS_BITS] + ADDRESS_BITS'(1);
         tag     <= head_header[queue][TAG_LSB +: TAG_BITS];
       end
 
@@ -81,7 +83,6 @@ module header_compressor
       logic                    reference_valid;
       logic [ADDRESS_BITS-1:0] reference_address;
       logic [TAG_BITS-1:0]     reference_tag;
-      logic [ADDRESS_BITS-1:0] previous_address;
       logic [TAG_BITS-1:0]     tag_offset;
 
       stream = candidate_header[queue][STREAM_LSB +: 2];
@@ -89,11 +90,11 @@ module header_compressor
       same_first = ahead_valid[queue][0] & (ahead_header[queue][0][STREAM_LSB +: 2] == stream);
       if (same_second) begin
         reference_valid   = 1'b1;
-        reference_address = ahead_header[queue][1][ADDRESS_LSB +: ADDRESS_BITS];
+        reference_address = ahead_header[queue][1][ADDRESS_LSB +: ADDRESS_BITS] + ADDRESS_BITS'(1);
         reference_tag     = ahead_header[queue][1][TAG_LSB +: TAG_BITS];
       end else if (same_first) begin
         reference_valid   = 1'b1;
-        reference_address = ahead_header[queue][0][ADDRESS_LSB +: ADDRESS_BITS];
+        reference_address = ahead_header[queue][0][ADDRESS_LSB +: ADDRESS_BITS] + ADDRESS_BITS'(1);
         reference_tag     = ahead_header[queue][0][TAG_LSB +: TAG_BITS];
       end else begin
         reference_valid   = context_valid[queue][stream];
@@ -101,9 +102,9 @@ module header_compressor
         reference_tag     = context_tag[queue][stream];
       end
 
-      previous_address = candidate_header[queue][ADDRESS_LSB +: ADDRESS_BITS] - ADDRESS_BITS'(1);
       tag_offset = candidate_header[queue][TAG_LSB +: TAG_BITS] - reference_tag;
-      candidate_match[queue] = reference_valid & (previous_address == reference_address) & (tag_offset[TAG_BITS-1:4] == '0);
+      candidate_match[queue] = reference_valid & (candidate_header[queue][ADDRESS_LSB +: ADDRESS_BITS] == reference_address)
+                             & (tag_offset[TAG_BITS-1:4] == '0);
       candidate_offset[queue] = tag_offset[3:0];
     end
   end

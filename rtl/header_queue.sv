@@ -9,10 +9,12 @@ module header_queue
   input  logic             enqueue,
   input  logic [63:0]      enqueue_header,
   output logic             queue_space,
-  output logic             head_valid,
+  output logic [1:0]       head_valid_next,    // head present next cycle, [1] if popped now
+  output logic [1:0]       head_data_next,
   output logic             head_data,
   output logic             head_match,
   output logic             head_new,
+  output logic             head_new_next,      // new flag next cycle unless popped now
   output logic [63:0]      head_header,
   input  logic             pop,                // head granted at the end of G
   output logic [63:0]      candidate_header,   // entry whose match bit is computed this cycle
@@ -26,10 +28,13 @@ module header_queue
 
   // HEAD PREFETCH STATE
 
-  logic [2:0][63:0] entry_header;
-  logic [2:0]       entry_valid;     // thermometer, entry 0 is the head
-  logic [1:0]       entry_match;
-  logic [1:0][3:0]  entry_offset;
+  // The prefetch is a ring of three entries. A pop moves the head pointer
+  // only, so the grant, which arrives late, never selects header data.
+  logic [2:0][63:0] slot_header;
+  logic [2:0]       slot_match;
+  logic [2:0][3:0]  slot_offset;
+  logic [2:0]       head_slot;       // one-hot ring position of the head
+  logic [2:0]       entry_valid;     // thermometer over the entries from the head
   logic [63:0]      capture_header;  // read capture beside the macro
   logic             capture_valid;
   logic             read_pending;    // read issued last cycle, data on the macro outputs now
@@ -68,6 +73,13 @@ module header_queue
     .write_data    (enqueue_header)
   );
 
+  // The pop arrives late in the cycle, so both counts are prepared
+  logic [7:0] count_kept;
+  logic [7:0] count_popped;
+
+  assign count_kept = count + 8'(enqueue);
+  assign count_popped = count_kept - 8'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 7'd0;
@@ -80,12 +92,46 @@ module header_queue
       write_pointer <= write_pointer + 7'(macro_write);
       read_pointer  <= read_pointer + 7'(read_issue);
       macro_count   <= macro_count + 8'(macro_write) - 8'(read_issue);
-      count         <= count + 8'(enqueue) - 8'(pop);
-      queue_space   <= (count + 8'(enqueue) - 8'(pop)) <= 8'd126;
+      count         <= pop ? count_popped : count_kept;
+      queue_space   <= pop ? (count_popped <= 8'd126) : (count_kept <= 8'd126);
       if (pop) begin
         arrived_empty <= 1'b0;
       end else if (enqueue && count == 8'd0) begin
         arrived_empty <= 1'b1;
+      end
+    end
+  end
+
+  // ENTRIES IN QUEUE ORDER
+
+  function automatic logic [2:0] rotate(input logic [2:0] one_hot, input int steps);
+    logic [2:0] moved;
+    moved = one_hot;
+    for (int step = 0; step < steps; step++) begin
+      moved = {moved[1:0], moved[2]};
+    end
+    return moved;
+  endfunction
+
+  logic [2:0][2:0]  entry_slot;      // one-hot ring position of each entry
+  logic [2:0][63:0] entry_header;
+  logic [1:0]       entry_match;
+  logic [1:0][3:0]  entry_offset;
+
+  always_comb begin
+    entry_header = '0;
+    entry_match = '0;
+    entry_offset = '0;
+    for (int entry = 0; entry < 3; entry++) begin
+      entry_slot[entry] = rotate(head_slot, entry);
+      for (int slot = 0; slot < 3; slot++) begin
+        if (entry_slot[entry][slot]) begin
+          entry_header[entry] |= slot_header[slot];
+          if (entry < 2) begin
+            entry_match[entry]  |= slot_match[slot];
+            entry_offset[entry] |= slot_offset[slot];
+          end
+        end
       end
     end
   end
@@ -95,55 +141,45 @@ module header_queue
   logic        incoming_valid;
   logic [63:0] incoming_header;
   logic        take;
+  logic [2:0]  tail_slot;           // ring position that the incoming entry takes
 
   assign incoming_valid = capture_valid | bypass;
   assign incoming_header = capture_valid ? capture_header : enqueue_header;
   assign take = incoming_valid & (~entry_valid[2] | pop);
+  assign tail_slot = entry_valid[1] ? (entry_valid[2] ? head_slot : entry_slot[2]) : (entry_valid[0] ? entry_slot[1] : head_slot);
 
   // The entry that may reach entry 1 or the head next cycle gets its match bit now
   assign candidate_header = entry_valid[2] ? entry_header[2] : incoming_header;
   assign ahead_header = entry_header[1:0];
   assign ahead_valid = entry_valid[1:0];
 
-  // SHIFT ON GRANT
+  // UPDATE ON GRANT
 
-  logic [2:0]       shifted_valid;
-  logic [2:0][63:0] shifted_header;
-  logic [2:0]       entry_valid_next;
-  logic [2:0][63:0] entry_header_next;
-  logic [1:0]       entry_match_next;
-  logic [1:0][3:0]  entry_offset_next;
+  // A match bit is written when its entry reaches entry 1 or the head: the
+  // third entry after a pop, or an incoming entry that lands there.
+  logic [2:0] valid_kept;
+  logic [2:0] valid_popped;
+  logic       third_up;
+  logic       incoming_up;
+  logic [2:0] header_write;
+  logic [2:0] match_write;
 
-  always_comb begin
-    shifted_valid = pop ? {1'b0, entry_valid[2:1]} : entry_valid;
-    shifted_header = pop ? {entry_header[2], entry_header[2:1]} : entry_header;
-    for (int entry = 0; entry < 3; entry++) begin
-      entry_valid_next[entry] = shifted_valid[entry] | (take & (entry == 0 || shifted_valid[entry - 1]));
-      entry_header_next[entry] = shifted_valid[entry] ? shifted_header[entry] : incoming_header;
-    end
-    if (pop ? !entry_valid[1] : !entry_valid[0]) begin
-      entry_match_next[0]  = candidate_match;
-      entry_offset_next[0] = candidate_offset;
-    end else begin
-      entry_match_next[0]  = pop ? entry_match[1] : entry_match[0];
-      entry_offset_next[0] = pop ? entry_offset[1] : entry_offset[0];
-    end
-    if (pop || !entry_valid[1]) begin
-      entry_match_next[1]  = candidate_match;
-      entry_offset_next[1] = candidate_offset;
-    end else begin
-      entry_match_next[1]  = entry_match[1];
-      entry_offset_next[1] = entry_offset[1];
-    end
-  end
+  assign valid_kept = entry_valid | {entry_valid[1:0], 1'b1} & {3{incoming_valid}};
+  assign valid_popped = {1'b0, entry_valid[2:1]} | {entry_valid[2:1], 1'b1} & {3{incoming_valid}};
+  assign third_up = pop & entry_valid[2];
+  assign incoming_up = take & (~entry_valid[1] | (pop & ~entry_valid[2]));
+  assign header_write = tail_slot & {3{take}};
+  assign match_write = (entry_slot[2] & {3{third_up}}) | (tail_slot & {3{incoming_up}});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid   <= 3'b000;
+      head_slot     <= 3'b001;
       capture_valid <= 1'b0;
       read_pending  <= 1'b0;
     end else begin
-      entry_valid   <= entry_valid_next;
+      entry_valid   <= pop ? valid_popped : valid_kept;
+      head_slot     <= pop ? entry_slot[1] : head_slot;
       capture_valid <= read_pending | (capture_valid & ~take);
       read_pending  <= read_issue;
     end
@@ -151,22 +187,37 @@ module header_queue
 
   // PREFETCH REGISTERS
 
-  logic prefetch_clk;
+  for (genvar slot = 0; slot < 3; slot++) begin : gen_slot
+    logic        slot_clk;
+    logic [63:0] header;
+    logic        match;
+    logic [3:0]  offset;
+
+    clock_gate u_slot_clock_gate (
+      .clk         (clk),
+      .enable      (header_write[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      header <= incoming_header;
+    end
+
+    always_ff @(posedge clk) begin
+      if (match_write[slot]) begin
+        match  <= candidate_match;
+        offset <= candidate_offset;
+      end
+    end
+
+    assign slot_header[slot] = header;
+    assign slot_match[slot] = match;
+    assign slot_offset[slot] = offset;
+  end
+
   logic capture_clk;
   logic granted_clk;
-
-  clock_gate u_prefetch_clock_gate (
-    .clk         (clk),
-    .enable      (pop | take),
-    .test_enable (scan_en),
-    .gated_clk   (prefetch_clk)
-  );
-
-  always_ff @(posedge prefetch_clk) begin
-    entry_header <= entry_header_next;
-    entry_match  <= entry_match_next;
-    entry_offset <= entry_offset_next;
-  end
 
   clock_gate u_capture_clock_gate (
     .clk         (clk),
@@ -193,10 +244,26 @@ module header_queue
     granted_offset <= entry_offset[0];
   end
 
-  assign head_valid = entry_valid[0];
-  assign head_data = entry_header[0][DATA_BIT];
-  assign head_match = entry_match[0];
+  // HEAD SEEN BY THE GRANT STAGE
+
+  // The head's data and match bits have registers of their own, so that the
+  // grant stage reads them without the ring select
+  logic [1:0] head_match_next;
+
+  assign head_valid_next[0] = entry_valid[0] | incoming_valid;
+  assign head_valid_next[1] = entry_valid[1] | incoming_valid;
+  assign head_data_next[0] = entry_valid[0] ? entry_header[0][DATA_BIT] : incoming_header[DATA_BIT];
+  assign head_data_next[1] = entry_valid[1] ? entry_header[1][DATA_BIT] : incoming_header[DATA_BIT];
+  assign head_match_next[0] = entry_valid[0] ? entry_match[0] : candidate_match;
+  assign head_match_next[1] = entry_valid[1] ? entry_match[1] : candidate_match;
+
+  always_ff @(posedge clk) begin
+    head_data  <= head_data_next[pop];
+    head_match <= head_match_next[pop];
+  end
+
   assign head_new = arrived_empty;
+  assign head_new_next = arrived_empty | (enqueue & count == 8'd0);
   assign head_header = entry_header[0];
 
   // CHECKS

@@ -3,12 +3,14 @@
 module ingress (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              fabric_running,    // port gate, low from rst_n until the core is out of reset
   input  logic              fabric_header_valid,
   input  logic [127:0]      fabric_header,
   output logic              fabric_header_ready,
   input  logic              fabric_data_valid,
   input  logic [511:0]      fabric_data,
   output logic              fabric_data_ready,
+  output logic [7:0]        fabric_space,
   output logic [1:0]        enqueue_valid,
   output logic [1:0][63:0]  enqueue_header,
   output logic [1:0][6:0]   enqueue_index,
@@ -18,7 +20,10 @@ module ingress (
   output logic              alloc_take,
   output logic              beat_write_valid,
   output logic [6:0]        beat_write_index,
-  output logic [511:0]      beat_write_data
+  output logic [511:0]      beat_write_data,
+  input  logic [7:0]        header_granted,    // queue pops at the end of G
+  input  logic              beat_read_valid,
+  input  logic [2:0]        beat_read_class
 );
 
   // HEADER SKID BUFFER
@@ -32,8 +37,8 @@ module ingress (
   logic         header_advance;
 
   // Ready is the inverted spare flag
-  assign fabric_header_ready = ~header_spare_valid & rst_n;
-  assign header_push = fabric_header_valid & ~header_spare_valid;
+  assign fabric_header_ready = ~header_spare_valid & fabric_running;
+  assign header_push = fabric_header_valid & fabric_header_ready;
   assign header_advance = ~header_head_valid | header_pop;
 
   always_ff @(posedge clk) begin
@@ -67,9 +72,8 @@ module ingress (
   logic         data_advance;
   logic         beat_pop;
 
-  assign fabric_data_ready = ~data_spare_valid & rst_n;
-  assign data_push = fabric_data_valid & ~data_spare_valid;
-  assign beat_pop = data_head_valid & alloc_valid;
+  assign fabric_data_ready = ~data_spare_valid & fabric_running;
+  assign data_push = fabric_data_valid & fabric_data_ready;
   assign data_advance = ~data_head_valid | beat_pop;
   assign alloc_take = beat_pop;
 
@@ -96,54 +100,42 @@ module ingress (
 
   // PAIRING QUEUE OF STORED BEATS
 
-  // Even and odd entries are kept in separate banks, and the first two
-  // entries come from one read of each bank.
-  logic [63:0][6:0] pair_even;
-  logic [63:0][6:0] pair_odd;
-  logic [6:0]       pair_read;
-  logic [6:0]       pair_write;
-  logic [7:0]       pair_count;
-  logic [5:0]       even_row;
-  logic [6:0]       even_entry;
-  logic [6:0]       odd_entry;
-  logic [6:0]       pair_first;
-  logic [6:0]       pair_second;
-  logic             have_first;
-  logic             have_second;
-  logic [6:0]       first_index;
-  logic [6:0]       second_index;
-  logic [1:0]       claims;
+  logic [7:0][6:0] pair_index;
+  logic [2:0]      pair_read;
+  logic [2:0]      pair_write;
+  logic [2:0]      pair_count;     // stored beats waiting for their headers, 0 to 5
+  logic            have_first;
+  logic            have_second;
+  logic [6:0]      first_index;
+  logic [6:0]      second_index;
+  logic [1:0]      claims;
 
-  assign even_row = pair_read[6:1] + 6'(pair_read[0]);
-  assign even_entry = pair_even[even_row];
-  assign odd_entry = pair_odd[pair_read[6:1]];
-  assign pair_first = pair_read[0] ? odd_entry : even_entry;
-  assign pair_second = pair_read[0] ? even_entry : odd_entry;
+  // A beat is stored only while fewer than five stored beats wait for their
+  // headers. Further beats that lead their headers wait in the skid buffer, so
+  // every buffer entry but those five has a known class.
+  assign beat_pop = data_head_valid & alloc_valid & (pair_count < 3'd5);
 
   // The beat stored in this cycle can pair with a header in the same cycle
-  assign have_first = (pair_count != 8'd0) | beat_pop;
-  assign have_second = (pair_count[7:1] != 7'd0) | ((pair_count == 8'd1) & beat_pop);
-  assign first_index = (pair_count != 8'd0) ? pair_first : alloc_index;
-  assign second_index = (pair_count[7:1] != 7'd0) ? pair_second : alloc_index;
+  assign have_first = (pair_count != 3'd0) | beat_pop;
+  assign have_second = (pair_count > 3'd1) | ((pair_count == 3'd1) & beat_pop);
+  assign first_index = (pair_count != 3'd0) ? pair_index[pair_read] : alloc_index;
+  assign second_index = (pair_count > 3'd1) ? pair_index[pair_read + 3'd1] : alloc_index;
 
   always_ff @(posedge clk) begin
-    if (beat_pop && !pair_write[0]) begin
-      pair_even[pair_write[6:1]] <= alloc_index;
-    end
-    if (beat_pop && pair_write[0]) begin
-      pair_odd[pair_write[6:1]] <= alloc_index;
+    if (beat_pop) begin
+      pair_index[pair_write] <= alloc_index;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_read  <= 7'd0;
-      pair_write <= 7'd0;
-      pair_count <= 8'd0;
+      pair_read  <= 3'd0;
+      pair_write <= 3'd0;
+      pair_count <= 3'd0;
     end else begin
-      pair_read  <= pair_read + 7'(claims);
-      pair_write <= pair_write + 7'(beat_pop);
-      pair_count <= pair_count + 8'(beat_pop) - 8'(claims);
+      pair_read  <= pair_read + 3'(claims);
+      pair_write <= pair_write + 3'(beat_pop);
+      pair_count <= pair_count + 3'(beat_pop) - 3'(claims);
     end
   end
 
@@ -208,6 +200,100 @@ module ingress (
     enqueue_index[1] <= lane_0_claims ? second_index : first_index;
     beat_write_index <= alloc_index;
     beat_write_data  <= data_head;
+  end
+
+  // CLASS SPACE
+
+  // Each class has 12 buffer entries of its own and shares a pool of 32. The
+  // thresholds leave room for what the fabric can still send before it sees
+  // a space bit fall: 10 beats of one class, 12 beats over all classes, and
+  // 16 headers of one class against the 126 that a queue is sure to take.
+  localparam int RESERVE = 12;
+  localparam int RESERVE_ROOM = 2;      // beats of a class that still leave it space in its reserve
+  localparam int POOL_ROOM = 20;        // pool beats that still leave every class space in the pool
+  localparam int HEADER_ROOM = 110;     // headers of a class that still leave it queue space
+
+  logic [7:0]      granted_late;
+  logic            read_late;
+  logic [2:0]      read_class_late;
+  logic [7:0][7:0] class_headers;       // headers taken at ingress and not yet granted
+  logic [7:0][7:0] class_beats;         // beats paired with a header and not yet read
+  logic [7:0]      pool_beats;          // beats above the reserves
+  logic [7:0]      header_taken;
+  logic [7:0]      beat_taken;
+  logic [7:0]      beat_left;
+  logic [7:0]      pool_enter;
+  logic [7:0]      pool_leave;
+  logic [7:0]      space;
+
+  // Grants and reads come late from the middle band and are registered first.
+  // The counts then fall a cycle late, which errs on the safe side.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted_late <= 8'h00;
+      read_late    <= 1'b0;
+    end else begin
+      granted_late <= header_granted;
+      read_late    <= beat_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_class_late <= beat_read_class;
+  end
+
+  always_comb begin
+    for (int class_id = 0; class_id < 8; class_id++) begin
+      header_taken[class_id] = (lane_go[0] & (lane_class[0] == 3'(class_id)))
+                             | (lane_go[1] & (lane_class[1] == 3'(class_id)));
+      beat_taken[class_id] = (lane_0_claims & (lane_class[0] == 3'(class_id)))
+                           | (lane_1_claims & (lane_class[1] == 3'(class_id)));
+      beat_left[class_id] = read_late & (read_class_late == 3'(class_id));
+      pool_enter[class_id] = beat_taken[class_id] & ~beat_left[class_id] & (class_beats[class_id] >= 8'(RESERVE));
+      pool_leave[class_id] = beat_left[class_id] & ~beat_taken[class_id] & (class_beats[class_id] > 8'(RESERVE));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      class_headers <= '0;
+      class_beats   <= '0;
+      pool_beats    <= 8'd0;
+      space         <= 8'h00;
+    end else begin
+      for (int class_id = 0; class_id < 8; class_id++) begin
+        class_headers[class_id] <= class_headers[class_id] + 8'(header_taken[class_id]) - 8'(granted_late[class_id]);
+        class_beats[class_id]   <= class_beats[class_id] + 8'(beat_taken[class_id]) - 8'(beat_left[class_id]);
+        space[class_id]         <= (class_headers[class_id] <= 8'(HEADER_ROOM))
+                                 & ((class_beats[class_id] <= 8'(RESERVE_ROOM)) | (pool_beats <= 8'(POOL_ROOM)));
+      end
+      pool_beats <= pool_beats + 8'($countones(pool_enter)) - 8'($countones(pool_leave));
+    end
+  end
+
+  assign fabric_space = space & {8{fabric_running}};
+
+  // CHECKS
+
+  logic [7:0] pool_expected;
+
+  always_comb begin
+    pool_expected = 8'd0;
+    for (int class_id = 0; class_id < 8; class_id++) begin
+      if (class_beats[class_id] > 8'(RESERVE)) begin
+        pool_expected = pool_expected + class_beats[class_id] - 8'(RESERVE);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (pool_beats == pool_expected);
+      for (int class_id = 0; class_id < 8; class_id++) begin
+        assert (!(granted_late[class_id] && class_headers[class_id] == 8'd0));
+        assert (!(beat_left[class_id] && class_beats[class_id] == 8'd0));
+      end
+    end
   end
 
 endmodule

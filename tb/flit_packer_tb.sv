@@ -37,11 +37,14 @@ module flit_packer_tb;
   logic         fabric_data_valid = 1'b0;
   logic [511:0] fabric_data = '0;
   logic         fabric_data_ready;
+  logic         fabric_core_ready;
+  logic [7:0]   fabric_space;
   logic         sector_valid;
   logic [3:0]   sector_index;
   logic [511:0] sector_data;
   logic         sector_ready = 1'b1;
   logic [71:0]  credit_return;
+  logic         credit_ready;
   logic         ring_in_valid;
   logic [7:0]   ring_in_data;
   logic         ring_out_valid;
@@ -62,11 +65,14 @@ module flit_packer_tb;
     .fabric_data_valid   (fabric_data_valid),
     .fabric_data         (fabric_data),
     .fabric_data_ready   (fabric_data_ready),
+    .fabric_core_ready   (fabric_core_ready),
+    .fabric_space        (fabric_space),
     .sector_valid        (sector_valid),
     .sector_index        (sector_index),
     .sector_data         (sector_data),
     .sector_ready        (sector_ready),
     .credit_return       (credit_return),
+    .credit_ready        (credit_ready),
     .ring_in_valid       (ring_in_valid),
     .ring_in_data        (ring_in_data),
     .ring_out_valid      (ring_out_valid),
@@ -90,7 +96,8 @@ module flit_packer_tb;
     .sector_ready        (sector_ready),
     .sector_index        (sector_index),
     .sector_data         (sector_data),
-    .credit_return       (credit_return)
+    .credit_return       (credit_return),
+    .credit_ready        (credit_ready)
   );
 
   ring_master ring (
@@ -163,6 +170,7 @@ module flit_packer_tb;
   // GENERATOR
   logic [127:0] header_plan [$];
   int           header_needs [$];
+  int           header_first_beat [$];
   logic [511:0] beat_plan [$];
   int           beats_planned;
   int           beats_driven;
@@ -202,6 +210,7 @@ module flit_packer_tb;
   endfunction
 
   task automatic plan(logic [63:0] lane0, logic [63:0] lane1);
+    header_first_beat.push_back(beats_planned);
     if (lane0[5]) begin
       beat_plan.push_back(make_beat(lane0, beats_planned));
       beats_planned++;
@@ -236,6 +245,25 @@ module flit_packer_tb;
     return choices[$urandom_range(choices.size() - 1, 0)];
   endfunction
 
+  // A fabric that holds transactions by class and begins one only while its class has
+  // space, so a class without space holds up no other
+  bit          space_aware = 0;
+  logic [63:0] class_source [8][$];
+  int          source_next;
+
+  function automatic int sources_with_space();
+    int total = 0;
+    for (int c = 0; c < 8; c++)
+      if (fabric_space[c]) total += class_source[c].size();
+    return total;
+  endfunction
+
+  function automatic int source_total();
+    int total = 0;
+    for (int c = 0; c < 8; c++) total += class_source[c].size();
+    return total;
+  endfunction
+
   int          probe_request = -1;      // class of a lone header to plan next
   logic [3:0]  probe_opcode;
 
@@ -254,6 +282,10 @@ module flit_packer_tb;
       probe_request = -1;
       return;
     end
+    if (space_aware) begin
+      if (first >= 0) class_source[first].push_back(make_header(first, class_pick_opcode(first)));
+      return;
+    end
     if (first < 0) return;
     second = ($urandom_range(99, 0) < same_class_percent) ? first : pick_class(first);
     lane0 = make_header(first, class_pick_opcode(first));
@@ -266,10 +298,12 @@ module flit_packer_tb;
   endtask
 
   always @(posedge clk)
-    if (generating && rst_n && header_plan.size() < 4) plan_random();
+    if (generating && fabric_core_ready && (space_aware ? sources_with_space() < 8 : header_plan.size() < 4))
+      plan_random();
 
   // FABRIC DRIVERS
   bit           flush = 0;
+  bit           header_hold = 0;         // start no header beat, whatever the plan
   bit           probe_pending = 0;
   logic [127:0] probe_beat;
 
@@ -305,30 +339,90 @@ module flit_packer_tb;
     fabric_data_valid = 1'b0;
   endtask
 
+  // SPACE RULE
+  // A transaction begins when its header or its beat is first offered, and only in a
+  // cycle in which fabric_space shows room for its class. Its other part then follows
+  // whatever the bit shows. Transactions are named by their beat's number.
+  bit space_ignored = 0;
+  bit begun [int];
+  int beats_offered;
+
+  function automatic bit may_begin(logic [63:0] header, int number);
+    if (header[5:2] == 4'h0) return 1;
+    if (number >= 0 && begun.exists(number)) return 1;
+    return space_ignored || fabric_space[header[8:6]];
+  endfunction
+
+  // Next header beat from the class sources
+  task automatic compose(output bit made);
+    logic [63:0] lanes [2] = '{64'h0, 64'h0};
+    int taken = 0;
+    int first = -1;
+    made = 0;
+    if (!space_aware) return;
+    for (int k = 0; k < 8 && taken < 2; k++) begin
+      int c = (source_next + k) % 8;
+      if (class_source[c].size() > 0 && fabric_space[c]) begin
+        lanes[taken] = class_source[c].pop_front();
+        taken++;
+        if (first < 0) first = c;
+      end
+    end
+    if (taken == 0) return;
+    source_next = (first + 1) % 8;
+    plan(lanes[0], lanes[1]);
+    made = 1;
+  endtask
+
   initial begin : header_driver
     logic [127:0] beat;
+    int first;
+    int numbers [2];
+    bit made;
     forever begin
       wait (!flush);
-      if (probe_pending) begin
+      if (header_hold) begin
+        skew();
+      end else if (probe_pending) begin
         probe_pending = 0;
-        send_header_beat(probe_beat);
+        while (!flush && !(may_begin(probe_beat[63:0], -1) && may_begin(probe_beat[127:64], -1))) skew();
+        if (!flush) send_header_beat(probe_beat);
       end else if (header_plan.size() > 0 && !(data_mode == 1 && receiver.beats_in < header_needs[0])
                    && $urandom_range(99, 0) >= header_gap_percent) begin
         beat = header_plan.pop_front();
         void'(header_needs.pop_front());
-        send_header_beat(beat);
+        first = header_first_beat.pop_front();
+        numbers[0] = beat[5] ? first : -1;
+        numbers[1] = beat[69] ? first + int'(beat[5]) : -1;
+        while (!flush && !(may_begin(beat[63:0], numbers[0]) && may_begin(beat[127:64], numbers[1]))) skew();
+        if (!flush) begin
+          for (int lane = 0; lane < 2; lane++)
+            if (numbers[lane] >= 0) begun[numbers[lane]] = 1;
+          send_header_beat(beat);
+        end
       end else begin
-        skew();
+        made = 0;
+        if (header_plan.size() == 0) compose(made);
+        if (!made) skew();
       end
     end
   end
 
   initial begin : data_driver
+    logic [511:0] beat;
+    int number;
     forever begin
       wait (!flush);
       if (beat_plan.size() > 0 && !(data_mode == 2 && receiver.data_headers_in <= beats_driven)
           && $urandom_range(99, 0) >= data_gap_percent) begin
-        send_data_beat(beat_plan.pop_front());
+        beat = beat_plan.pop_front();
+        number = beats_offered;
+        beats_offered++;
+        while (!flush && !(space_ignored || begun.exists(number) || fabric_space[beat[58:56]])) skew();
+        if (!flush) begin
+          begun[number] = 1;
+          send_data_beat(beat);
+        end
       end else begin
         skew();
       end
@@ -338,11 +432,33 @@ module flit_packer_tb;
   task automatic clear_plans();
     header_plan.delete();
     header_needs.delete();
+    header_first_beat.delete();
     beat_plan.delete();
     beats_planned = 0;
     beats_driven = 0;
+    beats_offered = 0;
+    begun.delete();
     probe_pending = 0;
+    for (int c = 0; c < 8; c++) class_source[c].delete();
   endtask
+
+  // The fabric drops what it has not transferred while the core is in reset, and offers
+  // again from the first cycle in which fabric_core_ready is high.
+  always @(posedge clk) begin
+    #(period_ns / 16.0);
+    if (!fabric_core_ready) begin
+      flush = 1;
+      clear_plans();
+    end else begin
+      flush = 0;
+    end
+  end
+
+  // Fabric outputs during a core reset
+  always @(posedge clk)
+    if (rst_n && !fabric_core_ready && (fabric_header_ready || fabric_data_ready || fabric_space != 8'h0))
+      fail($sformatf("fabric_core_ready is low with header ready %b, data ready %b and space %b",
+                     fabric_header_ready, fabric_data_ready, fabric_space));
 
   // LINK LAYER
   int pause_permille = 0;               // chance per cycle that sector_ready falls
@@ -351,10 +467,13 @@ module flit_packer_tb;
   int pause_left;
   bit ready_forced = 0;
   bit ready_value;
+  bit ready_after_valid = 0;            // a link layer that raises ready only after it sees valid
 
   always @(posedge clk) begin
     if (ready_forced) begin
       sector_ready <= ready_value;
+    end else if (ready_after_valid) begin
+      sector_ready <= sector_valid;
     end else if (pause_left > 0) begin
       pause_left--;
       sector_ready <= 1'b0;
@@ -465,10 +584,12 @@ module flit_packer_tb;
     #(period_ns * 0.37);
     rst_n = 1'b1;
     run(20);
+    if (fabric_core_ready !== 1'b1 || credit_ready !== 1'b1)
+      fail("fabric_core_ready or credit_ready was still low 20 edges after power-up");
   endtask
 
   function automatic bit drained();
-    return header_plan.size() == 0 && beat_plan.size() == 0 && !probe_pending && !fabric_header_valid
+    return header_plan.size() == 0 && beat_plan.size() == 0 && source_total() == 0 && !probe_pending && !fabric_header_valid
            && !fabric_data_valid && receiver.pending() == 0;
   endfunction
 
@@ -521,19 +642,27 @@ module flit_packer_tb;
     receiver.compression = int'(enable);
   endtask
 
+  // Returns in the first cycle in which the fabric may offer again.
   task automatic core_reset(int cycles);
     #(period_ns * ($urandom_range(90, 10) / 100.0));
     rst_n = 1'b0;
-    flush = 1;
     #0.001;
     if (fabric_header_ready !== 1'b0 || fabric_data_ready !== 1'b0)
       fail("a fabric ready output did not fall with rst_n");
+    if (fabric_core_ready !== 1'b0 || credit_ready !== 1'b0)
+      fail("fabric_core_ready or credit_ready did not fall with rst_n");
     run(cycles);
-    clear_plans();
     receiver.compression = 2;
     #(period_ns * ($urandom_range(90, 10) / 100.0));
     rst_n = 1'b1;
-    flush = 0;
+
+    for (int edges = 0; edges < 6 && !(fabric_core_ready && credit_ready); edges++) begin
+      @(posedge clk);
+      #(period_ns / 32.0);
+    end
+    if (fabric_core_ready !== 1'b1 || credit_ready !== 1'b1)
+      fail("fabric_core_ready or credit_ready was still low six edges after rst_n rose");
+    wait (!flush);
   endtask
 
   task automatic sector_rate_window(int cycles, output real rate, output real fill);
@@ -681,10 +810,46 @@ module flit_packer_tb;
         probes = receiver.probe_count;
       end
     end
+
+    // Bursts of writes at empty classes behind a class 0 write backlog: classes 1 and 2 at
+    // one edge, 3 and 4 at the next, 5 and 6 at the next and 7 at the fourth. The fabric
+    // holds the headers back for nine cycles, long enough for all seven beats to be taken.
+    profile(0, 100, 0, 0);
+    for (int c = 1; c < 8; c++) class_on[c] = 0;
+    data_mode = 1;
+    generating = 1;
+    run(300);
+    receiver.probe_class = -1;
+    for (int c = 1; c < 8; c++) receiver.probe_classes[c] = 1;
+    for (int burst = 0; burst < 4; burst++) begin
+      generating = 0;
+      while (header_plan.size() > 0 || beat_plan.size() > 0 || fabric_header_valid || fabric_data_valid)
+        @(posedge clk);
+      for (int c = 1; c < 8; c++)
+        while (receiver.class_pending(c) > 0) @(posedge clk);
+      probes = receiver.probe_count;
+      header_hold = 1;
+      plan(make_header(1, WRITE), make_header(2, WRITE));
+      plan(make_header(3, WRITE), make_header(4, WRITE));
+      plan(make_header(5, WRITE), make_header(6, WRITE));
+      plan(make_header(7, WRITE), 64'h0);
+      run(9);
+      header_hold = 0;
+      generating = 1;
+      waited = 0;
+      while (receiver.probe_count < probes + 7 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (receiver.probe_count < probes + 7)
+        fail($sformatf("only %0d of the seven burst writes at empty classes left", receiver.probe_count - probes));
+      run($urandom_range(40, 10));
+    end
+    for (int c = 1; c < 8; c++) receiver.probe_classes[c] = 0;
     wait_drained();
     $display("FIGURE empty_queue_latency %0d", receiver.probe_latency_max);
     if (receiver.probe_latency_max > 10)
-      fail($sformatf("a read at an empty class took %0d cycles, over the bound of 10", receiver.probe_latency_max));
+      fail($sformatf("a header at an empty class took %0d cycles, over the bound of 10", receiver.probe_latency_max));
   endtask
 
   task automatic test_header_rate();
@@ -746,25 +911,28 @@ module flit_packer_tb;
   localparam int HEADER_LIMITS [8] = '{5, 10, 20, 40, 80, 3, 6, 76};
   localparam int DATA_LIMITS [8] = '{1, 2, 4, 8, 16, 32, 3, 12};
 
-  // Beats sent with no header fill the buffer, until fabric_data_ready stays low.
-  // Their headers follow, so that the beats drain.
+  // Writes of every class, none with credit, offered against the space rule until both
+  // channels stop. The beats taken by then show how many buffer entries were free.
   task automatic buffer_capacity(output int capacity);
-    logic [63:0] headers [$];
     int accepted = receiver.beats_in;
-    data_mode = 0;
-    for (int i = 0; i < 140; i++) begin
-      headers.push_back(make_header(i % 8, WRITE));
-      beat_plan.push_back(make_beat(headers[i], beats_planned));
-      beats_planned++;
+    for (int c = 0; c < 8; c++) configure(c, 0, 0, 1);
+    run_ring(RELOAD_RING_CYCLES);
+    hold_all(1);
+    for (int c = 0; c < 8; c++) begin
+      receiver.forfeit(c);
+      configure(c, 127, 127, 1);
     end
+    run_ring(RELOAD_RING_CYCLES);
+    data_mode = 0;
+    space_ignored = 1;
+    for (int i = 0; i < 80; i++) plan(make_header((2 * i) % 8, WRITE), make_header((2 * i + 1) % 8, WRITE));
     run(400);
     capacity = receiver.beats_in - accepted;
-    if (capacity < 128) fail($sformatf("the buffer took only %0d beats with no header", capacity));
+    $display("beats taken with no credit in any class: %0d", capacity);
+    if (capacity < 128) fail($sformatf("the buffer took only %0d beats with no credit in any class", capacity));
     if (fabric_data_ready !== 1'b0) fail("fabric_data_ready stays high with the buffer full");
-    for (int i = 0; i < 140; i += 2) begin
-      header_plan.push_back({headers[i + 1], headers[i]});
-      header_needs.push_back(0);
-    end
+    space_ignored = 0;
+    hold_all(0);
     wait_drained();
   endtask
 
@@ -799,6 +967,7 @@ module flit_packer_tb;
     run_ring(RELOAD_RING_CYCLES);
     baseline = receiver.class_headers_out[2];
     profile(35, 40, 15, 10);
+    space_aware = 1;
     generating = 1;
     run(300);
     out = receiver.headers_out;
@@ -810,6 +979,7 @@ module flit_packer_tb;
     receiver.hold[2] = 0;
     receiver.give(2, 31, 15);
     wait_drained();
+    space_aware = 0;
 
     // Limits set through the ring are kept, in every class and every bit. Credits are
     // given while the queues are empty, so each count stops at its limit.
@@ -855,6 +1025,49 @@ module flit_packer_tb;
     buffer_capacity(capacity);
     if (capacity != first_capacity)
       fail($sformatf("the buffer took %0d beats with no header after traffic, %0d before", capacity, first_capacity));
+
+    blocked_class();
+  endtask
+
+  // Class 0 has no credit and its fabric holds 200 writes. A read response of class 4 and
+  // write responses of the other classes, all with credits, must still leave. The bound
+  // of 200 cycles is the 10-cycle latency with ample time for the fabric to reach them.
+  task automatic blocked_class();
+    int counts [8];
+    int waited = 0;
+    bit left;
+
+    configure(0, 0, 0, 1);
+    run_ring(RELOAD_RING_CYCLES);
+    receiver.hold[0] = 1;
+    receiver.forfeit(0);
+    configure(0, 127, 127, 1);
+    run_ring(RELOAD_RING_CYCLES);
+    data_mode = 0;
+    space_aware = 1;
+    for (int i = 0; i < 200; i++) class_source[0].push_back(make_header(0, WRITE));
+    run(400);
+
+    for (int c = 1; c < 8; c++) begin
+      counts[c] = receiver.class_headers_out[c];
+      class_source[c].push_back(make_header(c, (c == 4) ? READ_RESPONSE : WRITE_RESPONSE));
+    end
+    do begin
+      @(posedge clk);
+      waited++;
+      left = 1;
+      for (int c = 1; c < 8; c++) if (receiver.class_headers_out[c] == counts[c]) left = 0;
+    end while (!left && waited < 200);
+    if (!left)
+      fail($sformatf("responses of classes 1 to 7 had not all left %0d cycles after they were offered behind %0d class 0 writes without credit",
+                     waited, receiver.class_pending(0) + class_source[0].size()));
+    else
+      $display("responses of classes 1 to 7 left within %0d cycles, with %0d class 0 writes taken and %0d held by the fabric",
+               waited, receiver.class_pending(0), class_source[0].size());
+
+    receiver.hold[0] = 0;
+    wait_drained();
+    space_aware = 0;
   endtask
 
   task automatic test_ready_pause();
@@ -869,6 +1082,17 @@ module flit_packer_tb;
     run(40);
     generating = 0;
     wait_drained();
+
+    // A link layer that raises ready only after it sees valid, so every sector after a
+    // drain must load with ready low
+    ready_after_valid = 1;
+    for (int round = 0; round < 4; round++) begin
+      profile(50, 50, 0, 0);
+      generating = 1;
+      run(100);
+      wait_drained(2000);
+    end
+    ready_after_valid = 0;
 
     pause_permille = 100;
     pause_max = 6;
@@ -990,6 +1214,9 @@ module flit_packer_tb;
     read_counters();
   endtask
 
+  localparam int ALLOTTED_HEADERS [8] = '{5, 3, 7, 2, 5, 4, 7, 6};
+  localparam int ALLOTTED_BEATS [8] = '{1, 2, 1, 3, 2, 1, 4, 3};
+
   task automatic test_core_reset();
     logic [31:0] value;
     longint command_edge;
@@ -1006,8 +1233,18 @@ module flit_packer_tb;
     run(40);
     accept_one_sector();
     if (!receiver.beat_active) fail("the sector with the write header did not leave the beat owed");
+    if (sector_valid !== 1'b1) fail("no sector was waiting at sector_ready low when the core was reset");
     out = receiver.cover_reset_owed;
     core_reset(40);
+
+    // No sector after the reset while ready stays low
+    for (int edges = 0; edges < 30; edges++) begin
+      @(posedge clk);
+      if (sector_valid !== 1'b0) begin
+        fail("sector_valid is high after a core reset with sector_ready held low and nothing sent");
+        break;
+      end
+    end
     ready_forced = 0;
     if (receiver.cover_reset_owed != out + 1) fail("the link reset did not drop an owed beat");
     receiver.compression = 1;
@@ -1015,6 +1252,32 @@ module flit_packer_tb;
     plan(make_header(4, READ), make_header(5, WRITE));
     plan(make_header(4, READ), 64'h0);
     wait_drained();
+
+    // Beats taken while the fabric still holds their headers. The fabric drops those
+    // headers and everything it still offers, and each write after the reset must leave
+    // with its own beat.
+    for (int mode = 0; mode < 3; mode++) begin
+      int accepted = receiver.headers_in;
+      int beats = receiver.beats_in;
+      data_mode = 0;
+      header_hold = 1;
+      plan(make_header(6, WRITE), 64'h0);
+      plan(make_header(5, WRITE), make_header(4, WRITE));
+      plan(make_header(7, WRITE), make_header(5, WRITE));
+      run(20);
+      if (receiver.beats_in < beats + 2 || receiver.headers_in != accepted)
+        fail("the writes' beats were not taken ahead of their headers");
+      core_reset(10 + 10 * mode);
+      header_hold = 0;
+      data_mode = mode;
+      receiver.compression = 1;
+      plan(make_header(7, WRITE), make_header(5, WRITE));
+      plan(make_header(4, WRITE), 64'h0);
+      plan(make_header(5, READ_RESPONSE), make_header(4, WRITE));
+      plan(64'h0, make_header(7, WRITE));
+      wait_drained();
+    end
+    data_mode = 0;
 
     set_compression(0);
     configure(3, 4, 127, 1);
@@ -1055,22 +1318,47 @@ module flit_packer_tb;
     end
     wait_drained();
 
-    // Full credits returned while rst_n is low must be ignored, so only the two
-    // returned after release are used
-    receiver.header_buffer[5] = 2;
-    receiver.delay_min = 300;
-    receiver.delay_max = 300;
-    receiver.reset_noise = 1;
-    core_reset(40);
-    receiver.reset_noise = 0;
-    run(10);
-    for (int i = 0; i < 6; i++) plan(make_header(5, READ), 64'h0);
-    run(150);
-    if (receiver.class_headers_out[5] != 2)
-      fail($sformatf("class 5 sent %0d headers after a reset on 2 header credits", receiver.class_headers_out[5]));
-    receiver.delay_min = 4;
-    receiver.delay_max = 40;
-    wait_drained();
+    // Allotments around the reset's end. Full fields are returned in every cycle with
+    // credit_ready low, and the partner's own returns come back only after 600 cycles, so
+    // each class must send exactly its allotment: reads in classes 0 to 3 against header
+    // credits, writes in classes 4 to 7 against data credits.
+    configure(3, 127, 127, 1);
+    run_ring(RELOAD_RING_CYCLES);
+    for (int c = 0; c < 8; c++) begin
+      receiver.header_buffer[c] = ALLOTTED_HEADERS[c];
+      receiver.data_buffer[c] = ALLOTTED_BEATS[c];
+    end
+    for (int variant = 0; variant < 3; variant++) begin
+      receiver.reset_noise = 1;
+      receiver.relink_wait = (variant == 2) ? 5 : 0;
+      if (variant == 1) begin
+        profile(30, 35, 15, 20);
+        generating = 1;
+        run(200);
+        generating = 0;
+        core_reset(1);
+      end else begin
+        core_reset(variant == 0 ? 40 : 3);
+      end
+      receiver.delay_min = 600;
+      receiver.delay_max = 600;
+      receiver.compression = 2;
+      for (int c = 0; c < 8; c++)
+        for (int i = 0; i < ((c < 4) ? ALLOTTED_HEADERS[c] : ALLOTTED_BEATS[c]) + 2; i++)
+          plan(make_header(c, (c < 4) ? READ : WRITE), 64'h0);
+      run(300);
+      for (int c = 0; c < 8; c++) begin
+        int allotted = (c < 4) ? ALLOTTED_HEADERS[c] : ALLOTTED_BEATS[c];
+        if (receiver.class_headers_out[c] != allotted)
+          fail($sformatf("class %0d sent %0d %s on an allotment of %0d after a core reset of variant %0d",
+                         c, receiver.class_headers_out[c], (c < 4) ? "reads" : "writes", allotted, variant));
+      end
+      receiver.reset_noise = 0;
+      receiver.delay_min = 4;
+      receiver.delay_max = 40;
+      wait_drained();
+    end
+    receiver.relink_wait = 0;
   endtask
 
   task automatic test_ring_reset();
@@ -1169,6 +1457,62 @@ module flit_packer_tb;
     place = int'(receiver.last_data_header_place - 160 * first_flit);
   endtask
 
+  // Headers planned as lone beats, held until all are queued, then given their credits in
+  // one cycle so that the arbiter can grant them as one group
+  task automatic release_together(logic [63:0] headers [$]);
+    int accepted = receiver.headers_in;
+    foreach (headers[i]) plan(headers[i], 64'h0);
+    while (receiver.headers_in < accepted + headers.size()) @(posedge clk);
+    run(5);
+    foreach (headers[i]) receiver.give(int'(headers[i][8:6]), 1, int'(headers[i][5]));
+    wait_drained();
+  endtask
+
+  // Next group away from flit slot 0
+  task automatic leave_slot_0();
+    if (receiver.expect_index == 0) begin
+      plan(make_header(7, READ), 64'h0);
+      wait_drained();
+    end
+  endtask
+
+  // Groups that share their first places: two long writes against one at flit slot 0, and
+  // the short groups {W1, W2} and {W1, W2, R3, R4} in an ordinary slot. Classes 0 to 3
+  // must be held.
+  task automatic look_alike_groups();
+    int earlier;
+
+    random_address = 1;
+    align_to_flit();
+    earlier = receiver.cover_pair_past_slot_0;
+    release_together('{make_header(0, WRITE), make_header(1, WRITE)});
+    if (receiver.cover_pair_past_slot_0 == earlier)
+      fail("two long writes granted together at flit slot 0 did not both go to slot 1");
+
+    align_to_flit();
+    earlier = receiver.cover_write_in_slot_0;
+    release_together('{make_header(2, WRITE)});
+    if (receiver.cover_write_in_slot_0 == earlier)
+      fail("a long write granted alone at flit slot 0 did not leave its beat in slot 1");
+    random_address = 0;
+
+    // Contexts for the short groups
+    release_together('{header_at(0, 3, READ, 35'h4000, 12'h200), header_at(1, 3, READ, 35'h5000, 12'h300),
+                       header_at(2, 3, READ, 35'h6000, 12'h400), header_at(3, 3, READ, 35'h7000, 12'h500)});
+    leave_slot_0();
+    earlier = receiver.cover_short_pair;
+    release_together('{header_at(0, 3, WRITE, 35'h4001, 12'h201), header_at(1, 3, WRITE, 35'h5001, 12'h301)});
+    if (receiver.cover_short_pair == earlier)
+      fail("two short writes granted together did not share an ordinary slot with two nulls");
+
+    leave_slot_0();
+    earlier = receiver.cover_short_four;
+    release_together('{header_at(0, 3, WRITE, 35'h4002, 12'h202), header_at(1, 3, WRITE, 35'h5002, 12'h302),
+                       header_at(2, 3, READ, 35'h6001, 12'h401), header_at(3, 3, READ, 35'h7001, 12'h501)});
+    if (receiver.cover_short_four == earlier)
+      fail("two short writes and two short reads granted together did not share an ordinary slot");
+  endtask
+
   task automatic test_flit_boundary();
     longint sectors;
     for (int c = 0; c < 8; c++) receiver.header_buffer[c] = 127;
@@ -1194,6 +1538,7 @@ module flit_packer_tb;
           if (place < 4 * 38) break;
         end
     end
+    look_alike_groups();
 
     hold_all(0);
 
@@ -1246,6 +1591,8 @@ module flit_packer_tb;
     if (receiver.cover_long_over_crc == 0) fail("no long header at slot 39 place 0 was followed by a long header at slot 0 place 1");
     if (receiver.cover_group_past_flit_end == 0) fail("no data group of four places passed over null slots 39 and 0");
 
+    $display("write pairs moved past slot 0: %0d, single writes in slot 0: %0d, short write pairs with two nulls: %0d, short groups of four: %0d",
+             receiver.cover_pair_past_slot_0, receiver.cover_write_in_slot_0, receiver.cover_short_pair, receiver.cover_short_four);
     if (receiver.cover_data_header_at_40 == 0) fail("no data header was placed at sector 9 offset 40");
     if (receiver.cover_header_at_48 == 0) fail("no header was placed at sector 9 offset 48");
     if (receiver.cover_run_on_flit == 0) fail("no header group ran on from sector 9 offset 48 into the next flit");

@@ -11,7 +11,8 @@ module stream_receiver (
   input  logic         sector_ready,
   input  logic [3:0]   sector_index,
   input  logic [511:0] sector_data,
-  output logic [71:0]  credit_return
+  output logic [71:0]  credit_return,
+  input  logic         credit_ready
 );
 
   typedef struct packed {
@@ -28,13 +29,14 @@ module stream_receiver (
   int delay_max = 40;
   bit hold [8];                         // keep the class's credits back
   int compression = 1;                  // 0 off, 1 on, 2 either
-  int relink_wait = 3;                  // edge after release that drives the full credits, taken at the fourth
+  int relink_wait = 0;                  // cycles with credit_ready high before the allotment goes out
   bit check_closing = 0;
   int closing_after = 64;               // cycles of write backlog before no sector may be closed with nulls
   int backlog_depth = 12;               // next headers of a class that must all be writes to count as backlog
-  bit reset_noise = 0;                  // return full credits on every edge while rst_n is low
+  bit reset_noise = 0;                  // return full fields in every cycle with credit_ready low
   int check_rotation = 0;               // after this many headers, classes must follow 0 to 7 in turn
   int probe_class = -1;
+  bit probe_classes [8];                // more classes whose headers at an empty queue are probes
   int report_limit = 20;
   bit trace = 0;                        // print every sector that leaves
 
@@ -65,6 +67,10 @@ module stream_receiver (
   int          cover_group_past_flit_end;  // four-place data group in slot 1 after null slots 39 and 0
   int          cover_group_after_three;  // the same after three places used in slot 38
   int          cover_reset_owed;         // link resets that dropped owed beats
+  int          cover_pair_past_slot_0;   // two long data headers in slot 1 after null slot 0
+  int          cover_write_in_slot_0;    // one long data header in slot 0, its beat from slot 1
+  int          cover_short_pair;         // two short data headers and two nulls, then data
+  int          cover_short_four;         // four short headers, two with data, then data
   int          backlog_run;
   int          closed_under_backlog;
   longint      flits_out;
@@ -103,7 +109,11 @@ module stream_receiver (
   int           owe_data [8];
   int           burst_header [8];
   int           burst_data [8];
-  int           since_release;
+  int           since_ready;
+  bit           ready_seen;
+  int           reset_edges;
+  bit           slot_0_empty;
+  bit           slot_0_write;
 
   // DECODE SCRATCH
   int           sector_headers;
@@ -116,6 +126,8 @@ module stream_receiver (
   bit           header_at_48;
   bit           slot_as_headers;
   int           slot_used;
+  int           slot_shorts;
+  int           slot_data_headers;
   int           slot_nulls;
   bit           slot_long_first;
   bit           slot_null_last;
@@ -184,7 +196,8 @@ module stream_receiver (
     headers_in = 0;
     data_headers_in = 0;
     beats_in = 0;
-    since_release = 0;
+    ready_seen = 0;
+    since_ready = 0;
   endtask
 
   // FABRIC SIDE
@@ -279,7 +292,7 @@ module stream_receiver (
     last_latency = latency;
     if (trace) $display("HEADER slot %0d place %0d accepted at edge %0d, at the outputs after edge %0d: %s",
                         slot_number, place, entry.accept_edge, appear_edge, describe(header));
-    if (entry.at_empty && cls == probe_class) begin
+    if (entry.at_empty && (cls == probe_class || probe_classes[cls])) begin
       probe_count++;
       if (latency > probe_latency_max) probe_latency_max = latency;
     end
@@ -326,7 +339,11 @@ module stream_receiver (
             take_header(header, 1, place);
             sector_places++;
             slot_used++;
-            if (header[5]) slot_data_header = 1;
+            slot_shorts++;
+            if (header[5]) begin
+              slot_data_header = 1;
+              slot_data_headers++;
+            end
           end
           place++;
         end
@@ -337,7 +354,10 @@ module stream_receiver (
             take_header({slot[32*(place+1) +: 32], word}, 0, place);
             sector_places += 2;
             slot_used += 2;
-            if (word[5]) slot_data_header = 1;
+            if (word[5]) begin
+              slot_data_header = 1;
+              slot_data_headers++;
+            end
             if (place == first) slot_long_first = 1;
           end
           place += 2;
@@ -421,6 +441,8 @@ module stream_receiver (
       slot_long_first = 0;
       slot_null_last = 0;
       slot_data_header = 0;
+      slot_shorts = 0;
+      slot_data_headers = 0;
       skipped = beat_active || owed.size() > 0;
       if (slot_number == 0 || slot_number == 39) begin
         headers_before = sector_headers;
@@ -447,6 +469,23 @@ module stream_receiver (
         cover_group_past_flit_end++;
         if (three_in_38) cover_group_after_three++;
       end
+
+      // Groups that look alike until the receiver reaches their data
+      if (slot_number == 0) begin
+        slot_0_empty = !skipped && slot_nulls == 3;
+        slot_0_write = !skipped && slot_long_first && slot_data_headers == 1 && slot_null_last;
+      end
+      if (slot_number == 1) begin
+        if (slot_0_empty && slot_as_headers && slot_long_first && slot_data_headers == 2 && slot_used == 4)
+          cover_pair_past_slot_0++;
+        if (slot_0_write && !slot_as_headers) cover_write_in_slot_0++;
+      end
+      if (slot_number > 0 && slot_number < 38 && slot_as_headers && !skipped && slot_shorts == slot_used
+          && slot_data_headers == 2 && slot_used == 2 && slot_nulls == 2 && slot_null_last)
+        cover_short_pair++;
+      if (slot_number > 0 && slot_number < 38 && slot_as_headers && !skipped && slot_shorts == 4
+          && slot_data_headers == 2)
+        cover_short_four++;
     end
     previous_run_into_next = (index == 4'd9 && header_at_48 && !beat_active && owed.size() == 0);
 
@@ -489,13 +528,13 @@ module stream_receiver (
     int header_count;
     int data_count;
 
-    since_release++;
-    if (since_release == relink_wait) begin
+    if (since_ready == relink_wait) begin
       for (int c = 0; c < 8; c++) begin
         owe_header[c] += header_buffer[c];
         owe_data[c] += data_buffer[c];
       end
     end
+    since_ready++;
 
     for (int c = 0; c < 8; c++) begin
       for (int i = header_free_at[c].size() - 1; i >= 0; i--)
@@ -533,18 +572,35 @@ module stream_receiver (
       given_data[c] += data_count;
       bus[9*c +: 9] = {4'(data_count), 5'(header_count)};
     end
-    credit_return <= bus;
+    credit_return = bus;
   endtask
+
+  // The bus changes shortly after each edge, once credit_ready shows whether the coming
+  // cycle's return counts. Acting on the value from before the edge would put noise into
+  // the first counted cycle.
+  always @(posedge clk) begin
+    #0.05;
+    if (rst_n && credit_ready) begin
+      ready_seen = 1;
+      return_credits();
+    end else begin
+      credit_return = reset_noise ? {8{4'd15, 5'd31}} : '0;
+    end
+  end
 
   // CYCLE
   always @(posedge clk) begin
     edge_count++;
     if (!rst_n) begin
+      reset_edges++;
       if (fabric_header_ready || fabric_data_ready) fail("a fabric ready is high while rst_n is low");
+      if (reset_edges >= 2 && sector_valid) fail($sformatf("sector_valid is high at edge %0d of a core reset", reset_edges));
       link_reset();
-      credit_return <= reset_noise ? {8{4'd15, 5'd31}} : '0;
       free_edge = edge_count;
     end else begin
+      reset_edges = 0;
+      if (sector_valid && !ready_seen)
+        fail("sector_valid is high after a core reset before any credit return was counted");
       watch_fabric();
 
       if (held_last) begin
@@ -563,8 +619,6 @@ module stream_receiver (
         read_sector(sector_index, sector_data);
       end
       if (!sector_valid || sector_ready) free_edge = edge_count;
-
-      return_credits();
     end
   end
 
