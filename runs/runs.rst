@@ -10,10 +10,12 @@ Run        Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow   DRC        Area
 =========  ==========  ========  ========  =========  =========  =========  ========  ===========
 synth-1    synthesis   n/a       n/a       n/a        n/a        n/a        15,535    `synth-1`_
 place-1    placement   -983      -1,866    not run    not run    not run    17,232    `place-1`_
+place-2    placement   +25.9     0         not run    not run    not run    15,777    `place-2`_
 =========  ==========  ========  ========  =========  =========  =========  ========  ===========
 
-Areas include the 16 macros (4,494 um2 of the core). The place-1 area is that of the placed
-cells after repair, with taps.
+Areas include the 16 macros (4,494 um2 of the core). The placement areas are those of the placed
+cells after repair, with taps and macros.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
+.. _place-2: place-2.rst
