@@ -97,7 +97,9 @@ module flit_packer_tb;
     .sector_index        (sector_index),
     .sector_data         (sector_data),
     .credit_return       (credit_return),
-    .credit_ready        (credit_ready)
+    .credit_ready        (credit_ready),
+    .fabric_space        (fabric_space),
+    .fabric_core_ready   (fabric_core_ready)
   );
 
   ring_master ring (
@@ -708,6 +710,19 @@ module flit_packer_tb;
     for (int c = 0; c < 8; c++) receiver.hold[c] = value;
   endtask
 
+  // A zero limit empties every count, and the partner holds its returns until the bench
+  // releases them. The limits then go back to 127 with the given weight.
+  task automatic withdraw_credits(int weight);
+    for (int c = 0; c < 8; c++) configure(c, 0, 0, weight);
+    run_ring(RELOAD_RING_CYCLES);
+    hold_all(1);
+    for (int c = 0; c < 8; c++) begin
+      receiver.forfeit(c);
+      configure(c, 127, 127, weight);
+    end
+    run_ring(RELOAD_RING_CYCLES);
+  endtask
+
   // A lone header at an empty class, planned next among the generator's traffic
   task automatic probe(int cls, logic [3:0] opcode, int limit = 400);
     int count = receiver.probe_count;
@@ -748,12 +763,12 @@ module flit_packer_tb;
     $display("FIGURE sector_fill %0.3f", fill);
     if (rate < 0.98) fail($sformatf("only %0.3f sectors a cycle left under backlog", rate));
 
-    // A lone read with nothing ahead of it shows in cycle 6
+    // A lone read with nothing ahead of it shows in cycle 6, in every class
     generating = 0;
     wait_drained();
-    for (int i = 0; i < 4; i++) begin
+    for (int c = 0; c < 8; c++) begin
       int seen = receiver.headers_out;
-      plan(make_header(2 * i + 1, READ), 64'h0);
+      plan(make_header(c, READ), 64'h0);
       while (receiver.headers_out == seen) @(posedge clk);
       if (receiver.last_latency != 6)
         fail($sformatf("a lone read with nothing ahead reached the outputs after %0d cycles, not 6", receiver.last_latency));
@@ -852,6 +867,8 @@ module flit_packer_tb;
       fail($sformatf("a header at an empty class took %0d cycles, over the bound of 10", receiver.probe_latency_max));
   endtask
 
+  localparam int PAIR_WINDOW = 600;     // long enough for a queue granted at two thirds of its rate to pass 110 headers
+
   task automatic test_header_rate();
     real rate;
     longint accepted;
@@ -870,7 +887,29 @@ module flit_packer_tb;
     $display("FIGURE header_rate %0.3f", rate);
     if (rate < 1.98) fail($sformatf("only %0.3f headers a cycle were accepted", rate));
     wait_drained();
+
+    // Two classes at a time, one in each lane, so that each of their queues takes and
+    // grants a header every cycle. A stall at the sector port first builds a backlog in
+    // both queues, which must then drain as fast as headers arrive. A queue that falls
+    // behind passes 110 headers within the window.
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int c = 0; c < 8; c++) class_on[c] = (c / 2 == pair);
+      generating = 1;
+      ready_value = 0;
+      ready_forced = 1;
+      run(60);
+      ready_forced = 0;
+      run(40);
+      accepted = receiver.headers_in;
+      run(PAIR_WINDOW);
+      rate = real'(receiver.headers_in - accepted) / real'(PAIR_WINDOW);
+      if (rate < 1.98)
+        fail($sformatf("only %0.3f headers a cycle were accepted for classes %0d and %0d alone", rate, 2 * pair, 2 * pair + 1));
+      wait_drained();
+    end
   endtask
+
+  localparam int MIXED_PER_CLASS = 24;   // a third of them with a beat, well inside each class's reserve
 
   task automatic test_backlog();
     real rate;
@@ -905,6 +944,53 @@ module flit_packer_tb;
                        receiver.class_headers_out[c] - counts[c], receiver.total_headers - base));
     $display("FIGURE backlog_header_rate %0.3f", rate);
     if (rate < 3.9) fail($sformatf("only %0.3f headers a cycle left from eight backlogged classes", rate));
+    wait_drained();
+
+    // Equal weights of 2, with reads and writes mixed, so that groups also end at a
+    // third beat and deficits run down to one between reloads
+    withdraw_credits(2);
+    profile(45, 20, 15, 20);
+    round_robin = 1;
+    same_class_percent = 0;
+    empty_lane_percent = 0;
+    base = receiver.headers_in;
+    generating = 1;
+    while (receiver.headers_in < base + 8 * MIXED_PER_CLASS) begin
+      @(posedge clk);
+      if (receiver.headers_in + 2 * header_plan.size() >= base + 8 * MIXED_PER_CLASS) generating = 0;
+    end
+    run(50);
+    base = receiver.total_headers;
+    for (int c = 0; c < 8; c++) counts[c] = receiver.class_headers_out[c];
+    receiver.check_rotation = 16;
+    hold_all(0);
+    while (receiver.total_headers < base + 8 * MIXED_PER_CLASS - 16) @(posedge clk);
+    receiver.check_rotation = 0;
+    for (int c = 0; c < 8; c++)
+      if (receiver.class_headers_out[c] - counts[c] < MIXED_PER_CLASS - 3)
+        fail($sformatf("class %0d took %0d of the first %0d mixed headers at equal weights of 2", c,
+                       receiver.class_headers_out[c] - counts[c], receiver.total_headers - base));
+    wait_drained();
+
+    // Seven backlogged classes, so that each queue in turn is the fourth of its group
+    withdraw_credits(1);
+    profile(60, 0, 0, 40);
+    class_on[7] = 0;
+    round_robin = 1;
+    same_class_percent = 0;
+    empty_lane_percent = 0;
+    base = receiver.headers_in;
+    generating = 1;
+    while (receiver.headers_in < base + 7 * per_class) begin
+      @(posedge clk);
+      if (receiver.headers_in + 2 * header_plan.size() >= base + 7 * per_class) generating = 0;
+    end
+    run(50);
+    base = receiver.total_headers;
+    hold_all(0);
+    header_drain_rate(base + 40, base + 7 * per_class - 200, rate);
+    $display("seven backlogged classes: %0.3f headers a cycle", rate);
+    if (rate < 3.9) fail($sformatf("only %0.3f headers a cycle left from seven backlogged classes", rate));
     wait_drained();
   endtask
 
@@ -1646,6 +1732,30 @@ module flit_packer_tb;
     end
     hold_all(0);
     wait_drained();
+    profile(30, 35, 15, 20);
+
+    groups_of_four();
+  endtask
+
+  // Reads at four empty queues, given their credits in one cycle, are four new queues
+  // that fit one group. They start a sector, since the one before was closed, so all
+  // four must leave in that sector whatever their forms.
+  task automatic groups_of_four();
+    logic [63:0] headers [$];
+    longint sectors;
+
+    withdraw_credits(1);
+    for (int set = 0; set < 256; set++) begin
+      if ($countones(set) != 4) continue;
+      headers.delete();
+      for (int c = 0; c < 8; c++)
+        if (set[c]) headers.push_back(make_header(c, READ));
+      sectors = receiver.total_sectors;
+      release_together(headers);
+      if (receiver.total_sectors - sectors != 1)
+        fail($sformatf("reads released together at classes %08b left in %0d sectors, not one", 8'(set), receiver.total_sectors - sectors));
+    end
+    hold_all(0);
   endtask
 
   task automatic test_mixed();
@@ -1771,6 +1881,7 @@ module flit_packer_tb;
 
     $display("FIGURE cycles %0d", cycle);
     $display("sectors %0d, headers %0d, stall cycles %0d", receiver.total_sectors, receiver.total_headers, receiver.stall_cycles);
+    $display("fabric_space held to its bounds in %0d cycles and to the exact counts in %0d", receiver.space_checks, receiver.space_exact_checks);
     $display("data headers at sector 9 offset 40: %0d, headers at offset 48: %0d, of which run on into the next flit: %0d, groups with two beats in slot 39: %0d",
              receiver.cover_data_header_at_40, receiver.cover_header_at_48, receiver.cover_run_on_flit, receiver.cover_two_beats_from_39);
     $finish;

@@ -12,8 +12,19 @@ module stream_receiver (
   input  logic [3:0]   sector_index,
   input  logic [511:0] sector_data,
   output logic [71:0]  credit_return,
-  input  logic         credit_ready
+  input  logic         credit_ready,
+  input  logic [7:0]   fabric_space,
+  input  logic         fabric_core_ready
 );
+
+  // Class space rule. A header leaves the outputs four edges after its grant at the
+  // earliest, and the bounds on the counts lag the outputs by SPACE_LAG edges more.
+  localparam int HEADER_ROOM = 110;
+  localparam int RESERVE = 12;
+  localparam int RESERVE_ROOM = 2;
+  localparam int POOL_ROOM = 20;
+  localparam int SPACE_LAG = 1;
+  localparam int QUIET_EDGES = 16;
 
   typedef struct packed {
     logic [63:0] header;
@@ -79,6 +90,8 @@ module stream_receiver (
   int          given_data [8];
   int          taken_header [8];
   int          taken_data [8];
+  int          space_checks;            // cycles in which fabric_space was held to the counts
+  int          space_exact_checks;
 
   // STATE
   entry_t       expected [8][$];        // per-class scoreboards
@@ -114,6 +127,16 @@ module stream_receiver (
   int           reset_edges;
   bit           slot_0_empty;
   bit           slot_0_write;
+  int           class_headers_in [8];
+  int           class_paired [8];       // data headers whose beats have been taken
+  int           class_data_out [8];
+  int           data_class [int];       // class of each data header by its number
+  int           out_history [8][SPACE_LAG+1];
+  int           data_out_history [8][SPACE_LAG+1];
+  bit           space_allowed [4][8];   // bounds allowed space at this edge and the three before
+  int           space_ready_edges;
+  int           quiet_edges;
+  bit           fabric_moved;
 
   // DECODE SCRATCH
   int           sector_headers;
@@ -174,7 +197,18 @@ module stream_receiver (
       taken_header[c] = 0;
       taken_data[c] = 0;
       class_headers_out[c] = 0;
+      class_headers_in[c] = 0;
+      class_paired[c] = 0;
+      class_data_out[c] = 0;
+      for (int k = 0; k <= SPACE_LAG; k++) begin
+        out_history[c][k] = 0;
+        data_out_history[c][k] = 0;
+      end
+      for (int k = 0; k < 4; k++) space_allowed[k][c] = 0;
     end
+    data_class.delete();
+    space_ready_edges = 0;
+    quiet_edges = 0;
     for (int i = 0; i < 32; i++) context_valid[i] = 0;
     if (owed.size() > 0 || beat_active) cover_reset_owed++;
     beats.delete();
@@ -218,14 +252,22 @@ module stream_receiver (
           entry.at_empty = (expected[cls].size() == 0);
           expected[cls].push_back(entry);
           headers_in++;
-          if (header[5]) data_headers_in++;
+          class_headers_in[cls]++;
+          fabric_moved = 1;
+          if (header[5]) begin
+            data_class[data_headers_in] = cls;
+            if (data_headers_in < beats_in) class_paired[cls]++;
+            data_headers_in++;
+          end
         end
       end
     end
 
     if (fabric_data_valid && fabric_data_ready) begin
       beats[beats_in] = fabric_data;
+      if (beats_in < data_headers_in) class_paired[data_class[beats_in]]++;
       beats_in++;
+      fabric_moved = 1;
     end
   endtask
 
@@ -257,6 +299,7 @@ module stream_receiver (
       fail($sformatf("class %0d header %0d sent with only %0d header credits given", cls, taken_header[cls], given_header[cls]));
     if (header[5]) begin
       data_headers_out++;
+      class_data_out[cls]++;
       taken_data[cls]++;
       if (taken_data[cls] > given_data[cls])
         fail($sformatf("class %0d beat %0d sent with only %0d data credits given", cls, taken_data[cls], given_data[cls]));
@@ -601,6 +644,7 @@ module stream_receiver (
       reset_edges = 0;
       if (sector_valid && !ready_seen)
         fail("sector_valid is high after a core reset before any credit return was counted");
+      fabric_moved = 0;
       watch_fabric();
 
       if (held_last) begin
@@ -619,8 +663,68 @@ module stream_receiver (
         read_sector(sector_index, sector_data);
       end
       if (!sector_valid || sector_ready) free_edge = edge_count;
+      check_space();
     end
   end
+
+  // CLASS SPACE
+  function automatic bit space_rule(int headers, int beats, int pool);
+    return headers <= HEADER_ROOM && (beats <= RESERVE_ROOM || pool <= POOL_ROOM);
+  endfunction
+
+  // The fabric_space sampled at edge e was set at e - 1 from the counts of the cycle
+  // before, and a grant or read takes a cycle more to reach them. Headers and beats given
+  // by the fabric, less those seen at the outputs SPACE_LAG edges earlier, bound the counts
+  // from above, so a bit must be high where the bounds allow space at e - 2 and e - 3.
+  // After QUIET_EDGES edges with nothing taken, nothing offered at the port and no beat
+  // waiting for its header or owed, the counts are exact and so is the bit.
+  task automatic check_space();
+    int headers [8];
+    int beats [8];
+    int pool = 0;
+    bit exact;
+
+    for (int c = 0; c < 8; c++) begin
+      headers[c] = class_headers_in[c] - out_history[c][SPACE_LAG];
+      beats[c] = class_paired[c] - data_out_history[c][SPACE_LAG];
+      if (beats[c] > RESERVE) pool += beats[c] - RESERVE;
+    end
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 3; k > 0; k--) space_allowed[k][c] = space_allowed[k - 1][c];
+      space_allowed[0][c] = space_rule(headers[c], beats[c], pool);
+      for (int k = SPACE_LAG; k > 0; k--) begin
+        out_history[c][k] = out_history[c][k - 1];
+        data_out_history[c][k] = data_out_history[c][k - 1];
+      end
+      out_history[c][0] = class_headers_out[c];
+      data_out_history[c][0] = class_data_out[c];
+    end
+
+    space_ready_edges = fabric_core_ready ? space_ready_edges + 1 : 0;
+    if (space_ready_edges > 4) begin
+      space_checks++;
+      for (int c = 0; c < 8; c++)
+        if (space_allowed[2][c] && space_allowed[3][c] && !fabric_space[c])
+          fail($sformatf("fabric_space[%0d] is low although the counts allowed space two and three edges before (now at most %0d headers, %0d beats and a pool of %0d)",
+                         c, headers[c], beats[c], pool));
+    end
+
+    quiet_edges = (fabric_core_ready && !fabric_moved && !sector_valid) ? quiet_edges + 1 : 0;
+    exact = quiet_edges >= QUIET_EDGES && data_headers_in <= beats_in && owed.size() == 0 && !beat_active;
+    if (exact) begin
+      pool = 0;
+      for (int c = 0; c < 8; c++) begin
+        headers[c] = class_headers_in[c] - class_headers_out[c];
+        beats[c] = class_paired[c] - class_data_out[c];
+        if (beats[c] > RESERVE) pool += beats[c] - RESERVE;
+      end
+      space_exact_checks++;
+      for (int c = 0; c < 8; c++)
+        if (fabric_space[c] != space_rule(headers[c], beats[c], pool))
+          fail($sformatf("fabric_space[%0d] is %b at rest with %0d headers and %0d beats of the class counted and a pool of %0d",
+                         c, fabric_space[c], headers[c], beats[c], pool));
+    end
+  endtask
 
   // BENCH HOOKS
   task automatic give(int cls, int header_credits, int data_credits);
