@@ -6,46 +6,56 @@ class queues, and packs them into 64-byte sectors, ten to a 640-byte flit, for t
 layer: one sector a cycle at 850 MHz. It is implemented flat on ASAP7, with 16
 `fakeregfile_128x64` macros (eight header queues and an eight-macro write-data buffer).
 
-The design is **not signed off**. The RTL and testbench pass at full size, and the flow runs to
-a placed, scan-inserted database on the designed floorplan, but placed timing misses the
-clock by far (see below). The clock tree, routing and sign-off runs have not been started.
+The design is **not signed off**. The RTL and testbench pass at full size but for one listed
+latency case, and the flow runs through placement, the clock tree and global routing on the
+designed floorplan. Placed timing meets the clock. Detailed routing, GDS and the full sign-off
+run have not been reached: global routing does not clear its overflow (see below).
 
 <img src="runs/place.png" width="420" alt="Placed flit_packer: header-queue macros along the north edge, data-buffer macros along the south edge, the keep-out east of centre">
 
 ## Targets and measured results
 
-| Target (specification) | Goal | Measured | From |
+| Target | Goal | Measured | From |
 |---|---|---|---|
-| Core clock at SS, placed | 1,176 ps, WNS no worse than -59 ps at placement | WNS -983 ps, TNS -1,866 ns | place-1, RTL of commit fe93f5b |
-| Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 0.993 | bench `+test=workload`, commit 2535ba8 |
-| Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | bench `+test=header_rate`, commit 2535ba8 |
-| Headers granted, all queues backlogged | at least 4.0 a cycle | 4.014 | bench `+test=backlog`, commit 2535ba8 |
-| Latency, header at an empty queue | at most 10 cycles | 8 (7 for a read one edge behind two new writes) | bench `+test=workload`, commit 2535ba8 |
-| Cells | about 50,000 planned, 100,000 ceiling | 91,892 synthesized, 100,972 placed with taps and repair | synth-1, place-1 |
-| Utilization of the placed scan netlist | 46% | 46.5% | place-1 |
-| Outline | about 1.3:1, wide east-west | 219.9 x 168.5 um core (1.305) | place-1 |
-| SLVT share | at most 25% of cells | 11.4% | synth-1 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants, commit 2535ba8 |
-| Setup and hold at SS and FF, IR drop, DRC, LVS | sign-off | not run | |
+| Core clock at SS, placed | 1,176 ps, WNS no worse than -59 ps at placement | WNS +25.9 ps, TNS 0 | place-2, commit 804cd2d |
+| Core clock at SS and FF after the clock tree | setup and hold met | setup +11.2 ps, hold +9.9 ps (placement estimate) | cts-1, commit 804cd2d |
+| Clock tree, `clk` at SS | under 40 ps skew, under 300 ps insertion | 68.3 ps skew, 402.7 ps insertion | cts-1 |
+| Macro clock offset at FF | at least 45 ps at every macro clock pin | 53.1 to 100.7 ps | cts-1 |
+| Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 0.996 | bench `+test=workload`, commit 804cd2d |
+| Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | bench `+test=header_rate`, commit 804cd2d |
+| Headers granted, all queues backlogged | at least 4.0 a cycle | 4.014 | bench `+test=backlog`, commit 804cd2d |
+| Latency, header at an empty queue | at most 10 cycles | 8 for a lone header, 11 in a burst of first headers into seven empty classes | bench `+test=workload`, commit 993ba9c |
+| Cells | about 50,000 planned, 100,000 ceiling | 82,073 synthesized | place-2 |
+| Utilization of the placed scan netlist | 46% | 45.0% | place-2 |
+| Outline | about 1.3:1, wide east-west | 213.4 x 164.2 um core (1.300) | place-2 |
+| SLVT share | at most 25% of cells | 10.1% | place-2 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (burst check reported, not failed) | signoff mutants, commit 993ba9c |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches (same condition) | signoff coverage, commit 993ba9c |
+| Four-state simulation | no unknown output after reset | every output known from the first cycle | `make xcheck`, netlist of place-2 |
+| Scan shift | every chain shifts | 16 of 16 chains | `make scan-sim` on the clock-tree database of cts-1 |
+| Global routing | no overflow | 1,216 (M6 903, M4 210, M2 77) | grt-1 |
+| Routing, setup and hold on extracted parasitics, IR drop, DRC, LVS | sign-off | not run | |
 
-The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
+The run records are in `runs/`, with the table of runs in `runs/runs.rst`. The macro's
+Liberty is typical only, so every figure that rests on it is an estimate.
 
 ## What is open
 
-- Placed timing: the worst path runs through 97 cells of the grant loop, against about 45
-  gate levels that fit the clock. The next step is to restructure the grant arbiter
-  (eligibility precomputed a cycle early, a one-hot space check) before the clock tree and
-  routing are started.
-- The four-state Icarus simulation (`make xcheck`) does not build: Icarus 13 rejects
-  constructs in the core RTL.
-- The sector rate reads 0.993 against 1.0. Each deficit round ends with cycles that grant
-  one header, and no data group can follow a two-beat group in the next cycle. Write-only
-  traffic fills 84% of the sector bytes, because most groups under write backlog carry one
-  write.
-- Six mutants survive in the grant arbiter (stall-path sector bits, rotation details, the
-  space check) and wait for better tests.
-- The placement figures above come from the RTL of commit fe93f5b, before the grant
-  arbiter went back to a nine-position scan.
+- Global routing leaves 1,216 units of overflow (903 on M6), all in one column from the
+  south edge to the keep-out, where the datapath crosses into the east region over the last
+  data-buffer macro pair and beside the keep-out (grt-1). The next floorplan moves the south
+  macro row west and gives the router per-layer reductions. Detailed routing, GDS and the
+  full sign-off run wait for that.
+- A burst of first write headers into seven empty classes behind a write backlog leaves
+  its last header 11 cycles after acceptance, against 10. Header acceptance must allow for
+  the slots that first headers still need. While this run fails, the sign-off command runs
+  neither the mutants nor the coverage check; their figures above come from a copy of the
+  bench that reports this one check instead of failing on it.
+- The sector rate reads 0.996 against 1.0 (0.995 to 0.999 over five seeds).
+- The clock tree misses the plan's skew and insertion aims, and hold repair added 9,970
+  buffers, the worst of them on scan paths.
+- The grant-pipeline Murphi model predates the restructured arbiter (borrowed grants, one
+  beat while the previous group's beat is read).
 
 `signoff/pending` lists each miss with its figure or cause.
 
@@ -59,13 +69,20 @@ machines. `make model` also needs Debian's `rumur`, which `make model-tools` ins
 |---|---|
 | `make ci` | the test command: function checks, the flow through placement, the early sign-off run |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement and scan stitch, detailed placement, in `build/flow/` |
+| `make cts`, `make grt` | the clock tree with timing repair at SS and FF; global routing with its congestion map |
+| `make route`, `make finish` | detailed routing; fill, final reports, netlist, parasitics, GDS and picture (not yet run on this design) |
+| `make signoff` | every stage at full effort to GDS, then `signoff run` and the project's own checks |
 | `make floorplan-check` | holds the placed database to the floorplan and scan targets |
+| `make clock-report` | skew and insertion delay at SS and FF, and the early tap at every macro clock pin |
+| `make scan-sim` | a shift simulation through all 16 scan chains of the final (else the placed) database |
+| `make xcheck` | the four-state Icarus simulation of the synthesized netlist |
 | `make bench-runs` | every testbench run, outside `signoff` |
-| `make xcheck` | the four-state Icarus simulation |
 | `make model` | the Murphi models of the stream protocol and the grant pipeline |
 
 `make ci` runs `signoff run signoff/flit_packer.toml --only lock,design,bench,mutants`, then
-`make ci-flow`, then `signoff run signoff/flit_packer.toml --early build/flow/6_place.odb`.
+`make ci-flow`, then `signoff run signoff/flit_packer.toml --early build/flow/3_2_place.odb`.
+Each own check has a bad-input target that must fail (`floorplan-check-test`,
+`clock-report-test`, `scan-sim-bad`, `xcheck-bad`, `bench-bad`).
 
 ## Layout of the repository
 
