@@ -11,13 +11,13 @@ the beat reads and the sector register with its skid.
 
 Both are checked with rumur (Debian package ``rumur``). ``make model`` runs the message model
 and three configurations of the pipeline model, compiles each generated checker with
-``-O2 -mcx16`` and runs it on four threads. It fails when a run finds an error, gives no
-result within five minutes, or cannot be generated or built, and when rumur is missing.
-``make model-faults`` runs each model with one rule broken, selected by the model's ``FAULT``
-constant, and fails unless every such run ends with the error that guards that rule. On this
-machine ``make model`` takes about five and a half minutes and ``make model-faults`` about
-eleven. Scratch files go to ``build/model``, and every checker writes its counterexample
-trace to the log there.
+``-O2 -mcx16`` and runs it on four threads. Every run is made, and the target fails at the
+end when a run finds an error, gives no result within five minutes, or cannot be generated or
+built, and when rumur is missing. ``make model-faults`` runs each model with one rule broken,
+selected by the model's ``FAULT`` constant, and fails unless every such run ends with the
+error that guards that rule. On this machine ``make model`` takes about 4 minutes and
+``make model-faults`` about 5. Scratch files go to ``build/model``, and every checker writes
+its counterexample trace to the log there.
 
 Message model
 -------------
@@ -30,6 +30,12 @@ robin can produce is covered. The beats of a group are placed one at a time afte
 slot, and the next group waits until they are placed. A sector leaves once all its slots are
 written, and a partial sector may be closed with nulls when it is the only sector held and no
 beat is owed.
+
+The arbiter may grant a group while a beat of the previous group is still to be read, and it
+may close a partial sector with sectors still ahead of it. Neither changes the stream. The new
+group's headers are placed after the owed beat, and the sectors ahead of a closed sector are
+complete and leave unchanged, so the model writes the same streams by placing the beat first
+and letting those sectors leave before it closes.
 
 The partner decodes each sector as it leaves. It keeps its own flit slot count, its contexts,
 the list of data-carrying headers whose beats have not started and the beat in flight, and a
@@ -71,7 +77,7 @@ It checks the following.
   either drained, where the next run starts, or in a state with no enabled rule, which
   rumur reports as a deadlock.
 
-The run covers 16,936,937 states in about 100 s with no error.
+The run covers 16,936,937 states in 118 s with no error.
 
 The model leaves out tags (a header matches on its address alone), more than one stream for
 each class, the pairing of beats with headers at ingress and the buffer index lists (a beat is
@@ -82,22 +88,28 @@ Pipeline model
 --------------
 
 The model holds, for each queue, a head register (empty, refilling after a grant, or a short
-or long read or write), the new flag and the deficit, with every weight 1, and the rotation
-pointer. The grant stage keeps the position as places counted from the first sector not yet
-accepted, so the admission count is the position rounded up to whole slots. The read queue
-holds the beats owed in grant order. R and S registers carry each group's header slot and
-any null padding, the shifter keeps the end of what it has written, and the output holds the
-sector register and a one-sector skid. Each edge takes nondeterministic inputs:
-``sector_ready``, the next head of classes 0 and 1, and a header arriving at the empty class 2
-queue, whose latency is tracked.
+or long read or write), the new flag, the deficit and the borrow flag, with every weight 1,
+and the rotation pointer. The grant stage keeps the position as places counted from the first
+sector not yet accepted, so the admission count is the position rounded up to whole slots.
+The read queue holds the beats owed in grant order. R and S registers carry each group's
+header slot and any null padding, the shifter keeps the end of what it has written, and the
+output holds the sector register and a one-sector skid. Each edge takes nondeterministic
+inputs: ``sector_ready``, the next head of classes 0 and 1, and a header arriving at the
+empty class 2 queue, whose latency is tracked.
 
 In each cycle the model does the following, all from registered state.
 
 #. The read port reads the oldest owed beat, which reaches the shifter in the next cycle.
-#. G grants only when no beat is owed after this cycle's read. It offers new queues first,
-   then the others, each in rotation after the last queue granted, and adds each eligible head
-   while the group stays within ``GRANTS`` headers, two beats, the slot rules and the limit.
-#. G closes the partial sector with nulls when the rule below allows.
+#. G reloads every deficit when no queue that is present and not new has deficit left. A
+   queue that borrowed reloads to its weight less one.
+#. G ranks the queues that take part (new, then with deficit left, then the others, each in
+   rotation after the last queue granted, with the last two as one in a reload cycle). It adds
+   them in rank order while the group stays within ``GRANTS`` headers, the slot rules and the
+   limit, and carries at most two beats, or one while a beat is still owed after this cycle's
+   read. The first queue that does not fit ends the group.
+#. G closes the partial sector with nulls when at most ``CLOSE_AHEAD`` sectors stand ahead
+   of it (two, which is eight slots at full size), counting the sector register and skid, and
+   at most one granted beat is still to be read.
 #. O loads the first complete sector into the sector register, or into the skid when the
    register is held.
 #. S writes the beat read in the previous cycle and the header slot and padding of the group
@@ -105,32 +117,6 @@ In each cycle the model does the following, all from registered state.
 
 While the skid holds a sector, G, the read port, S and O hold. The queue heads and ingress go
 on.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 30 32 12 8
-
-   * - Run
-     - Size
-     - Traffic
-     - States
-     - Time
-   * - ``pipeline_mixed``
-     - sector 2 slots, flit 3 sectors, beat 2 slots, limit 14, window 5
-     - any heads in classes 0 and 1, pauses of ``sector_ready``
-     - 2,161,755
-     - 65 s
-   * - ``pipeline_latency``
-     - as above
-     - as above, reads arriving at class 2, no pauses
-     - 1,276,781
-     - 115 s
-   * - ``pipeline_full``
-     - sector 4 slots, flit 10 sectors, beat 4 slots, limit 26, window 4
-     - writes always at both heads, any header arriving at class 2, pauses while none is
-       under way
-     - 291,389
-     - 10 s
 
 The checks are these.
 
@@ -146,19 +132,111 @@ The checks are these.
   than the 10th cycle after the accepting edge, when ``sector_ready`` stays high and no other
   queue is marked new while it waits.
 
+``make model`` runs these configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 14 8 10
+
+   * - Run
+     - Size
+     - Traffic
+     - States
+     - Time
+     - Result
+   * - ``stream_protocol``
+     - as in the table above
+     - free
+     - 16,936,937
+     - 118 s
+     - no error
+   * - ``pipeline_mixed``
+     - sector 2 slots, flit 3 sectors, beat 2 slots, limit 14, window 5
+     - any heads in class 0, writes in class 1, pauses of ``sector_ready``
+     - 588,350
+     - 21 s
+     - no error
+   * - ``pipeline_full``
+     - sector 4 slots, flit 10 sectors, beat 4 slots, limit 26, window 4
+     - writes always at both heads, any header arriving at class 2, pauses while none is
+       under way
+     - 285,751
+     - 10 s
+     - no error
+   * - ``pipeline_latency``
+     - as ``pipeline_full``
+     - any writes in classes 0 and 1, any header arriving at class 2, no pauses
+     - 452,570 to the error
+     - 25 s
+     - latency fails
+
+The latency failure is the first finding below. It stops that run, so we also ran the same
+configuration with a bound of 11 cycles, which holds and covers its order and window checks.
+
+We also ran these once, outside ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 10 30
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - ``pipeline_latency`` with a bound of 11
+     - 465,142
+     - 29 s
+     - no error
+   * - ``pipeline_latency`` with ``CLOSE_AHEAD`` = 3 (12 slots)
+     - 451,806
+     - 26 s
+     - no error
+   * - ``pipeline_full`` and ``pipeline_mixed`` with ``CLOSE_AHEAD`` = 3
+     - 285,751 and 528,775
+     - 11 s and 20 s
+     - no error
+   * - ``pipeline_latency`` with reads in class 0, reads arriving at class 2, bound 11
+     - 3,826,770
+     - 421 s
+     - no error
+   * - ``pipeline_mixed`` with reads in both classes
+     - 7,944,791
+     - 281 s
+     - no error
+   * - ``pipeline_latency`` with reads in both classes, reads arriving at class 2
+     - over 8,800,000
+     - over 1,200 s
+     - stopped, no error found
+   * - ``pipeline_full`` with bounds of 8 and 7
+     - 285,751 and 11,421
+     - 10 s and 1 s
+     - 8 holds, 7 fails
+   * - Full size, free traffic and pauses, window 3
+     - over 11,200,000
+     - over 300 s
+     - stopped, no error found
+
 The model leaves out credits (a class without credits looks like an empty head), the
 compression decision (short and long are free choices), weights above 1, and the content of
 the stream, which the message model checks. With three classes the ``GRANTS`` limit never
-binds. The reduced size has a headers-only pair in every three sectors, which makes a write's
-footprint at a flit boundary 2.5 sectors against 1.75 at full size, so a write arriving at an
-empty queue is checked for latency at full size only, under write backlog.
+binds, so the model checks that borrowing keeps order, window, rate and latency, but it
+cannot show the short groups at the end of an eight-queue round that borrowing avoids. Two
+new queues at once are left out of the latency claim, so the specification's burst of seven
+writes at empty classes is not checked.
+
+Reads in class 1 are left out of ``pipeline_mixed``, and reads in classes 0 and 1 out of
+``pipeline_latency``, to keep each under five minutes. The runs with them in the table above
+found no error. The latency is checked at full size only. At the reduced size a sector holds
+two slots, so a two-write group covers four sectors against at most three at full size, and
+with the two-sector close a read behind it misses even a bound of 11 cycles.
 
 Findings
 --------
 
 Each finding below has a short trace, written at full size where the model ran at that size.
 Cycle *n* is counted from the edge that accepted the header under test, as in the
-specification.
+specification. In the first trace slots are counted from the reset, so slot 48 is slot 8 of
+the second flit.
 
 Stream rules
 ~~~~~~~~~~~~
@@ -201,65 +279,95 @@ Stream rules
 Pipeline rules
 ~~~~~~~~~~~~~~
 
-* **Closing only when next to leave misses the bound.** If a partial sector may be closed
-  only once every sector ahead of it has been accepted, it waits four cycles after the sector
-  ahead leaves (``pipeline_fault_5``, and a full-size run of 2,588,366 states). Trace: two
-  short writes are accepted at empty classes 0 and 1 one edge before a short read at an empty
-  class 2. The writes are granted together in cycle 1 (headers in flit slot 0, beats in slots
-  1 to 8), the read waits for the second beat read and is granted in cycle 3 into slot 9.
-  Sectors 0 and 1 show in cycles 5 and 6, sector 2 is closed in cycle 7 and shows in cycle 11.
-  With the rule below it is closed in cycle 3 and shows in cycle 7.
-* **Padding ahead of a beat.** Closing early exposed a second hazard. Trace: two short writes
-  granted in cycle 1 leave sector 2 partial, and closing it in the same cycle sends its
-  padding to the shifter in cycle 3, while the second beat arrives only in cycle 4. The close
-  must wait until at most one granted beat is still to be read.
-* **Deficit reload held back by a new queue.** A new queue keeps its deficit, so while it is
-  waiting the reload of exhausted queues does not happen (``pipeline_fault_6``). Trace: two
-  classes backlogged with writes, weight 1, both deficits spent, a read arrives at an empty
-  third queue. In its grant cycle only the read is granted, one slot instead of nine, and with
-  the limit at 26 the stream runs down to four sectors, so the next partial sector is closed
-  with nulls. With that reload rule the limit would have to be 27.
-* **A new write passed by reads.** Header-only heads may pass a data-carrying head that does
-  not fit, and a new write that waits for room is passed every cycle by reads of other queues,
-  which take the room as it frees (``pipeline_fault_4``). Trace at the reduced size: a long
-  write arrives at empty class 2 while classes 0 and 1 send reads each cycle, and the write is
-  granted six cycles late. Nothing may be granted after a new queue whose head does not fit.
-* **Several new queues at once.** New queues go ahead in rotation, so the last of several new
-  writes waits for room behind the others. With writes arriving at empty queues as fast as
-  the data channel allows, the demand exceeds one sector a cycle and no bound holds. The bound
-  can only be claimed for a header whose queue is the only new one while it waits.
-* **Window.** The region written by the shifter and not yet loaded reaches four sectors at
-  full size (five at the reduced size) with only the stalls of the specification. A full-size
-  run with free traffic and a three-sector window fails at once (6,373 states). Trace:
-  ``sector_ready`` low from reset, a read and a write granted in each of cycles 1 to 3, the
-  register and skid hold sectors 0 and 1, and the third write's beat ends 13 slots past the
-  start of sector 2. The same run with a four-sector window passes (10,911,263 states in
-  342 s, run outside ``make model`` because of its time).
+* **Closing with eight slots ahead misses the bound.** A read at an empty queue that lands at
+  the start of a sector with six sectors (24 slots) committed ahead of it, with nothing
+  granted after it, shows in cycle 11 (``pipeline_latency``). Its sector can only be closed
+  once two sectors stand ahead, and the count that G compares does not yet reflect the
+  acceptance in the same cycle. Trace, with the stream written through slot 26 and sectors 0
+  to 4 of the first flit accepted by the edge *A* that accepts the read:
+
+  ======  ==========================================================================
+  Cycle   Event
+  ======  ==========================================================================
+  -1      G grants the class 1 short write accepted at edge *A* - 3 (header slot 27,
+          beat slots 28 to 31)
+  0       G grants the class 1 short write accepted at *A* - 2 (header slot 32, beat
+          slots 33 to 36)
+  1       G grants together the short writes accepted at *A* - 1 at empty class 0 and at
+          class 1 (headers in slot 37, beats in slots 38 and 41 to 47, with flit slots
+          39 and 0 null)
+  2       G grants the short read accepted at *A* at empty class 2, alone, at place 0 of
+          slot 48 (flit 1, sector 2), with flit 0 sectors 6 to 9 and flit 1 sectors 0
+          and 1 ahead. Nothing more arrives.
+  3 to 6  one sector leaves each cycle
+  7       G sees two sectors ahead and closes the read's sector with nulls
+  11      the read's sector shows at the outputs
+  ======  ==========================================================================
+
+  The same configuration holds with a bound of 11 cycles, and with a bound of 10 when a
+  sector may be closed with three sectors (12 slots) ahead. That threshold also passes the
+  rate check in ``pipeline_full`` and ``pipeline_mixed``, but the model's three classes
+  cannot show whether it closes sectors under a backlog of eight queues.
+* **Closing only when next to leave.** If a partial sector may be closed only once every
+  sector ahead of it has been accepted, the bound fails even at 11 cycles
+  (``pipeline_fault_3``). Trace: long writes at empty classes 0 and 1 and then two class 1
+  short writes are granted in cycles -1 to 1, the read accepted at *A* is granted in cycle 2
+  at the start of sector 5 with five sectors ahead, its sector is closed in cycle 8 and shows
+  in cycle 12.
+* **Padding ahead of a beat.** Trace: two short writes granted in cycle 1 leave sector 2
+  partial, and closing it in the same cycle sends its padding to the shifter in cycle 3,
+  while the second beat arrives only in cycle 4. The close must wait until at most one granted
+  beat is still to be read.
+* **Two beats over an owed beat.** A group may not carry two beats while a beat of the
+  previous group is still to be read (``pipeline_fault_1``, at once). Trace: two write pairs
+  are granted in consecutive cycles and a read in the next, and the read's header reaches the
+  shifter a cycle before the second pair's last beat. With one beat over an owed beat the read
+  port keeps up with the grants, and no cycle is lost after a two-beat group.
+* **Rules from the earlier arbiter.** New queues first, the reload test without new queues,
+  and the rule that nothing passes a new queue that does not fit came from runs with the
+  earlier arbiter, which had no borrowing. With the current rules, runs with each of them
+  broken found no failure. New queues in plain rotation passed ``pipeline_full`` and
+  ``pipeline_latency`` with a bound of 11, the reload test with new queues passed
+  ``pipeline_full``, and later queues passing one that does not fit, with reads in class 0,
+  gave no result within 300 s. Two backlogged queues with weight 1 are too few to show them,
+  and the rules stay as the specification has them for the eight-queue cases of the design
+  review (DR-2).
+* **Window.** A window of four sectors holds in every full-size run, and five at the reduced
+  size, where four fails at once (``pipeline_window_4``). Trace: ``sector_ready`` low from
+  reset, a read and a write granted in each of the first two cycles and a write in the third,
+  the register and skid hold the first two sectors, and the third write's beat ends past the
+  window. ``pipeline_full`` also passes with a window of three, and the full-size run with
+  free traffic and pauses found no overrun of three within 300 s, where the earlier arbiter
+  overran it at once. Whether three sectors are enough is therefore not settled.
 
 The admission limit
 ~~~~~~~~~~~~~~~~~~~
 
 At full size under write backlog, with a header arriving at an empty queue, 26 slots keep a
-sector leaving every cycle with no null closing, and 25 do not (``pipeline_limit_25``). At
-the reduced size the limit is 14, and 13 fails (``pipeline_limit_13``). Both sizes follow the
-derivation in the specification,
+sector leaving every cycle with no null closing, and 25 do not. The reduced size follows the
+same derivation.
+
+========  =====  =====================  ========  =========================
+Size      Limit  Run                    States    Result
+========  =====  =====================  ========  =========================
+full      26     ``pipeline_full``      285,751   holds
+full      25     ``pipeline_limit_25``  151,101   output idle under backlog
+reduced   14     ``pipeline_mixed``     588,350   holds
+reduced   13     ``pipeline_limit_13``  419,230   output idle under backlog
+========  =====  =====================  ========  =========================
+
+Both sizes follow the derivation in the specification,
 
 *L* = 4 *S* + (1 + 2 *B*) + 1
 
 where *S* is the slots in a sector and *B* the slots in a beat. Four sectors cover the four
 cycles from G to the sector outputs, one header slot and two beats make the largest group
 without a headers-only slot, and one slot is for padding. That gives 26 for *S* = *B* = 4 and
-14 for *S* = *B* = 2, so the specification's 26 stands.
-A group that crosses a flit boundary is two slots larger. Both runs include such groups, and
-they do not starve the output.
+14 for *S* = *B* = 2, so the specification's 26 stands. A group that crosses a flit boundary
+is two slots larger. Both runs include such groups, and they do not starve the output.
 
-With 26 slots, the latency of a header accepted at an empty queue while the other classes are
-backlogged with writes is at most 8 cycles at full size (bound 8 holds, 7 fails). With any
-traffic in the other classes a read header takes at most 9 cycles at full size (bound 9 holds
-in 3,789,323 states and 464 s, too long for ``make model``, and 8 fails) and at most 10 at
-the reduced size. In the 9-cycle case a write group's last sector is closed in cycle 3, while
-the read waits for the group's second beat read, and the read then starts a sector of its own
-in cycle 4, five sectors back.
+With 26 slots, the latency of a header accepted at an empty queue while classes 0 and 1 are
+backlogged with writes is at most 8 cycles at full size (bound 8 holds, 7 fails).
 
 Rules we settled
 ----------------
@@ -271,23 +379,22 @@ them.
   place 2 in flit slot 39.
 * A data group that does not fit in the rest of its slot passes over any headers-only slot
   too small for it, and those slots carry nulls.
-* G grants only when no beat is owed after this cycle's read, so with two-beat groups it
-  grants every second cycle.
+* A group carries at most two beats, or one while a beat of the previous group is still to be
+  read, so G can grant in every cycle.
 * The admission count runs from the first sector not yet accepted to the end of the group's
   last beat, with padding and skipped headers-only slots included and a partly used slot
   counted whole. G compares the registered count, which does not yet reflect an acceptance in
   the same cycle.
-* G closes the partial sector with nulls, after this cycle's grant, when at most four sectors
+* G closes the partial sector with nulls, after this cycle's grant, when at most two sectors
   stand ahead of it (counting the sector register and skid) and at most one granted beat is
-  still to be read. Under sustained backlog this never happens. The RTL closes later, with at
-  most eight committed slots (two sectors) ahead, which the bench's closing check needed; the
-  pipeline model has not been run with that threshold.
+  still to be read. Under sustained backlog this never happens. With two sectors the latency
+  bound of 10 cycles fails by one cycle, and in the model runs three sectors keep it.
 * A new queue's first grant leaves its deficit unchanged. The reload happens when no queue
-  that is present, has credits and is not new has any deficit left. Nothing is granted after
-  a new queue whose head does not fit.
+  that is present, has credits and is not new has any deficit left, and a queue that borrowed
+  reloads to its weight less one. The group ends at the first ranked queue that does not fit.
 * While the skid holds a sector, G, the read port, S and O hold, and ingress goes on.
 * The shifter window, counted from the first sector not yet loaded into the sector register
-  or skid, spans four sectors, one more than the implementation plan has.
+  or skid, spans four sectors.
 * The latency is counted from the accepting edge to the first cycle in which the header's
   sector shows at the outputs.
 
@@ -324,10 +431,16 @@ Each counterexample gives one directed case for the testbench.
    * - Compression toggled
      - A at *x* with compression on, off, B at *x*\ +1, on, C at *x*\ +1, one stream.
      - C sent long and decoded to *x*\ +1.
+   * - Read behind a full stream
+     - Writes granted in the three cycles before a read at an empty queue, so that the read
+       starts a sector with 24 committed slots ahead of it, as in the trace above, and no
+       traffic after it. Where the exact position is hard to reach, the read's accepting edge
+       is swept over the last cycles of a class 1 write burst.
+     - The read shows within 10 cycles. The current closing rule gives 11.
    * - Close after two writes
      - Two short writes at empty queues one edge before a short read at an empty queue,
        ``sector_ready`` high.
-     - The read shows by cycle 7 (cycle 11 under the closing rule as written).
+     - The read shows within 10 cycles.
    * - New read under backlog
      - Two or more classes backlogged with writes at weight 1, a read at an empty queue.
      - The read shows within 8 cycles. After the first 64 cycles no sector is closed with

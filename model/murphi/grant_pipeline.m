@@ -14,7 +14,7 @@ const
   -- RULES UNDER TEST
   LIMIT: 14;                   -- admission limit in slots, 26 at full size
   WINDOW_SECTORS: 5;           -- sectors written by the shifter and not yet loaded
-  CLOSE_AHEAD: 4;              -- sectors that may stand ahead of one closed with nulls
+  CLOSE_AHEAD: 2;              -- sectors that may stand ahead of one closed with nulls
   BOUND: 10;                   -- cycles from the accepting edge to the sector outputs
 
   -- TRAFFIC AND CHECKS
@@ -24,6 +24,7 @@ const
   PROBE_WRITES: true;          -- and may carry data
   PAUSES: true;                -- sector_ready may fall while no probe is under way
   BACKLOGGED: false;           -- classes 0 and 1 always hold writes
+  READ_CLASSES: 2;             -- classes from 0 up that may hold reads, at most 2
 
   SECTOR_PLACES: SECTOR_SLOTS * PLACES;
   FLIT_SLOTS: SECTOR_SLOTS * FLIT_SECTORS;
@@ -33,12 +34,9 @@ const
   -- Fault switch. 0 is the behaviour we specify, every other value breaks one rule
   -- so that the check that guards it can be seen to fail.
   FAULT: 0;
-  GRANT_OVER_OWED_BEATS: 1;
+  TWO_BEATS_OVER_OWED: 1;
   CLOSE_ON_IDLE_GRANT: 2;
-  NO_NEW_PRECEDENCE: 3;
-  NEW_QUEUE_PASSED: 4;
-  CLOSE_WHEN_NEXT: 5;
-  RELOAD_WAITS_FOR_NEW: 6;
+  CLOSE_WHEN_NEXT: 3;
 
 type
   class_t: 0..CLASSES-1;
@@ -81,6 +79,7 @@ var
   head: array [class_t] of head_t;
   fresh: array [class_t] of boolean;         -- queue marked new
   deficit: array [class_t] of 0..WEIGHT;
+  borrowed: array [class_t] of boolean;      -- granted on credit since the last reload
   pointer: class_t;
 
   -- STREAM POSITION AND STAGES
@@ -265,26 +264,34 @@ end;
 function reload_due(): boolean;
 begin
   return !exists c: class_t do
-    present(head[c]) & deficit[c] > 0 & !(fresh[c] & FAULT != RELOAD_WAITS_FOR_NEW)
+    present(head[c]) & deficit[c] > 0 & !fresh[c]
   end;
 end;
 
-function new_first(c: class_t): boolean;
+function takes_part(c: class_t; reloading: boolean): boolean;
 begin
-  return fresh[c] & FAULT != NO_NEW_PRECEDENCE;
+  return present(head[c]) & (reloading | fresh[c] | deficit[c] > 0 | !borrowed[c]);
 end;
 
--- The n-th queue offered: new queues first, then the others, each in rotation
--- from the queue after the last one granted.
-function offer(n: 0..CLASSES-1): class_t;
+-- In a reload cycle the queues with and without deficit rank as one tier.
+function tier(c: class_t; reloading: boolean): 0..2;
+begin
+  if fresh[c] then return 0; endif;
+  if reloading | deficit[c] > 0 then return 1; endif;
+  return 2;
+end;
+
+-- The n-th queue in rank order: new queues first, then queues with deficit left,
+-- then the others, each tier in rotation from the queue after the last one granted.
+function offer(n: 0..CLASSES-1; reloading: boolean): class_t;
 var c: class_t;
-    seen: 0..2 * CLASSES;
+    seen: 0..3 * CLASSES;
 begin
   seen := 0;
-  for pass := 0 to 1 do
+  for level := 0 to 2 do
     for i := 1 to CLASSES do
       c := (pointer + i) % CLASSES;
-      if (pass = 0) = new_first(c) then
+      if tier(c, reloading) = level then
         if seen = n then return c; endif;
         seen := seen + 1;
       endif;
@@ -293,12 +300,15 @@ begin
   return 0;
 end;
 
-function choose_group(): group_t;
+-- The group is the run of ranked queues that fit. The first queue that does not
+-- fit ends it, so room builds up for that queue.
+function choose_group(reloading: boolean; beat_room: 0..GROUP_BEATS): group_t;
 var g: group_t;
     trial: member_list_t;
     spot: placement_t;
     beats: 0..CLASSES;
     c: class_t;
+    fits: boolean;
     stop: boolean;
 begin
   undefine g;
@@ -307,19 +317,21 @@ begin
   beats := 0;
   stop := false;
   for n := 0 to CLASSES - 1 do
-    c := offer(n);
-    if !stop & present(head[c]) & (new_first(c) | deficit[c] > 0) & g.count < GRANTS
-       & (!is_data(head[c]) | beats < GROUP_BEATS) then
-      trial := g.members;
-      trial[g.count] := c;
-      spot := place_group(trial, g.count + 1);
-      if spot.fits & slots_of(spot.finish) <= LIMIT then
+    c := offer(n, reloading);
+    if !stop & takes_part(c, reloading) then
+      fits := g.count < GRANTS & (!is_data(head[c]) | beats < beat_room);
+      if fits then
+        trial := g.members;
+        trial[g.count] := c;
+        spot := place_group(trial, g.count + 1);
+        fits := spot.fits & slots_of(spot.finish) <= LIMIT;
+      endif;
+      if fits then
         g.members := trial;
         g.count := g.count + 1;
         g.spot := spot;
         if is_data(head[c]) then beats := beats + 1; endif;
-      elsif new_first(c) & FAULT != NEW_QUEUE_PASSED then
-        -- nothing passes a new queue that does not fit, so room builds up for it
+      else
         stop := true;
       endif;
     endif;
@@ -381,6 +393,7 @@ begin
     head[c] := EMPTY;
     fresh[c] := false;
     deficit[c] := WEIGHT;
+    borrowed[c] := false;
   end;
   if BACKLOGGED then
     head[0] := REFILL;
@@ -416,6 +429,8 @@ ruleset ready: boolean; first: arrival_t; second: arrival_t; arrival: arrival_t 
     & (second = NOTHING | head[1] = EMPTY | head[1] = REFILL)
     & (!BACKLOGGED | ((head[0] != REFILL | first = SHORT_WRITE | first = LONG_WRITE)
                       & (head[1] != REFILL | second = SHORT_WRITE | second = LONG_WRITE)))
+    & (READ_CLASSES > 0 | (first != SHORT_READ & first != LONG_READ))
+    & (READ_CLASSES > 1 | (second != SHORT_READ & second != LONG_READ))
     & (arrival = NOTHING | (PROBES & probe = IDLE))
     & (PROBE_WRITES | arrival = NOTHING | arrival = SHORT_READ | arrival = LONG_READ)
     & (ready | (PAUSES & probe = IDLE))
@@ -433,6 +448,8 @@ ruleset ready: boolean; first: arrival_t; second: arrival_t; arrival: arrival_t 
       close_valid: boolean;
       close: interval_t;
       done: boolean;
+      reloading: boolean;
+      beat_room: 0..GROUP_BEATS;
   begin
     -- a probe seen at the outputs in this cycle is finished
     if probe_visible() then probe_done(); endif;
@@ -480,19 +497,25 @@ ruleset ready: boolean; first: arrival_t; second: arrival_t; arrival: arrival_t 
         owed := owed - 1;
       endif;
 
-      -- grant stage, once every earlier beat has been read
-      if FAULT = GRANT_OVER_OWED_BEATS | owed = 0 then
-        if reload_due() then
-          for c: class_t do deficit[c] := WEIGHT; end;
-        endif;
-        g := choose_group();
+      -- grant stage, with one beat while an earlier beat is still owed
+      beat_room := GROUP_BEATS;
+      if FAULT != TWO_BEATS_OVER_OWED & owed > 0 then beat_room := GROUP_BEATS - 1; endif;
+      reloading := reload_due();
+      if reloading then
+        for c: class_t do
+          if borrowed[c] then deficit[c] := WEIGHT - 1; else deficit[c] := WEIGHT; endif;
+          borrowed[c] := false;
+        end;
       endif;
+      g := choose_group(reloading, beat_room);
       for i := 0 to CLASSES - 1 do
         if i < g.count then
           if fresh[g.members[i]] then
             fresh[g.members[i]] := false;
           elsif deficit[g.members[i]] > 0 then
             deficit[g.members[i]] := deficit[g.members[i]] - 1;
+          else
+            borrowed[g.members[i]] := true;
           endif;
           if g.members[i] = PROBE then
             probe := GRANTED;
