@@ -54,8 +54,10 @@ Liberty is typical only, so every figure that rests on it is an estimate.
 - The sector rate reads 0.996 against 1.0 (0.995 to 0.999 over five seeds).
 - The clock tree misses the plan's skew and insertion aims, and hold repair added 9,970
   buffers, the worst of them on scan paths.
-- The grant-pipeline Murphi model predates the restructured arbiter (borrowed grants, one
-  beat while the previous group's beat is read).
+- The grant-pipeline Murphi model, updated to the restructured arbiter, finds a read at an
+  empty queue that shows in cycle 11: the RTL closes a partial sector only with at most two
+  committed sectors ahead of it. Closing at three sectors meets 10 in the model. The trace is
+  not yet a bench case, and `make model` fails on it.
 
 `signoff/pending` lists each miss with its figure or cause.
 
