@@ -68,16 +68,42 @@ $(FLOW_DIR)/3_1_global_place.odb: $(call ROAD_INPUTS,flow/global_place.tcl $(FLO
 $(FLOW_DIR)/3_2_place.odb: $(call ROAD_INPUTS,flow/detail_place.tcl $(FLOW_DIR)/3_1_global_place.odb) $(HASH_DIR)/EFFORT.var
 	$(call run_stage,3_2_place,$(STAGE_ENV) $(OPENROAD) flow/detail_place.tcl)
 
-# The picture needs a display, so it runs under Xvfb.
+$(FLOW_DIR)/4_cts.odb: $(call ROAD_INPUTS,flow/cts.tcl $(PLACED_ODB)) $(HASH_DIR)/EFFORT.var
+	$(call run_stage,4_cts,$(STAGE_ENV) $(OPENROAD) flow/cts.tcl)
+
+$(FLOW_DIR)/5_1_grt.odb: $(call ROAD_INPUTS,flow/global_route.tcl $(FLOW_DIR)/4_cts.odb) $(HASH_DIR)/EFFORT.var
+	$(call run_stage,5_1_grt,$(STAGE_ENV) $(OPENROAD) flow/global_route.tcl)
+
+$(FLOW_DIR)/5_2_route.odb: $(call ROAD_INPUTS,flow/detail_route.tcl $(FLOW_DIR)/5_1_grt.odb)
+	$(call run_stage,5_2_route,$(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl)
+
+$(FLOW_DIR)/6_final.odb: $(call ROAD_INPUTS,flow/finish.tcl $(FLOW_DIR)/5_2_route.odb)
+	$(call run_stage,6_final,$(STAGE_ENV) $(OPENROAD) flow/finish.tcl)
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
+	@test -r $@ || { echo "$@ was not written by the finish stage"; exit 1; }
+
+# The fakeregfile has no layout, so its cell may stay empty in the merge.
+$(FLOW_DIR)/6_final.gds: $(call hashes,flow/stream.py $(FLOW_DIR)/6_final.def)
+	$(call run_stage,6_gds,$(STAGE_ENV) GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -r flow/stream.py)
+
+# The pictures need a display, so they run under Xvfb.
 $(REPORT_DIR)/place.png: $(call hashes,flow/image.tcl $(FLOW_DIR)/3_2_place.odb)
-	$(call run_stage,image,$(STAGE_ENV) xvfb-run -a $(OPENROAD) flow/image.tcl)
+	$(call run_stage,image,$(STAGE_ENV) IMAGE_ODB=3_2_place.odb IMAGE_FILE=place.png xvfb-run -a $(OPENROAD) flow/image.tcl)
+
+$(REPORT_DIR)/final.png: $(call hashes,flow/image.tcl $(FLOW_DIR)/6_final.odb)
+	$(call run_stage,final_image,$(STAGE_ENV) IMAGE_ODB=6_final.odb IMAGE_FILE=final.png xvfb-run -a $(OPENROAD) flow/image.tcl)
+
+$(REPORT_DIR)/congestion.png: $(call hashes,flow/congestion_image.tcl $(FLOW_DIR)/5_1_grt.odb)
+	$(call run_stage,congestion_image,$(STAGE_ENV) xvfb-run -a $(OPENROAD) flow/congestion_image.tcl)
 
 $(FLOW_DIR)/synth_units.done: $(call hashes,$(DESIGN_FILES) flow/synth.tcl flow/settings.tcl flow/abc.script)
 	$(call run_stage,synth_units,$(STAGE_ENV) SYNTH_HIERARCHICAL=1 FLOW_FILES="$(DESIGN_FILES)" yosys -c flow/synth.tcl)
 	@touch $@
 
 # TARGETS
-.PHONY: synth synth-units floorplan pdn scan global-place place image floorplan-check floorplan-check-test ci-flow flow-clean
+.PHONY: synth synth-units floorplan pdn scan global-place place image floorplan-check floorplan-check-test ci-flow flow-clean \
+	cts grt route finish clock-report clock-report-test signoff signoff-run
 
 synth: $(FLOW_DIR)/1_synth.v
 synth-units: $(FLOW_DIR)/synth_units.done
@@ -87,12 +113,54 @@ scan: $(FLOW_DIR)/2_3_scan.odb
 global-place: $(FLOW_DIR)/3_1_global_place.odb
 place: $(PLACED_ODB)
 image: $(REPORT_DIR)/place.png
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb $(REPORT_DIR)/congestion.png
+route: $(FLOW_DIR)/5_2_route.odb
+finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(REPORT_DIR)/final.png
 
 floorplan-check: $(PLACED_ODB)
 	$(STAGE_ENV) FLOORPLAN_DB=$(PLACED_ODB) $(OPENROAD) scripts/floorplan_check.tcl
 
 floorplan-check-test: $(PLACED_ODB)
 	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) bash tests/floorplan_check_bad.sh
+
+# Skew, insertion and macro offsets, one corner per session. The routed database is
+# read with its extracted parasitics, any earlier one with the placement estimate.
+CLOCK_DB ?= $(FLOW_DIR)/6_final.odb
+CLOCK_SPEF ?= $(if $(filter $(FLOW_DIR)/6_final.odb,$(CLOCK_DB)),$(FLOW_DIR)/6_final.spef)
+
+clock-report: $(CLOCK_DB) $(CLOCK_SPEF)
+	@mkdir -p $(REPORT_DIR)
+	@failed=0; \
+	for corner in ss ff; do \
+	  $(STAGE_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_CORNER=$$corner \
+	    $(OPENROAD) scripts/clock_report.tcl > $(REPORT_DIR)/clock_$$corner.log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL) " $(REPORT_DIR)/clock_$$corner.log || { echo "FAIL clock report at $$corner: no result"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ]
+
+clock-report-test: $(CLOCK_DB)
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) CLOCK_DB=$(CLOCK_DB) bash tests/clock_report_bad.sh
+
+# SIGN-OFF
+# Every stage at full effort to GDS, then the sign-off command and the project's own
+# checks. Each check runs even after another fails. The configuration reads build/flow.
+SIGNOFF_STEPS := signoff-run floorplan-check clock-report scan-sim xcheck
+
+signoff:
+	$(MAKE) FLOW_DIR=build/flow EFFORT=full finish
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory FLOW_DIR=build/flow EFFORT=full $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-run:
+	signoff run signoff/flit_packer.toml --out build/signoff/full
 
 # CI places at quick effort to stay within its time.
 ci-flow:

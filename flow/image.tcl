@@ -1,4 +1,4 @@
-read_db $::env(FLOW_DIR)/3_2_place.odb
+read_db $::env(FLOW_DIR)/$::env(IMAGE_ODB)
 
 # The supply straps and pins cover the cells at this scale, so this session drops them before the picture.
 foreach name {VDD VSS} {
@@ -12,4 +12,4 @@ foreach name {VDD VSS} {
         }
     }
 }
-save_image -resolution 0.22 $::env(FLOW_DIR)/reports/place.png
+save_image -resolution 0.22 $::env(FLOW_DIR)/reports/$::env(IMAGE_FILE)

@@ -117,3 +117,60 @@ proc check_supplies {} {
     }
     puts "supplies: every supply pin connected"
 }
+
+# Worst path of each group at each corner and check, as a summary table and one
+# detailed report per group. Every report must come out, or the stage stops.
+proc report_timing_groups {prefix checks} {
+    global report_dir macro_master
+    set macros [get_cells -filter "ref_name == $macro_master" *]
+    set macro_clock_pins [get_pins -of_objects $macros -filter "name == rclk || name == wclk"]
+    set macro_data_pins [get_pins -of_objects $macros -filter "direction == input && name != rclk && name != wclk"]
+    set inputs [all_inputs -no_clocks]
+    set outputs [all_outputs]
+    set groups {}
+    foreach clock {clk ring_clk} {
+        set starts [all_registers -clock $clock -clock_pins]
+        set ends [all_registers -clock $clock -data_pins]
+        if {$clock eq "clk"} {
+            set starts [concat $starts $macro_clock_pins]
+            set ends [concat $ends $macro_data_pins]
+        }
+        lappend groups ${clock}_in_to_reg $inputs $ends
+        lappend groups ${clock}_reg_to_reg $starts $ends
+        lappend groups ${clock}_reg_to_out $starts $outputs
+    }
+    lappend groups in_to_out $inputs $outputs
+
+    set summary_file $report_dir/${prefix}_timing.rpt
+    set summary [open $summary_file w]
+    puts $summary [format "%-20s %-6s %-6s %10s  %s" group corner check "slack (ps)" endpoint]
+    foreach {corner delay} $checks {
+        set check [expr {$delay eq "max" ? "setup" : "hold"}]
+        foreach {group from to} $groups {
+            set paths [find_timing_paths -from $from -to $to -path_delay $delay -corner $corner \
+                -group_path_count 1 -sort_by_slack]
+            if {![llength $paths]} {
+                puts $summary [format "%-20s %-6s %-6s %10s" $group $corner $check "no path"]
+                continue
+            }
+            set path [lindex $paths 0]
+            puts $summary [format "%-20s %-6s %-6s %10.1f  %s" $group $corner $check \
+                [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+            set detail $report_dir/${prefix}_${group}_${corner}_${check}.rpt
+            report_checks -from $from -to $to -path_delay $delay -corner $corner -group_path_count 5 \
+                -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $detail
+            if {[file size $detail] == 0} {
+                error "empty timing report $detail"
+            }
+        }
+    }
+    close $summary
+    set slack_file $report_dir/${prefix}_slack.rpt
+    file delete $slack_file
+    foreach delay {max min} {
+        report_worst_slack -$delay >> $slack_file
+        report_tns -$delay >> $slack_file
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $slack_file
+    puts [read [open $summary_file]]
+}

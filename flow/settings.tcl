@@ -68,6 +68,31 @@ set top_strap_pitch 21.6
 set place_density 0.60
 set timing_driven_overflow {30}     ;# one timing-driven pass: it alone takes about 20 minutes
 
+# CLOCK TREE
+# SLVT buffers keep the tree near 340 ps of insertion at SS, where LVT gives about 390.
+set clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_cluster_size 20
+set clock_cluster_diameter 30.0     ;# um
+set gate_cluster_size 8             ;# clock gates, which the tree builder clusters as macros
+set gate_cluster_diameter 20.0      ;# um
+set clock_min_layer M5
+set clock_max_layer M7
+set macro_gate_cell ICGx4_ASAP7_75t_SL
+set macro_clock_offset 45.0         ;# ps at FF, macro clock pin ahead of its registers
+set macro_offset_slow 80.0          ;# ps at SS, where the tree sets the lead, about 53 ps at FF
+set setup_margin 0.0                ;# ps
+set hold_margin 10.0                ;# ps
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+set routing_adjustment 0.25         ;# share of each layer's tracks kept from global routing
+set congestion_iterations 20
+set route_repair_passes 1           ;# further router calls on remaining markers, each near a full route
+
+# FINISH
+# Plain fillers only, because decap cells added after routing can break spacing to the
+# wires. The placer fills beside each Vt with its own flavour.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -5,6 +5,13 @@ The clock-tree stage (``flow/cts.tcl``, 8 threads) on the placed database of pla
 commit 804cd2d), with timing repair at SS and FF after the tree. The stage took about
 20 minutes.
 
+The stage script was changed after this run: it now adds tap buffers for the macro pairs
+and moves a pair to an earlier tap until every macro pin leads its registers by 80 ps at SS.
+Run again on the same database, the changed script stops after two rounds with the pair
+``north_0`` 5.4 ps short of that lead (74.6 ps at SS) and no earlier tree buffer to move
+to. The figures below are from the earlier script. Whether 74.6 ps at SS still gives the
+45 ps at FF was not measured.
+
 The tree
 --------
 

@@ -26,3 +26,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement, so the chains exist only in the final netlist"
+
+# CROSSINGS
+# Configuration from the ring bank to the core, and counters from the core to the
+# ring, each as held data behind a four-phase request and acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.u_config_crossing.request_reg", "u_ring_stop.u_counter_crossing.acknowledge_reg"]
+reason = "ring-domain request and acknowledge into two-flop synchronizers on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.u_config_crossing.acknowledge_reg", "u_ring_stop.u_counter_crossing.request_reg"]
+reason = "core-domain acknowledge and request into two-flop synchronizers on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.u_config_crossing.held_data[*]_reg", "u_ring_stop.u_counter_crossing.held_data[*]_reg"]
+reason = "held data, taken only in the cycle after the synchronized request is first seen, while the source holds it until the acknowledge returns"
+
+# The ring keeps the snapshot through a ring reset alone, so it follows the core
+# reset through a synchronizer of its own.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage*"]
+to = ["u_ring_stop.u_core_running_sync.*"]
+reason = "synchronized core reset into a two-flop synchronizer on ring_clk"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes each reset straight from its pin, past the synchronizers, so that scan controls the resets directly"

@@ -1,0 +1,392 @@
+set stage_corners {ss ff}
+source flow/open.tcl
+open_stage 3_2_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK WIRES
+# The platform estimates every clock wire at 51 ohm/um. The tree is routed on M5 to
+# M7, so it is estimated with M5 (19 ohm/um).
+set_wire_rc -clock -layer $clock_min_layer
+set_routing_layers -clock $clock_min_layer-$clock_max_layer
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# MACRO CLOCK PINS
+# Each macro clock comes through a clock gate of its own in the SRAM wrapper. The
+# gate's clock input is taken off before the tree is built, so that the tree does
+# not balance it with the registers, and is hung on an earlier tap afterwards. A
+# macro pin fed straight from the tree would be taken off itself.
+set early_sinks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {rclk wclk} {
+        set macro_pin [$inst findITerm $pin]
+        set net [$macro_pin getNet]
+        if {$net eq "NULL"} {
+            error "macro clock pin [$inst getName]/$pin is unconnected"
+        }
+        set driver [driver_of $net]
+        set sink $macro_pin
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] &&
+            [llength [loads_of $net]] == 1} {
+            set sink [[$driver getInst] findITerm CLK]
+        }
+        lappend early_sinks [list $sink [$inst getName] $pin]
+        $sink disconnect
+    }
+}
+puts "macro clock pins: [llength $early_sinks] taken off the tree"
+
+# The wrapper's ICGx1 takes about 65 ps at FF to drive a macro clock pin (25 fF),
+# most of the lead that the macro needs, so these gates are sized up.
+set gate_master [[ord::get_db] findMaster $macro_gate_cell]
+foreach entry $early_sinks {
+    set gate [[lindex $entry 0] getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+        $gate swapMaster $gate_master
+    }
+}
+
+# TREE
+# Dummy loads are left out, because they balance by adding cells that drive nothing.
+# The tree's own rule is left off too, since the trunks get the rule below.
+set start [clock seconds]
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
+    -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+puts "clock tree: [expr {[clock seconds] - $start}] s"
+detailed_placement
+
+# TREE BUFFERS
+# Found from each clock port through buffers and clock gates. The trunks are the
+# nets ahead of any gate that drive buffers. The small trees behind the gates stay
+# on default rules, since doubling their nets as well (505 nets in all) left the
+# global route congested. The buffers of clk ahead of any gate are the taps that a
+# macro can take.
+set clock_buffers {}
+set trunk_nets {}
+set core_buffers {}
+foreach port {clk ring_clk} {
+    set pending [list [list [[$block findBTerm $port] getNet] 1]]
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry net ungated
+        set trunk 0
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[is_buffer $inst]} {
+                set trunk 1
+                dict set clock_buffers [$inst getName] $port
+                if {$port eq "clk" && $ungated} {
+                    lappend core_buffers $inst
+                }
+                lappend pending [list [[$inst findITerm Y] getNet] $ungated]
+            } elseif {[string match ICG* $master_name]} {
+                lappend pending [list [[$inst findITerm GCLK] getNet] 0]
+            }
+        }
+        if {$trunk && $ungated} {
+            lappend trunk_nets $net
+        }
+    }
+}
+
+# CLOCK TAPS FOR THE MACROS
+# The sinks of each macro pair (the clock gates in its channel) share a buffer of
+# their own, fed from a nearby tree buffer of clk that arrives early enough for
+# every macro pin of the pair to lead, by the offset, the registers that launch into
+# that macro. Where the lead then falls short, the rounds below move the pair to a
+# buffer earlier by the shortfall. A tap net drives only a tap buffer beside its
+# driver, which then drives the long wires to the pairs. Hung on the tree directly,
+# those wires slowed the register branch by about 40 ps. The port's own net is
+# never a tap, since its long wire from a weak pin driver is slower than the first
+# buffers.
+# The lead is set at SS, because with both corners loaded the fast corner's early
+# arrivals read it about 20 ps shorter than a session with FF alone. A lead at SS
+# is about 1.5 times the one at FF.
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc late_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return $arrival
+}
+
+proc launch_pins {macro pin} {
+    set prefix [string index $pin 0]
+    set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input && name != $pin"]
+    set related {}
+    foreach input $inputs {
+        if {[string index [get_property $input name] 0] eq $prefix} { lappend related $input }
+    }
+    set clock_pins {}
+    foreach start [get_fanin -to $related -startpoints_only -flat] {
+        if {[get_property $start is_register_clock]} { lappend clock_pins $start }
+    }
+    if {![llength $clock_pins]} {
+        error "no register launches into $macro/$pin"
+    }
+    return $clock_pins
+}
+
+proc launch_arrival {pins} {
+    return [tcl::mathfunc::min {*}[lmap pin $pins {late_arrival $pin}]]
+}
+
+# Pairs, from the macro order along each row
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_members {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set row [expr {[lindex [centre_of $inst] 1] > $core_middle ? "north" : "south"}]
+    dict lappend row_members $row [list [lindex [centre_of $inst] 0] [$inst getName]]
+}
+set pair_of {}
+dict for {row members} $row_members {
+    set rank 0
+    foreach member [lsort -integer -index 0 $members] {
+        dict set pair_of [lindex $member 1] ${row}_[expr {$rank / 2}]
+        incr rank
+    }
+}
+set groups {}
+foreach entry $early_sinks {
+    dict lappend groups [dict get $pair_of [lindex $entry 1]] $entry
+}
+
+set ::clock_tree_built 1
+read_constraints constraints/flit_packer.func.sdc
+estimate_parasitics -placement
+
+# The tree buffer whose arrival at a point, with the Elmore delay of an M5 wire to
+# it (19.3 ohm/um and 0.17 fF/um, so 1.66e-3 ps/um2), is no later than the time
+# allowed, and which leads it by the least with the shortest wire (a micron counts
+# as 0.2 ps). Failing that, the one that gets there first. Returns the buffer's net
+# and its estimated arrival.
+proc choose_tap {x y allowed} {
+    global core_buffers dbu
+    set chosen ""
+    set best 1e18
+    set first ""
+    set first_arrival 1e18
+    foreach buffer $core_buffers {
+        lassign [centre_of $buffer] bx by
+        set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+        set arrival [expr {[late_arrival [get_pins [$buffer getName]/Y]] + 1.66e-3 * $distance * $distance}]
+        set cost [expr {$allowed - $arrival + 0.2 * $distance}]
+        if {$arrival <= $allowed && $cost < $best} {
+            set best $cost
+            set chosen [list $buffer $arrival]
+        }
+        if {$arrival < $first_arrival} {
+            set first_arrival $arrival
+            set first [list $buffer $first_arrival]
+        }
+    }
+    if {$chosen eq ""} {
+        set chosen $first
+    }
+    lassign $chosen buffer arrival
+    return [list [[$buffer findITerm Y] getNet] $arrival]
+}
+
+# The tap buffer's output on a tree net, made on first use
+proc tap_output {net} {
+    global block buffer_master tap_buffers
+    if {![dict exists $tap_buffers [$net getName]]} {
+        set index [dict size $tap_buffers]
+        set buffer [odb::dbInst_create $block $buffer_master macro_clock_tap_$index]
+        $buffer setLocation {*}[[[driver_of $net] getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block macro_clock_tap_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        dict set tap_buffers [$net getName] $buffer
+    }
+    return [[[dict get $tap_buffers [$net getName]] findITerm Y] getNet]
+}
+
+set target_offset $macro_offset_slow
+set branch_delay 75.0               ;# ps at SS through the tap and pair buffers and a gate to its macro, a first guess
+
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set tap_buffers {}
+set launchers {}
+set pair_buffers {}
+set estimates {}
+set taps {}
+dict for {group members} $groups {
+    set xs {}
+    set ys {}
+    set launch {}
+    foreach entry $members {
+        lassign $entry sink macro pin
+        dict set launchers $sink [launch_pins $macro $pin]
+        lappend launch [launch_arrival [dict get $launchers $sink]]
+        lassign [centre_of [$sink getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$group]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block macro_clock_$group]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach entry $members {
+        [lindex $entry 0] connect $net
+    }
+    dict set pair_buffers $group $buffer
+
+    set allowed [expr {[tcl::mathfunc::min {*}$launch] - $target_offset - $branch_delay}]
+    lassign [choose_tap $x $y $allowed] tap estimate
+    [$buffer findITerm A] connect [tap_output $tap]
+    dict set taps $group $tap
+    dict set estimates $group $estimate
+}
+detailed_placement
+
+# The timer keeps the clock network that it found before an edit, which leaves the
+# read gates unclocked after a reconnection, so each round reads the constraints
+# again before it measures.
+for {set round 1} {1} {incr round} {
+    read_constraints constraints/flit_packer.func.sdc
+    estimate_parasitics -placement
+    set moved 0
+    set offsets {}
+    dict for {group members} $groups {
+        set shortfall 0.0
+        foreach entry $members {
+            lassign $entry sink macro pin
+            set offset [expr {[launch_arrival [dict get $launchers $sink]] - [late_arrival [get_pins $macro/$pin]]}]
+            dict set offsets $sink $offset
+            set shortfall [expr {max($shortfall, $target_offset - $offset)}]
+        }
+        if {$shortfall <= 0} continue
+        set tap [dict get $taps $group]
+        set buffer [dict get $pair_buffers $group]
+        lassign [centre_of $buffer] x y
+        lassign [choose_tap $x $y [expr {[dict get $estimates $group] - $shortfall}]] earlier estimate
+        dict set estimates $group $estimate
+        if {$earlier eq $tap} {
+            error [format "the macro pair %s is %.1f ps short of its lead, and no tree buffer arrives earlier" \
+                $group $shortfall]
+        }
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [tap_output $earlier]
+        dict set taps $group $earlier
+        incr moved
+    }
+    if {$moved} {
+        detailed_placement
+    }
+    puts [format "macro taps, round %d: %d pairs moved up, least lead %.1f ps" $round $moved \
+        [tcl::mathfunc::min {*}[dict values $offsets]]]
+    if {!$moved} break
+    if {$round == 8} {
+        error "macro taps did not settle in $round rounds"
+    }
+}
+
+set handle [open $report_dir/cts_macro_taps.rpt w]
+puts $handle [format "%-48s %-6s %-9s %12s  %s" macro pin pair "lead, SS (ps)" tap]
+dict for {group members} $groups {
+    foreach entry $members {
+        lassign $entry sink macro pin
+        puts $handle [format "%-48s %-6s %-9s %12.1f  %s" $macro $pin $group [dict get $offsets $sink] \
+            [[dict get $taps $group] getName]]
+    }
+}
+close $handle
+puts [read [open $report_dir/cts_macro_taps.rpt]]
+
+# Tap buffers that the rounds left without a pair are removed. The others' long
+# wires count as trunks.
+set tap_count 0
+dict for {name buffer} $tap_buffers {
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [loads_of $output]]} {
+        lappend trunk_nets $output
+        incr tap_count
+    } else {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+
+# TRUNK RULE
+# Double width and spacing on every net that drives tree buffers, the tap nets and
+# the tap buffers' wires included.
+create_ndr -name clock_trunk -width {M1:M9 *1 M5:M7 *2} -spacing {M1:M9 *1 M5:M7 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach net $trunk_nets {
+    $net setNonDefaultRule $trunk_rule
+}
+
+# TIMING REPAIR
+# Scan shift paths (SI) carry hold checks in this mode as well, so they are repaired
+# here. Setup repair runs long while the RTL still misses by far, so a quick run
+# (EFFORT=quick) repairs hold only.
+read_constraints constraints/flit_packer.func.sdc
+estimate_parasitics -placement
+if {$::env(EFFORT) eq "full"} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+
+# CHECKS
+check_placement -verbose
+check_macros
+check_supplies
+require_clean_setup
+
+# REPORTS
+set handle [open $report_dir/cts_tree.rpt w]
+foreach port {clk ring_clk} {
+    set count [llength [lsearch -all [dict values $clock_buffers] $port]]
+    puts $handle "$port: $count tree buffers"
+}
+puts $handle "trunk nets with double width and spacing: [llength $trunk_nets]"
+puts $handle "macro clock sinks on early taps: [llength $early_sinks], through [dict size $pair_buffers] pair buffers"
+puts $handle "tap buffers: $tap_count"
+close $handle
+puts [read [open $report_dir/cts_tree.rpt]]
+
+estimate_parasitics -placement
+report_timing_groups cts {ss max ff min ss min}
+
+write_db $out_dir/4_cts.odb

@@ -1,0 +1,63 @@
+source flow/open.tcl
+open_stage 5_1_grt.odb
+set block [ord::get_db_block]
+set_routing_layers -clock $clock_min_layer-$clock_max_layer
+if {![grt::have_routes]} {
+    error "5_1_grt.odb holds no global routes"
+}
+
+# DETAILED ROUTE
+# Each further call starts from the routes in place and works only on the
+# remaining markers, so it serves as the incremental repair.
+# Markers are counted both in the router's report and in the database, because
+# a clean run may leave either one out.
+proc marker_count {file} {
+    set count 0
+    if {[file exists $file]} {
+        set handle [open $file]
+        set count [regexp -all -line {^violation type:} [read $handle]]
+        close $handle
+    }
+    set category [[ord::get_db_block] findMarkerCategory DRC]
+    if {$category ne "NULL"} {
+        set count [expr {max($count, [$category getMarkerCount])}]
+    }
+    return $count
+}
+
+set start [clock seconds]
+set drc_file $report_dir/route_drc.rpt
+file delete $drc_file
+detailed_route -output_drc $drc_file -output_maze $out_dir/route_maze.log \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+set markers [marker_count $drc_file]
+for {set pass 1} {$markers > 0 && $pass <= $route_repair_passes} {incr pass} {
+    puts "detailed route: $markers markers, repair pass $pass"
+    detailed_route -output_drc $drc_file -output_maze $out_dir/route_maze.log \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+    set markers [marker_count $drc_file]
+}
+puts "detailed route: [expr {[clock seconds] - $start}] s, $markers markers"
+if {$markers > 0} {
+    error "$markers routing markers remain, listed in $drc_file"
+}
+
+# CHECKS
+set antenna_nets [check_antennas -report_file $report_dir/route_antennas.rpt]
+if {$antenna_nets} {
+    error "$antenna_nets nets break antenna rules"
+}
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend open_nets [$net getName]
+    }
+}
+if {[llength $open_nets]} {
+    error "[llength $open_nets] nets have no wires, first [lindex $open_nets 0]"
+}
+puts "route: every signal net wired"
+
+write_db $out_dir/5_2_route.odb
