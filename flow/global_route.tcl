@@ -8,7 +8,9 @@ read_constraints constraints/flit_packer.func.sdc
 
 # GLOBAL ROUTE
 set_routing_layers -clock $clock_min_layer-$clock_max_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set congestion_file $report_dir/grt_congestion.rpt
 file delete $congestion_file
 set start [clock seconds]

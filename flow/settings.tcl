@@ -87,7 +87,10 @@ set hold_margin 10.0                ;# ps
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
-set routing_adjustment 0.25         ;# share of each layer's tracks kept from global routing
+# Share of each layer's tracks kept from global routing. M4 and M6 are the only
+# horizontal layers over the macros and M6 already loses tracks to the power
+# straps, so they keep less back (grt-1 overflowed there at a flat 0.25).
+set routing_adjustment {M2 0.25 M3 0.25 M4 0.10 M5 0.20 M6 0.05 M7 0.20}
 set congestion_iterations 20
 set route_repair_passes 1           ;# further router calls on remaining markers, each near a full route
 
