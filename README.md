@@ -8,8 +8,8 @@ layer: one sector a cycle at 850 MHz. It is implemented flat on ASAP7, with 16
 
 The design is **not signed off**. The RTL and testbench pass at full size but for one listed
 latency case, and the flow runs through placement, the clock tree and global routing on the
-designed floorplan. Placed timing meets the clock. Detailed routing, GDS and the full sign-off
-run have not been reached: global routing does not clear its overflow (see below).
+designed floorplan. Placed timing meets the clock, and global routing clears without
+overflow. Detailed routing, GDS and the full sign-off run have not been reached.
 
 <img src="runs/place.png" width="420" alt="Placed flit_packer: header-queue macros along the north edge, data-buffer macros along the south edge, the keep-out east of centre">
 
@@ -33,7 +33,7 @@ run have not been reached: global routing does not clear its overflow (see below
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches (same condition) | signoff coverage, commit 993ba9c |
 | Four-state simulation | no unknown output after reset | every output known from the first cycle | `make xcheck`, netlist of place-2 |
 | Scan shift | every chain shifts | 16 of 16 chains | `make scan-sim` on the clock-tree database of cts-1 |
-| Global routing | no overflow | 1,216 (M6 903, M4 210, M2 77) | grt-1 |
+| Global routing | no overflow | 0 with a track reduction for each layer; 1,216 at a flat 25% | grt-2, grt-1 |
 | Routing, setup and hold on extracted parasitics, IR drop, DRC, LVS | sign-off | not run | |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`. The macro's
@@ -41,11 +41,10 @@ Liberty is typical only, so every figure that rests on it is an estimate.
 
 ## What is open
 
-- Global routing leaves 1,216 units of overflow (903 on M6), all in one column from the
-  south edge to the keep-out, where the datapath crosses into the east region over the last
-  data-buffer macro pair and beside the keep-out (grt-1). The next floorplan moves the south
-  macro row west and gives the router per-layer reductions. Detailed routing, GDS and the
-  full sign-off run wait for that.
+- Detailed routing, GDS and the full sign-off run have not been reached. Global routing at
+  a flat 25% track reduction overflowed in one column between the south macro row and the
+  keep-out (grt-1); with a reduction for each layer it clears (grt-2), and detailed routing
+  follows from there.
 - A burst of first write headers into seven empty classes behind a write backlog leaves
   its last header 11 cycles after acceptance, against 10. Header acceptance must allow for
   the slots that first headers still need. While this run fails, the sign-off command runs
