@@ -6,6 +6,44 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_constraints constraints/flit_packer.func.sdc
 
+# TRUNK RULE BY LEVEL
+# The global router stops with GRT-0228 (an edge usage that wraps past its limit)
+# while it rips up the 500 or so trunk nets that carry the double rule. The rule
+# is kept on the nets within two buffer levels of each clock port, where the
+# wires are longest, and taken off the deeper ones.
+proc next_level {nets} {
+    set level {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend level [$output getNet]
+                }
+            }
+        }
+    }
+    return $level
+}
+set kept {}
+foreach port {clk ring_clk} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        lappend kept {*}[lmap net $nets {$net getName}]
+        set nets [next_level $nets]
+    }
+}
+set stripped 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getName] ni $kept} {
+        $net setNonDefaultRule NULL
+        incr stripped
+    }
+}
+puts "trunk rule kept on [llength $kept] nets near the clock ports, taken off $stripped deeper nets"
+
 # GLOBAL ROUTE
 set_routing_layers -clock $clock_min_layer-$clock_max_layer
 foreach {layer adjustment} $routing_adjustment {

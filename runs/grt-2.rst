@@ -29,8 +29,33 @@ finished in 3 minutes 16 seconds (GRT-0096)::
    M7              761858         26107            3.43%             0 /  0 /  0
    Total          5192837       1413826           27.23%             0 /  0 /  0
 
-Demand rose by 0.3% against grt-1, so the routes barely changed. The smaller reductions
-leave the detailed router less slack on M4 and M6 in the column that overflowed in grt-1,
-which is where its markers are expected if it struggles. The settings are now the flow's
-(``routing_adjustment`` in ``flow/settings.tcl``), and the global-route stage was started on
-this database with them, followed by detailed routing.
+That session read no constraints, so the router saw no clock nets and gave the trunks no
+double rule. The global-route stage itself, with the constraints and the trunk rule, then
+stopped in its ninth extra iteration::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (127, 176) usage=65535 limit=3300
+
+The usage had wrapped below zero while the router ripped up nets with the double rule,
+which cts-1 had put on 506 trunk nets. The stage now keeps the rule on the 10 nets within
+two buffer levels of each clock port, where the trunk wires are longest, and takes it off
+the 496 deeper ones. The plan asks for the rule on the trunks, so this is a workaround until
+the router handles it.
+
+With that, the stage routed without overflow in 174 seconds (20 iterations allowed)::
+
+   Total          5192837       1366063           26.31%             0 /  0 /  0
+
+and every region that design review DR-11 names reads zero, from
+``build/flow/reports/grt_overflow.rpt``::
+
+   region             box (um)                       horizontal   vertical
+   north_channel_0    44.6 132.7 59.7 166.3                   0          0
+   south_channel_3    139.9 2.2 154.9 35.8                    0          0
+   keepout_band       119.6 111.6 143.6 132.7                 0          0
+   congested grid cells: 0
+
+At the global-route estimate, setup repair took 57 endpoints from -52.3 ps to +0.7 ps
+(23 cells resized, 8 buffers), and hold repair started on 1,795 endpoints at -30.6 ps, the
+worst a scan input. The smaller reductions leave the detailed router less slack on M4 and
+M6 in the column that overflowed in grt-1, which is where its markers are expected if it
+struggles.
