@@ -44,7 +44,8 @@ Liberty is typical only, so every figure that rests on it is an estimate.
 - Detailed routing, GDS and the full sign-off run have not been reached. Global routing at
   a flat 25% track reduction overflowed in one column between the south macro row and the
   keep-out (grt-1); with a reduction for each layer it clears (grt-2), and detailed routing
-  follows from there.
+  follows from there. The global router fails (GRT-0228) with the double rule on all 506
+  trunk nets, so the rule is now kept only on the 10 nets nearest the clock ports.
 - A burst of first write headers into seven empty classes behind a write backlog leaves
   its last header 11 cycles after acceptance, against 10. Header acceptance must allow for
   the slots that first headers still need. While this run fails, the sign-off command runs
