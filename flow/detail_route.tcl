@@ -1,7 +1,7 @@
 source flow/open.tcl
 open_stage 5_1_grt.odb
 set block [ord::get_db_block]
-set_routing_layers -clock $clock_min_layer-$clock_max_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
 if {![grt::have_routes]} {
     error "5_1_grt.odb holds no global routes"
 }
@@ -28,13 +28,11 @@ proc marker_count {file} {
 set start [clock seconds]
 set drc_file $report_dir/route_drc.rpt
 file delete $drc_file
-detailed_route -output_drc $drc_file -output_maze $out_dir/route_maze.log \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $drc_file -output_maze $out_dir/route_maze.log -verbose 1
 set markers [marker_count $drc_file]
 for {set pass 1} {$markers > 0 && $pass <= $route_repair_passes} {incr pass} {
     puts "detailed route: $markers markers, repair pass $pass"
-    detailed_route -output_drc $drc_file -output_maze $out_dir/route_maze.log \
-        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+    detailed_route -output_drc $drc_file -output_maze $out_dir/route_maze.log -verbose 1
     set markers [marker_count $drc_file]
 }
 puts "detailed route: [expr {[clock seconds] - $start}] s, $markers markers"

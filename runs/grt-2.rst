@@ -55,7 +55,18 @@ and every region that design review DR-11 names reads zero, from
    congested grid cells: 0
 
 At the global-route estimate, setup repair took 57 endpoints from -52.3 ps to +0.7 ps
-(23 cells resized, 8 buffers), and hold repair started on 1,795 endpoints at -30.6 ps, the
-worst a scan input. The smaller reductions leave the detailed router less slack on M4 and
+(23 cells resized, 8 buffers), and hold repair added 2,061 buffers for 1,795 endpoints that
+started at -30.6 ps, the worst a scan input. The stage took about 26 minutes. Its timing
+afterwards, from ``build/flow/reports/grt_timing.rpt``::
+
+   group                corner check  slack (ps)  endpoint
+   clk_in_to_reg        ss     setup       108.3  u_ingress.data_spare[416]_reg/D
+   clk_reg_to_reg       ss     setup         1.3  item_complete[1]_reg/D
+   clk_reg_to_out       ss     setup       166.7  fabric_core_ready
+   clk_in_to_reg        ff     hold          3.7  u_ingress.data_spare[495]_reg/D
+   clk_reg_to_reg       ff     hold          9.4  beat_write_data[377]_reg/SI
+
+The detailed-route stage first stopped on a deprecated option (DRT-0509: the routing layers
+now come from ``set_routing_layers``) and was started again once that was fixed. The smaller reductions leave the detailed router less slack on M4 and
 M6 in the column that overflowed in grt-1, which is where its markers are expected if it
 struggles.

@@ -14,7 +14,7 @@ place-1    placement     -983      -1,866    not run    not run    not run    17
 place-2    placement     +25.9     0         not run    not run    not run    15,777    `place-2`_
 cts-1      clock tree    +11.2     0         +9.9       not run    not run    16,949    `cts-1`_
 grt-1      global route  not run   not run   not run    1,216      not run    16,949    `grt-1`_
-grt-2      global route  not run   not run   not run    0          not run    16,949    `grt-2`_
+grt-2      global route  +1.3      0         +3.7       0          not run    17,100    `grt-2`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
