@@ -299,9 +299,16 @@ for {set round 1} {1} {incr round} {
         lassign [centre_of $buffer] x y
         lassign [choose_tap $x $y [expr {[dict get $estimates $group] - $shortfall}]] earlier estimate
         dict set estimates $group $estimate
+        # With no earlier tree buffer, the pair stays where it is as long as its lead
+        # at SS is above the floor. The clock report then holds it to the offset at FF.
         if {$earlier eq $tap} {
-            error [format "the macro pair %s is %.1f ps short of its lead, and no tree buffer arrives earlier" \
-                $group $shortfall]
+            set lead [expr {$target_offset - $shortfall}]
+            if {$lead < $macro_offset_floor} {
+                error [format "the macro pair %s leads by %.1f ps at SS, and no tree buffer arrives earlier" \
+                    $group $lead]
+            }
+            puts [format "macro pair %s stays at %.1f ps of lead at SS, with no tree buffer earlier" $group $lead]
+            continue
         }
         set input [$buffer findITerm A]
         $input disconnect

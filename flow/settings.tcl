@@ -81,6 +81,7 @@ set clock_max_layer M7
 set macro_gate_cell ICGx4_ASAP7_75t_SL
 set macro_clock_offset 45.0         ;# ps at FF, macro clock pin ahead of its registers
 set macro_offset_slow 80.0          ;# ps at SS, where the tree sets the lead, about 53 ps at FF
+set macro_offset_floor 72.0         ;# ps at SS, the least a pair may keep with no earlier tap
 set setup_margin 0.0                ;# ps
 set hold_margin 10.0                ;# ps
 

@@ -53,9 +53,7 @@ Liberty is typical only, so every figure that rests on it is an estimate.
   bench that reports this one check instead of failing on it.
 - The sector rate reads 0.996 against 1.0 (0.995 to 0.999 over five seeds).
 - The clock tree misses the plan's skew and insertion aims, and hold repair added 9,970
-  buffers, the worst of them on scan paths. The clock-tree stage as committed now moves
-  macro pairs to earlier taps until each leads by 80 ps at SS, and stops on the place-2
-  database with one pair 5.4 ps short; cts-1 came from the script before that change.
+  buffers, the worst of them on scan paths.
 - The grant-pipeline Murphi model, updated to the restructured arbiter, finds a read at an
   empty queue that shows in cycle 11: the RTL closes a partial sector only with at most two
   committed sectors ahead of it. Closing at three sectors meets 10 in the model. The trace is
