@@ -70,3 +70,7 @@ The detailed-route stage first stopped on a deprecated option (DRT-0509: the rou
 now come from ``set_routing_layers``) and was started again once that was fixed. The smaller reductions leave the detailed router less slack on M4 and
 M6 in the column that overflowed in grt-1, which is where its markers are expected if it
 struggles.
+
+Detailed routing was then started on this database (10 threads). Its first pass took about
+30 minutes and ended with 48,803 violations (DRT-0199), a usual count for the first pass
+at this size. The later passes, the DRC count, fill and GDS were not reached.
