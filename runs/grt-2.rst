@@ -72,5 +72,5 @@ M6 in the column that overflowed in grt-1, which is where its markers are expect
 struggles.
 
 Detailed routing was then started on this database (10 threads). Its first pass took about
-30 minutes and ended with 48,803 violations (DRT-0199), a usual count for the first pass
-at this size. The later passes, the DRC count, fill and GDS were not reached.
+30 minutes and ended with 48,803 violations (DRT-0199). The later passes, the DRC count,
+fill and GDS were not reached.
