@@ -38,9 +38,10 @@ routed database and has not been done.
        passed class 7 and the space check could not skip the writes, so the header reached
        the sector register in cycle 13 or 14.
      - high
-     - A queue that was empty goes ahead of the rotation at its first grant, a header-only
-       head may pass a data-carrying head that does not fit, and the admission limit bounds
-       what lies ahead. The count now has the sector output in cycle 6.
+     - A queue that was empty goes ahead of the rotation at its first grant, and the
+       admission limit bounds what lies ahead. The first queue that does not fit ends the
+       group, so nothing passes a new queue whose head waits for room. The count now has the
+       sector output in cycle 6.
      - ``+test=workload`` (``empty_queue_latency``), ``make model`` (latency bound in the
        pipeline model)
    * - DR-3
@@ -194,10 +195,11 @@ routed database and has not been done.
        committed at the first grant and the six earlier writes put header 7 in slot 50 or
        later, 11 cycles after it was taken.
      - medium
-     - Not yet in the RTL. ``fabric_header_ready`` is to fall while the committed slots, with
-       those that ungranted first headers will need, would push a new header past the bound.
-     - ``+test=workload`` (four such bursts, counted in ``empty_queue_latency``), which
-       still reads 12 cycles
+     - A header gate at ingress counts the slots that possible first headers will need and
+       keeps ``fabric_header_ready`` low while one more header beat could push a first header
+       past the bound. New queues rank in arrival order, and a queue is marked new only
+       with the credits for its head.
+     - ``+test=workload`` (four such bursts, counted in ``empty_queue_latency``, 10 cycles)
 
 Worked and found sound
 ----------------------

@@ -80,7 +80,8 @@ Units
    * - Ingress
      - ``ingress``
      - registered inputs, two-entry skid buffers with registered ready, class sort,
-       pairing of beats with headers, class space counts for ``fabric_space``
+       pairing of beats with headers, class space counts for ``fabric_space``, first-header
+       needs and the header gate
    * - Free list
      - ``free_list``
      - 128-bit free map in flops, next free index prepared a cycle ahead
@@ -101,7 +102,7 @@ Units
    * - Grant arbiter
      - ``grant_arbiter``
      - weighted deficit round robin, up to ``GRANTS`` grants, credit and space checks,
-       admission count
+       admission count, arrival order of new queues
    * - Alignment shifter
      - ``alignment_shifter``
      - headers at 4-byte places and one beat at 16-byte slots in a four-sector window
@@ -161,14 +162,67 @@ only while the count with the group stays at or below 26. The figure comes from 
   *g* + 4 = 9 when the pipeline sets the pace. The bound of 10 holds with a cycle to spare
   while its queue is the only one marked new.
 
-Several queues marked new at once rank in rotation order, and each waits for those before
-it. The grant stage cannot bound such a burst on its own. The stream ahead was committed
-before the burst arrived, and seven writes in four cycles need about 32 slots of their own,
-so in the testbench's burst behind a class 0 write backlog the last headers leave up to 12
-cycles after acceptance. The room has to be kept before the headers are taken. Ingress would
-let a class whose queue is empty begin a transaction only while the committed slots and the
-slots that begun first headers will need stay within the bound, and the grant stage would
-count those slots against the admission of the other queues.
+Several first headers at once are the harder case. The stream ahead was committed before
+they arrived, and seven writes in four edges need about 32 slots of their own, so behind a
+class 0 write backlog the last of them left 12 cycles after it was taken. The grant stage
+cannot fix this by itself, so ingress holds headers back at the port while possible first
+headers already taken could push a later one past the bound (*Transmit flit packer
+specification*, First headers, with the derivation of its limits).
+
+* Ingress counts the needs of possible first headers in the skid buffer and in the W stage,
+  and of the queues that the grant stage has marked new. It rebuilds the marks from copies
+  registered in the cycle before (marks not granted since, and queues being marked then),
+  because summing the grant stage's own registers across the middle band took too long.
+* The beat taken at the coming edge is not yet in the skid buffer when the gate register
+  loads, so its lanes are decoded at the pins. The gate is prepared for each mix of first
+  reads and writes in that beat (nine cases), and the lanes only select one.
+* The gate ANDs into ``fabric_header_ready`` beside ``u_fabric_gate``, so the output is still
+  one gate behind a register.
+
+The grant stage changes in two places, and neither adds depth to the loop.
+
+* New queues rank in the order in which they were marked. An 8 x 8 register
+  (``arrived_before``) is written when a queue is marked. The registered order mask keeps
+  new queues in rotation order as before, and where both queues of a pair are marked the
+  arrival order replaces it at the rank count. That select is between registers and runs
+  beside the eligibility select. Without the arrival order a later first header could be
+  ranked ahead of an earlier one, and the gate could not bound what lies ahead of the
+  earlier one.
+* A queue is marked new only when its class holds the credits for its head. A queue that
+  waited without credits would otherwise rank first as soon as they returned, ahead of first
+  headers that the gate had already admitted.
+
+Two earlier forms of the gate were given up. Holding queues that are not new out of a cycle,
+or taking a reserve from their admission, put one more gate on the path from the stream
+position to the fit tables, which is the loop's longest. A reserve for every first header
+also cost about half a percent of ``sector_rate``. A front limit of 14 on *w* + *s* + *i*
+kept the gate shut in about a third of the cycles of the workload run from an empty start,
+the queues never filled, and ``sector_rate`` fell to 0.88. With the limits of the
+specification the gate is shut in at most one of the 1,500 measured cycles of that run, over
+six seeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Register
+     - Unit
+     - Content
+   * - ``header_gate``
+     - ``ingress``
+     - ``fabric_header_ready`` may be high in this cycle
+   * - ``joining_slots``, ``joining_writes``
+     - ``ingress``
+     - needs of the possible first headers in the W stage, and how many carry data
+   * - ``marks_late``, ``arrived_late`` and their data bits
+     - ``ingress``
+     - copies of the marks and of the queues being marked, from the cycle before
+   * - ``marked_new``
+     - ``grant_arbiter``
+     - queues marked new
+   * - ``arrived_before``
+     - ``grant_arbiter``
+     - for each new queue, the new queues marked before it
 
 Under backlog with writes the buffer is read every cycle. The second beat of a two-beat
 group is read a cycle after the first, and the group granted in between may carry one beat,
@@ -413,7 +467,9 @@ The room inside the block is the period less the budget and the 28 ps setup unce
 =====================  ==============  ===========  ========================================
 Port                   Budget          Room inside  What uses it
 =====================  ==============  ===========  ========================================
-``fabric_*`` inputs    530 ps          618 ps       pin buffer and wire to the input register
+``fabric_*`` inputs    530 ps          618 ps       pin buffer and wire to the input register,
+                                                    and for the header lanes the select of
+                                                    the header gate
 ``fabric_*_ready``,    530 ps          618 ps       clock to output (70 to 90 ps), AND gate,
 ``fabric_space``,                                   pin buffer
 ``fabric_core_ready``

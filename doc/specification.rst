@@ -72,6 +72,7 @@ high the payload holds until the transfer.
   skid buffer is full. A fabric that keeps to the space rule below never fills a queue, and
   finds the buffer full only for the few cycles in which the entries of beats already read
   are being freed.
+* ``fabric_header_ready`` is also low while the header gate of `First headers`_ is shut.
 
 Class space
 ~~~~~~~~~~~
@@ -293,6 +294,79 @@ that a sector can leave every cycle, and few enough that a newly granted header 
 the latency bound. Four sectors in flight (16 slots), plus one group of two long headers with
 two beats (one header slot and eight data slots) and one slot for place padding, give 26.
 
+First headers
+~~~~~~~~~~~~~
+
+A first header is one that joins its queue while the queue is empty, and the latency bound
+is stated for these headers. The grant stage cannot hold back what was committed before a
+first header arrived, and up to seven data-carrying first headers can arrive within four
+edges. Behind a full stream (26 slots) such a burst puts the last of them more than 10
+cycles from the edge that took it. We therefore hold headers back at the port, with a gate
+that counts the slots that possible first headers will need.
+
+Ingress treats a header as a possible first header when its class has at most one header that
+has left the skid buffer and has not been granted, counting grants up to the cycle before, and
+no earlier header of its class waits in the skid buffer. One queued header is allowed because
+it may be granted in the cycle in which the new one leaves the skid buffer. A possible first
+header needs 5 slots if it carries data (its header slot and four data slots) and 1 slot
+otherwise. It holds that need from the edge that takes it until the cycle after it leaves the
+skid buffer, and a queue marked new holds the need of its head until the grant. In each cycle
+ingress forms these sums, in slots:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Sum
+     - Meaning
+   * - *c*
+     - the admission count at the start of the cycle
+   * - *n*
+     - needs of the queues marked new
+   * - *w*
+     - needs of the possible first headers that left the skid buffer in the cycle before
+   * - *s*
+     - needs of the possible first headers in the skid buffer
+   * - *i*
+     - needs of the possible first headers in the header beat taken at the coming edge
+
+``fabric_header_ready`` can be high in the next cycle only if four conditions hold:
+
+* *s* + *i* is at most 14,
+* *w* + *s* + *i* is at most 18,
+* *c* + *n* + *w* + *s* + *i* is at most 44,
+* at most four of the headers counted in *n*, *w*, *s* and *i* carry data.
+
+The bound counts from the later of the edge that takes the header and the edges that take
+the beats of its own transaction and of every data-carrying header taken before it, since
+the header channel cannot pass a header that waits for its beat. It also relies on one
+sector leaving in every cycle while at least four sectors are committed.
+
+A header taken at edge *a* shows in cycle *a* + ⌊*x*/4⌋, where *x* is the number of slots
+ahead of it counted from the sector on the outputs in cycle *a*. The bound of 10 holds for
+*x* up to 43. The gate is a register, so in cycle *t* it admits the beat of edge *t* + 2 and
+knows every beat up to edge *t* + 1. Ahead of a first header *h* in the beat of edge *a* =
+*t* + 2 there can be the header in the other lane (5 slots), the first headers counted in *n*,
+*w*, *s* and *i*, which rank before *h* because new queues rank in arrival order, the
+committed slots, and what queues that are not new add before *h*'s queue is marked new in
+cycle *a* + 2. A group of such queues granted in cycle *u* leaves at most 26 slots committed,
+and 22 once the sector of that cycle has left. Taking *u* as the last cycle with such a group:
+
+* *u* = *a* + 1: *x* is at most 22 + 5 + 8, since two sectors leave between cycles *a* and
+  *a* + 2.
+* *u* = *a*: *x* is at most 22 + *i* + 5 + 4, with *i* at most 10.
+* *u* = *a* - 1: *x* is at most 22 + *s* + *i* + 5, which the first condition keeps at 41.
+* *u* = *t*: *x* is at most 22 + *w* + *s* + *i* + 5 - 4, which the second condition keeps at
+  41.
+* no such group from cycle *t* on: *x* is at most *c* + *n* + *w* + *s* + *i* + 5 - 8, which
+  the third condition keeps at 41.
+
+Each case adds 2 slots for the headers-only slots that beats skip at a flit boundary, since
+only one boundary falls within these slots, and stays within 43. When the stream is not full
+the grant stage sets the pace instead. The last condition leaves at most five data-carrying
+headers ahead of *h*, all of them marked new by cycle *a* + 2, and one is granted in each
+cycle from cycle *a*, so *h* is granted by cycle *a* + 5 and shows by cycle *a* + 9.
+
 Header compression
 ------------------
 
@@ -357,17 +431,21 @@ present head header and credits takes part. Each granted header takes one from i
 deficit. A queue with no deficit left borrows instead, once before the next reload, so that
 the last queues of a round do not leave groups short.
 
-Within a cycle the queues that take part are ranked: new queues first, then queues with
-deficit left, then the others, each tier in rotating order from the one after the last queue
-granted. In a cycle that reloads, the last two tiers rank as one. The arbiter adds queues to
-the group in rank order while the group stays within ``GRANTS`` headers, the beats it may
-carry, the slot rules above and the admission limit. The first queue that does not fit ends
-the group, and the queues ranked after it wait for the next cycle.
+Within a cycle the queues that take part are ranked: new queues first, in the order in which
+they were marked, then queues with deficit left, then the others, both in rotating order from
+the one after the last queue granted. Queues marked in the same cycle rank by queue number.
+In a cycle that reloads, the last two tiers rank as one. The arbiter adds queues to the group
+in rank order while the group stays within ``GRANTS`` headers, the beats it may carry, the
+slot rules above and the admission limit. The first queue that does not fit ends the group,
+and the queues ranked after it wait for the next cycle.
 
-A queue whose header arrived while it was empty is marked new. At its first grant a new queue
-needs no deficit, and its deficit is left as it was. New queues rank first, so no queue is
-granted after a new queue whose head does not fit, and room builds up for it. Together with
-the admission limit this bounds the latency of a header that arrives at an empty queue.
+A queue is marked new when a header joins it while it is empty and its class holds the
+credits that header needs. The mark lasts until the queue's first grant, and a queue whose
+class loses those credits first loses the mark for good. At its first grant a new queue needs
+no deficit, and its deficit is left as it was. New queues rank first, so no queue is granted
+after a new queue whose head does not fit, and room builds up for it. A later first header
+never passes an earlier one. Together with the admission limit and the header gate this
+bounds the latency of a first header.
 
 Register ring
 -------------

@@ -107,6 +107,11 @@ module flit_packer
   logic               release_valid;
   logic [6:0]         release_index;
   logic [QUEUES-1:0]  granted;
+  logic [QUEUES-1:0]  head_data;
+  logic [QUEUES-1:0]  marked_new;
+  logic [QUEUES-1:0]  arriving;
+  logic [QUEUES-1:0]  arriving_data;
+  logic [5:0]         committed_slots;
 
   ingress u_ingress (
     .clk                 (clk),
@@ -131,7 +136,12 @@ module flit_packer
     .beat_write_data     (beat_write_data),
     .header_granted      (granted),
     .beat_read_valid     (beat_read_valid),
-    .beat_read_class     (beat_read_class)
+    .beat_read_class     (beat_read_class),
+    .committed_slots     (committed_slots),
+    .queue_new           (marked_new),
+    .head_data           (head_data),
+    .arriving            (arriving),
+    .arriving_data       (arriving_data)
   );
 
   free_list u_free_list (
@@ -167,7 +177,6 @@ module flit_packer
   logic [QUEUES-1:0][63:0]      queue_header;
   logic [QUEUES-1:0][1:0]       head_valid_next;
   logic [QUEUES-1:0][1:0]       head_data_next;
-  logic [QUEUES-1:0]            head_data;
   logic [QUEUES-1:0]            head_match;
   logic [QUEUES-1:0]            head_new;
   logic [QUEUES-1:0]            head_new_next;
@@ -301,6 +310,10 @@ module flit_packer
     .config_compress     (config_compress),
     .pipe_advance        (pipe_advance),
     .sector_accept       (sector_accept),
+    .marked_new          (marked_new),
+    .arriving            (arriving),
+    .arriving_data       (arriving_data),
+    .committed_slots     (committed_slots),
     .granted             (granted),
     .granted_data        (granted_data),
     .beat_read_valid     (beat_read_valid),

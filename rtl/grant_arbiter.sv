@@ -9,8 +9,8 @@ module grant_arbiter
   input  logic                   rst_n,
   input  logic [QUEUES-1:0]      head_data,
   input  logic [QUEUES-1:0]      head_match,
-  input  logic [QUEUES-1:0]      head_new,
-  input  logic [QUEUES-1:0]      head_new_next,     // new flag next cycle unless granted now
+  input  logic [QUEUES-1:0]      head_new,          // head arrived at an empty queue
+  input  logic [QUEUES-1:0]      head_new_next,     // the same next cycle unless granted now
   input  logic [QUEUES-1:0][1:0] head_valid_next,   // head present next cycle, [1] if granted now
   input  logic [QUEUES-1:0][1:0] head_data_next,
   input  logic [QUEUES-1:0][1:0] header_left,       // header credit left next cycle, [1] if granted now
@@ -19,6 +19,10 @@ module grant_arbiter
   input  logic                   config_compress,
   input  logic                   pipe_advance,      // registered stall release from the assembler
   input  logic                   sector_accept,     // a sector leaves at the port in this cycle
+  output logic [QUEUES-1:0]      marked_new,
+  output logic [QUEUES-1:0]      arriving,          // marked new at the next edge
+  output logic [QUEUES-1:0]      arriving_data,     // their heads carry data
+  output logic [5:0]             committed_slots,
   output logic [QUEUES-1:0]      granted,
   output logic [QUEUES-1:0]      granted_data,
   output logic                   beat_read_valid,
@@ -49,6 +53,7 @@ module grant_arbiter
   logic [4:0]             room;              // admission limit less the committed slots before the current sector
   logic [QUEUES-1:0]      rotation_mask;     // queues at or after the rotation start
   logic [QUEUES-1:0][QUEUES-1:0] ahead;      // ahead[q][j]: queue j comes before queue q
+  logic [QUEUES-1:0][QUEUES-1:0] arrived_before;  // arrived_before[q][j]: queue j was marked new before queue q
   logic [QUEUES-1:0][3:0] deficit;
   logic [QUEUES-1:0]      has_deficit;
   logic [QUEUES-1:0]      borrowed;          // granted once ahead of the next reload
@@ -133,9 +138,22 @@ module grant_arbiter
     return at_least[k == 0 ? 1 : k] & ~at_least[k + 1];
   endfunction
 
+  // New queues rank in the order in which they were marked. The registered
+  // order keeps them in rotation order, and the pairs of new queues are
+  // replaced here, from registers, beside the eligibility select.
+  logic [QUEUES-1:0][QUEUES-1:0] ahead_used;
+
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
-      rank_at_least[queue] = count_at_least(eligible & ahead[queue]);
+      for (int other = 0; other < QUEUES; other++) begin
+        ahead_used[queue][other] = (marked_new[queue] && marked_new[other]) ? arrived_before[queue][other] : ahead[queue][other];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      rank_at_least[queue] = count_at_least(eligible & ahead_used[queue]);
       for (int k = 0; k < GRANTS; k++) begin
         pick[k][queue] = eligible[queue] & rank_is(rank_at_least[queue], k);
       end
@@ -508,30 +526,40 @@ module grant_arbiter
   // join a group behind the round's members, once, and that grant is repaid
   // at the next reload.
   logic [QUEUES-1:0]      present_next;
+  logic [QUEUES-1:0]      present_kept;
   logic [QUEUES-1:0]      new_next;
   logic [QUEUES-1:0]      has_deficit_next;
   logic [QUEUES-1:0]      borrowed_next;
   logic [QUEUES-1:0][3:0] deficit_next;
 
-  assign new_next = head_new_next & ~granted;
+  // A queue is marked new when its header arrives while it is empty and its
+  // class holds the credits that header needs. The mark lasts until the
+  // grant, and a queue that loses those credits first loses it for good.
+  assign arriving = head_new_next & ~head_new & present_kept;
+  assign new_next = ~granted & present_kept & (marked_new | arriving);
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      arriving_data[queue] = head_data_next[queue][0];
+    end
+  end
 
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
       logic       present_granted;
-      logic       present_kept;
       logic [3:0] refill;
       logic       kept_borrow;
       logic       spend;
       present_granted = head_valid_next[queue][1] & header_left[queue][1]
                       & (~head_data_next[queue][1] | data_left[queue][head_data[queue]]);
-      present_kept = head_valid_next[queue][0] & header_left[queue][0]
-                   & (~head_data_next[queue][0] | data_left[queue][0]);
-      present_next[queue] = granted[queue] ? present_granted : present_kept;
+      present_kept[queue] = head_valid_next[queue][0] & header_left[queue][0]
+                          & (~head_data_next[queue][0] | data_left[queue][0]);
+      present_next[queue] = granted[queue] ? present_granted : present_kept[queue];
 
       // A new queue's first grant leaves its deficit as it was
       refill = reload ? config_weight[queue] - 4'(borrowed[queue]) : deficit[queue];
       kept_borrow = ~reload & borrowed[queue];
-      spend = granted[queue] & ~head_new[queue];
+      spend = granted[queue] & ~marked_new[queue];
       if (!pipe_advance) begin
         deficit_next[queue] = deficit[queue];
         has_deficit_next[queue] = has_deficit[queue];
@@ -540,6 +568,24 @@ module grant_arbiter
         deficit_next[queue] = (spend && refill != 4'd0) ? refill - 4'd1 : refill;
         has_deficit_next[queue] = spend ? refill > 4'd1 : refill != 4'd0;
         borrowed_next[queue] = kept_borrow | (spend & (refill == 4'd0));
+      end
+    end
+  end
+
+  // Arrival order of new queues. A queue marked now comes after every queue
+  // already marked, and two marked together rank by queue number.
+  logic [QUEUES-1:0][QUEUES-1:0] arrived_before_next;
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      for (int other = 0; other < QUEUES; other++) begin
+        if (arriving[queue]) begin
+          arrived_before_next[queue][other] = marked_new[other] | (arriving[other] & other < queue);
+        end else if (arriving[other]) begin
+          arrived_before_next[queue][other] = 1'b0;
+        end else begin
+          arrived_before_next[queue][other] = arrived_before[queue][other];
+        end
       end
     end
   end
@@ -581,6 +627,8 @@ module grant_arbiter
       room            <= 5'(ADMISSION_LIMIT);
       rotation_mask   <= '1;
       ahead           <= order('1, '0, '0);
+      arrived_before  <= '0;
+      marked_new      <= '0;
       deficit         <= '0;
       has_deficit     <= '0;
       present         <= '0;
@@ -590,13 +638,15 @@ module grant_arbiter
       pending_valid   <= 1'b0;
     end else begin
       room <= room - (pipe_advance ? {1'b0, advance, 2'b00} : 5'd0) + (sector_accept ? 5'd4 : 5'd0);
-      present     <= present_next;
-      open        <= present_next & (has_deficit_next | new_next | ~borrowed_next);
-      deficit     <= deficit_next;
-      has_deficit <= has_deficit_next;
-      borrowed    <= borrowed_next;
-      reload      <= ~|(present_next & has_deficit_next & ~new_next);
-      ahead       <= order(pipe_advance ? rotation_next : rotation_mask, new_next, has_deficit_next);
+      present        <= present_next;
+      open           <= present_next & (has_deficit_next | new_next | ~borrowed_next);
+      deficit        <= deficit_next;
+      has_deficit    <= has_deficit_next;
+      borrowed       <= borrowed_next;
+      reload         <= ~|(present_next & has_deficit_next & ~new_next);
+      marked_new     <= new_next;
+      arrived_before <= arrived_before_next;
+      ahead          <= order(pipe_advance ? rotation_next : rotation_mask, new_next, has_deficit_next);
       if (pipe_advance) begin
         position_sector <= sector_ahead[3'(advance)];
         skip_valid      <= skip_valid_ahead[3'(advance)];
@@ -619,6 +669,9 @@ module grant_arbiter
       pending_sectors <= pending_sectors_next;
     end
   end
+
+  // Slots committed and not yet accepted, read by ingress for its header gate
+  assign committed_slots = 6'(ADMISSION_LIMIT) - 6'(room) + 6'(position_slot) + 6'(position_place != 2'd0);
 
   // ITEM REGISTER FOR R
 

@@ -23,7 +23,12 @@ module ingress (
   output logic [511:0]      beat_write_data,
   input  logic [7:0]        header_granted,    // queue pops at the end of G
   input  logic              beat_read_valid,
-  input  logic [2:0]        beat_read_class
+  input  logic [2:0]        beat_read_class,
+  input  logic [5:0]        committed_slots,   // grant stage count, from its registers
+  input  logic [7:0]        queue_new,         // queues marked new and not yet granted
+  input  logic [7:0]        head_data,
+  input  logic [7:0]        arriving,          // queues marked new at the next edge
+  input  logic [7:0]        arriving_data
 );
 
   // HEADER SKID BUFFER
@@ -35,9 +40,10 @@ module ingress (
   logic         header_push;
   logic         header_pop;
   logic         header_advance;
+  logic         header_gate;       // first headers leave room for one more header beat
 
-  // Ready is the inverted spare flag
-  assign fabric_header_ready = ~header_spare_valid & fabric_running;
+  // Ready is the inverted spare flag, shut while first headers fill the stream
+  assign fabric_header_ready = ~header_spare_valid & header_gate & fabric_running;
   assign header_push = fabric_header_valid & fabric_header_ready;
   assign header_advance = ~header_head_valid | header_pop;
 
@@ -272,6 +278,142 @@ module ingress (
   end
 
   assign fabric_space = space & {8{fabric_running}};
+
+  // FIRST HEADERS
+
+  // A header taken while its class has at most one header queued may join an
+  // empty queue, since that one header may be granted first. Such a header
+  // holds a reserve from the edge that takes it until the grant stage marks
+  // its queue new or not: five slots with a beat, one without. The gate is a
+  // register, so the header beat that it admits is not in its counts, and its
+  // limits leave room for that beat.
+  localparam int GATE_NEAR = 14;        // reserves in the skid buffer and the incoming beat
+  localparam int GATE_FRONT = 18;       // the same and the W stage
+  localparam int GATE_TOTAL = 44;       // committed slots and every known reserve
+  localparam int GATE_WRITES = 4;       // known first data headers
+
+  logic [3:0]      entry_valid;         // head lanes still to issue, then spare lanes
+  logic [3:0][2:0] entry_class;
+  logic [3:0]      entry_data;
+  logic [3:0]      entry_first;
+  logic [7:0]      class_few;           // at most one header of the class queued
+  logic [2:0]      waiting_writes;      // first headers in the skid buffer
+  logic [4:0]      waiting_slots;
+  logic [1:0]      going_writes;        // first headers leaving it for their queues
+  logic [4:0]      going_slots;
+  logic [1:0]      joining_writes;      // the same a cycle later, in the W stage
+  logic [4:0]      joining_slots;
+  logic [7:0]      marks_late;          // queues marked new in the cycle before
+  logic [7:0]      mark_data_late;
+  logic [7:0]      arrived_late;        // queues marked at the edge that started this cycle
+  logic [7:0]      arrived_data_late;
+  logic [7:0]      marks;
+  logic [7:0]      mark_data;
+  logic [3:0]      marked_writes;
+  logic [5:0]      marked_slots;
+  logic [5:0]      front_slots;
+  logic [7:0]      known_slots;
+  logic [4:0]      known_writes;
+
+  assign entry_valid = {header_spare_valid & (header_spare[69:66] != 4'h0),
+                        header_spare_valid & (header_spare[5:2] != 4'h0),
+                        lane_pending};
+  assign entry_class = {header_spare[72:70], header_spare[8:6], lane_class[1], lane_class[0]};
+  assign entry_data = {header_spare[69], header_spare[5], lane_data};
+
+  always_comb begin
+    for (int class_id = 0; class_id < 8; class_id++) begin
+      class_few[class_id] = class_headers[class_id] - 8'(granted_late[class_id]) <= 8'd1;
+    end
+  end
+
+  // A lane behind another of its class in the skid buffer joins after it
+  always_comb begin
+    waiting_writes = 3'd0;
+    waiting_slots = 5'd0;
+    going_writes = 2'd0;
+    going_slots = 5'd0;
+    for (int entry = 0; entry < 4; entry++) begin
+      entry_first[entry] = entry_valid[entry] & class_few[entry_class[entry]];
+      for (int earlier = 0; earlier < entry; earlier++) begin
+        if (entry_valid[earlier] && entry_class[earlier] == entry_class[entry]) begin
+          entry_first[entry] = 1'b0;
+        end
+      end
+      waiting_writes = waiting_writes + 3'(entry_first[entry] && entry_data[entry]);
+      waiting_slots = waiting_slots + (entry_first[entry] ? (entry_data[entry] ? 5'd5 : 5'd1) : 5'd0);
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      going_writes = going_writes + 2'(entry_first[lane] && lane_go[lane] && entry_data[lane]);
+      going_slots = going_slots + ((entry_first[lane] && lane_go[lane]) ? (entry_data[lane] ? 5'd5 : 5'd1) : 5'd0);
+    end
+  end
+
+  // The marks are rebuilt here from copies registered in the cycle before,
+  // which keeps the sums off the long wires from the grant stage. A queue is
+  // marked now if it was marked then and not granted, or was being marked then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marks_late        <= 8'h00;
+      mark_data_late    <= 8'h00;
+      arrived_late      <= 8'h00;
+      arrived_data_late <= 8'h00;
+    end else begin
+      marks_late        <= queue_new;
+      mark_data_late    <= head_data;
+      arrived_late      <= arriving;
+      arrived_data_late <= arriving_data;
+    end
+  end
+
+  assign marks = (marks_late & ~granted_late) | arrived_late;
+  assign mark_data = (marks_late & ~granted_late & mark_data_late) | (arrived_late & arrived_data_late);
+  assign marked_writes = 4'($countones(mark_data));
+  assign marked_slots = 6'(marked_writes) * 6'd5 + 6'($countones(marks & ~mark_data));
+
+  assign front_slots = 6'(waiting_slots) + 6'(joining_slots);
+  assign known_slots = 8'(front_slots) + 8'(marked_slots);
+  assign known_writes = 5'(waiting_writes) + 5'(joining_writes) + 5'(marked_writes);
+
+  // Gate for each mix of first headers in the beat taken at the coming edge,
+  // so that the lanes at the pins only select
+  logic [2:0][2:0] open_for;            // [data lanes][other lanes]
+
+  always_comb begin
+    for (int writes = 0; writes < 3; writes++) begin
+      for (int reads = 0; reads < 3; reads++) begin
+        logic [7:0] added;
+        added = 8'(5 * writes + reads);
+        open_for[writes][reads] = (8'(waiting_slots) + added <= 8'(GATE_NEAR))
+                                && (8'(front_slots) + added <= 8'(GATE_FRONT))
+                                && (8'(committed_slots) + known_slots + added <= 8'(GATE_TOTAL))
+                                && (known_writes + 5'(writes) <= 5'(GATE_WRITES));
+      end
+    end
+  end
+
+  // Lanes of the beat at the pins. A lane of the same class as lane 0 joins after it.
+  logic [1:0] incoming_first;
+  logic [1:0] incoming_writes;
+  logic [1:0] incoming_reads;
+
+  assign incoming_first[0] = header_push & (fabric_header[5:2] != 4'h0) & class_few[fabric_header[8:6]];
+  assign incoming_first[1] = header_push & (fabric_header[69:66] != 4'h0) & class_few[fabric_header[72:70]]
+                           & ~(fabric_header[5:2] != 4'h0 && fabric_header[8:6] == fabric_header[72:70]);
+  assign incoming_writes = 2'(incoming_first[0] && fabric_header[5]) + 2'(incoming_first[1] && fabric_header[69]);
+  assign incoming_reads = 2'(incoming_first[0] && !fabric_header[5]) + 2'(incoming_first[1] && !fabric_header[69]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      joining_writes <= 2'd0;
+      joining_slots  <= 5'd0;
+      header_gate    <= 1'b1;
+    end else begin
+      joining_writes <= going_writes;
+      joining_slots  <= going_slots;
+      header_gate    <= open_for[incoming_writes][incoming_reads];
+    end
+  end
 
   // CHECKS
 
