@@ -36,9 +36,13 @@ for {set pass 1} {$markers > 0 && $pass <= $route_repair_passes} {incr pass} {
     set markers [marker_count $drc_file]
 }
 puts "detailed route: [expr {[clock seconds] - $start}] s, $markers markers"
-if {$markers > 0} {
-    error "$markers routing markers remain, listed in $drc_file"
-}
+
+# Markers that remain are kept in the database and the report, and the routed
+# database is written all the same, so that a repair stage can start from it
+# rather than from a new route. The sign-off DRC judges the result.
+set handle [open $report_dir/route_markers.txt w]
+puts $handle "markers $markers"
+close $handle
 
 # CHECKS
 set antenna_nets [check_antennas -report_file $report_dir/route_antennas.rpt]
