@@ -217,10 +217,12 @@ proc choose_tap {x y allowed} {
     return [list [[$buffer findITerm Y] getNet] $arrival]
 }
 
-# The tap buffer's output on a tree net, made on first use
-proc tap_output {net} {
+# Each pair gets a tap buffer of its own on the tree net, made on first use. A tap
+# buffer shared by several pairs drives several long wires and slows each of them.
+proc tap_output {net group} {
     global block buffer_master tap_buffers
-    if {![dict exists $tap_buffers [$net getName]]} {
+    set key [$net getName]/$group
+    if {![dict exists $tap_buffers $key]} {
         set index [dict size $tap_buffers]
         set buffer [odb::dbInst_create $block $buffer_master macro_clock_tap_$index]
         $buffer setLocation {*}[[[driver_of $net] getInst] getLocation]
@@ -229,9 +231,9 @@ proc tap_output {net} {
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
-        dict set tap_buffers [$net getName] $buffer
+        dict set tap_buffers $key $buffer
     }
-    return [[[dict get $tap_buffers [$net getName]] findITerm Y] getNet]
+    return [[[dict get $tap_buffers $key] findITerm Y] getNet]
 }
 
 set target_offset $macro_offset_slow
@@ -271,7 +273,7 @@ dict for {group members} $groups {
 
     set allowed [expr {[tcl::mathfunc::min {*}$launch] - $target_offset - $branch_delay}]
     lassign [choose_tap $x $y $allowed] tap estimate
-    [$buffer findITerm A] connect [tap_output $tap]
+    [$buffer findITerm A] connect [tap_output $tap $group]
     dict set taps $group $tap
     dict set estimates $group $estimate
 }
@@ -299,6 +301,8 @@ for {set round 1} {1} {incr round} {
         lassign [centre_of $buffer] x y
         lassign [choose_tap $x $y [expr {[dict get $estimates $group] - $shortfall}]] earlier estimate
         dict set estimates $group $estimate
+        puts [format "macro pair %s: %.1f ps short on %s, earlier tap %s" $group $shortfall \
+            [$tap getName] [$earlier getName]]
         # With no earlier tree buffer, the pair stays where it is as long as its lead
         # at SS is above the floor. The clock report then holds it to the offset at FF.
         if {$earlier eq $tap} {
@@ -312,7 +316,7 @@ for {set round 1} {1} {incr round} {
         }
         set input [$buffer findITerm A]
         $input disconnect
-        $input connect [tap_output $earlier]
+        $input connect [tap_output $earlier $group]
         dict set taps $group $earlier
         incr moved
     }
