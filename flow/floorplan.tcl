@@ -70,34 +70,12 @@ set macro_width [expr {[$macro_master_db getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master_db getHeight] / double($dbu)}]
 
 # OUTLINE
-# Taps depend on the outline, so the size is found in a few rounds. Rows are cut
-# at six places in each macro band (west strip, four channels, east region).
+# Fixed at RTL freeze. The core was sized from the synthesized netlist of that
+# RTL for 46% utilization of the placed scan netlist at 1.3:1, with its height
+# chosen so that the north macro row lands on an M4 track just below the edge.
 set fixed_area [expr {$cell_area * (1.0 + $hold_allowance) + $macro_area}]
-set core_area [expr {$fixed_area / $utilization_target}]
-for {set round 0} {$round < 4} {incr round} {
-    set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-    set core_height [expr {$core_area / $core_width}]
-    set rows [expr {$core_height / $row_height}]
-    set band_rows [expr {2 * ($macro_height + 2 * $macro_halo) / $row_height}]
-    set tap_count [expr {$rows * (ceil($core_width / (2.0 * $tap_distance)) + 2) + $band_rows * 10}]
-    set core_area [expr {($fixed_area + $tap_count * $tap_area) / $utilization_target}]
-}
-
-# The north row is flush with the core edge and its pins sit on M4 tracks, so the
-# core height is chosen so that the row's bottom lands on a track just below the edge.
-set core_width [snap $core_width $site_width]
-set row_count [expr {int(round($core_height / $row_height))}]
-set best_rows $row_count
-set best_gap 1e9
-for {set candidate [expr {$row_count - 4}]} {$candidate <= $row_count + 4} {incr candidate} {
-    set top [expr {$die_margin + $candidate * $row_height}]
-    set gap [expr {$top - $macro_height - [snap_down [expr {$top - $macro_height}] $track_pitch]}]
-    if {$gap < $best_gap - 1e-6} {
-        set best_gap $gap
-        set best_rows $candidate
-    }
-}
-set core_height [expr {$best_rows * $row_height}]
+set core_width 214.542
+set core_height [expr {608 * $row_height}]
 set core_x0 $die_margin
 set core_y0 $die_margin
 set core_x1 [expr {$core_x0 + $core_width}]

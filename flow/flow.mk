@@ -159,8 +159,9 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# The run's main figures are recorded in runs/signoff.csv, which is committed.
 signoff-run:
-	signoff run signoff/flit_packer.toml --out build/signoff/full
+	signoff run signoff/flit_packer.toml --record --out build/signoff/full
 
 # CI places at quick effort to stay within its time.
 ci-flow:
