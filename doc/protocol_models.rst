@@ -15,7 +15,7 @@ and three configurations of the pipeline model, compiles each generated checker 
 end when a run finds an error, gives no result within five minutes, or cannot be generated or
 built, and when rumur is missing. ``make model-faults`` runs each model with one rule broken,
 selected by the model's ``FAULT`` constant, and fails unless every such run ends with the
-error that guards that rule. On this machine ``make model`` takes about 4 minutes and
+error that guards that rule. On this machine ``make model`` takes about 3 minutes and
 ``make model-faults`` about 5. Scratch files go to ``build/model``, and every checker writes
 its counterexample trace to the log there.
 
@@ -77,7 +77,7 @@ It checks the following.
   either drained, where the next run starts, or in a state with no enabled rule, which
   rumur reports as a deadlock.
 
-The run covers 16,936,937 states in 118 s with no error.
+The run covers 16,936,937 states in 95 s with no error.
 
 The model leaves out tags (a header matches on its address alone), more than one stream for
 each class, the pairing of beats with headers at ingress and the buffer index lists (a beat is
@@ -108,8 +108,8 @@ In each cycle the model does the following, all from registered state.
    limit, and carries at most two beats, or one while a beat is still owed after this cycle's
    read. The first queue that does not fit ends the group.
 #. G closes the partial sector with nulls when at most ``CLOSE_AHEAD`` sectors stand ahead
-   of it (two, which is eight slots at full size), counting the sector register and skid, and
-   at most one granted beat is still to be read.
+   of it (three, which is twelve slots at full size, as ``CLOSE_AHEAD_LIMIT`` in the RTL),
+   counting the sector register and skid, and at most one granted beat is still to be read.
 #. O loads the first complete sector into the sector register, or into the skid when the
    register is held.
 #. S writes the beat read in the previous cycle and the header slot and padding of the group
@@ -148,30 +148,29 @@ The checks are these.
      - as in the table above
      - free
      - 16,936,937
-     - 118 s
+     - 95 s
      - no error
    * - ``pipeline_mixed``
      - sector 2 slots, flit 3 sectors, beat 2 slots, limit 14, window 5
      - any heads in class 0, writes in class 1, pauses of ``sector_ready``
-     - 588,350
-     - 21 s
+     - 528,775
+     - 15 s
      - no error
    * - ``pipeline_full``
      - sector 4 slots, flit 10 sectors, beat 4 slots, limit 26, window 4
      - writes always at both heads, any header arriving at class 2, pauses while none is
        under way
      - 285,751
-     - 10 s
+     - 8 s
      - no error
    * - ``pipeline_latency``
      - as ``pipeline_full``
      - any writes in classes 0 and 1, any header arriving at class 2, no pauses
-     - 452,570 to the error
-     - 25 s
-     - latency fails
+     - 451,806
+     - 19 s
+     - no error
 
-The latency failure is the first finding below. It stops that run, so we also ran the same
-configuration with a bound of 11 cycles, which holds and covers its order and window checks.
+With ``CLOSE_AHEAD`` = 2 the latency run failed, which is the first finding below.
 
 We also ran these once, outside ``make model``.
 
@@ -183,17 +182,17 @@ We also ran these once, outside ``make model``.
      - States
      - Time
      - Result
-   * - ``pipeline_latency`` with a bound of 11
+   * - ``pipeline_latency`` with ``CLOSE_AHEAD`` = 2 (8 slots)
+     - 452,570 to the error
+     - 25 s
+     - latency fails in cycle 11
+   * - ``pipeline_latency`` with ``CLOSE_AHEAD`` = 2 and a bound of 11
      - 465,142
      - 29 s
      - no error
-   * - ``pipeline_latency`` with ``CLOSE_AHEAD`` = 3 (12 slots)
-     - 451,806
-     - 26 s
-     - no error
-   * - ``pipeline_full`` and ``pipeline_mixed`` with ``CLOSE_AHEAD`` = 3
-     - 285,751 and 528,775
-     - 11 s and 20 s
+   * - ``pipeline_mixed`` with ``CLOSE_AHEAD`` = 2
+     - 588,350
+     - 21 s
      - no error
    * - ``pipeline_latency`` with reads in class 0, reads arriving at class 2, bound 11
      - 3,826,770
@@ -216,8 +215,9 @@ We also ran these once, outside ``make model``.
      - over 300 s
      - stopped, no error found
 
-The model leaves out credits (a class without credits looks like an empty head), the
-compression decision (short and long are free choices), weights above 1, and the content of
+The model leaves out credits (a class without credits looks like an empty head), the header
+gate of ingress (*Transmit flit packer specification*, First headers), the compression
+decision (short and long are free choices), weights above 1, and the content of
 the stream, which the message model checks. With three classes the ``GRANTS`` limit never
 binds, so the model checks that borrowing keeps order, window, rate and latency, but it
 cannot show the short groups at the end of an eight-queue round that borrowing avoids. Two
@@ -228,7 +228,7 @@ Reads in class 1 are left out of ``pipeline_mixed``, and reads in classes 0 and 
 ``pipeline_latency``, to keep each under five minutes. The runs with them in the table above
 found no error. The latency is checked at full size only. At the reduced size a sector holds
 two slots, so a two-write group covers four sectors against at most three at full size, and
-with the two-sector close a read behind it misses even a bound of 11 cycles.
+with a two-sector close a read behind it misses even a bound of 11 cycles.
 
 Findings
 --------
@@ -283,8 +283,9 @@ Pipeline rules
   the start of a sector with six sectors (24 slots) committed ahead of it, with nothing
   granted after it, shows in cycle 11 (``pipeline_latency``). Its sector can only be closed
   once two sectors stand ahead, and the count that G compares does not yet reflect the
-  acceptance in the same cycle. Trace, with the stream written through slot 26 and sectors 0
-  to 4 of the first flit accepted by the edge *A* that accepts the read:
+  acceptance in the same cycle. Trace, with ``CLOSE_AHEAD`` = 2, the stream written through
+  slot 26 and sectors 0 to 4 of the first flit accepted by the edge *A* that accepts the
+  read:
 
   ======  ==========================================================================
   Cycle   Event
@@ -305,9 +306,18 @@ Pipeline rules
   ======  ==========================================================================
 
   The same configuration holds with a bound of 11 cycles, and with a bound of 10 when a
-  sector may be closed with three sectors (12 slots) ahead. That threshold also passes the
-  rate check in ``pipeline_full`` and ``pipeline_mixed``, but the model's three classes
-  cannot show whether it closes sectors under a backlog of eight queues.
+  sector may be closed with three sectors (12 slots) ahead. The RTL closed with eight slots
+  ahead and gave the same 11 cycles in the testbench (the closing trials at the end of
+  ``+test=flit_boundary``). There the
+  class 1 writes must not arrive one an edge as in the trace, because the header gate counts
+  them as possible first headers and holds the read back for one edge, which hides the
+  failure. The case therefore queues class 1 writes without credits, and then gives credits
+  for some of them zero to four cycles before a write at empty class 0 and the read at empty
+  class 2 are offered on consecutive edges. Over 200 such trials the read took 11 cycles in
+  three. Each time it started its sector, and six sectors left between its accepting edge
+  and its own sector. The RTL and the model now close with three sectors ahead. The read
+  then takes at most 10 cycles, every bench run passes, and the ``workload`` run keeps its
+  ``sector_rate`` (0.996 to 0.999 over seeds 1 to 4, against 0.993 to 0.998 before).
 * **Closing only when next to leave.** If a partial sector may be closed only once every
   sector ahead of it has been accepted, the bound fails even at 11 cycles
   (``pipeline_fault_3``). Trace: long writes at empty classes 0 and 1 and then two class 1
@@ -351,9 +361,9 @@ same derivation.
 Size      Limit  Run                    States    Result
 ========  =====  =====================  ========  =========================
 full      26     ``pipeline_full``      285,751   holds
-full      25     ``pipeline_limit_25``  151,101   output idle under backlog
-reduced   14     ``pipeline_mixed``     588,350   holds
-reduced   13     ``pipeline_limit_13``  419,230   output idle under backlog
+full      25     ``pipeline_limit_25``  166,737   output idle under backlog
+reduced   14     ``pipeline_mixed``     528,775   holds
+reduced   13     ``pipeline_limit_13``  325,213   output idle under backlog
 ========  =====  =====================  ========  =========================
 
 Both sizes follow the derivation in the specification,
@@ -385,10 +395,10 @@ them.
   last beat, with padding and skipped headers-only slots included and a partly used slot
   counted whole. G compares the registered count, which does not yet reflect an acceptance in
   the same cycle.
-* G closes the partial sector with nulls, after this cycle's grant, when at most two sectors
-  stand ahead of it (counting the sector register and skid) and at most one granted beat is
-  still to be read. Under sustained backlog this never happens. With two sectors the latency
-  bound of 10 cycles fails by one cycle, and in the model runs three sectors keep it.
+* G closes the partial sector with nulls, after this cycle's grant, when at most three
+  sectors stand ahead of it (counting the sector register and skid) and at most one granted
+  beat is still to be read. Under sustained backlog this never happens. With two sectors the
+  latency bound of 10 cycles fails by one cycle.
 * A new queue's first grant leaves its deficit unchanged. The reload happens when no queue
   that is present, has credits and is not new has any deficit left, and a queue that borrowed
   reloads to its weight less one. The group ends at the first ranked queue that does not fit.
@@ -431,12 +441,13 @@ Each counterexample gives one directed case for the testbench.
    * - Compression toggled
      - A at *x* with compression on, off, B at *x*\ +1, on, C at *x*\ +1, one stream.
      - C sent long and decoded to *x*\ +1.
-   * - Read behind a full stream
-     - Writes granted in the three cycles before a read at an empty queue, so that the read
-       starts a sector with 24 committed slots ahead of it, as in the trace above, and no
-       traffic after it. Where the exact position is hard to reach, the read's accepting edge
-       is swept over the last cycles of a class 1 write burst.
-     - The read shows within 10 cycles. The current closing rule gives 11.
+   * - Read behind a full stream (end of ``+test=flit_boundary``)
+     - Class 1 writes queued without credits are given credits for one to four of them, and
+       a write at empty class 0 and a read at empty class 2 follow on consecutive edges, with
+       nothing after them. The number of writes, the delay and the starting sector are
+       swept, so that the read starts a sector with 24 committed slots ahead of it, as in the
+       trace above.
+     - The read shows within 10 cycles. Closing with eight slots ahead gave 11.
    * - Close after two writes
      - Two short writes at empty queues one edge before a short read at an empty queue,
        ``sector_ready`` high.

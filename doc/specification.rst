@@ -273,10 +273,11 @@ The decoding rule allows more streams than the packer writes. The packer keeps t
   the group's last header the rest of its slot is nulls. Its beats then follow, in grant
   order, in the next slots that can take data.
 * A headers-only slot that a beat skips carries nulls.
-* A partial sector is closed with nulls, after the cycle's grant, once no more than eight
-  committed slots (two sectors) ahead of it are still to be accepted and at most one granted
-  beat is still to be read. It is never closed under sustained backlog. A sector always carries at least one
-  header or one data byte.
+* A partial sector is closed with nulls, after the cycle's grant, once no more than twelve
+  committed slots (three sectors) ahead of it are still to be accepted and at most one granted
+  beat is still to be read. With two sectors a first header behind a full stream can show in
+  cycle 11, past the latency bound. A sector is never closed under sustained backlog, and it
+  always carries at least one header or one data byte.
 * The flit's link layer fields are zero in every sector.
 
 Per-class order is kept from the fabric to the stream. Headers of different classes may leave

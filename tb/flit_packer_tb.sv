@@ -1682,6 +1682,8 @@ module flit_packer_tb;
     if (receiver.cover_data_header_at_40 == 0) fail("no data header was placed at sector 9 offset 40");
     if (receiver.cover_header_at_48 == 0) fail("no header was placed at sector 9 offset 48");
     if (receiver.cover_run_on_flit == 0) fail("no header group ran on from sector 9 offset 48 into the next flit");
+
+    close_latency_trials();
   endtask
 
   task automatic test_reorder();
@@ -1844,6 +1846,84 @@ module flit_packer_tb;
     $display("FIGURE closings_under_backlog %0d", receiver.closed_under_backlog);
   endtask
 
+  // Lone reads close one sector each, until the next sector has the given index.
+  task automatic align_to_sector(int index);
+    wait_drained();
+    for (int i = 0; i < 12 && receiver.expect_index != index; i++) begin
+      plan(make_header(7, READ), 64'h0);
+      wait_drained();
+    end
+  endtask
+
+  // Class 1 holds queued writes without credits, so that none of them counts as a first
+  // header at the gate. It is given credits for some of them, and a write at empty class 0
+  // and a read at empty class 2 follow on consecutive edges. The class 1 writes fill the
+  // stream ahead, the last of them is granted with the class 0 write, and nothing is
+  // granted after the read, so its sector must be closed with nulls.
+  task automatic close_trial(int writes, int delay, int sector, ref logic [34:0] address [3]);
+    int accepted;
+
+    align_to_sector(sector);
+    accepted = receiver.headers_in;
+    for (int i = 0; i <= writes; i++) begin
+      address[1]++;
+      plan(header_at(1, 0, WRITE, address[1], 12'h100), 64'h0);
+    end
+    while (receiver.headers_in < accepted + writes + 1) @(posedge clk);
+
+    header_hold = 1;
+    address[0]++;
+    address[2]++;
+    plan(header_at(0, 0, WRITE, address[0], 12'h000), 64'h0);
+    plan(header_at(2, 0, READ, address[2], 12'h200), 64'h0);
+    run(4);
+    receiver.give(1, writes, writes);
+    run(delay);
+    header_hold = 0;
+
+    while (receiver.class_pending(2) > 0) @(posedge clk);
+    receiver.give(1, 1, 1);
+    wait_drained();
+  endtask
+
+  task automatic test_close_latency();
+    start();
+    close_latency_trials();
+  endtask
+
+  // A read at an empty queue behind a full stream whose last sector is partial, the
+  // counterexample of the grant-pipeline model, swept over the sector in the flit
+  task automatic close_latency_trials();
+    logic [34:0] address [3] = '{35'h1000, 35'h2000, 35'h3000};
+    int behind = 0;
+
+    configure(1, 0, 0, 1);
+    run_ring(RELOAD_RING_CYCLES);
+    receiver.hold[1] = 1;
+    receiver.forfeit(1);
+    configure(1, 127, 127, 1);
+    run_ring(RELOAD_RING_CYCLES);
+
+    data_mode = 1;
+    receiver.probe_class = 2;
+    for (int writes = 1; writes <= 4; writes++)
+      for (int delay = 0; delay <= 4; delay++)
+        for (int sector = 0; sector < 10; sector++) begin
+          int probes = receiver.probe_count;
+          close_trial(writes, delay, sector, address);
+          if (receiver.probe_count != probes + 1)
+            fail($sformatf("the read after %0d class 1 writes was not taken at an empty queue", writes));
+          if (receiver.last_probe_behind > behind) behind = receiver.last_probe_behind;
+          if (receiver.last_probe_latency > 10)
+            fail($sformatf("a read at empty class 2 behind %0d class 1 writes, from sector %0d, took %0d cycles, over the bound of 10",
+                           writes, sector, receiver.last_probe_latency));
+        end
+    data_mode = 0;
+    $display("FIGURE close_latency %0d", receiver.probe_latency_max);
+    $display("FIGURE close_latency_sectors_ahead %0d", behind);
+    if (behind < 6) fail($sformatf("at most %0d sectors left ahead of a read, not the six of a full stream", behind));
+  endtask
+
   // The closing check must fire when every sector counts as backlogged.
   task automatic test_closing_bad();
     start();
@@ -1875,6 +1955,7 @@ module flit_packer_tb;
       "reorder":       test_reorder();
       "mixed":         test_mixed();
       "writes":        test_writes();
+      "close_latency": test_close_latency();
       "closing_bad":   test_closing_bad();
       default:         fail($sformatf("unknown test %s", test));
     endcase

@@ -31,6 +31,7 @@ module stream_receiver (
     logic [31:0] data_number;
     logic [63:0] accept_edge;
     logic        at_empty;
+    logic [31:0] sectors_before;        // sectors out before the accepting edge
   } entry_t;
 
   // SETTINGS
@@ -70,6 +71,8 @@ module stream_receiver (
   int          last_latency;             // of the last header seen
   int          probe_latency_max;
   int          probe_count;
+  int          last_probe_latency;
+  int          last_probe_behind;        // sectors out between the last probe's accepting edge and its sector
   int          cover_data_header_at_40;  // data header at sector 9 offset 40
   int          cover_header_at_48;       // header at sector 9 offset 48
   int          cover_run_on_flit;        // headers run from slot 39 into the next flit
@@ -250,6 +253,7 @@ module stream_receiver (
           entry.data_number = header[5] ? 32'(data_headers_in) : 32'hFFFF_FFFF;
           entry.accept_edge = 64'(edge_count);
           entry.at_empty = (expected[cls].size() == 0);
+          entry.sectors_before = 32'(total_sectors);
           expected[cls].push_back(entry);
           headers_in++;
           class_headers_in[cls]++;
@@ -337,6 +341,8 @@ module stream_receiver (
                         slot_number, place, entry.accept_edge, appear_edge, describe(header));
     if (entry.at_empty && (cls == probe_class || probe_classes[cls])) begin
       probe_count++;
+      last_probe_latency = latency;
+      last_probe_behind = int'(total_sectors) - int'(entry.sectors_before);
       if (latency > probe_latency_max) probe_latency_max = latency;
     end
     if (check_rotation > 0) begin
