@@ -103,7 +103,7 @@ $(FLOW_DIR)/synth_units.done: $(call hashes,$(DESIGN_FILES) flow/synth.tcl flow/
 
 # TARGETS
 .PHONY: synth synth-units floorplan pdn scan global-place place image floorplan-check floorplan-check-test ci-flow flow-clean \
-	cts grt route finish clock-report clock-report-test signoff signoff-run
+	cts grt route finish views clock-report clock-report-test signoff signoff-run
 
 synth: $(FLOW_DIR)/1_synth.v
 synth-units: $(FLOW_DIR)/synth_units.done
@@ -141,6 +141,41 @@ clock-report: $(CLOCK_DB) $(CLOCK_SPEF)
 
 clock-report-test: $(CLOCK_DB)
 	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) CLOCK_DB=$(CLOCK_DB) bash tests/clock_report_bad.sh
+
+# HAND-OFF VIEWS
+# The routed block by default. VIEWS_ODB may name an earlier database, which is then
+# timed with the placement estimate and handed no GDS. Its SPEF is that estimate.
+VIEWS_ODB ?= $(FLOW_DIR)/6_final.odb
+VIEWS_FINAL := $(filter $(FLOW_DIR)/6_final.odb,$(VIEWS_ODB))
+VIEWS_SPEF ?= $(if $(VIEWS_FINAL),$(FLOW_DIR)/6_final.spef)
+VIEWS_DIR ?= $(FLOW_DIR)/views
+VIEWS_CORNERS := ss tt ff
+VIEWS_MODES := func shift
+VIEW := $(VIEWS_DIR)/flit_packer
+VIEWS_ENV = $(STAGE_ENV) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF="$(VIEWS_SPEF)" VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_INPUTS := $(call ROAD_INPUTS,flow/views.tcl $(VIEWS_ODB) $(VIEWS_SPEF) constraints/flit_packer.shift.sdc) \
+	$(HASH_DIR)/VIEWS_ODB.var $(HASH_DIR)/VIEWS_SPEF.var
+
+$(VIEW).lef: $(VIEWS_INPUTS)
+	$(call run_stage,views_abstract,$(VIEWS_ENV) VIEWS_STEP=abstract $(OPENROAD) flow/views.tcl)
+
+$(VIEW).v $(VIEW).spef: $(VIEW).lef
+	@test -r $@ || { echo "$@ was not written with the abstract"; exit 1; }
+
+# One session for each corner and each mode
+$(VIEW)_%.lib: $(VIEWS_INPUTS)
+	$(call run_stage,views_lib_$*,$(VIEWS_ENV) VIEWS_STEP=liberty VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(VIEW).%.sdc: $(VIEWS_INPUTS)
+	$(call run_stage,views_sdc_$*,$(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_MODE=$* $(OPENROAD) flow/views.tcl)
+
+$(VIEW).gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW).lef $(VIEW).v $(VIEW).spef $(VIEWS_CORNERS:%=$(VIEW)_%.lib) $(VIEWS_MODES:%=$(VIEW).%.sdc) \
+	$(if $(VIEWS_FINAL),$(VIEW).gds)
+	@ls -l $^
 
 # SIGN-OFF
 # Every stage at full effort to GDS, then the sign-off command and the project's own
