@@ -11,6 +11,10 @@ This document fixes the behaviour at the ports. The port and register tables, wi
 outcome wherever two requests meet on one resource, are in *Flit packer interface*, and the
 pipeline, floorplan and clocks in *Flit packer implementation plan*.
 
+The RTL is frozen at commit 7d8ce41, and with it the outline (core 214.542 x 164.160 um).
+From then on an RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
+
 Terms
 -----
 

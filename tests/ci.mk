@@ -1,7 +1,8 @@
 # CONTINUOUS INTEGRATION
 # Every step runs even after another fails, so one run reports each miss.
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Coverage joined at RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEPS := ci-function ci-flow ci-early
 
 .PHONY: ci $(filter-out ci-flow,$(CI_STEPS))

@@ -11,6 +11,9 @@ latency case, and the flow runs through placement, the clock tree and global rou
 designed floorplan. Placed timing meets the clock, and global routing clears without
 overflow. Detailed routing, GDS and the full sign-off run have not been reached.
 
+The RTL and the outline are frozen at commit 7d8ce41. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
 <img src="runs/place.png" width="420" alt="Placed flit_packer: header-queue macros along the north edge, data-buffer macros along the south edge, the keep-out east of centre">
 
 ## Targets and measured results
@@ -54,11 +57,6 @@ Liberty is typical only, so every figure that rests on it is an estimate.
 - The sector rate reads 0.996 against 1.0 (0.995 to 0.999 over five seeds).
 - The clock tree misses the plan's skew and insertion aims, and hold repair added 9,970
   buffers, the worst of them on scan paths.
-- The grant-pipeline Murphi model, updated to the restructured arbiter, finds a read at an
-  empty queue that shows in cycle 11: the RTL closes a partial sector only with at most two
-  committed sectors ahead of it. Closing at three sectors meets 10 in the model. The trace is
-  not yet a bench case, and `make model` fails on it.
-
 `signoff/pending` lists each miss with its figure or cause.
 
 ## Building
@@ -81,7 +79,7 @@ machines. `make model` also needs Debian's `rumur`, which `make model-tools` ins
 | `make bench-runs` | every testbench run, outside `signoff` |
 | `make model` | the Murphi models of the stream protocol and the grant pipeline |
 
-`make ci` runs `signoff run signoff/flit_packer.toml --only lock,design,bench,mutants`, then
+`make ci` runs `signoff run signoff/flit_packer.toml --only lock,design,bench,mutants,coverage`, then
 `make ci-flow`, then `signoff run signoff/flit_packer.toml --early build/flow/3_2_place.odb`.
 Each own check has a bad-input target that must fail (`floorplan-check-test`,
 `clock-report-test`, `scan-sim-bad`, `xcheck-bad`, `bench-bad`).
