@@ -1,7 +1,8 @@
 Flit packer integration notes
 =============================
 
-``flit_packer`` is a hard block of about 183 x 141 um (core) with its own power grid up to M9.
+``flit_packer`` is a hard block of 218.862 x 168.480 um (core 214.542 x 164.160 um) with its own
+power grid up to M9.
 The chip carries 16 of them, one for each scale-up port. Each takes transaction-layer headers
 and write data from the fabric on its west edge and hands 64-byte sectors to the data link
 layer on its east edge. The link partner returns credits to it, and a register ring on the
@@ -14,9 +15,9 @@ Views
 
 Two revisions are handed over. The base revision ships first, so that the full-chip timing
 trial is not held back, and the ECO revision follows with the credit return moved (see
-`ECO revision`_). ``make views`` writes the base revision's views to
-``build/views/flit_packer/``, and ``make eco-views`` writes the ECO revision's to
-``build/views/flit_packer_eco/``. The file names are the same in both.
+`ECO revision`_). ``make views`` writes the base revision's views to ``build/flow/views/``.
+The ECO revision's views will be written the same way from its own database, with
+``VIEWS_DIR`` naming their folder, and keep the same file names.
 
 ==========  ===================================  =============================================
 View        File                                 Notes
@@ -47,8 +48,8 @@ M8 and M9 straps, and the top's grid must join them on those layers at the pitch
 given in the LEF. M8 and M9 carry no signal inside the block and M1 to M7 are obstructed, so
 the top cannot route signals across the block.
 
-Signal pins are on M4 to M7: M4 and M6 on the west and east edges, M5 and M7 on the north
-and south edges.
+Signal pins are on M4 and M6 on the west and east edges and on M5 on the north and south
+edges.
 
 ==============  ======================================  ===============================
 Edge            Ports                                   Span
@@ -86,9 +87,11 @@ The top must provide:
   run at 10 ns, and ``test_mode`` and ``scan_en`` are high. ``test_mode`` bypasses the reset
   synchronizers, so the tester drives the resets directly.
 
-The Liberty model has a combinational arc from ``rst_n`` to ``fabric_header_ready``,
-``fabric_data_ready``, ``fabric_core_ready`` and ``credit_ready``, because these outputs fall
-with the reset without waiting for a clock.
+The Liberty model has combinational arcs from ``rst_n`` to ``fabric_header_ready``,
+``fabric_data_ready``, ``fabric_core_ready``, ``credit_ready`` and ``fabric_space[7:0]``, and
+from ``ring_rst_n`` to ``ring_out_valid``, because these outputs fall with the reset without
+waiting for a clock. The views are written with the timer's preset and clear arcs enabled, so
+that these arcs appear.
 
 Port budgets
 ------------
