@@ -1,10 +1,14 @@
 include = "signoff/flit_packer.limits.toml"
 design = "design.json"
 
+# The flow's folder, which -D flow=FOLDER moves for a run of another build
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # MODES
 [[mode]]
