@@ -234,6 +234,22 @@ than the pipeline holds. Queues that have spent their deficit may therefore borr
 from the next round. The testbench measures both figures (``sector_rate`` and
 ``empty_queue_latency``).
 
+The workload run still misses the goal of one sector a cycle by a little (0.998, and 0.996 to
+0.999 over four seeds). We traced each cycle without a sector back to its grant, on the RTL
+before the closing threshold moved to three sectors. 24 of the 25 misses over four seeds
+follow a grant made with 16 slots committed ahead of the current sector, where the group
+ends inside that sector:
+
+* 19 grant header-only picks and then a data pick whose headers cannot share their slot,
+* 5 grant four header-only picks, the ``GRANTS`` limit,
+* 1 has a beat that skips flit slots 39 and 0 and pushes its group past the limit.
+
+The assembler's stall with three complete sectors waiting caused none. Leaving the header-only
+picks in the current slot and starting the data pick in the next one cut the misses to 8
+(0.998 to 0.999), but took the loop's placed slack from +10.0 to +3.2 ps, and was not taken.
+An admission limit of 30 on top of it reached 1.000 on two seeds and broke the latency bound
+on three. The rest needs data picks mixed into header-only groups or five grants a cycle.
+
 Buffer reserve and class space
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
