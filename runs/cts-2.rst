@@ -49,7 +49,17 @@ After the tree, repair and legalization (``cts_timing.rpt``, placement estimate)
 
 ``cts_slack.rpt`` gives a worst setup slack of +0.31 ps and a worst hold slack of +8.97 ps.
 The tree has 1,437 buffers on ``clk`` and 36 on ``ring_clk``, and hold repair inserted 10,241
-buffers, about as many as in cts-1. Skew and insertion were not measured on this database.
+buffers, about as many as in cts-1.
+
+From ``scripts/clock_report.tcl`` on this ``4_cts.odb`` (placement estimate), one corner a
+session::
+
+   FAIL clk insertion ss: latest 373.4 ps, mean 347.2 ps (limit 300)
+   FAIL clk skew ss: 68.3 ps from 305.1 to 373.4 ps (limit 40)
+   PASS clk insertion ff: latest 256.2 ps, mean 230.7 ps (limit 300)
+   FAIL clk skew ff: 56.5 ps from 199.7 to 256.2 ps (limit 40)
+
+Every macro clock pin leads its launching registers by 48.7 ps or more at FF (at least 45).
 
 This database served as a rehearsal of the later stages, because the RTL changed once more
 (commit 7d8ce41) while it was built.

@@ -15,6 +15,10 @@ place-2    placement     +25.9     0         not run    not run    not run    15
 cts-1      clock tree    +11.2     0         +9.9       not run    not run    16,949    `cts-1`_
 grt-1      global route  not run   not run   not run    1,216      not run    16,949    `grt-1`_
 grt-2      global route  +1.3      0         +3.7       0          not run    17,100    `grt-2`_
+place-3    placement     +10.0     0         not run    not run    not run    15,977    `place-3`_
+cts-2      clock tree    +0.3      0         +9.0       not run    not run    17,173    `cts-2`_
+place-4    placement     +13.5     0         not run    not run    not run    15,946    `place-4`_
+cts-3      clock tree    +0.3      0         +9.7       not run    not run    17,145    `cts-3`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -26,3 +30,7 @@ after repair, with taps, tree and hold buffers.
 .. _cts-1: cts-1.rst
 .. _grt-1: grt-1.rst
 .. _grt-2: grt-2.rst
+.. _place-3: place-3.rst
+.. _cts-2: cts-2.rst
+.. _place-4: place-4.rst
+.. _cts-3: cts-3.rst
