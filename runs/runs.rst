@@ -19,6 +19,7 @@ place-3    placement     +10.0     0         not run    not run    not run    15
 cts-2      clock tree    +0.3      0         +9.0       not run    not run    17,173    `cts-2`_
 place-4    placement     +13.5     0         not run    not run    not run    15,946    `place-4`_
 cts-3      clock tree    +0.3      0         +9.7       not run    not run    17,145    `cts-3`_
+grt-3      global route  +0.2      0         +5.7       0          not run    17,316    `grt-3`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -34,3 +35,4 @@ after repair, with taps, tree and hold buffers.
 .. _cts-2: cts-2.rst
 .. _place-4: place-4.rst
 .. _cts-3: cts-3.rst
+.. _grt-3: grt-3.rst
