@@ -127,8 +127,10 @@ routed database and has not been done.
      - Channels of about 15 um hold only the write and read capture registers, the head
        prefetch moves to the middle band, the north row is shifted so that the keep-out lies
        under a back-to-back edge, and partial blockages cap the channel density.
-     - The CI flow through global placement (legal macros, floorplan check). Channel density
-       and overflow at global route between the keep-out and the north row: not yet run
+     - The CI flow through global placement (legal macros, floorplan check), and the
+       overflow in each channel and in the band between the keep-out and the north row at
+       global route (``grt_overflow.rpt``): 0 in every region in grt-2 and grt-3, while grt-1,
+       at a flat 25% track reduction, overflowed in the column south of the keep-out
    * - DR-12
      - The 46% utilization was sized on a netlist without scan flops or hold buffers. The
        swap to ``SDFHx1`` and hold repair make it read 48.7 to 49.8%.
