@@ -25,12 +25,22 @@ proc marker_count {file} {
     return $count
 }
 
+# A run may stop the router after fewer iterations than its default of 64
+# (ROUTE_END_ITERATION) and keep the markers for a repair stage. Such a run
+# skips the repair passes too.
+set end_iteration 64
+set repair_passes $route_repair_passes
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+    set end_iteration $::env(ROUTE_END_ITERATION)
+    set repair_passes 0
+}
 set start [clock seconds]
 set drc_file $report_dir/route_drc.rpt
 file delete $drc_file
-detailed_route -output_drc $drc_file -output_maze $out_dir/route_maze.log -verbose 1
+detailed_route -output_drc $drc_file -output_maze $out_dir/route_maze.log -verbose 1 \
+    -droute_end_iter $end_iteration -drc_report_iter_step 1
 set markers [marker_count $drc_file]
-for {set pass 1} {$markers > 0 && $pass <= $route_repair_passes} {incr pass} {
+for {set pass 1} {$markers > 0 && $pass <= $repair_passes} {incr pass} {
     puts "detailed route: $markers markers, repair pass $pass"
     detailed_route -output_drc $drc_file -output_maze $out_dir/route_maze.log -verbose 1
     set markers [marker_count $drc_file]

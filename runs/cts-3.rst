@@ -21,3 +21,13 @@ The header gate's register is now the setup endpoint with the least slack, both 
 ``fabric_header`` pins (budget 530 ps from the mean clock arrival) and from registers. The
 tree has 1,439 buffers on ``clk`` and 31 on ``ring_clk``, and hold repair inserted 10,335
 buffers. Cell area with the macros is 17,145 um2.
+
+From ``scripts/clock_report.tcl`` on this ``4_cts.odb`` (placement estimate), one corner a
+session::
+
+   FAIL clk insertion ss: latest 374.4 ps, mean 344.3 ps (limit 300)
+   FAIL clk skew ss: 58.2 ps from 316.2 to 374.4 ps (limit 40)
+   PASS clk insertion ff: latest 263.7 ps, mean 229.9 ps (limit 300)
+   FAIL clk skew ff: 59.5 ps from 204.2 to 263.7 ps (limit 40)
+
+Every macro clock pin leads its launching registers by 54.6 ps or more at FF (at least 45).

@@ -23,8 +23,8 @@ report, a review or a failing test, named in its commit.
 | Core clock at SS, placed | 1,176 ps | WNS +13.5 ps, TNS 0 | place-4, commit 7d8ce41 |
 | Core clock at SS and FF after the clock tree | setup and hold met | setup +0.3 ps, hold +9.7 ps (placement estimate) | cts-3 |
 | Core clock at SS and FF after global routing | setup and hold met | setup +0.2 ps, hold +5.7 ps (global-route estimate) | grt-3 |
-| Clock tree, `clk` at SS | under 40 ps skew, under 300 ps insertion | 68.3 ps skew, 373.4 ps insertion | cts-2 (rehearsal database) |
-| Macro clock offset at FF | at least 45 ps at every macro clock pin | 48.7 ps or more | cts-2 |
+| Clock tree, `clk` at SS | under 40 ps skew, under 300 ps insertion | 58.2 ps skew, 374.4 ps insertion (59.5 ps skew at FF) | cts-3 |
+| Macro clock offset at FF | at least 45 ps at every macro clock pin | 54.6 ps or more | cts-3 |
 | Global routing | no overflow | 0, and 0 in every channel and in the band north of the keep-out | grt-3 |
 | Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 0.998 (0.996 to 0.999 over seeds 1 to 4) | bench `+test=workload`, commit 7d8ce41 |
 | Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | bench `+test=header_rate` |
@@ -50,7 +50,7 @@ every figure that rests on it is an estimate.
 - The sector rate reads 0.998 against 1.0. The misses are traced by cause in the
   implementation plan; a change that splits a group across two slots reached 0.999 at the
   cost of 7 ps in the grant loop and was not taken.
-- The clock tree misses the plan's skew and insertion aims (68.3 ps and 373.4 ps at SS), and
+- The clock tree misses the plan's skew and insertion aims (58.2 ps and 374.4 ps at SS), and
   hold repair adds about 10,300 buffers after the tree and 2,300 after global routing, most
   of them on scan paths.
 - One mutant survives (`item_sector[1]` held at 0 in the grant stage). Traced by hand, it
