@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow that decided something. Slack is at the SS corner with 5% OCV
 and the specification's uncertainty, from the placement estimate of parasitics: with ideal
 clocks up to placement, with the built tree from cts-1 on. Hold is at FF. Overflow is the
-global router's total. No run has reached detailed routing, so there is no DRC count yet.
+global router's total. The DRC count is the detailed router's marker count.
 
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 Run        Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow   DRC        Area um2  Record
@@ -20,6 +20,7 @@ cts-2      clock tree    +0.3      0         +9.0       not run    not run    17
 place-4    placement     +13.5     0         not run    not run    not run    15,946    `place-4`_
 cts-3      clock tree    +0.3      0         +9.7       not run    not run    17,145    `cts-3`_
 grt-3      global route  +0.2      0         +5.7       0          not run    17,316    `grt-3`_
+route-1    detail route  not run   not run   not run    0          166        17,316    `route-1`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -36,3 +37,4 @@ after repair, with taps, tree and hold buffers.
 .. _place-4: place-4.rst
 .. _cts-3: cts-3.rst
 .. _grt-3: grt-3.rst
+.. _route-1: route-1.rst
