@@ -65,6 +65,20 @@ foreach entry $early_sinks {
     }
 }
 
+# CLOCK GATES
+# The gates of the register banks come from synthesis as ICGx1 in LVT, the slowest
+# stage on every gated path (about 28 ps at SS into a tree buffer). The gated
+# branches set the insertion delay, since the register tree is delayed to match
+# them, so these gates are sized up as well.
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_gate_cell} {
+        $inst swapMaster $gate_master
+        incr gate_count
+    }
+}
+puts "bank clock gates sized up: $gate_count"
+
 # TREE
 # Dummy loads are left out, because they balance by adding cells that drive nothing.
 # The tree's own rule is left off too, since the trunks get the rule below.

@@ -72,13 +72,17 @@ set timing_driven_overflow {30}     ;# one timing-driven pass: it alone takes ab
 # SLVT buffers keep the tree near 340 ps of insertion at SS, where LVT gives about 390.
 set clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_cluster_size 20
-set clock_cluster_diameter 30.0     ;# um
+# At 20 registers and 30 um the register tree of clk came out with 209 leaves at
+# depths of 5 and 6 buffers, and one buffer of its last level drove 27 leaves at a
+# slew of 75 ps at SS. At 30 and 40 um it has 138 leaves, all at depth 6.
+set clock_cluster_size 30
+set clock_cluster_diameter 40.0     ;# um
 set gate_cluster_size 8             ;# clock gates, which the tree builder clusters as macros
 set gate_cluster_diameter 20.0      ;# um
 set clock_min_layer M5
 set clock_max_layer M7
 set macro_gate_cell ICGx4_ASAP7_75t_SL
+set bank_gate_cell ICGx1_ASAP7_75t_L  ;# as synthesis leaves it, sized to the macro gate cell
 set macro_clock_offset 45.0         ;# ps at FF, macro clock pin ahead of its registers
 set macro_offset_slow 80.0          ;# ps at SS, where the tree sets the lead, about 53 ps at FF
 set macro_offset_floor 72.0         ;# ps at SS, the least a pair may keep with no earlier tap

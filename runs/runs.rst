@@ -21,6 +21,7 @@ place-4    placement     +13.5     0         not run    not run    not run    15
 cts-3      clock tree    +0.3      0         +9.7       not run    not run    17,145    `cts-3`_
 grt-3      global route  +0.2      0         +5.7       0          not run    17,316    `grt-3`_
 route-1    detail route  not run   not run   not run    0          166        17,316    `route-1`_
+cts-4      clock tree    +1.1      0         +9.8       not run    not run    16,992    `cts-4`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -38,3 +39,4 @@ after repair, with taps, tree and hold buffers.
 .. _cts-3: cts-3.rst
 .. _grt-3: grt-3.rst
 .. _route-1: route-1.rst
+.. _cts-4: cts-4.rst
