@@ -21,7 +21,7 @@ place-4    placement     +13.5     0         not run    not run    not run    15
 cts-3      clock tree    +0.3      0         +9.7       not run    not run    17,145    `cts-3`_
 grt-3      global route  +0.2      0         +5.7       0          not run    17,316    `grt-3`_
 route-1    detail route  not run   not run   not run    0          166        17,316    `route-1`_
-route-2    detail route  see below not run   not run    0          737        17,316    `route-2`_
+route-2    detail route  not run   not run   not run    0          737        17,316    `route-2`_
 cts-4      clock tree    +1.1      0         +9.8       not run    not run    16,992    `cts-4`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
