@@ -233,6 +233,8 @@ proc choose_tap {x y allowed} {
 
 # Each pair gets a tap buffer of its own on the tree net, made on first use. A tap
 # buffer shared by several pairs drives several long wires and slows each of them.
+# The tap's net needs a name of its own, since a net named like its driver's instance
+# is read wrongly from SPEF (STA-1652 on each of its nodes).
 proc tap_output {net group} {
     global block buffer_master tap_buffers
     set key [$net getName]/$group
@@ -241,7 +243,7 @@ proc tap_output {net group} {
         set buffer [odb::dbInst_create $block $buffer_master macro_clock_tap_$index]
         $buffer setLocation {*}[[[driver_of $net] getInst] getLocation]
         $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block macro_clock_tap_$index]
+        set output [odb::dbNet_create $block macro_clock_tap_net_$index]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
