@@ -11,6 +11,18 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# NAMES
+# A net named like an instance is read as a pin of that instance from SPEF, and
+# Yosys stops on such a netlist, so these nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # VIEWS
 # Written before extraction, which drops the router's patches from the database.
 write_db $out_dir/6_final.odb
