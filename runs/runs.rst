@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow that decided something. Slack is at the SS corner with 5% OCV
 and the specification's uncertainty, from the placement estimate of parasitics: with ideal
 clocks up to placement, with the built tree from cts-1 on. Hold is at FF. Overflow is the
-global router's total. The DRC count is the detailed router's marker count.
+global router's total. The DRC count is the detailed router's marker count, and for a sign-off
+run the DRC deck's markers in the windows it drew.
 
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 Run        Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow   DRC        Area um2  Record
@@ -22,6 +23,7 @@ cts-3      clock tree    +0.3      0         +9.7       not run    not run    17
 grt-3      global route  +0.2      0         +5.7       0          not run    17,316    `grt-3`_
 route-1    detail route  not run   not run   not run    0          166        17,316    `route-1`_
 route-2    detail route  not run   not run   not run    0          737        17,316    `route-2`_
+signoff-1  sign-off      -26.8     -0.066    -14.4      0          193        17,316    `signoff-1`_
 cts-4      clock tree    +1.1      0         +9.8       not run    not run    16,992    `cts-4`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
@@ -42,3 +44,4 @@ after repair, with taps, tree and hold buffers.
 .. _route-1: route-1.rst
 .. _cts-4: cts-4.rst
 .. _route-2: route-2.rst
+.. _signoff-1: signoff-1.rst
