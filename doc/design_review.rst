@@ -109,7 +109,9 @@ routed database and has not been done.
        each macro's clocks gated by its own enables. The figure is an estimate on a
        typical-only model.
      - ``signoff run --only power,ir`` on the first routed database (``macro_power_mw``,
-       ``ir_drop_pct``): not yet run
+       ``ir_drop_pct``): in signoff-1 the drop is 6.73% on VDD and 5.85% on VSS at
+       ``u_data_buffer.u_sram_4``, against 2%, so the finding holds and the south row
+       needs more grid
    * - DR-10
      - An early macro clock of 50 ps set at the slow corner is about 28 ps at the fast one.
        Hold slack at the macro inputs is then -2 ps before variation on the clock branches
@@ -118,7 +120,11 @@ routed database and has not been done.
      - The offset is set at the fast corner, at least 45 ps there (about 80 ps at the slow
        corner), and checked at every macro clock pin.
      - Hold at the fast corner at every macro input of the first routed database, with the
-       count of hold buffers that repair adds: not yet run
+       count of hold buffers that repair adds: in signoff-1 none of the ten worst hold
+       misses at FF is a macro input, but the clock report on the routed database finds the
+       ``wclk`` of ``u_sram_4`` and ``u_sram_5`` only 44.7 and 42.1 ps ahead at FF. Repair
+       added 10,335 hold buffers after the tree and 2,303 after global routing (cts-3,
+       grt-3)
    * - DR-11
      - An 11 um channel held two queues' write registers and head prefetch, at least 408
        scan flops in about 235 um2 of rows (55 to 87% local use). One channel mouth lay

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is at the SS corner with 5% OCV
 and the specification's uncertainty, from the placement estimate of parasitics: with ideal
-clocks up to placement, with the built tree from cts-1 on. Hold is at FF. Overflow is the
+clocks up to placement, with the built tree from cts-1 on, and for a sign-off run from its own
+extraction. Hold is at FF. Overflow is the
 global router's total. The DRC count is the detailed router's marker count, and for a sign-off
 run the DRC deck's markers in the windows it drew.
 
