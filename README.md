@@ -6,15 +6,17 @@ class queues, and packs them into 64-byte sectors, ten to a 640-byte flit, for t
 layer: one sector a cycle at 850 MHz. It is implemented flat on ASAP7, with 16
 `fakeregfile_128x64` macros (eight header queues and an eight-macro write-data buffer).
 
-The design is **not signed off**. The RTL and testbench pass at full size, and the
-flow runs on the designed floorplan through placement, the clock tree and global routing with
-timing met at each stage's estimate and no overflow. Detailed routing of the frozen RTL, the
-GDS and the full sign-off run are in progress and not yet recorded here.
+The design is **not signed off**. The RTL and testbench pass at full size, and the frozen RTL
+has been taken through placement, the clock tree, global and detailed routing, the GDS and
+every check of the sign-off command (signoff-1). Function, logic, equivalence, crossings,
+placement, grid and power pass. Timing misses by 27 ps of setup and 14 ps of hold, IR drop,
+slew, DRC and LVS fail, the last two from 737 routing markers left in one hot spot south of
+the keep-out by a route stopped after eight iterations.
 
 The RTL and the outline are frozen at commit 7d8ce41. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
-<img src="runs/place.png" width="420" alt="Placed flit_packer: header-queue macros along the north edge, data-buffer macros along the south edge, the keep-out east of centre">
+<img src="runs/final.png" width="420" alt="Routed flit_packer: header-queue macros along the north edge, data-buffer macros along the south edge, the keep-out east of centre">
 
 ## Targets and measured results
 
@@ -38,7 +40,14 @@ report, a review or a failing test, named in its commit.
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | signoff coverage, commit 7d8ce41 |
 | Protocol models | no error, 10-cycle bound | all four runs pass | `make model`, commit 7d8ce41 |
 | Four-state simulation | no unknown output after reset | every output known from the first cycle | `make xcheck`, netlist of place-4 |
-| Routing, setup and hold on extracted parasitics, IR drop, DRC, LVS | sign-off | not yet recorded | |
+| Detailed routing | no markers | 737 markers after eight iterations (166 after fourteen, route-1) | route-2 |
+| Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup -26.8 ps at SS (7 endpoints), hold -14.4 ps at FF (67 scan inputs); shift paths from `rst_n` -3.75 ns (a constraint fault) | signoff-1 |
+| Clock tree on the routed database | under 40 ps skew, under 300 ps insertion at SS | 98.1 ps skew, 391.8 ps insertion; two macro clock pins 42.1 and 44.7 ps ahead at FF | `make clock-report`, route-2 |
+| Static IR drop, 1.5 mW per macro | at most 2% per rail | VDD 6.73%, VSS 5.85%, at the south macro row | signoff-1 |
+| Slew | Liberty's limits | 1,886 pins over 320 ps at SS | signoff-1 |
+| DRC, LVS | clean | 193 deck markers in 75 of 374 windows; 75 shorts | signoff-1 |
+| Gate-level simulation, equivalence, RTL match, crossings | pass | pass | signoff-1 |
+| Scan shift | every chain shifts | 16 of 16 chains of the final netlist | `make scan-sim`, route-2 |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst` and the sign-off
 command's recorded figures in `runs/signoff.csv`. The macro's Liberty is typical only, so
@@ -46,18 +55,29 @@ every figure that rests on it is an estimate.
 
 ## What is open
 
-- Detailed routing, GDS and the full sign-off run of the frozen RTL are not yet recorded.
+- Routing: 682 of the 737 markers lie between the south macro row and the keep-out
+  (x 120 to 160 um, y 40 to 80 um), a column that the global router reads as free of
+  overflow. The placement density there must come down, and the rectangle-only markers on
+  M5 lie on the clock nets with the double-width rule. The unbounded router reached 166
+  markers in 14 iterations and 2 h 40 min (route-1).
+- Timing is repaired only up to global routing. The routed database needs a repair stage for
+  setup, hold and slew, and the shift constraints bound the reset bypass from `rst_n` with the
+  functional maximum delay.
+- IR drop at the south macro row is three times the 2% limit.
+- The clock tree misses the plan's skew and insertion aims, and its skew grew from 58 ps at
+  the placement estimate to 98 ps on the routed wires. The clock-tree changes of cts-4
+  (larger leaf clusters, faster bank clock gates) give 54.4 ps and 349.3 ps at SS and 39.8 ps
+  at FF at the placement estimate, with 8,669 hold buffers in place of 10,335, and are not
+  yet routed.
 - The sector rate reads 0.998 against 1.0. The misses are traced by cause in the
   implementation plan; a change that splits a group across two slots reached 0.999 at the
   cost of 7 ps in the grant loop and was not taken.
-- The clock tree misses the plan's skew and insertion aims (58.2 ps and 374.4 ps at SS), and
-  hold repair adds about 10,300 buffers after the tree and 2,300 after global routing, most
-  of them on scan paths.
 - One mutant survives (`item_sector[1]` held at 0 in the grant stage). Traced by hand, it
   changes only a slot skip that no reachable state uses, so no port shows it; no proof of
   that was run.
-- The double width and spacing rule stays only on the clock nets within two buffer levels
-  of the ports, because the global router stopped (GRT-0228) with it on every trunk net.
+- The hand-off views (`make views`) have been written from the placed database only.
+- `make signoff` has not yet run whole in one invocation: signoff-1 ran the stages and the
+  sign-off groups one by one, with the route stopped early.
 
 `signoff/pending` lists each miss with its figure or cause.
 
