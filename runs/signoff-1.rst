@@ -30,6 +30,8 @@ rtl           pass     final netlist matches the RTL
 structure     pass
 crossings     pass     316 crossings, each with its listed scheme
 placement     pass
+routing       fail     23 of 27 items, the router's markers: end-of-line keep-out on M2 (147),
+                       cut spacing on V3 (31) and others, at (125 to 140, 42 to 72) um
 macros        pass
 grid          pass
 power         pass     on the workload's activity, without glitches

@@ -9,9 +9,9 @@ layer: one sector a cycle at 850 MHz. It is implemented flat on ASAP7, with 16
 The design is **not signed off**. The RTL and testbench pass at full size, and the frozen RTL
 has been taken through placement, the clock tree, global and detailed routing, the GDS and
 every check of the sign-off command (signoff-1). Function, logic, equivalence, crossings,
-placement, grid and power pass. Timing misses by 27 ps of setup and 14 ps of hold, IR drop,
-slew, DRC and LVS fail, the last two from 737 routing markers left in one hot spot south of
-the keep-out by a route stopped after eight iterations.
+placement, grid and power pass. Timing misses by 27 ps of setup and 14 ps of hold, and IR
+drop, slew, routing, DRC and LVS fail, the last three from 737 routing markers left in one
+hot spot south of the keep-out by a route stopped after eight iterations.
 
 The RTL and the outline are frozen at commit 7d8ce41. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
