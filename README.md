@@ -75,7 +75,8 @@ every figure that rests on it is an estimate.
 - One mutant survives (`item_sector[1]` held at 0 in the grant stage). Traced by hand, it
   changes only a slot skip that no reachable state uses, so no port shows it; no proof of
   that was run.
-- The hand-off views (`make views`) have been written from the placed database only.
+- The hand-off views were written from route-2's database by the view script run directly,
+  not yet through `make views`, and are not signed off with it.
 - `make signoff` has not yet run whole in one invocation: signoff-1 ran the stages and the
   sign-off groups one by one, with the route stopped early.
 
