@@ -43,6 +43,11 @@ drc           fail     193 markers in 10 rules in the 75 windows drawn of 374, m
 lvs           fail     75 shorts, two of them to VDD and VSS
 corners       pass
 parasitics    pass
+clocks        fail     clock-pin slew 69.7 ps at TT at 13 pins of ``gen_queue[7]`` against 60; the
+                       port registers lie within their window of the mean arrival
+sdc           pass
+constrained   pass
+exceptions    pass
 slack         fail     setup -26.8 ps at SS in ``func`` (7 endpoints, -65.6 ps in all);
                        hold -14.4 ps at FF (67 endpoints, scan inputs) and -0.2 ps at TT;
                        in ``shift``, paths from ``rst_n`` miss by up to 3.75 ns

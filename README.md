@@ -9,7 +9,7 @@ layer: one sector a cycle at 850 MHz. It is implemented flat on ASAP7, with 16
 The design is **not signed off**. The RTL and testbench pass at full size, and the frozen RTL
 has been taken through placement, the clock tree, global and detailed routing, the GDS and
 every check of the sign-off command (signoff-1). Function, logic, equivalence, crossings,
-placement, grid and power pass. Timing misses by 27 ps of setup and 14 ps of hold, and IR
+placement, grid, power and the constraint checks pass. Timing misses by 27 ps of setup and 14 ps of hold, and IR
 drop, slew, routing, DRC and LVS fail, the last three from 737 routing markers left in one
 hot spot south of the keep-out by a route stopped after eight iterations.
 
@@ -44,7 +44,7 @@ report, a review or a failing test, named in its commit.
 | Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup -26.8 ps at SS (7 endpoints), hold -14.4 ps at FF (67 scan inputs); shift paths from `rst_n` -3.75 ns (a constraint fault) | signoff-1 |
 | Clock tree on the routed database | under 40 ps skew, under 300 ps insertion at SS | 98.1 ps skew, 391.8 ps insertion; two macro clock pins 42.1 and 44.7 ps ahead at FF | `make clock-report`, route-2 |
 | Static IR drop, 1.5 mW per macro | at most 2% per rail | VDD 6.73%, VSS 5.85%, at the south macro row | signoff-1 |
-| Slew | Liberty's limits | 1,886 pins over 320 ps at SS | signoff-1 |
+| Slew | Liberty's limits, 60 ps at clock pins at TT | 1,886 pins over 320 ps at SS; 13 clock pins at 69.7 ps | signoff-1 |
 | DRC, LVS | clean | 193 deck markers in 75 of 374 windows; 75 shorts | signoff-1 |
 | Gate-level simulation, equivalence, RTL match, crossings | pass | pass | signoff-1 |
 | Scan shift | every chain shifts | 16 of 16 chains of the final netlist | `make scan-sim`, route-2 |
