@@ -34,7 +34,7 @@ routing       fail     23 of 27 items, the router's markers: end-of-line keep-ou
                        cut spacing on V3 (31) and others, at (125 to 140, 42 to 72) um
 macros        pass
 grid          pass
-power         pass     on the workload's activity, without glitches
+power         pass     81.0 mW on the workload's activity at SS, without glitches
 ir            fail     VDD 6.73% (42.4 mV), VSS 5.85% (36.8 mV), at ``u_data_buffer.u_sram_4``,
                        against 2%
 antenna       n/a      the kit has no antenna rules
