@@ -9,9 +9,10 @@ layer: one sector a cycle at 850 MHz. It is implemented flat on ASAP7, with 16
 The design is **not signed off**. The RTL and testbench pass at full size, and the frozen RTL
 has been taken through placement, the clock tree, global and detailed routing, the GDS and
 every check of the sign-off command (signoff-1). Function, logic, equivalence, crossings,
-placement, grid, power and the constraint checks pass. Timing misses by 27 ps of setup and 14 ps of hold, and IR
-drop, slew, routing, DRC and LVS fail, the last three from 737 routing markers left in one
-hot spot south of the keep-out by a route stopped after eight iterations.
+placement, grid, power and the constraint checks pass. Timing misses by 27 ps of setup and
+14 ps of hold, and IR drop, slew, routing, DRC and LVS fail, the last three from 737 routing
+markers left in one hot spot south of the keep-out by a route stopped after eight
+iterations.
 
 The RTL and the outline are frozen at commit 7d8ce41. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
@@ -42,12 +43,13 @@ report, a review or a failing test, named in its commit.
 | Four-state simulation | no unknown output after reset | every output known from the first cycle | `make xcheck`, netlist of place-4 |
 | Detailed routing | no markers | 737 markers after eight iterations (166 after fourteen, route-1) | route-2 |
 | Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup -26.8 ps at SS (7 endpoints), hold -14.4 ps at FF (67 scan inputs); shift paths from `rst_n` -3.75 ns (a constraint fault) | signoff-1 |
-| Clock tree on the routed database | under 40 ps skew, under 300 ps insertion at SS | 98.1 ps skew, 391.8 ps insertion; two macro clock pins 42.1 and 44.7 ps ahead at FF | `make clock-report`, route-2 |
+| Clock tree on the routed database | under 40 ps skew, under 300 ps insertion at SS | 98.1 ps skew, 391.8 ps insertion; two macro clock pins 42.1 and 44.7 ps ahead at FF | `scripts/clock_report.tcl`, route-2 |
+| Power on the workload at SS | reported | 81.0 mW (an estimate: typical-only macro model) | signoff-1 |
 | Static IR drop, 1.5 mW per macro | at most 2% per rail | VDD 6.73%, VSS 5.85%, at the south macro row | signoff-1 |
 | Slew | Liberty's limits, 60 ps at clock pins at TT | 1,886 pins over 320 ps at SS; 13 clock pins at 69.7 ps | signoff-1 |
 | DRC, LVS | clean | 193 deck markers in 75 of 374 windows; 75 shorts | signoff-1 |
 | Gate-level simulation, equivalence, RTL match, crossings | pass | pass | signoff-1 |
-| Scan shift | every chain shifts | 16 of 16 chains of the final netlist | `make scan-sim`, route-2 |
+| Scan shift | every chain shifts | 16 of 16 chains of the final netlist | `tests/scan/run.sh`, route-2 |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst` and the sign-off
 command's recorded figures in `runs/signoff.csv`. The macro's Liberty is typical only, so
