@@ -87,6 +87,14 @@ Diagnosis
 * Slew: the flow runs ``repair_design`` only at placement, so nets that routing made long
   keep drivers sized for the estimate.
 
+A repair script on the routed database (extraction, setup and hold repair on the extracted
+parasitics inside an incremental global route, new wires for the 1,938 nets whose pins or
+cells changed, then the detailed router) was tried on route-2 and stopped. Setup repair
+found the 7 endpoints and changed 3 cells' threshold voltage, hold repair found 617
+endpoints at its 10 ps margin and inserted 71 buffers, and the detailed router had not
+finished its first iteration over the 737 old markers after 25 minutes. It is not part of
+the flow yet.
+
 Next
 ----
 
