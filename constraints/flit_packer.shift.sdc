@@ -66,15 +66,17 @@ set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESETS
-# The resets carry no budget of their own. They are referred to their domain
-# clock at zero only so that every input is constrained, and bounded below.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
-# Core reset is asserted asynchronously, so it is bounded rather than timed.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
-# Core reset: asynchronous, so no hold check.
+# In shift mode test_mode takes each reset straight from its pin, past the
+# synchronizer, and the tester drives it like any other input, held released while
+# the chains shift. So each reset gets the shift budget of the other inputs, 40% of
+# the period, instead of the func bound of one core period: that bound, taken
+# together with the 4 ns output budget, left paths from rst_n through the bypass to
+# the outputs 3.75 ns short in signoff-1.
+set_input_delay {*}$core_clock -max 4000 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_clock -max 4000 [get_ports ring_rst_n]
+set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
+# Core reset: asserted asynchronously, so no hold check.
 set_false_path -hold -from [get_ports rst_n]
-# Ring reset is asserted asynchronously, so it is bounded rather than timed.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports ring_rst_n]
-# Ring reset: asynchronous, so no hold check.
+# Ring reset: asserted asynchronously, so no hold check.
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -393,7 +393,7 @@ Clocks and resets
 Core clock
 ~~~~~~~~~~
 
-``clk`` enters on the south edge. Its tree is built on M5 to M7 with double width and spacing
+``clk`` enters on the south edge. Its tree is built on M5 to M7 with double spacing, at single width,
 on the trunks. We aim at under 40 ps of skew and under 300 ps of insertion delay at the slow
 corner.
 

@@ -1,5 +1,21 @@
 set stage_corners {ss ff}
 source flow/open.tcl
+
+# SETTINGS
+# SLVT buffers keep the tree near 340 ps of insertion at SS, where LVT gives about 390.
+set clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+# At 20 registers and 30 um the register tree of clk came out with 209 leaves at
+# depths of 5 and 6 buffers, and one buffer of its last level drove 27 leaves at a
+# slew of 75 ps at SS. At 30 and 40 um it has 138 leaves, all at depth 6.
+set clock_cluster_size 30
+set clock_cluster_diameter 40.0     ;# um
+set gate_cluster_size 8             ;# clock gates, which the tree builder clusters as macros
+set gate_cluster_diameter 20.0      ;# um
+set macro_gate_cell ICGx4_ASAP7_75t_SL
+set bank_gate_cell ICGx1_ASAP7_75t_L  ;# as synthesis leaves it, sized to the macro gate cell
+set macro_offset_slow 80.0          ;# ps at SS, where the tree sets the lead, about 53 ps at FF
+set macro_offset_floor 72.0         ;# ps at SS, the least a pair may keep with no earlier tap
 open_stage 3_2_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -374,9 +390,11 @@ dict for {name buffer} $tap_buffers {
 }
 
 # TRUNK RULE
-# Double width and spacing on every net that drives tree buffers, the tap nets and
-# the tap buffers' wires included.
-create_ndr -name clock_trunk -width {M1:M9 *1 M5:M7 *2} -spacing {M1:M9 *1 M5:M7 *2}
+# Double spacing on every net that drives tree buffers, the tap nets and the tap
+# buffers' wires included. The width stays single: the kit's width table allows
+# 0.024 and then 0.12 um on M5 (0.032 and 0.16 on M6 and M7), and route-2 left 60
+# rectangle-only markers on the M5 wires of the double-width rule.
+create_ndr -name clock_trunk -width {M1:M9 *1} -spacing {M1:M9 *1 M5:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach net $trunk_nets {
     $net setNonDefaultRule $trunk_rule
@@ -407,7 +425,7 @@ foreach port {clk ring_clk} {
     set count [llength [lsearch -all [dict values $clock_buffers] $port]]
     puts $handle "$port: $count tree buffers"
 }
-puts $handle "trunk nets with double width and spacing: [llength $trunk_nets]"
+puts $handle "trunk nets with double spacing: [llength $trunk_nets]"
 puts $handle "macro clock sinks on early taps: [llength $early_sinks], through [dict size $pair_buffers] pair buffers"
 puts $handle "tap buffers: $tap_count"
 close $handle

@@ -1,4 +1,7 @@
 source flow/open.tcl
+
+# SETTINGS
+set route_repair_passes 1           ;# further router calls on remaining markers, each near a full route
 open_stage 5_1_grt.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer

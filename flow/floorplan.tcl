@@ -1,5 +1,22 @@
 source flow/open.tcl
 
+# SETTINGS
+set hold_allowance 0.025            ;# of cell area, for hold buffers after the tree
+set die_margin 2.16                 ;# whole rows, sites and M4 tracks
+set macro_channel 15.0
+set macro_start_x 20.0
+set channel_density 60.0            ;# percent, partial blockage in macro channels
+set band_density 45.0               ;# percent, partial blockage south of the keep-out
+set band_east_extension 16.0        ;# um past the keep-out's east side
+set keepout_size 24.0
+set keepout_west_fraction 0.55
+set keepout_north_fraction [expr {1.0 / 3.0}]
+set tap_distance 25
+
+# PINS
+set pin_layers_vertical_edge {M4 M6}
+set pin_layers_horizontal_edge {M5}
+
 # NETLIST
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -188,6 +205,14 @@ foreach mouth $channels {
     lassign $mouth x0 y0 x1 y1
     create_blockage -region [list [expr {$x0 + $macro_halo}] $y0 [expr {$x1 - $macro_halo}] $y1] -max_density $channel_density
 }
+
+# Between the south macro row and the keep-out, route-2 left 682 of its 737 router
+# markers in x 120 to 160 um and y 40 to 80 um, mostly end-of-line and short faults on
+# M2 and M3 among densely placed cells, although the global router read no overflow
+# there. The band under the keep-out and just east of it is capped so that the
+# placer spreads those cells.
+create_blockage -region [list $keepout_x0 [expr {$south_y + $macro_height + $macro_halo}] \
+    [expr {$keepout_x1 + $band_east_extension}] $keepout_y0] -max_density $band_density
 
 # TAPS AND HALOS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

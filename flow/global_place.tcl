@@ -1,4 +1,8 @@
 source flow/open.tcl
+
+# SETTINGS
+set place_density 0.60
+set timing_driven_overflow {30}     ;# one timing-driven pass: it alone takes about 20 minutes
 open_stage 2_3_scan.odb
 
 # GLOBAL PLACEMENT

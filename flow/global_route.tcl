@@ -1,5 +1,15 @@
 set stage_corners {ss ff}
 source flow/open.tcl
+
+# SETTINGS
+# Share of each layer's tracks kept from global routing. M4 and M6 are the only
+# horizontal layers over the macros and M6 already loses tracks to the power
+# straps, so they keep less back (grt-1 overflowed there at a flat 0.25).
+set routing_adjustment {M2 0.25 M3 0.25 M4 0.10 M5 0.20 M6 0.05 M7 0.20}
+set congestion_iterations 20
+set slew_margin 20                  ;# percent of the Liberty limits
+set route_setup_margin 10.0         ;# ps
+set route_hold_margin 15.0          ;# ps
 open_stage 4_cts.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -188,12 +198,22 @@ puts [read [open $report_dir/grt_overflow.rpt]]
 # The routed clock wires move the tree's arrivals from the placement estimate, and
 # the scan paths lose their hold margin, so hold is repaired again. Setup repair is
 # left out of a quick run, as in the clock tree stage.
+# Slew and capacitance are repaired here too, with a margin, since repair at the
+# placement estimate left 1,886 pins over the slew limit on the routed wires of
+# signoff-1 (one buffer drove 120 loads at 502 ps). As at placement, the case
+# analysis on the test controls is lifted while nets are repaired.
+# On route-2, setup lost 27 ps and hold 20 ps from this estimate to the extracted
+# wires, so the margins here are wider than at the tree.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set_case_analysis 0 $test_controls
 if {$::env(EFFORT) eq "full"} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $route_setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt

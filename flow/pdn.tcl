@@ -1,4 +1,12 @@
 source flow/open.tcl
+
+# SETTINGS
+set rail_width 0.018
+set rail_pitch 0.54
+set grid_pitch 5.4
+set macro_strap_pitch 2.16
+set top_strap_width 1.6
+set top_strap_pitch 21.6
 read_db $out_dir/2_1_floorplan.odb
 
 # SUPPLY NETS
@@ -29,13 +37,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
 # Each macro draws about 6 mW with its clock energy, so it gets its own M5 straps,
-# at least two of each net, wide enough for multi-cut V4 and V5 arrays.
+# at least two of each net, wide enough for multi-cut V4 and V5 arrays. The core
+# grid's M5 to M8 stacks stop at the macros, so without stacks of their own the
+# macro straps were fed only sideways through M6: signoff-1 read 6.73% of drop at
+# u_data_buffer.u_sram_4. With the macro straps stacked up to M8, a trial on the
+# floorplan with 6 mW in each macro alone read 8.7 mV of drop on VDD, against 50.3 mV
+# without.
 define_pdn_grid -name macro -voltage_domains CORE -macro -cells $macro_master \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid macro -layer M5 -width 0.216 \
     -spacing [expr {$macro_strap_pitch / 2 - 0.216}] -pitch $macro_strap_pitch -offset 0.5
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
+add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch {0.114 0.114}
 
 pdngen
 

@@ -1,6 +1,11 @@
 yosys -import
 source flow/settings.tcl
 
+# SETTINGS
+set clock_period_ps 1176
+set slvt_share_limit 0.25
+set pass_buffer {BUFx2_ASAP7_75t_L A Y}
+
 set out_dir $::env(FLOW_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
