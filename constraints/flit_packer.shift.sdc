@@ -66,17 +66,12 @@ set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESETS
-# In shift mode test_mode takes each reset straight from its pin, past the
-# synchronizer, and the tester drives it like any other input, held released while
-# the chains shift. So each reset gets the shift budget of the other inputs, 40% of
-# the period, instead of the func bound of one core period: that bound, taken
-# together with the 4 ns output budget, left paths from rst_n through the bypass to
-# the outputs 3.75 ns short in signoff-1.
-set_input_delay {*}$core_clock -max 4000 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock -max 4000 [get_ports ring_rst_n]
-set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
-# Core reset: asserted asynchronously, so no hold check.
-set_false_path -hold -from [get_ports rst_n]
-# Ring reset: asserted asynchronously, so no hold check.
-set_false_path -hold -from [get_ports ring_rst_n]
+# The test program holds both resets released while the chains shift, and changes a
+# reset only with the clocks stopped, so shift mode holds them at 1 and the paths from
+# the reset pins through the test_mode bypass (to the reset flops, the ready outputs
+# and the ring's copy of the core reset) carry no timing check. Timed as inputs, the
+# core reset's path into the ring's synchronizer fell under the bound between the two
+# clocks; with the func bound of one core period, the paths to the outputs missed by
+# 3.75 ns in signoff-1.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]

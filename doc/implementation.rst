@@ -383,6 +383,13 @@ every macro at least two M5 straps of each net, joined to M4 and M6 with multi-c
 arrays, which roughly halves that part of the drop. Every macro's clocks are gated by its own
 read and write enables, so idle macros take little.
 
+The core grid's stacked vias from M5 to M8 stop at the macros, so on their own the macro
+straps are fed only sideways through the M6 straps. That grid read 6.73% of drop on VDD at
+``u_data_buffer.u_sram_4`` in signoff-1. The macro straps are therefore stacked up to each M8
+strap that crosses them, with the core grid's cut pitch. A trial on the floorplan with
+6 mW in each macro and no other load read 8.7 mV of drop on VDD with the stacks and
+50.3 mV without.
+
 These power figures rest on the macro's typical-only Liberty model and are estimates. The
 power and drop of the block as a whole come from the workload run's activity and are filled
 in under `Measured figures`_.

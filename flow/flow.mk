@@ -77,7 +77,12 @@ $(FLOW_DIR)/5_1_grt.odb: $(call ROAD_INPUTS,flow/global_route.tcl $(FLOW_DIR)/4_
 $(FLOW_DIR)/5_2_route.odb: $(call ROAD_INPUTS,flow/detail_route.tcl $(FLOW_DIR)/5_1_grt.odb)
 	$(call run_stage,5_2_route,$(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl)
 
-$(FLOW_DIR)/6_final.odb: $(call ROAD_INPUTS,flow/finish.tcl $(FLOW_DIR)/5_2_route.odb)
+# Setup, hold, slew and clock-pin repair on the extracted wires, and a new route of
+# the nets that it changed
+$(FLOW_DIR)/5_3_repair.odb: $(call ROAD_INPUTS,flow/route_repair.tcl flow/extract.tcl $(FLOW_DIR)/5_2_route.odb)
+	$(call run_stage,5_3_repair,$(STAGE_ENV) $(OPENROAD) flow/route_repair.tcl)
+
+$(FLOW_DIR)/6_final.odb: $(call ROAD_INPUTS,flow/finish.tcl $(FLOW_DIR)/5_3_repair.odb)
 	$(call run_stage,6_final,$(STAGE_ENV) $(OPENROAD) flow/finish.tcl)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
@@ -103,7 +108,7 @@ $(FLOW_DIR)/synth_units.done: $(call hashes,$(DESIGN_FILES) flow/synth.tcl flow/
 
 # TARGETS
 .PHONY: synth synth-units floorplan pdn scan global-place place image floorplan-check floorplan-check-test ci-flow flow-clean \
-	cts grt route finish views clock-report clock-report-test signoff signoff-run
+	cts grt route route-repair finish views clock-report clock-report-test signoff signoff-run
 
 synth: $(FLOW_DIR)/1_synth.v
 synth-units: $(FLOW_DIR)/synth_units.done
@@ -116,6 +121,7 @@ image: $(REPORT_DIR)/place.png
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb $(REPORT_DIR)/congestion.png
 route: $(FLOW_DIR)/5_2_route.odb
+route-repair: $(FLOW_DIR)/5_3_repair.odb
 finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(REPORT_DIR)/final.png
 
 floorplan-check: $(PLACED_ODB)
@@ -196,7 +202,7 @@ signoff:
 
 # The run's main figures are recorded in runs/signoff.csv, which is committed.
 signoff-run:
-	signoff run signoff/flit_packer.toml --record --out build/signoff/full
+	signoff run signoff/flit_packer.toml -j $(THREADS) --record --out build/signoff/full
 
 # CI places at quick effort to stay within its time.
 ci-flow:

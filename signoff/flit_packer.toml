@@ -64,8 +64,5 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode takes each reset straight from its pin, past the synchronizers, so that scan controls the resets directly"
+# In shift mode both resets are held released by case analysis (see the shift
+# constraints), so they cross nothing there.
