@@ -26,6 +26,9 @@ route-1    detail route  not run   not run   not run    0          166        17
 route-2    detail route  not run   not run   not run    0          737        17,316    `route-2`_
 signoff-1  sign-off      -26.8     -0.066    -14.4      0          193        17,316    `signoff-1`_
 cts-4      clock tree    +1.1      0         +9.8       not run    not run    16,992    `cts-4`_
+place-5    placement     +34.8     0         not run    not run    not run    15,981    `place-5`_
+cts-5      clock tree    +3.6      0         +9.8       not run    not run    17,003    `cts-5`_
+grt-4      global route  +0.8      0         +11.2      0          not run    17,537    `grt-4`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -46,3 +49,6 @@ after repair, with taps, tree and hold buffers.
 .. _cts-4: cts-4.rst
 .. _route-2: route-2.rst
 .. _signoff-1: signoff-1.rst
+.. _place-5: place-5.rst
+.. _cts-5: cts-5.rst
+.. _grt-4: grt-4.rst
