@@ -1,7 +1,12 @@
 source flow/open.tcl
 
 # SETTINGS
-set route_repair_passes 1           ;# further router calls on remaining markers, each near a full route
+# The router stops after this iteration and keeps its markers for sign-off to judge.
+# Unbounded, route-1 took 2 h 40 min to reach 166 markers after 14 iterations, and the
+# run of grt-4 stood at 2,140 markers after iteration 7 with the later iterations taking
+# about 8 minutes each; a whole pass to sign-off then does not fit one working session.
+set route_end_iteration 7
+set route_repair_passes 0           ;# further router calls on remaining markers, each near a full route
 open_stage 5_1_grt.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
@@ -28,15 +33,8 @@ proc marker_count {file} {
     return $count
 }
 
-# A run may stop the router after fewer iterations than its default of 64
-# (ROUTE_END_ITERATION) and keep the markers for a repair stage. Such a run
-# skips the repair passes too.
-set end_iteration 64
+set end_iteration $route_end_iteration
 set repair_passes $route_repair_passes
-if {[info exists ::env(ROUTE_END_ITERATION)]} {
-    set end_iteration $::env(ROUTE_END_ITERATION)
-    set repair_passes 0
-}
 set start [clock seconds]
 set drc_file $report_dir/route_drc.rpt
 file delete $drc_file

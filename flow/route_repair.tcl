@@ -11,6 +11,9 @@ set eco_slew_margin 10              ;# percent of the Liberty limits
 # the wire sets it, the slow corner reads little more (71.2 against 69.7 ps on route-2).
 set clock_pin_slew_ss 55.0          ;# ps at SS
 set clock_buffer BUFx12f_ASAP7_75t_SL
+# The router redraws the changed nets in its first iteration; the later ones work on
+# the markers around them and on those that the route stage left.
+set eco_route_end_iteration 3
 
 open_stage 5_2_route.odb
 set block [ord::get_db_block]
@@ -148,7 +151,7 @@ global_route -end_incremental -congestion_report_file $report_dir/repair_congest
 set drc_file $report_dir/repair_drc.rpt
 file delete $drc_file
 set start [clock seconds]
-detailed_route -output_drc $drc_file -verbose 1
+detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $eco_route_end_iteration
 set markers 0
 set category [$block findMarkerCategory DRC]
 if {$category ne "NULL"} {

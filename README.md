@@ -96,8 +96,8 @@ installed on the project's machines. `make model` also needs Debian's `rumur`, w
 | `make ci` | the test command: function checks, the flow through placement, the early sign-off run |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement and scan stitch, detailed placement, in `build/flow/` |
 | `make cts`, `make grt` | the clock tree with timing repair at SS and FF; global routing with its congestion map |
-| `make route`, `make finish` | detailed routing; fill, final reports, netlist, parasitics, GDS and picture |
-| `make signoff` | every stage at full effort to GDS, then `signoff run --record` and the project's own checks |
+| `make route`, `make route-repair`, `make finish` | detailed routing; repair of slew, clock-pin slew, setup and hold on the extracted wires, and a new route of the nets it changed; fill, final reports, netlist, parasitics, GDS and picture |
+| `make signoff` | every stage at full effort to GDS, then `signoff run --record` and the project's own checks; `THREADS=12` was used for the recorded runs |
 | `make views` | the hand-off views of the routed block: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, GDS |
 | `make floorplan-check` | holds the placed database to the floorplan and scan targets |
 | `make clock-report` | skew and insertion delay at SS and FF, and the early tap at every macro clock pin |
