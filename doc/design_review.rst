@@ -136,7 +136,12 @@ routed database and has not been done.
      - The CI flow through global placement (legal macros, floorplan check), and the
        overflow in each channel and in the band between the keep-out and the north row at
        global route (``grt_overflow.rpt``): 0 in every region in grt-2 and grt-3, while grt-1,
-       at a flat 25% track reduction, overflowed in the column south of the keep-out
+       at a flat 25% track reduction, overflowed in the column south of the keep-out.
+       Detailed routing still finds the band south of the keep-out too full: route-2 left
+       682 of its 737 markers at x 120 to 160 um, and with a 45% partial blockage there
+       (place-5) the markers moved west of it, 2,086 of route-3's 2,140 at x 80 to 120 um,
+       y 40 to 80 um, among the alignment shifter's AO32 and AO22 cells, again with no
+       global-route overflow (grt-4). The finding is not closed
    * - DR-12
      - The 46% utilization was sized on a netlist without scan flops or hold buffers. The
        swap to ``SDFHx1`` and hold repair make it read 48.7 to 49.8%.
