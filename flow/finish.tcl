@@ -1,6 +1,6 @@
 set stage_corners {ss ff}
 source flow/open.tcl
-open_stage 5_3_repair.odb
+open_stage 5_2_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints constraints/flit_packer.func.sdc
