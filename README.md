@@ -6,13 +6,14 @@ class queues, and packs them into 64-byte sectors, ten to a 640-byte flit, for t
 layer: one sector a cycle at 850 MHz. It is implemented flat on ASAP7, with 16
 `fakeregfile_128x64` macros (eight header queues and an eight-macro write-data buffer).
 
-The design is **not signed off**. The RTL and testbench pass at full size, and the frozen RTL
-has been taken through placement, the clock tree, global and detailed routing, the GDS and
-every check of the sign-off command (signoff-1). Function, logic, equivalence, crossings,
-placement, grid, power and the constraint checks pass. Timing misses by 27 ps of setup and
-14 ps of hold, and IR drop, slew, routing, DRC and LVS fail, the last three from 737 routing
-markers left in one hot spot south of the keep-out by a route stopped after eight
-iterations.
+The design is **not signed off**. The frozen RTL has made a second full pass, and `make signoff`
+has run whole in one invocation on it (signoff-2): every stage to a routed GDS, then every
+check of the sign-off command and the project's own checks. Function, logic, equivalence,
+crossings, placement, grid, power and the constraint checks pass, hold passes in both modes
+at every corner, and setup misses by 1.5 ps on 3 endpoints. IR drop (2.56% on VDD), slew
+(303 pins at SS), clock-pin slew, routing, DRC and LVS fail, the last three from 2,140
+routing markers that the router leaves after iteration 7 in one hot spot south-west of the
+keep-out.
 
 The RTL and the outline are frozen at commit 7d8ce41. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
