@@ -560,31 +560,32 @@ skew and insertion delay, and for the ECO the clock-tree comparison and the cell
 Measured figures
 ----------------
 
-This table is filled in from the runs, each figure with the name of the run record that gave
-it. Figures that rest on the macro's typical-only model stay marked as estimates.
+Each figure names the run record that gave it. Figures that rest on the macro's typical-only
+model are estimates. The scan chains came out longer than planned because synthesis kept
+13,274 flops rather than 9,000 to 10,000.
 
-====================================================  ==================  ===============
-Figure                                                Plan                Measured
-====================================================  ==================  ===============
-Standard cells after synthesis                        about 50,000        to be measured
-``GRANTS``                                            4                   to be measured
-Core outline (um)                                     183 x 141           to be measured
-Keep-out, x and y from the core's south-west corner   100.8-124.8, 70-94  to be measured
-Utilization of the placed scan netlist                46%                 to be measured
-Setup WNS, ``func``, SS (ps)                          0 or better         to be measured
-Hold WNS, ``func``, FF (ps)                           0 or better         to be measured
-Macro clock offset at FF, smallest (ps)               at least 45         to be measured
-Hold buffers added at the macro inputs                none                to be measured
-Clock skew, SS (ps)                                   under 40            to be measured
-Clock insertion delay, SS (ps)                        under 300           to be measured
-SLVT share of cells                                   at most 25%         to be measured
-Channel density after global placement                capped              to be measured
-Overflow between the keep-out and the north row       none                to be measured
-Macro power, 16 macros (mW, estimate)                 about 97            to be measured
-Block power in the workload run (mW)                  no estimate         to be measured
-Static IR drop, VDD and VSS (%)                       at most 2           to be measured
-Scan chain length, core chains (flops)                600 to 670          to be measured
-Scan chain length, ring chain (flops)                 shorter             to be measured
-ECO cells added and moved                             under 150           to be measured
-ECO clock cells changed                               none                to be measured
-====================================================  ==================  ===============
+====================================================  ==================  ==========================================
+Figure                                                Plan                Measured (run)
+====================================================  ==================  ==========================================
+Standard cells after synthesis                        about 50,000        83,017 (place-5)
+``GRANTS``                                            4                   4 (RTL)
+Core outline (um)                                     183 x 141           214.542 x 164.160 (place-5)
+Keep-out, x and y from the core's south-west corner   100.8-124.8, 70-94  117.99-141.99, 85.485-109.485 (place-5)
+Utilization of the placed scan netlist                46%                 45.4% (place-5)
+Setup WNS, ``func``, SS (ps)                          0 or better         -1.5 (signoff-2)
+Hold WNS, ``func``, FF (ps)                           0 or better         met (signoff-2)
+Macro clock offset at FF, smallest (ps)               at least 45         42.7, placement estimate (cts-5)
+Hold buffers added at the macro inputs                none                not counted
+Clock skew, SS (ps)                                   under 40            63.1, placement estimate (cts-5)
+Clock insertion delay, SS (ps)                        under 300           362.4, placement estimate (cts-5)
+SLVT share of cells                                   at most 25%         10.6% (place-5)
+Channel density after global placement                capped              not measured
+Overflow between the keep-out and the north row       none                0 (grt-4)
+Macro power, 16 macros (mW, estimate)                 about 97            not read apart
+Block power in the workload run (mW)                  no estimate         80.7, an estimate (signoff-2)
+Static IR drop, VDD and VSS (%)                       at most 2           VDD 2.56, VSS under 2 (signoff-2)
+Scan chain length, core chains (flops)                600 to 670          849 (place-5)
+Scan chain length, ring chain (flops)                 shorter             539 (place-5)
+ECO cells added and moved                             under 150           ECO not run
+ECO clock cells changed                               none                ECO not run
+====================================================  ==================  ==========================================

@@ -24,33 +24,31 @@ report, a review or a failing test, named in its commit.
 
 | Target | Goal | Measured | From |
 |---|---|---|---|
-| Core clock at SS, placed | 1,176 ps | WNS +13.5 ps, TNS 0 | place-4, commit 7d8ce41 |
-| Core clock at SS and FF after the clock tree | setup and hold met | setup +0.3 ps, hold +9.7 ps (placement estimate) | cts-3 |
-| Core clock at SS and FF after global routing | setup and hold met | setup +0.2 ps, hold +5.7 ps (global-route estimate) | grt-3 |
-| Clock tree, `clk` at SS | under 40 ps skew, under 300 ps insertion | 58.2 ps skew, 374.4 ps insertion (59.5 ps skew at FF) | cts-3 |
-| Macro clock offset at FF | at least 45 ps at every macro clock pin | 54.6 ps or more | cts-3 |
-| Global routing | no overflow | 0, and 0 in every channel and in the band north of the keep-out | grt-3 |
+| Core clock at SS, placed | 1,176 ps | WNS +34.8 ps, TNS 0 | place-5 |
+| Core clock at SS and FF after the clock tree | setup and hold met | setup +3.6 ps, hold +9.8 ps (placement estimate) | cts-5 |
+| Core clock at SS and FF after global routing | setup and hold met | setup +0.8 ps, hold +11.2 ps (global-route estimate) | grt-4 |
+| Clock tree, `clk` at SS | under 40 ps skew, under 300 ps insertion | 63.1 ps skew, 362.4 ps insertion (43.0 ps skew at FF), placement estimate | cts-5 |
+| Macro clock offset at FF | at least 45 ps at every macro clock pin | 42.7 ps at the least (the two north-west pairs), placement estimate | cts-5 |
+| Global routing | no overflow | 0, and 0 in every channel and in the band north of the keep-out | grt-4 |
 | Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 0.998 (0.996 to 0.999 over seeds 1 to 4) | bench `+test=workload`, commit 7d8ce41 |
 | Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | bench `+test=header_rate` |
 | Headers granted, all queues backlogged | at least 4.0 a cycle | 4.0 | bench `+test=backlog` |
 | Latency, header at an empty queue | at most 10 cycles | 10, bursts of first headers and the pipeline model's read included | bench `+test=workload`, `+test=flit_boundary` |
-| Cells | about 50,000 planned, 100,000 ceiling | 83,017 synthesized | place-4 |
-| Utilization of the placed scan netlist | 46% | 45.3% | place-4 |
-| Outline | about 1.3:1, wide east-west | 214.542 x 164.160 um core (1.307), fixed at RTL freeze | place-4 |
-| SLVT share | at most 25% of cells | 10.6% | place-4 |
+| Cells | about 50,000 planned, 100,000 ceiling | 83,017 synthesized | place-5 |
+| Utilization of the placed scan netlist | 46% | 45.4% | place-5 |
+| Outline | about 1.3:1, wide east-west | 214.542 x 164.160 um core (1.307), fixed at RTL freeze | place-5 |
+| SLVT share | at most 25% of cells | 10.6% | place-5 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff mutants, commit 7d8ce41 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | signoff coverage, commit 7d8ce41 |
 | Protocol models | no error, 10-cycle bound | all four runs pass | `make model`, commit 7d8ce41 |
 | Four-state simulation | no unknown output after reset | every output known from the first cycle | `make xcheck`, netlist of place-4 |
-| Detailed routing | no markers | 737 markers after eight iterations (166 after fourteen, route-1) | route-2 |
-| Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup -26.8 ps at SS (7 endpoints), hold -14.4 ps at FF (67 scan inputs); shift paths from `rst_n` -3.75 ns (a constraint fault) | signoff-1 |
-| Clock tree on the routed database | under 40 ps skew, under 300 ps insertion at SS | 98.1 ps skew, 391.8 ps insertion; two macro clock pins 42.1 and 44.7 ps ahead at FF | `scripts/clock_report.tcl`, route-2 |
-| Power on the workload at SS | reported | 81.0 mW (an estimate: typical-only macro model) | signoff-1 |
-| Static IR drop, 1.5 mW per macro | at most 2% per rail | VDD 6.73%, VSS 5.85%, at the south macro row | signoff-1 |
-| Slew | Liberty's limits, 60 ps at clock pins at TT | 1,886 pins over 320 ps at SS; 13 clock pins at 69.7 ps | signoff-1 |
-| DRC, LVS | clean | 193 deck markers in 75 of 374 windows; 75 shorts | signoff-1 |
-| Gate-level simulation, equivalence, RTL match, crossings | pass | pass | signoff-1 |
-| Scan shift | every chain shifts | 16 of 16 chains of the final netlist | `tests/scan/run.sh`, route-2 |
+| Detailed routing | no markers | 2,140 markers after iteration 7, where the router now stops | route-3 |
+| Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup -1.5 ps at SS in func (3 endpoints, TNS -3.4 ps); hold met everywhere; shift met | signoff-2 |
+| Power on the workload at SS | reported | 80.7 mW (an estimate: typical-only macro model) | signoff-2 |
+| Static IR drop, 1.5 mW per macro | at most 2% per rail | VDD 2.56% at `u_data_buffer.u_sram_2`, VSS under 2% | signoff-2 |
+| Slew | Liberty's limits, 60 ps at clock pins at TT | 303 pins over 320 ps at SS, 55 at TT and FF; 12 clock pins at up to 88.6 ps at TT | signoff-2 |
+| DRC, LVS | clean | 226 deck markers in 75 of 374 windows, 143 of them on the grid's stacked-via pads (M6.W.2); 127 shorts | signoff-2 |
+| Gate-level simulation, equivalence, RTL match, crossings | pass | pass | signoff-2 |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst` and the sign-off
 command's recorded figures in `runs/signoff.csv`. The macro's Liberty is typical only, so
@@ -58,30 +56,32 @@ every figure that rests on it is an estimate.
 
 ## What is open
 
-- Routing: 682 of the 737 markers lie between the south macro row and the keep-out
-  (x 120 to 160 um, y 40 to 80 um), a column that the global router reads as free of
-  overflow. The placement density there must come down, and the rectangle-only markers on
-  M5 lie on the clock nets with the double-width rule. The unbounded router reached 166
-  markers in 14 iterations and 2 h 40 min (route-1).
-- Timing is repaired only up to global routing. The routed database needs a repair stage for
-  setup, hold and slew, and the shift constraints bound the reset bypass from `rst_n` with the
-  functional maximum delay.
-- IR drop at the south macro row is three times the 2% limit.
-- The clock tree misses the plan's skew and insertion aims, and its skew grew from 58 ps at
-  the placement estimate to 98 ps on the routed wires. The clock-tree changes of cts-4
-  (larger leaf clusters, faster bank clock gates) give 54.4 ps and 349.3 ps at SS and 39.8 ps
-  at FF at the placement estimate, with 8,669 hold buffers in place of 10,335, and are not
-  yet routed.
+- Routing: the router stops after iteration 7 with 2,140 markers, 2,086 of them at x 80 to
+  120 um, y 40 to 80 um among the alignment shifter's multiplexers (route-3). The band
+  blockage added under the keep-out moved the hot spot west rather than clearing it, with
+  no global-route overflow either time. A lower placement density target for the whole
+  block is the next change; DRC shorts and LVS follow from these markers.
+- DRC: 143 of the 226 deck markers are M6.W.2 on the 1.536 um tall M6 pads of the power
+  grid's stacked vias from M5 to M8, all over the die; their arrays need at most five rows.
+- Setup misses by 1.5 ps on 3 endpoints. The repair stage on the routed database
+  (`make route-repair`) found and fixed it together with the slew and clock-pin misses, but
+  its router then redid the whole design, so it is not in the chain to the final database
+  (repair-1).
+- Slew: 303 pins over the limit at SS; 12 register clock pins at the keep-out's south-west
+  corner at up to 88.6 ps at TT, on a leaf net from the keep-out's east side.
+- IR drop on VDD is 2.56% against 2%, down from 6.73%.
+- The clock tree misses the plan's skew and insertion aims (63.1 ps and 362.4 ps at SS at the
+  placement estimate), and the two north-west macro pairs lead by only 42.7 to 44.4 ps at FF
+  on the earliest tap there is.
+- Global routing took 75 minutes, most of it hold repair with an incremental route after
+  every buffer (grt-4).
 - The sector rate reads 0.998 against 1.0. The misses are traced by cause in the
   implementation plan; a change that splits a group across two slots reached 0.999 at the
   cost of 7 ps in the grant loop and was not taken.
 - One mutant survives (`item_sector[1]` held at 0 in the grant stage). Traced by hand, it
   changes only a slot skip that no reachable state uses, so no port shows it; no proof of
   that was run.
-- The hand-off views were written from route-2's database by the view script run directly,
-  not yet through `make views`, and are not signed off with it.
-- `make signoff` has not yet run whole in one invocation: signoff-1 ran the stages and the
-  sign-off groups one by one, with the route stopped early.
+- The hand-off views have not been written from this pass's database.
 
 `signoff/pending` lists each miss with its figure or cause.
 
