@@ -111,7 +111,8 @@ routed database and has not been done.
      - ``signoff run --only power,ir`` on the first routed database (``macro_power_mw``,
        ``ir_drop_pct``): in signoff-1 the drop is 6.73% on VDD and 5.85% on VSS at
        ``u_data_buffer.u_sram_4``, against 2%, so the finding holds and the south row
-       needs more grid
+       needs more grid. The macro straps now stack up to M8, and signoff-2 reads 2.56% on
+       VDD at ``u_data_buffer.u_sram_2`` and passes VSS; the finding is not closed
    * - DR-10
      - An early macro clock of 50 ps set at the slow corner is about 28 ps at the fast one.
        Hold slack at the macro inputs is then -2 ps before variation on the clock branches
@@ -124,7 +125,9 @@ routed database and has not been done.
        misses at FF is a macro input, but the clock report on the routed database finds the
        ``wclk`` of ``u_sram_4`` and ``u_sram_5`` only 44.7 and 42.1 ps ahead at FF. Repair
        added 10,335 hold buffers after the tree and 2,303 after global routing (cts-3,
-       grt-3)
+       grt-3). With the lead target raised to 90 ps at SS, signoff-2 finds no hold miss at
+       any corner, but the clock report on its routed wires finds 11 macro clock pins
+       34.0 to 43.5 ps ahead at FF, so the offset that the plan asks for is still missed
    * - DR-11
      - An 11 um channel held two queues' write registers and head prefetch, at least 408
        scan flops in about 235 um2 of rows (55 to 87% local use). One channel mouth lay

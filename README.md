@@ -43,6 +43,7 @@ report, a review or a failing test, named in its commit.
 | Protocol models | no error, 10-cycle bound | all four runs pass | `make model`, commit 7d8ce41 |
 | Four-state simulation | no unknown output after reset | every output known from the first cycle | `make xcheck`, netlist of place-4 |
 | Detailed routing | no markers | 2,140 markers after iteration 7, where the router now stops | route-3 |
+| Clock tree on the routed database | under 40 ps skew, under 300 ps insertion at SS; macro lead at least 45 ps at FF | 74.7 ps skew, 381.8 ps insertion (69.9 ps skew at FF); 11 macro clock pins lead by 34.0 to 43.5 ps at FF | `scripts/clock_report.tcl` in signoff-2 |
 | Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup -1.5 ps at SS in func (3 endpoints, TNS -3.4 ps); hold met everywhere; shift met | signoff-2 |
 | Power on the workload at SS | reported | 80.7 mW (an estimate: typical-only macro model) | signoff-2 |
 | Static IR drop, 1.5 mW per macro | at most 2% per rail | VDD 2.56% at `u_data_buffer.u_sram_2`, VSS under 2% | signoff-2 |
@@ -70,9 +71,10 @@ every figure that rests on it is an estimate.
 - Slew: 303 pins over the limit at SS; 12 register clock pins at the keep-out's south-west
   corner at up to 88.6 ps at TT, on a leaf net from the keep-out's east side.
 - IR drop on VDD is 2.56% against 2%, down from 6.73%.
-- The clock tree misses the plan's skew and insertion aims (63.1 ps and 362.4 ps at SS at the
-  placement estimate), and the two north-west macro pairs lead by only 42.7 to 44.4 ps at FF
-  on the earliest tap there is.
+- The clock tree misses the plan's skew and insertion aims: 74.7 ps and 381.8 ps at SS on the
+  routed wires. 11 macro clock pins lead by only 34.0 to 43.5 ps at FF against 45, though
+  sign-off finds no hold miss at any macro input; the two north-west pairs are already on
+  the earliest tap there is.
 - Global routing took 75 minutes, most of it hold repair with an incremental route after
   every buffer (grt-4).
 - The sector rate reads 0.998 against 1.0. The misses are traced by cause in the
