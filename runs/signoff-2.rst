@@ -73,7 +73,13 @@ parasitics reads at SS::
    FAIL clk skew ss: 74.7 ps from 307.1 to 381.8 ps (limit 40)
    PASS ring_clk skew ss: 22.3 ps from 113.0 to 135.2 ps (limit 40)
 
-and every macro clock pin leads by 64.8 ps or more at SS.
+and every macro clock pin leads by 64.8 ps or more at SS. At FF the skew is 69.9 ps and 11 macro
+clock pins lead by 34.0 to 43.5 ps, against 45. ``make scan-sim`` shifted all 16 chains of
+the final netlist (``SCAN PASS: 16 chains shifted``), and ``make xcheck`` found every output
+known from the first cycle after reset release. The invocation ended::
+
+   failed steps: clock-report
+   signoff: 4 passed, 1 failed
 
 Next
 ----

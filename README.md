@@ -41,7 +41,8 @@ report, a review or a failing test, named in its commit.
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff mutants, commit 7d8ce41 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | signoff coverage, commit 7d8ce41 |
 | Protocol models | no error, 10-cycle bound | all four runs pass | `make model`, commit 7d8ce41 |
-| Four-state simulation | no unknown output after reset | every output known from the first cycle | `make xcheck`, netlist of place-4 |
+| Four-state simulation | no unknown output after reset | every output known from the first cycle after reset release | `make xcheck` in signoff-2, synthesized netlist |
+| Scan shift | every chain shifts | 16 of 16 chains of the final netlist, all 13,274 scan flops | `make scan-sim` in signoff-2 |
 | Detailed routing | no markers | 2,140 markers after iteration 7, where the router now stops | route-3 |
 | Clock tree on the routed database | under 40 ps skew, under 300 ps insertion at SS; macro lead at least 45 ps at FF | 74.7 ps skew, 381.8 ps insertion (69.9 ps skew at FF); 11 macro clock pins lead by 34.0 to 43.5 ps at FF | `scripts/clock_report.tcl` in signoff-2 |
 | Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup -1.5 ps at SS in func (3 endpoints, TNS -3.4 ps); hold met everywhere; shift met | signoff-2 |
