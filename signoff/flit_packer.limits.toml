@@ -45,12 +45,14 @@ output_ns = [0.0, 0.530]
 [[timing.port]]
 name = ["sector_*"]
 modes = ["func"]
+input_ns = [0.0, 0.530]             # sector_ready, the default budget
 output_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = ["credit_*"]
 modes = ["func"]
 input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]            # credit_ready, the default budget
 
 [[timing.port]]
 name = ["ring_*"]
@@ -86,3 +88,10 @@ min = 4.0
 [[goal]]
 figure = "bench_empty_queue_latency"
 max = 10
+
+# OUTLINE
+# Fixed at RTL freeze from 46% utilization of the placed scan netlist at 1.3:1:
+# core 214.542 x 164.160 um, die 218.862 x 168.480 um.
+[[goal]]
+figure = "die_area_um2"
+max = 36874
