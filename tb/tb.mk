@@ -1,13 +1,16 @@
 # BENCH
 TB_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TB_FILES := tb/kit_cells.sv model/fakeregfile_128x64.sv tb/stream_receiver.sv tb/ring_master.sv tb/flit_packer_tb.sv
+# The sign-off bench must not reach inside the design, so the grant stage's internal
+# checks sit in a top of their own that only this build uses.
+TB_CHECKS := tb/flit_packer_checked_tb.sv
 TB_OUT := build/tb/obj
 
 .PHONY: bench bench-runs bench-bad xcheck xcheck-bad
 
-$(TB_OUT)/sim: $(TB_RTL) $(TB_FILES) design.json
+$(TB_OUT)/sim: $(TB_RTL) $(TB_FILES) $(TB_CHECKS) design.json
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module flit_packer_tb -Mdir $(TB_OUT) -o sim -j 4 $(TB_RTL) $(TB_FILES)
+	  --top-module flit_packer_checked_tb -Mdir $(TB_OUT) -o sim -j $(THREADS) $(TB_RTL) $(TB_FILES) $(TB_CHECKS)
 
 bench: $(TB_OUT)/sim
 
@@ -24,14 +27,23 @@ bench-runs: bench
 	done < build/tb/runs.txt; \
 	[ $$failed -eq 0 ]
 
-# The closing check must fire when every sector counts as backlogged
+# The closing check must fire when every sector counts as backlogged, and the
+# skip slot check when a beat of sector 7 is moved onto window slot 9.
 bench-bad: bench
-	@$(TB_OUT)/sim +test=closing_bad +period_ns=1.176 > build/tb/run.closing_bad.log 2>&1; \
+	@failed=0; \
+	$(TB_OUT)/sim +test=closing_bad +period_ns=1.176 > build/tb/run.closing_bad.log 2>&1; \
 	if grep -q "^BENCH FAIL closing_bad: sector .* closed with nulls after" build/tb/run.closing_bad.log; then \
 	  echo "closing_bad: the closing check fails as it must"; \
 	else \
-	  echo "closing_bad: the closing check did not fire"; exit 1; \
-	fi
+	  echo "closing_bad: the closing check did not fire"; failed=1; \
+	fi; \
+	$(TB_OUT)/sim +test=backlog +skip_slot_bad +period_ns=1.176 > build/tb/run.skip_slot_bad.log 2>&1; \
+	if grep -q "^BENCH FAIL backlog: beat of sector 7 starts at window slot 9 and crosses skip slot 11" build/tb/run.skip_slot_bad.log; then \
+	  echo "skip_slot_bad: the skip slot check fails as it must"; \
+	else \
+	  echo "skip_slot_bad: the skip slot check did not fire"; failed=1; \
+	fi; \
+	[ $$failed -eq 0 ]
 
 # FOUR-STATE CHECK
 XCHECK_NETLIST ?= $(FLOW_DIR)/1_synth.v
