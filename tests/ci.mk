@@ -3,7 +3,7 @@
 
 # Coverage joined at RTL freeze.
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-CI_STEPS := ci-function ci-flow ci-early
+CI_STEPS := ci-function ci-bench ci-flow ci-early
 
 .PHONY: ci $(filter-out ci-flow,$(CI_STEPS))
 
@@ -20,6 +20,10 @@ ci:
 
 ci-function:
 	signoff run signoff/flit_packer.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function
+
+# The bench's own build, with the grant stage checks that the sign-off bench cannot hold
+ci-bench:
+	$(MAKE) --no-print-directory bench-runs bench-bad
 
 # The early run reads the database that ci-flow placed.
 ci-early:
