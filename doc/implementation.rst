@@ -2,7 +2,7 @@ Flit packer implementation plan
 ===============================
 
 ``flit_packer`` is hardened flat as one level on ASAP7 at 850 MHz (1,176 ps). It has about
-50,000 standard cells and 16 ``fakeregfile_128x64`` macros (1R1W, 128 x 64 bits,
+83,000 standard cells and 16 ``fakeregfile_128x64`` macros (1R1W, 128 x 64 bits,
 8.36 x 33.6 um, all pins on the west side on M4). Eight macros hold the header queues, one a
 class, and eight side by side hold the 128-entry, 64-byte write-data buffer. The widest
 structure is the 512-bit alignment shifter, which spreads wiring from the macro rows to the
@@ -125,23 +125,74 @@ The kit's model of the macro has the wrong ports, so the wrapper is simulated wi
 model. The macro's Liberty is typical only, so the macros carry the 10% derate for a
 typical-only view and every figure that rests on that model is an estimate.
 
-================================================  ===================================
-Unit                                              Estimated cells at ``GRANTS`` = 4
-================================================  ===================================
-Ingress, free list and index lists                9,000
-Header queues                                     7,000
-Write-data buffer interface                       2,500
-Header compressor                                 7,000
-Credit tracker and grant arbiter                  5,500
-Alignment shifter and flit assembler              20,000
-Register ring and counters                        5,000
-Total                                             about 56,000
-================================================  ===================================
+We estimated the units at about 56,000 cells in all with ``GRANTS`` = 4, and planned to set
+``GRANTS`` within 3 to 5 after the first synthesis to come nearest 50,000. A value of 3
+cannot grant four headers a cycle from backlogged queues, so ``GRANTS`` stays at 4 and the
+planned size is corrected to the synthesized one below rather than the function cut.
 
-The first synthesis counts the real cells. ``GRANTS`` is then set within 3 to 5 to come
-nearest 50,000 cells. A value of 3 cannot grant four headers a cycle from backlogged queues,
-so if 4 comes out above the estimate we keep 4 and correct the planned size rather than cut
-the function.
+The table compares the estimate with a synthesis that keeps the hierarchy (``make
+synth-units FLOW_DIR=build/flow THREADS=2`` at commit 2f71387, which holds the frozen RTL of
+7d8ce41; report ``synth_units.rpt``). Cells and area are standard cells only, with the
+macros left out, and the area is the SS Liberty's. Clock gates are ``ICGx1`` cells and are
+counted among the cells but not the flops.
+
+==========================================  ====================  =======  ======  ===========  ========
+Unit (module)                               Estimated cells       Cells    Flops   Clock gates  Area um2
+==========================================  ====================  =======  ======  ===========  ========
+Ingress (``ingress``)                       9,000 with the free   9,731    2,210   0            1,306.4
+                                            list and index lists
+Free list (``free_list``)                                         1,132    136     0            141.3
+Header queues, 8 (``header_queue``)         7,000                 14,651   3,048   56           1,899.0
+Lane select and resets (top level)          none                  1,363    6       0            145.8
+Write-data buffer (``data_buffer``)         2,500                 7,683    1,544   145          1,048.9
+Header compressor (``header_compressor``)   7,000                 12,760   1,536   32           1,539.0
+Credit tracker (``credit_tracker``)         5,500 with the        3,298    184     0            374.2
+                                            arbiter
+Grant arbiter (``grant_arbiter``)                                 4,158    287     0            433.9
+Alignment shifter (``alignment_shifter``)   20,000 with the       28,797   307     1            3,001.2
+                                            assembler
+Flit assembler (``flit_assembler``)                               17,013   3,094   6            2,114.1
+Register ring and counters (``ring_stop``)  5,000                 5,304    1,015   0            682.5
+Total, hierarchy kept                       about 56,000          105,890  13,367  240          12,686.2
+Total, flat netlist                                               83,017   13,280  240          10,275.3
+==========================================  ====================  =======  ======  ===========  ========
+
+The flat total is that of ``make synth`` at the same commit (``synth_vt.rpt``, the same
+83,017 as place-5). The hierarchical netlist is 22,873 cells or 28% larger, which is more
+than a rounding difference. Without flattening, no constant is propagated, no logic is
+shared and no unused output is removed across a unit boundary, and ABC maps each unit apart
+with every output buffered for the port load. Of the difference, 5,307 cells are buffers and
+inverters (22,694 against 17,387) and 87 are flops. The per-unit counts are therefore upper
+bounds, and their shares are what the table gives. The planned size of the block is the flat
+count, about 83,000 cells.
+
+The estimate was low in most units, and by far the most in the datapath:
+
+* The alignment shifter and the flit assembler come to 45,810 cells against 20,000. The
+  shifter selects each of the 32 header places from every grant, each with both halves of a
+  long header, and each of the 12 beat slots from every quarter of the beat, so it is a wide
+  AND-OR multiplexer for every output bit rather than a log shifter. 4,889 of its cells are
+  buffers and inverters that drive the header words and the 512-bit beat to every place. The
+  assembler holds four 512-bit ring sectors, the sector register and the skid (3,094 flops),
+  with a three-way load select on every ring bit and a four-way select for emission.
+* The per-class index lists were planned with ingress but sit in the write-data buffer: a
+  7-bit link for each of the 128 entries (896 flops), each link behind its own clock gate,
+  with a head and a tail for each class. They take the buffer to 7,683 cells against 2,500.
+  Ingress and the free list alone still reach 10,863 against 9,000, because ingress holds
+  three 512-bit data registers (head, spare and write).
+* The header queues reach 14,651 against 7,000. Each queue holds 381 flops, most of them in
+  its three-entry head ring, the macro read capture and the granted header, and about a third
+  of their cells are buffers and inverters.
+* The header compressor reaches 12,760 against 7,000 with 32 stream contexts of 48 bits
+  and an address compare for each queue's head candidates.
+* The credit tracker and grant arbiter reach 7,456 against 5,500, and the register ring
+  5,304 against 5,000. The queue lane select at the top level (a 2:1 select of each queue's
+  64-bit header) was not in the estimate.
+
+Flops come to 13,280 in the flat netlist against the 9,000 to 10,000 planned, about three
+quarters of them in the registers named above. The 240 clock gates were not planned but are few.
+Scan adds no cells at synthesis, since the flops are swapped for ``SDFHx1`` after the
+floorplan, and it shows in the placed area instead (`Outline`_).
 
 Admission limit and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,6 +607,20 @@ Sign-off
 own scripts measure what the command does not: utilization, outline and keep-out, pin sides,
 macro orientations, scan chains, routing layers, the Vt mix (SLVT at most 25% of cells),
 skew and insertion delay, and for the ECO the clock-tree comparison and the cell count.
+
+The sign-off bench sees only the ports, so one mutant that no port shows survives it:
+``item_sector[1]`` of the grant stage held at 0 while the pipeline stalls. Of the sectors it
+changes (2, 3, 6 and 7), only sector 7 has a skip slot in the window (window slot 11, flit
+slot 39), and the held item then reads as sector 5 without it. That changes a beat slot only
+for a beat that starts at window slot 8 to 11. A beat of a new group starts in the slot after
+its header slot, at most window slot 5 even where the skip of sector 9 moves it, and a
+pending beat starts in slots 0 to 3.
+
+The bench's own build (``make bench-runs``, in CI as ``ci-bench``) wraps the bench in
+``flit_packer_checked_tb``, which fails any run in which an item of sector 7 holds a beat
+starting at window slot 8 to 11. In the twelve runs at commit 424aa9a that state is never
+reached, while beats of sector 7 are held through a stall in 134 cycles and start at window
+slot 5 at the latest. ``make bench-bad`` forces one such beat and must fail.
 
 Measured figures
 ----------------
