@@ -81,9 +81,12 @@ every figure that rests on it is an estimate.
 - The sector rate reads 0.998 against 1.0. The misses are traced by cause in the
   implementation plan; a change that splits a group across two slots reached 0.999 at the
   cost of 7 ps in the grant loop and was not taken.
-- One mutant survives (`item_sector[1]` held at 0 in the grant stage). Traced by hand, it
-  changes only a slot skip that no reachable state uses, so no port shows it; no proof of
-  that was run.
+- One mutant survives the sign-off command (`item_sector[1]` held at 0 in the grant stage,
+  29 of 30 caught). It changes a beat slot only for a beat of flit sector 7 that starts at
+  window slot 8 to 11, so no port shows it. The bench's own build checks on every run that
+  this state is never reached (`flit_packer_checked_tb`, in `make bench-runs` and CI), and
+  `make bench-bad` shows the check failing on a forced beat. The sign-off bench may not look
+  inside the design, so the check does not count as a kill there, and no proof was run.
 - The hand-off views have not been written from this pass's database.
 
 `signoff/pending` lists each miss with its figure or cause.
@@ -107,11 +110,12 @@ installed on the project's machines. `make model` also needs Debian's `rumur`, w
 | `make clock-report` | skew and insertion delay at SS and FF, and the early tap at every macro clock pin |
 | `make scan-sim` | a shift simulation through all 16 scan chains of the final (else the placed) database |
 | `make xcheck` | the four-state Icarus simulation of the synthesized netlist |
-| `make bench-runs` | every testbench run, outside `signoff` |
+| `make bench-runs` | every testbench run, outside `signoff`, with the grant stage check of `flit_packer_checked_tb` |
 | `make model` | the Murphi models of the stream protocol and the grant pipeline |
 
 `make ci` runs `signoff run signoff/flit_packer.toml --only lock,design,bench,mutants,coverage`,
-then `make ci-flow`, then `signoff run signoff/flit_packer.toml --early build/flow/3_2_place.odb`.
+then `make bench-runs bench-bad`, then `make ci-flow`, then
+`signoff run signoff/flit_packer.toml --early build/flow/3_2_place.odb`.
 Each own check has a bad-input target that must fail (`floorplan-check-test`,
 `clock-report-test`, `scan-sim-bad`, `xcheck-bad`, `bench-bad`).
 
