@@ -9,6 +9,7 @@ TB_OUT := build/tb/obj
 .PHONY: bench bench-runs bench-bad xcheck xcheck-bad
 
 $(TB_OUT)/sim: $(TB_RTL) $(TB_FILES) $(TB_CHECKS) design.json
+	@mkdir -p $(TB_OUT)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module flit_packer_checked_tb -Mdir $(TB_OUT) -o sim -j $(THREADS) $(TB_RTL) $(TB_FILES) $(TB_CHECKS)
 
