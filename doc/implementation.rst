@@ -301,6 +301,26 @@ picks in the current slot and starting the data pick in the next one cut the mis
 An admission limit of 30 on top of it reached 1.000 on two seeds and broke the latency bound
 on three. The rest needs data picks mixed into header-only groups or five grants a cycle.
 
+A fourth attempt tried both (measured on the bench at the RTL, seeds 1 to 16 of the
+workload run). The header-only picks ahead of the first data pick were laid out as a group of
+their own, running on over slots, the data pick went into the slot where they end or the
+next one, ``GRANTS`` rose to 5, and a header-only group was admitted on its real end place.
+It read 1.000, 0.999, 1.000 and 1.000 on seeds 1 to 4, and 1.000 on 11 of 16 seeds, with
+every other figure held and every run passing. Two causes remain, and neither depends on how
+the groups are cut:
+
+* The rotation can offer up to ten header-only heads in a row. At five grants a cycle they
+  fill eleven places in two cycles while two sectors leave.
+* A data pick behind header-only picks at flit slot 36 has a beat that skips slots 39 and 0,
+  so its group needs 27 committed slots against the limit of 26.
+
+Ranking data heads first while four or fewer sectors are committed removes both and reads
+1.000 on all four seeds, but it changes the arbitration order of the specification, which
+the backlog run checks, and fails that run. The attempt was not taken. The general split's
+arbiter at five grants, mapped alone without wires, also had a register-to-register arrival
+of about 1,333 ps against 788 ps for the frozen one, far past the loop's 10 ps of placed
+slack. The goal stays open with 0.998.
+
 Buffer reserve and class space
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
