@@ -16,6 +16,11 @@ set macro_gate_cell ICGx4_ASAP7_75t_SL
 set bank_gate_cell ICGx1_ASAP7_75t_L  ;# as synthesis leaves it, sized to the macro gate cell
 set macro_offset_slow 90.0          ;# ps at SS, where the tree sets the lead (80 gave 53 ps at FF before routing, 42 after)
 set macro_offset_floor 70.0         ;# ps at SS, the least a pair may keep with no earlier tap (north_0 keeps 70.9 on the root)
+# Hold is repaired here on the placement estimate. The routed clock wires later move
+# arrivals by up to about 48 ps, but a margin of 35 ps here asked for over 18,000
+# buffers and stopped at the resizer's buffer limit (RSZ-0060), so the rest is left
+# to the global-route stage.
+set tree_hold_margin 10.0           ;# ps
 open_stage 3_2_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -105,6 +110,82 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
     -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 puts "clock tree: [expr {[clock seconds] - $start}] s"
+
+# LEAVES ACROSS THE KEEP-OUT
+# The tree builder clusters sinks without regard to the keep-out. On route-3 one leaf
+# net ran round it from a buffer on its east side to twelve registers at its south-west
+# corner, at 88.6 ps of slew at TT against 60. Sinks that lie on the side of the
+# keep-out opposite their leaf buffer get a copy of that buffer on their own side,
+# driven from the same net, so they keep the leaf's level.
+set keepout ""
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+        set keepout [$blockage getBBox]
+    }
+}
+if {$keepout eq ""} {
+    error "no keep-out blockage in the database"
+}
+
+proc keepout_side {x y} {
+    global keepout
+    if {$x < [$keepout xMin]} { return west }
+    if {$x > [$keepout xMax]} { return east }
+    if {$y < [$keepout yMin]} { return south }
+    if {$y > [$keepout yMax]} { return north }
+    return inside
+}
+
+set opposite {west east east west south north north south}
+set copies 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] bx by
+    set driver_side [keepout_side $bx $by]
+    if {$driver_side eq "inside"} continue
+    set far {}
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] sx sy
+        if {[keepout_side $sx $sy] eq [dict get $opposite $driver_side]} {
+            lappend far $sink
+        }
+    }
+    if {![llength $far]} continue
+    set x 0
+    set y 0
+    foreach sink $far {
+        lassign [[$sink getInst] getLocation] sx sy
+        incr x $sx
+        incr y $sy
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_far"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_far"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach sink $far {
+        $sink disconnect
+        $sink connect $copy_net
+    }
+    $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    puts "leaf [$net getName]: [llength $far] sinks on the $driver_side buffer's far side moved to [$copy getName]"
+    incr copies
+}
+puts "leaf buffers copied across the keep-out: $copies"
+global_connect
+pad_datapath detail
 detailed_placement
 
 # TREE BUFFERS
@@ -407,9 +488,9 @@ foreach net $trunk_nets {
 read_constraints constraints/flit_packer.func.sdc
 estimate_parasitics -placement
 if {$::env(EFFORT) eq "full"} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin 0
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin
 detailed_placement
 global_connect
 

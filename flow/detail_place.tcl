@@ -26,6 +26,7 @@ foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
+pad_datapath detail
 detailed_placement
 optimize_mirroring
 check_placement -verbose

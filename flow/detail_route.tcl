@@ -1,12 +1,9 @@
 source flow/open.tcl
 
 # SETTINGS
-# The router stops after this iteration and keeps its markers for sign-off to judge.
-# Unbounded, route-1 took 2 h 40 min to reach 166 markers after 14 iterations, and the
-# run of grt-4 stood at 2,140 markers after iteration 7 with the later iterations taking
-# about 8 minutes each; a whole pass to sign-off then does not fit one working session.
-set route_end_iteration 7
-set route_repair_passes 0           ;# further router calls on remaining markers, each near a full route
+# The router runs until it has no markers left. ROUTE_END_ITERATION stops it earlier,
+# for trials only, in a build folder of their own.
+set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 64}]
 open_stage 5_1_grt.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
@@ -15,8 +12,6 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-# Each further call starts from the routes in place and works only on the
-# remaining markers, so it serves as the incremental repair.
 # Markers are counted both in the router's report and in the database, because
 # a clean run may leave either one out.
 proc marker_count {file} {
@@ -33,19 +28,12 @@ proc marker_count {file} {
     return $count
 }
 
-set end_iteration $route_end_iteration
-set repair_passes $route_repair_passes
 set start [clock seconds]
 set drc_file $report_dir/route_drc.rpt
 file delete $drc_file
 detailed_route -output_drc $drc_file -output_maze $out_dir/route_maze.log -verbose 1 \
-    -droute_end_iter $end_iteration -drc_report_iter_step 1
+    -droute_end_iter $route_end_iteration -drc_report_iter_step 1
 set markers [marker_count $drc_file]
-for {set pass 1} {$markers > 0 && $pass <= $repair_passes} {incr pass} {
-    puts "detailed route: $markers markers, repair pass $pass"
-    detailed_route -output_drc $drc_file -output_maze $out_dir/route_maze.log -verbose 1
-    set markers [marker_count $drc_file]
-}
 puts "detailed route: [expr {[clock seconds] - $start}] s, $markers markers"
 
 # Markers that remain are kept in the database and the report, and the routed

@@ -100,7 +100,8 @@ $(REPORT_DIR)/place.png: $(call hashes,flow/image.tcl $(FLOW_DIR)/3_2_place.odb)
 $(REPORT_DIR)/final.png: $(call hashes,flow/image.tcl $(FLOW_DIR)/6_final.odb)
 	$(call run_stage,final_image,$(STAGE_ENV) IMAGE_ODB=6_final.odb IMAGE_FILE=final.png xvfb-run -a $(OPENROAD) flow/image.tcl)
 
-$(REPORT_DIR)/congestion.png: $(call hashes,flow/congestion_image.tcl $(FLOW_DIR)/5_1_grt.odb)
+# One heat map for all layers and one for each routing layer, from a new global route
+$(REPORT_DIR)/congestion_All.png: $(call ROAD_INPUTS,flow/congestion_image.tcl $(FLOW_DIR)/5_1_grt.odb)
 	$(call run_stage,congestion_image,$(STAGE_ENV) xvfb-run -a $(OPENROAD) flow/congestion_image.tcl)
 
 $(FLOW_DIR)/synth_units.done: $(call hashes,$(DESIGN_FILES) flow/synth.tcl flow/settings.tcl flow/abc.script)
@@ -120,7 +121,7 @@ global-place: $(FLOW_DIR)/3_1_global_place.odb
 place: $(PLACED_ODB)
 image: $(REPORT_DIR)/place.png
 cts: $(FLOW_DIR)/4_cts.odb
-grt: $(FLOW_DIR)/5_1_grt.odb $(REPORT_DIR)/congestion.png
+grt: $(FLOW_DIR)/5_1_grt.odb $(REPORT_DIR)/congestion_All.png
 route: $(FLOW_DIR)/5_2_route.odb
 route-repair: $(FLOW_DIR)/5_3_repair.odb
 finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(REPORT_DIR)/final.png

@@ -1,7 +1,9 @@
 source flow/open.tcl
 
 # SETTINGS
-set place_density 0.60
+# Below the 0.60 of place-5, which packed the shifter's multiplexers to 44 to 60% of
+# their area while the north-east and south-west corners stayed nearly empty.
+set place_density 0.55
 set timing_driven_overflow {30}     ;# one timing-driven pass: it alone takes about 20 minutes
 open_stage 2_3_scan.odb
 
@@ -12,6 +14,10 @@ open_stage 2_3_scan.odb
 set modes {}
 if {$::env(EFFORT) eq "full"} {
     set modes [list -timing_driven -timing_driven_net_reweight_overflow $timing_driven_overflow -routability_driven]
+}
+pad_datapath global
+foreach {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
 set start [clock seconds]
 global_placement -density $place_density {*}$modes

@@ -2,12 +2,11 @@ set stage_corners {ss ff}
 source flow/open.tcl
 
 # SETTINGS
-# Share of each layer's tracks kept from global routing. M4 and M6 are the only
-# horizontal layers over the macros and M6 already loses tracks to the power
-# straps, so they keep less back (grt-1 overflowed there at a flat 0.25).
-set routing_adjustment {M2 0.25 M3 0.25 M4 0.10 M5 0.20 M6 0.05 M7 0.20}
 set congestion_iterations 20
-set slew_margin 20                  ;# percent of the Liberty limits
+# On the shifter's nets between the data-buffer row and the east region, extraction
+# gave 1.23 to 1.46 times this estimate's wire capacitance (signoff-2), and 31 of them
+# ended over the slew limit. A margin of 35% of the Liberty limits covers that.
+set slew_margin 35                  ;# percent of the Liberty limits
 set route_setup_margin 10.0         ;# ps
 set route_hold_margin 15.0          ;# ps
 open_stage 4_cts.odb
@@ -195,15 +194,14 @@ close $handle
 puts [read [open $report_dir/grt_overflow.rpt]]
 
 # REPAIR AT THE GLOBAL-ROUTE ESTIMATE
-# The routed clock wires move the tree's arrivals from the placement estimate, and
-# the scan paths lose their hold margin, so hold is repaired again. Setup repair is
-# left out of a quick run, as in the clock tree stage.
-# Slew and capacitance are repaired here too, with a margin, since repair at the
-# placement estimate left 1,886 pins over the slew limit on the routed wires of
-# signoff-1 (one buffer drove 120 loads at 502 ps). As at placement, the case
-# analysis on the test controls is lifted while nets are repaired.
+# Slew and capacitance are repaired here with a margin, since repair at the placement
+# estimate left 1,886 pins over the slew limit on the routed wires of signoff-1. As at
+# placement, the case analysis on the test controls is lifted while nets are repaired.
+# The routed clock wires move the tree's arrivals by tens of picoseconds from the
+# placement estimate, so hold is repaired again here, on this estimate.
 # On route-2, setup lost 27 ps and hold 20 ps from this estimate to the extracted
-# wires, so the margins here are wider than at the tree.
+# wires, so the margins here are wider than at the tree. Setup repair is left out of
+# a quick run, as in the clock tree stage.
 estimate_parasitics -global_routing
 global_route -start_incremental
 set test_controls [get_ports {scan_en test_mode}]
@@ -213,7 +211,17 @@ set_case_analysis 0 $test_controls
 if {$::env(EFFORT) eq "full"} {
     repair_timing -setup -setup_margin $route_setup_margin
 }
+
+# HOLD
+# With this estimate in force, every hold buffer set off an incremental route whose
+# overflow count walks the whole grid, and grt-4's 6,310 buffers took about an hour.
+# The resizer is therefore switched to the placement estimate for the nets that it
+# changes, while every other net keeps its global-route parasitics: a trial on cts-5
+# placed 4,740 buffers in 99 s. The changed nets are routed when the incremental
+# route ends, and the stage's timing report reads them on their routes.
+est::set_parasitics_src placement
 repair_timing -hold -hold_margin $route_hold_margin
+pad_datapath detail
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt

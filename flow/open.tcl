@@ -174,3 +174,47 @@ proc report_timing_groups {prefix checks} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $slack_file
     puts [read [open $summary_file]]
 }
+
+# DATAPATH PADDING
+# The alignment shifter and the flit assembler are wide multiplexers whose pins crowd
+# M2 and M3, and route-3 left 2,086 of its 2,140 markers among them. Their cells are
+# the combinational fan-in of the assembler's registers and the sector register, and
+# they get extra sites on both sides in every placement and legalization. Padding is
+# a setting of the session, so each stage that legalizes sets it again.
+proc datapath_cells {} {
+    set roots {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match u_flit_assembler.* $name] && ![string match sector_data_reg* $name]} continue
+        set data [$inst findITerm D]
+        if {$data ne "NULL"} { lappend roots [$data getNet] }
+    }
+    set cone {}
+    set seen {}
+    while {[llength $roots]} {
+        set roots [lassign $roots net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+            lappend cone $inst
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} { lappend roots [$input getNet] }
+            }
+        }
+    }
+    return $cone
+}
+
+proc pad_datapath {stage} {
+    global datapath_padding
+    set sites [dict get $datapath_padding $stage]
+    set cells [datapath_cells]
+    foreach inst $cells {
+        dpl::set_padding_inst $inst $sites $sites
+    }
+    puts "datapath padding: [llength $cells] cells, $sites sites each side for $stage"
+}

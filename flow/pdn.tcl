@@ -6,7 +6,10 @@ set rail_pitch 0.54
 set grid_pitch 5.4
 set macro_strap_pitch 2.16
 set top_strap_width 1.6
-set top_strap_pitch 21.6
+# Half the pitch of signoff-2's grid, whose drop on VDD grew with each south macro's
+# distance from the nearest M9 strap (7.4 mV at u_sram_0 beside one, 16.1 mV at
+# u_sram_2 between two). M8 and M9 carry no signals.
+set top_strap_pitch 10.8
 read_db $out_dir/2_1_floorplan.odb
 
 # SUPPLY NETS
@@ -32,7 +35,7 @@ add_pdn_stripe -grid core -layer M9 -width $top_strap_width \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
@@ -49,7 +52,7 @@ add_pdn_stripe -grid macro -layer M5 -width 0.216 \
     -spacing [expr {$macro_strap_pitch / 2 - 0.216}] -pitch $macro_strap_pitch -offset 0.5
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
-add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 
 pdngen
 

@@ -40,12 +40,21 @@ set scan_cell SDFHx1_ASAP7_75t_L
 set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_L
 
+# PLACEMENT AND GLOBAL ROUTING
+# Extra sites on both sides of the shifter's and assembler's cells: two in global
+# placement, one in every legalization.
+set datapath_padding {global 2 detail 1}
+
+# Share of each layer's tracks kept from global routing, from what the layer really
+# loses: the M1 and M2 rails and pin access on M2 and M3, the grid's M2 to M5 stacks on
+# M3 and M4, the straps and their stacked vias on M5 and M6, and the M5 to M8 stacks and
+# the clock trunks on M7. The routability pass of global placement reads them too.
+set routing_adjustment {M2 0.50 M3 0.35 M4 0.30 M5 0.30 M6 0.30 M7 0.25}
+
 # CLOCK TREE AND REPAIR
 set clock_min_layer M5
 set clock_max_layer M7
 set macro_clock_offset 45.0         ;# ps at FF, macro clock pin ahead of its registers
-set setup_margin 0.0                ;# ps
-set hold_margin 10.0                ;# ps
 
 # ROUTING
 set min_routing_layer M2
