@@ -7,7 +7,7 @@ set_routing_layers -clock $clock_min_layer-$clock_max_layer
 foreach {layer adjustment} $routing_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 20 -allow_congestion
+global_route -congestion_iterations 3 -allow_congestion
 
 set ::pictures {}
 foreach layer [concat All [dict keys $routing_adjustment]] {

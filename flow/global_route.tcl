@@ -2,7 +2,11 @@ set stage_corners {ss ff}
 source flow/open.tcl
 
 # SETTINGS
-set congestion_iterations 20
+# At the reductions above, the router's extra iterations did not clear the overflow of
+# place-6 in 40 minutes (grt-5), while on place-7 the detailed router stood at 5,575
+# markers after its second iteration, against route-3's 20,244. The overflow is reported
+# by layer and region, and the detailed router judges it.
+set congestion_iterations 3
 # On the shifter's nets between the data-buffer row and the east region, extraction
 # gave 1.23 to 1.46 times this estimate's wire capacitance (signoff-2), and 31 of them
 # ended over the slew limit. A margin of 35% of the Liberty limits covers that.
