@@ -112,7 +112,10 @@ routed database and has not been done.
        ``ir_drop_pct``): in signoff-1 the drop is 6.73% on VDD and 5.85% on VSS at
        ``u_data_buffer.u_sram_4``, against 2%, so the finding holds and the south row
        needs more grid. The macro straps now stack up to M8, and signoff-2 reads 2.56% on
-       VDD at ``u_data_buffer.u_sram_2`` and passes VSS; the finding is not closed
+       VDD at ``u_data_buffer.u_sram_2`` and passes VSS. Its drop grows with each south
+       macro's distance from the nearest M9 strap (7.4 to 16.1 mV), so the M8 and M9
+       straps now stand at half the pitch (commit eb1894d); no sign-off run has read the
+       new grid yet, and the finding is not closed
    * - DR-10
      - An early macro clock of 50 ps set at the slow corner is about 28 ps at the fast one.
        Hold slack at the macro inputs is then -2 ps before variation on the clock branches
@@ -127,7 +130,9 @@ routed database and has not been done.
        added 10,335 hold buffers after the tree and 2,303 after global routing (cts-3,
        grt-3). With the lead target raised to 90 ps at SS, signoff-2 finds no hold miss at
        any corner, but the clock report on its routed wires finds 11 macro clock pins
-       34.0 to 43.5 ps ahead at FF, so the offset that the plan asks for is still missed
+       34.0 to 43.5 ps ahead at FF, so the offset that the plan asks for is still missed.
+       The tree stages since (cts-7, cts-8) keep at least 89 ps of lead at SS on the
+       placement estimate; the routed lead at FF has not been read again
    * - DR-11
      - An 11 um channel held two queues' write registers and head prefetch, at least 408
        scan flops in about 235 um2 of rows (55 to 87% local use). One channel mouth lay
@@ -144,7 +149,13 @@ routed database and has not been done.
        682 of its 737 markers at x 120 to 160 um, and with a 45% partial blockage there
        (place-5) the markers moved west of it, 2,086 of route-3's 2,140 at x 80 to 120 um,
        y 40 to 80 um, among the alignment shifter's AO32 and AO22 cells, again with no
-       global-route overflow (grt-4). The finding is not closed
+       global-route overflow (grt-4). At the global router's realistic reductions the
+       same band overflows (grt-5), and route-3's markers gather under the M5 straps,
+       where the rails' stacked vias cut M3 and M4 at every row. With the datapath padded,
+       a density of 0.55 and M5 straps at 10.8 um, the router's first two iterations
+       leave 5,575 markers against route-3's 20,244, 695 of them in the old hot window
+       (route-4). Global routing at those reductions still ends with 3,416 overflow,
+       mostly on the horizontal layers M6, M4 and M2 (grt-6). The finding is not closed
    * - DR-12
      - The 46% utilization was sized on a netlist without scan flops or hold buffers. The
        swap to ``SDFHx1`` and hold repair make it read 48.7 to 49.8%.

@@ -206,8 +206,17 @@ puts [read [open $report_dir/grt_overflow.rpt]]
 # On route-2, setup lost 27 ps and hold 20 ps from this estimate to the extracted
 # wires, so the margins here are wider than at the tree. Setup repair is left out of
 # a quick run, as in the clock tree stage.
+# With the router's overflow left at these reductions, every incremental route after a
+# repair ran its congestion iterations again (grt-6 spent ten minutes on its first few
+# slew buffers), and within the incremental route each hold buffer recounted the whole
+# grid (grt-4: 6,310 buffers in about an hour). The resizer is therefore switched to the
+# placement estimate for the nets that it changes, while every other net keeps its
+# global-route parasitics: a trial on cts-5 placed 4,740 hold buffers so in 99 s. The
+# changed nets are routed once when the incremental route ends, and the stage's timing
+# report reads them on their routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
+est::set_parasitics_src placement
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
@@ -215,15 +224,6 @@ set_case_analysis 0 $test_controls
 if {$::env(EFFORT) eq "full"} {
     repair_timing -setup -setup_margin $route_setup_margin
 }
-
-# HOLD
-# With this estimate in force, every hold buffer set off an incremental route whose
-# overflow count walks the whole grid, and grt-4's 6,310 buffers took about an hour.
-# The resizer is therefore switched to the placement estimate for the nets that it
-# changes, while every other net keeps its global-route parasitics: a trial on cts-5
-# placed 4,740 buffers in 99 s. The changed nets are routed when the incremental
-# route ends, and the stage's timing report reads them on their routes.
-est::set_parasitics_src placement
 repair_timing -hold -hold_margin $route_hold_margin
 pad_datapath detail
 detailed_placement
