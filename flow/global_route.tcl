@@ -208,14 +208,14 @@ puts [read [open $report_dir/grt_overflow.rpt]]
 # a quick run, as in the clock tree stage.
 # With the router's overflow left at these reductions, every incremental route after a
 # repair ran its congestion iterations again (grt-6 spent ten minutes on its first few
-# slew buffers), and within the incremental route each hold buffer recounted the whole
-# grid (grt-4: 6,310 buffers in about an hour). The resizer is therefore switched to the
-# placement estimate for the nets that it changes, while every other net keeps its
-# global-route parasitics: a trial on cts-5 placed 4,740 hold buffers so in 99 s. The
-# changed nets are routed once when the incremental route ends, and the stage's timing
-# report reads them on their routes.
+# slew buffers, and its closing incremental route still searched for nets near the
+# overflow after half an hour), and within the incremental route each hold buffer
+# recounted the whole grid (grt-4: 6,310 buffers in about an hour). The resizer is
+# therefore switched to the placement estimate for the nets that it changes, while
+# every other net keeps its global-route parasitics: a trial on cts-5 placed 4,740 hold
+# buffers so in 99 s. The whole design is then routed again, and the stage's timing
+# report reads the changed nets on their routes.
 estimate_parasitics -global_routing
-global_route -start_incremental
 est::set_parasitics_src placement
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
@@ -227,9 +227,12 @@ if {$::env(EFFORT) eq "full"} {
 repair_timing -hold -hold_margin $route_hold_margin
 pad_datapath detail
 detailed_placement
+set start [clock seconds]
 utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+global_route -congestion_report_file $report_dir/grt_congestion_repair.rpt \
+    -congestion_iterations $congestion_iterations -allow_congestion -verbose
 set repair_log [utl::teeStringEnd]
+puts "global route after repair: [expr {[clock seconds] - $start}] s"
 global_connect
 check_placement -verbose
 check_supplies
