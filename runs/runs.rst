@@ -32,10 +32,22 @@ grt-4      global route  +0.8      0         +11.2      0          not run    17
 route-3    detail route  not run   not run   not run    0          2,140      17,537    `route-3`_
 repair-1   route repair  -1.5      -0.003    +3.4       not run    stopped    17,537    `repair-1`_
 signoff-2  sign-off      -1.5      -0.003    +3.6       0          226        17,537    `signoff-2`_
+place-6    placement     +17.6     0         not run    not run    not run    16,099    `place-6`_
+cts-6      clock tree    failed    failed    failed     not run    not run    not run   `cts-6`_
+cts-7      clock tree    +1.3      0         +9.9       not run    not run    not run   `cts-7`_
+grt-5      global route  stopped   stopped   stopped    stopped    not run    not run   `grt-5`_
+place-7    placement     +5.7      0         not run    not run    not run    16,080    `place-7`_
+cts-8      clock tree    +1.4      0         +9.9       not run    not run    not run   `cts-8`_
+route-4    detail route  not run   not run   not run    not run    5,575      not run   `route-4`_
+grt-6      global route  stopped   stopped   stopped    3,416      not run    not run   `grt-6`_
+place-8    placement     +31.9     0         not run    5,554      not run    16,093    `place-8`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
-after repair, with taps, tree and hold buffers.
+after repair, with taps, tree and hold buffers. From grt-5 on, global routing keeps back what
+each layer really loses (M2 0.50 down to M7 0.25), so its overflow is not comparable with the
+earlier rows. route-4 counts the router's markers after its second iteration, and place-8's
+overflow is that of a short global route of its tree stage (place-8).
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -58,3 +70,12 @@ after repair, with taps, tree and hold buffers.
 .. _route-3: route-3.rst
 .. _repair-1: repair-1.rst
 .. _signoff-2: signoff-2.rst
+.. _place-6: place-6.rst
+.. _cts-6: cts-6.rst
+.. _cts-7: cts-7.rst
+.. _grt-5: grt-5.rst
+.. _place-7: place-7.rst
+.. _cts-8: cts-8.rst
+.. _route-4: route-4.rst
+.. _grt-6: grt-6.rst
+.. _place-8: place-8.rst
