@@ -48,10 +48,25 @@ proc require_clean_setup {} {
     puts "check_setup: clean"
 }
 
+# FUNCTIONAL CONSTRAINTS
+# The ECO reads its own budgets after the base constraints, so FUNC_SDC may list
+# several files, read in order.
+set func_constraints constraints/flit_packer.func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+    set func_constraints $::env(FUNC_SDC)
+}
+
+proc read_func_constraints {} {
+    global func_constraints
+    foreach file $func_constraints {
+        read_constraints $file
+    }
+}
+
 proc open_stage {odb} {
     global out_dir rc_script dont_use_cells min_routing_layer max_routing_layer
     read_db $out_dir/$odb
-    read_constraints constraints/flit_packer.func.sdc
+    read_func_constraints
     source $rc_script
     set_dont_use [get_lib_cells $dont_use_cells]
     set_routing_layers -signal $min_routing_layer-$max_routing_layer

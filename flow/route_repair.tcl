@@ -1,5 +1,6 @@
 set stage_corners {ss ff}
 source flow/open.tcl
+source flow/incremental.tcl
 
 # SETTINGS
 # Margins on the extracted wires. Sign-off reads the same extraction rules, so these
@@ -11,13 +12,21 @@ set eco_slew_margin 10              ;# percent of the Liberty limits
 # the wire sets it, the slow corner reads little more (71.2 against 69.7 ps on route-2).
 set clock_pin_slew_ss 55.0          ;# ps at SS
 set clock_buffer BUFx12f_ASAP7_75t_SL
-# The router redraws the changed nets in its first iteration; the later ones work on
-# the markers around them and on those that the route stage left.
-set eco_route_end_iteration 3
+# The router redraws the changed nets in its first iteration and mends the markers
+# around them in the second. Each iteration reads the whole die, about 10 minutes at
+# 4 threads on route-3 however small the change, so the round stops there.
+set eco_route_end_iteration 1
 
-open_stage 5_2_route.odb
+# The ECO runs the same round on its own database with the clock tree frozen.
+set round_input [expr {[info exists ::env(REPAIR_INPUT)] ? $::env(REPAIR_INPUT) : "5_2_route.odb"}]
+set round_output [expr {[info exists ::env(REPAIR_OUTPUT)] ? $::env(REPAIR_OUTPUT) : "5_3_repair.odb"}]
+set round_name [expr {[info exists ::env(REPAIR_NAME)] ? $::env(REPAIR_NAME) : "repair"}]
+set clock_tree_frozen [expr {[info exists ::env(CLOCK_TREE_FROZEN)] && $::env(CLOCK_TREE_FROZEN)}]
+
+open_stage $round_input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+set round_start [clock seconds]
 
 # PARASITICS
 # Extracted from the routed wires in a session of its own, since extraction drops the
@@ -36,42 +45,16 @@ proc read_extracted {odb spef} {
     foreach corner $stage_corners {
         read_spef -corner $corner $spef
     }
-    read_constraints constraints/flit_packer.func.sdc
+    read_func_constraints
 }
-read_extracted $out_dir/5_2_route.odb $out_dir/5_3_repair_in.spef
-report_timing_groups repair_in {ss max ff min ss min}
+read_extracted $out_dir/$round_input $out_dir/[file rootname $round_output]_in.spef
+report_timing_groups ${round_name}_in {ss max ff min ss min}
 
-# NETS BEFORE REPAIR
-# A net's signature lists its pins with each cell's master and place.
-proc net_state {} {
-    set state {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
-        }
-        dict set state [$net getName] [lsort $pins]
-    }
-    return $state
+set cells_before [cell_state]
+set nets_before [net_state]
+if {$clock_tree_frozen} {
+    freeze_clock_tree
 }
-set before [net_state]
-
-# Cells that the repair leaves as they are stay locked while it legalizes, so that only
-# new and resized cells move and the router redraws only their nets.
-set placed_masters {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        dict set placed_masters [$inst getName] [[$inst getMaster] getName]
-    }
-}
-
-# REPAIR
-# Clock-pin slew first, then slew and capacitance, with the case analysis on the test
-# controls lifted as at placement, then setup, then hold. The repair works inside an
-# incremental global route, so that new and moved cells get guides.
-global_route -start_incremental
 
 # CLOCK-PIN SLEW
 # Sign-off bounds the slew at register clock pins. On route-2 the 13 pins over it
@@ -80,32 +63,37 @@ global_route -start_incremental
 # not see the keep-out. Register clock pins over the bound at SS get a buffer of the
 # tree's cell at their centroid, fed from their leaf net. Macro clock pins are left as
 # they are, since a buffer there would eat into their early offset.
-set slow_pins {}
-foreach clock_pin [all_registers -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $clock_pin]
-    if {[get_property $cell ref_name] eq $macro_master} continue
-    if {[get_property $clock_pin slew_max] <= $clock_pin_slew_ss} continue
-    dict lappend slow_pins [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
-}
 set index 0
-dict for {net_name pins} $slow_pins {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
-        set x [expr {$x + $px}]
-        set y [expr {$y + $py}]
+if {!$clock_tree_frozen} {
+    set slow_pins {}
+    foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $clock_pin]
+        if {[get_property $cell ref_name] eq $macro_master} continue
+        if {[get_property $clock_pin slew_max] <= $clock_pin_slew_ss} continue
+        dict lappend slow_pins [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
     }
     set dbu [$block getDbUnitsPerMicron]
-    set x [expr {$x / [llength $pins] / $dbu}]
-    set y [expr {$y / [llength $pins] / $dbu}]
-    insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $pins \
-        -location [list $x $y] -buffer_name clock_slew_buffer_$index -net_name clock_slew_net_$index
-    puts [format "clock-pin slew: %d pins of %s to a buffer at (%.1f, %.1f)" [llength $pins] $net_name $x $y]
-    incr index
+    dict for {net_name pins} $slow_pins {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        set x [expr {$x / [llength $pins] / $dbu}]
+        set y [expr {$y / [llength $pins] / $dbu}]
+        insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $pins \
+            -location [list $x $y] -buffer_name clock_slew_buffer_$index -net_name clock_slew_net_$index
+        puts [format "clock-pin slew: %d pins of %s to a buffer at (%.1f, %.1f)" [llength $pins] $net_name $x $y]
+        incr index
+    }
 }
 puts "clock-pin slew buffers: $index"
 
+# REPAIR
+# Slew and capacitance with the case analysis on the test controls lifted as at
+# placement, then setup, then hold.
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
@@ -113,77 +101,21 @@ set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
-set locked {}
-dict for {name master} $placed_masters {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-puts "repair: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] others"
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-check_supplies
+legalize_changed $cells_before
+set changes [cell_changes $cells_before]
 
-# Wires of every net whose pins, or whose cells' masters or places, changed are taken
-# off, so that the router connects those nets again from their new guides.
-set after [net_state]
-set touched {}
-dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    dict set touched $name [$block findNet $name]
-}
-puts "repair: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental -congestion_report_file $report_dir/repair_congestion.rpt
-
-# DETAILED ROUTE
-set drc_file $report_dir/repair_drc.rpt
-file delete $drc_file
-set start [clock seconds]
-detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $eco_route_end_iteration
-set markers 0
-set category [$block findMarkerCategory DRC]
-if {$category ne "NULL"} {
-    set markers [$category getMarkerCount]
-}
-if {[file exists $drc_file]} {
-    set handle [open $drc_file]
-    set markers [expr {max($markers, [regexp -all -line {^violation type:} [read $handle]])}]
-    close $handle
-}
-set handle [open $report_dir/repair_markers.txt w]
-puts $handle "markers $markers"
+# ROUTE
+lassign [route_changed $nets_before $round_name $eco_route_end_iteration] \
+    rerouted markers route_seconds
+set summary [format "round: %d nets rerouted, cells %d added, %d resized, %d moved, %d removed, %d markers, route %d s, round %d s" \
+    $rerouted [dict get $changes added] [dict get $changes resized] [dict get $changes moved] \
+    [dict get $changes removed] $markers $route_seconds [expr {[clock seconds] - $round_start}]]
+set handle [open $report_dir/${round_name}_round.rpt w]
+puts $handle $summary
 close $handle
-puts "repair route: [expr {[clock seconds] - $start}] s, $markers markers"
-
-set open_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        lappend open_nets [$net getName]
-    }
-}
-if {[llength $open_nets]} {
-    error "[llength $open_nets] nets have no wires, first [lindex $open_nets 0]"
-}
-set antenna_nets [check_antennas -report_file $report_dir/repair_antennas.rpt]
-if {$antenna_nets} {
-    error "$antenna_nets nets break antenna rules"
-}
+puts $summary
 
 # TIMING AFTER REPAIR
-write_db $out_dir/5_3_repair.odb
-read_extracted $out_dir/5_3_repair.odb $out_dir/5_3_repair.spef
-report_timing_groups repair {ss max ff min ss min}
+write_db $out_dir/$round_output
+read_extracted $out_dir/$round_output $out_dir/[file rootname $round_output].spef
+report_timing_groups $round_name {ss max ff min ss min}

@@ -1,0 +1,256 @@
+# CHANGES TO A ROUTED DATABASE
+# Shared by the repair round and the ECO. A round records the cells and nets, makes
+# its changes, legalizes with every unchanged cell locked, and routes again only the
+# nets whose pins changed or moved.
+
+# Standard cells with master, place and orientation, fill left out
+proc cell_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        dict set state [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+# A net's signature lists its pins with each cell's master and place, and the shapes
+# of its ports.
+proc net_state {} {
+    set state {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend pins [list [$bterm getName] [[$box getTechLayer] getName] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        dict set state [$net getName] [lsort $pins]
+    }
+    return $state
+}
+
+# Cells added, resized and moved since a cell state was taken
+proc cell_changes {before} {
+    set counts {added 0 resized 0 moved 0 removed 0}
+    set after [cell_state]
+    dict for {name state} $after {
+        if {![dict exists $before $name]} {
+            dict incr counts added
+            continue
+        }
+        set old [dict get $before $name]
+        if {[lindex $state 0] ne [lindex $old 0]} {
+            dict incr counts resized
+        }
+        if {[lrange $state 1 end] ne [lrange $old 1 end]} {
+            dict incr counts moved
+        }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            dict incr counts removed
+        }
+    }
+    return $counts
+}
+
+proc changed_nets {before} {
+    set block [ord::get_db_block]
+    set nets {}
+    dict for {name state} [net_state] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        set net [$block findNet $name]
+        if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Clock nets and the cells that drive them are marked so that no repair adds, moves
+# or resizes anything on the tree.
+proc freeze_clock_tree {} {
+    set nets 0
+    set cells 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        $net setDoNotTouch 1
+        incr nets
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] setDoNotTouch 1
+                incr cells
+            }
+        }
+    }
+    puts "clock tree frozen: $nets nets, $cells driving cells"
+}
+
+# LEGALIZATION
+# Cells that were placed before the change and kept their master are locked, so that
+# only new and resized cells move, and are placed again afterwards.
+proc legalize_changed {before} {
+    set block [ord::get_db_block]
+    set locked {}
+    dict for {name state} $before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] getName] eq [lindex $state 0]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "legalization: [llength $locked] cells locked"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    check_supplies
+}
+
+# ROUTING
+proc signal_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc unwired_nets {} {
+    set names {}
+    foreach net [signal_nets] {
+        if {[$net getWire] eq "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Markers are counted both in the router's report and in the database, because a
+# clean run may leave either one out.
+proc marker_count {file} {
+    set count 0
+    if {[file exists $file]} {
+        set handle [open $file]
+        set count [regexp -all -line {^violation type:} [read $handle]]
+        close $handle
+    }
+    set category [[ord::get_db_block] findMarkerCategory DRC]
+    if {$category ne "NULL"} {
+        set count [expr {max($count, [$category getMarkerCount])}]
+    }
+    return $count
+}
+
+# GLOBAL ROUTE OF CHANGED NETS
+# The incremental global route reroutes the nets that change while it is open, and
+# takes off their wires. Opened around the repair, it also took every net that the
+# repair tried and restored (2,369 unchanged nets on route-3, against 219 changed), so
+# it is opened after the repair. Each changed net is then marked by connecting one of
+# its pins again. A net made by the repair is unknown to the global router and gets no
+# guides that way, so it is made again inside the incremental route.
+proc global_route_nets {nets before prefix} {
+    global report_dir
+    set block [ord::get_db_block]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -start_incremental
+    set routed {}
+    foreach net $nets {
+        set name [$net getName]
+        if {[dict exists $before $name]} {
+            set iterm [lindex [$net getITerms] 0]
+            $iterm disconnect
+            $iterm connect $net
+        } else {
+            set fresh [odb::dbNet_create $block ${name}_fresh]
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $fresh
+            }
+            odb::dbNet_destroy $net
+            $fresh rename $name
+            set net $fresh
+        }
+        lappend routed $net
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/${prefix}_congestion.rpt
+    set names [lsort [lmap net $routed {$net getName}]]
+    set unwired [lsort [unwired_nets]]
+    if {$unwired ne $names} {
+        error "[llength $unwired] nets without wires after the global route, against [llength $names] changed"
+    }
+    foreach net $routed {
+        if {![llength [$net getGuides]]} {
+            error "the global route gave [$net getName] no guides"
+        }
+    }
+    return $routed
+}
+
+# DETAILED ROUTE OF CHANGED NETS
+# The router routes every net that has guides, wired or not (on route-3 it assigned
+# tracks to the whole design again), so the other nets' guides are set aside while it
+# runs and put back for the next round.
+proc route_changed {before prefix end_iteration} {
+    global report_dir
+    set nets [global_route_nets [changed_nets $before] $before $prefix]
+    set names [lmap net $nets {$net getName}]
+    set routed {}
+    foreach net $nets {
+        dict set routed [$net getName] 1
+    }
+
+    set aside {}
+    foreach net [signal_nets] {
+        if {[dict exists $routed [$net getName]]} continue
+        foreach guide [$net getGuides] {
+            lappend aside [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        $net clearGuides
+    }
+    puts "$prefix: [llength $names] nets to route, [llength $aside] guides of the others set aside"
+
+    set drc_file $report_dir/${prefix}_drc.rpt
+    file delete $drc_file
+    set start [clock seconds]
+    detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $end_iteration
+    set markers [marker_count $drc_file]
+    set seconds [expr {[clock seconds] - $start}]
+
+    foreach saved $aside {
+        lassign $saved net layer via_layer box congested jumper connected
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $connected
+    }
+
+    set unwired [unwired_nets]
+    if {[llength $unwired]} {
+        error "[llength $unwired] nets have no wires, first [lindex $unwired 0]"
+    }
+    set antenna_nets [check_antennas -report_file $report_dir/${prefix}_antennas.rpt]
+    if {$antenna_nets} {
+        error "$antenna_nets nets break antenna rules"
+    }
+    return [list [llength $names] $markers $seconds]
+}
