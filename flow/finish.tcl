@@ -1,9 +1,9 @@
 set stage_corners {ss ff}
 source flow/open.tcl
-open_stage 5_2_route.odb
+open_stage [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_2_route.odb"}]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints constraints/flit_packer.func.sdc
+read_func_constraints
 
 # FILL
 filler_placement $fill_cells

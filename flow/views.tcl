@@ -190,9 +190,12 @@ proc finish_model {file} {
 if {$step eq "liberty"} {
     set corner $::env(VIEWS_CORNER)
     load_parasitics
-    set handle [open constraints/flit_packer.func.sdc]
-    set lines [split [read $handle] "\n"]
-    close $handle
+    set lines {}
+    foreach file $func_constraints {
+        set handle [open $file]
+        lappend lines {*}[split [read $handle] "\n"]
+        close $handle
+    }
     set model_sdc $report_dir/views_model_$corner.sdc
     set handle [open $model_sdc w]
     puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
@@ -213,5 +216,9 @@ if {$step eq "liberty"} {
 # resolved and the file needs none of the flow's Tcl.
 set mode $::env(VIEWS_MODE)
 load_parasitics
-read_constraints constraints/flit_packer.$mode.sdc
+if {$mode eq "func"} {
+    read_func_constraints
+} else {
+    read_constraints constraints/flit_packer.$mode.sdc
+}
 write_sdc -no_timestamp -digits 3 $views_dir/$design_top.$mode.sdc
