@@ -78,13 +78,12 @@ $(FLOW_DIR)/5_2_route.odb: $(call ROAD_INPUTS,flow/detail_route.tcl $(FLOW_DIR)/
 	$(call run_stage,5_2_route,$(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl)
 
 # Setup, hold, slew and clock-pin repair on the extracted wires, and a new route of
-# the nets that it changed. Not yet in the chain to the final database: on the
-# 2,140 markers that the route stage leaves, its router redid the whole design.
-$(FLOW_DIR)/5_3_repair.odb: $(call ROAD_INPUTS,flow/route_repair.tcl flow/extract.tcl $(FLOW_DIR)/5_2_route.odb)
+# the nets that it changed.
+$(FLOW_DIR)/5_3_repair.odb: $(call ROAD_INPUTS,flow/route_repair.tcl flow/extract.tcl flow/incremental.tcl $(FLOW_DIR)/5_2_route.odb)
 	$(call run_stage,5_3_repair,$(STAGE_ENV) $(OPENROAD) flow/route_repair.tcl)
 
-$(FLOW_DIR)/6_final.odb: $(call ROAD_INPUTS,flow/finish.tcl $(FLOW_DIR)/5_2_route.odb)
-	$(call run_stage,6_final,$(STAGE_ENV) $(OPENROAD) flow/finish.tcl)
+$(FLOW_DIR)/6_final.odb: $(call ROAD_INPUTS,flow/finish.tcl $(FLOW_DIR)/5_3_repair.odb)
+	$(call run_stage,6_final,$(STAGE_ENV) FINISH_INPUT=5_3_repair.odb $(OPENROAD) flow/finish.tcl)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
 	@test -r $@ || { echo "$@ was not written by the finish stage"; exit 1; }

@@ -62,7 +62,12 @@ if {$clock_tree_frozen} {
 # corner, fed from leaf buffers on its east side, and the tree builder's clusters do
 # not see the keep-out. Register clock pins over the bound at SS get a buffer of the
 # tree's cell at their centroid, fed from their leaf net. Macro clock pins are left as
-# they are, since a buffer there would eat into their early offset.
+# they are, since a buffer there would eat into their early offset. The ECO leaves the
+# tree as the base built it.
+# Pins of one leaf net are grouped by distance first. One buffer at the centroid of
+# pins on both sides of a leaf left 59 um of wire to the farthest (141 ps of slew and
+# a 48 ps hold miss at FF on route-3).
+set clock_group_distance 20.0       ;# um between a pin and the first of its group
 set index 0
 if {!$clock_tree_frozen} {
     set slow_pins {}
@@ -74,19 +79,38 @@ if {!$clock_tree_frozen} {
     }
     set dbu [$block getDbUnitsPerMicron]
     dict for {net_name pins} $slow_pins {
-        set x 0.0
-        set y 0.0
+        set groups {}
         foreach pin $pins {
             lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
-            set x [expr {$x + $px}]
-            set y [expr {$y + $py}]
+            set joined 0
+            for {set group 0} {$group < [llength $groups]} {incr group} {
+                lassign [lindex $groups $group] gx gy members
+                if {abs($px - $gx) + abs($py - $gy) <= $clock_group_distance * $dbu} {
+                    lset groups $group [list $gx $gy [concat $members [list $pin]]]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend groups [list $px $py [list $pin]]
+            }
         }
-        set x [expr {$x / [llength $pins] / $dbu}]
-        set y [expr {$y / [llength $pins] / $dbu}]
-        insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $pins \
-            -location [list $x $y] -buffer_name clock_slew_buffer_$index -net_name clock_slew_net_$index
-        puts [format "clock-pin slew: %d pins of %s to a buffer at (%.1f, %.1f)" [llength $pins] $net_name $x $y]
-        incr index
+        foreach group $groups {
+            set members [lindex $group 2]
+            set x 0.0
+            set y 0.0
+            foreach pin $members {
+                lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+                set x [expr {$x + $px}]
+                set y [expr {$y + $py}]
+            }
+            set x [expr {$x / [llength $members] / $dbu}]
+            set y [expr {$y / [llength $members] / $dbu}]
+            insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $members \
+                -location [list $x $y] -buffer_name clock_slew_buffer_$index -net_name clock_slew_net_$index
+            puts [format "clock-pin slew: %d pins of %s to a buffer at (%.1f, %.1f)" [llength $members] $net_name $x $y]
+            incr index
+        }
     }
 }
 puts "clock-pin slew buffers: $index"
