@@ -41,6 +41,35 @@ foreach corner $stage_corners {
 
 # REPORTS
 report_timing_groups final {ss max ff min ss min ff max}
+
+# PORT BUDGETS
+# Worst setup slack at SS and hold slack at FF of each port group, the ports that the
+# ECO moves or budgets anew among them.
+set port_groups [list \
+    fabric_inputs [get_ports -filter "direction == input" fabric_*] \
+    fabric_outputs [get_ports -filter "direction == output" fabric_*] \
+    sector_outputs [get_ports {sector_valid sector_index[*] sector_data[*]}] \
+    sector_ready [get_ports sector_ready] \
+    credit_return [get_ports {credit_return[*]}] \
+    credit_ready [get_ports credit_ready]]
+set handle [open $report_dir/final_ports.rpt w]
+puts $handle [format "%-16s %-6s %-6s %10s  %s" ports corner check "slack (ps)" path]
+foreach {name ports} $port_groups {
+    set side [expr {[get_property [lindex $ports 0] direction] eq "input" ? "-from" : "-to"}]
+    foreach {corner delay} {ss max ff min} {
+        set check [expr {$delay eq "max" ? "setup" : "hold"}]
+        set paths [find_timing_paths $side $ports -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+            puts $handle [format "%-16s %-6s %-6s %10s" $name $corner $check "no path"]
+            continue
+        }
+        set path [lindex $paths 0]
+        puts $handle [format "%-16s %-6s %-6s %10.1f  %s to %s" $name $corner $check [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+close $handle
+puts [read [open $report_dir/final_ports.rpt]]
 report_design_area
 set handle [open $report_dir/final_area.rpt w]
 set dbu [$block getDbUnitsPerMicron]
