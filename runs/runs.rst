@@ -32,6 +32,7 @@ grt-4      global route  +0.8      0         +11.2      0          not run    17
 route-3    detail route  not run   not run   not run    0          2,140      17,537    `route-3`_
 repair-1   route repair  -1.5      -0.003    +3.4       not run    stopped    17,537    `repair-1`_
 signoff-2  sign-off      -1.5      -0.003    +3.6       0          226        17,537    `signoff-2`_
+repair-2   route repair  +2.4      0         -48.2      not run    5,854      not read  `repair-2`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -58,3 +59,4 @@ after repair, with taps, tree and hold buffers.
 .. _route-3: route-3.rst
 .. _repair-1: repair-1.rst
 .. _signoff-2: signoff-2.rst
+.. _repair-2: repair-2.rst
