@@ -8,7 +8,9 @@ set pin_layers {M4 M6}              ;# as the floorplan's east-edge pins
 set pin_depth 0.4                   ;# um into the die
 set pin_span_start 0.75             ;# of the core height: the east edge's northern quarter
 set moved_setup_margin 10.0         ;# ps, on the global-route estimate
-set eco_route_end_iteration 1         ;# as in the repair round
+# The router stops after its first iteration here, since the repair round that follows
+# routes again and mends every marker in its second.
+set eco_route_end_iteration 0
 
 # BASE DATABASE
 # The base's routed database, with the ECO's constraints. Fill is taken out so that
