@@ -20,7 +20,8 @@ $(ECO_HASH_DIR)/%.var: FORCE
 	@mkdir -p $(@D)
 	@echo "$($*)" | cmp -s - $@ || echo "$($*)" > $@
 
-ECO_INPUTS = $(call eco_hashes,flow/settings.tcl flow/open.tcl flow/incremental.tcl $(ECO_SDC) $(1)) $(ECO_HASH_DIR)/THREADS.var
+ECO_INPUTS = $(call eco_hashes,flow/settings.tcl flow/open.tcl flow/incremental.tcl flow/reroute.tcl $(ECO_SDC) $(1)) \
+	$(ECO_HASH_DIR)/THREADS.var
 
 define eco_stage
 	@mkdir -p $(ECO_LOG_DIR) $(ECO_REPORT_DIR)

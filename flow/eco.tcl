@@ -1,7 +1,3 @@
-set stage_corners {ss ff}
-source flow/open.tcl
-source flow/incremental.tcl
-
 # SETTINGS
 set moved_ports {credit_return[*] credit_ready}
 set pin_layers {M4 M6}              ;# as the floorplan's east-edge pins
@@ -11,6 +7,31 @@ set moved_setup_margin 10.0         ;# ps, on the global-route estimate
 # The router stops after its first iteration here, since the repair round that follows
 # routes again and mends every marker in its second.
 set eco_route_end_iteration 0
+
+# STEPS
+# The changes and the route of the changed nets run in sessions of their own, started
+# from this one, so that the router's session holds no timer.
+if {![info exists ::env(ECO_STEP)]} {
+    set stage_start [clock seconds]
+    set report $::env(FLOW_DIR)/reports/eco_pins_round.rpt
+    file delete $report
+    set ::env(ECO_STEP) pins
+    exec openroad -no_init -threads $::env(THREADS) -exit flow/eco.tcl >@ stdout 2>@ stderr
+    set ::env(REROUTE_INPUT) 5_1_eco_pins_unrouted.odb
+    set ::env(REROUTE_OUTPUT) 5_1_eco_pins.odb
+    set ::env(REROUTE_NAME) eco_pins
+    set ::env(REROUTE_END_ITERATION) $eco_route_end_iteration
+    exec openroad -no_init -threads $::env(THREADS) -exit flow/reroute.tcl >@ stdout 2>@ stderr
+    set handle [open $report a]
+    puts $handle "ECO pins: [expr {[clock seconds] - $stage_start}] s"
+    close $handle
+    puts [read [open $report]]
+    exit
+}
+
+set stage_corners {ss ff}
+source flow/open.tcl
+source flow/incremental.tcl
 
 # BASE DATABASE
 # The base's routed database, with the ECO's constraints. Fill is taken out so that
@@ -23,7 +44,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
-set eco_start [clock seconds]
 
 remove_fillers
 freeze_clock_tree
@@ -128,14 +148,13 @@ report_timing_groups eco_pins {ss max ff min}
 legalize_changed $cells_before
 set changes [cell_changes $cells_before]
 
-# ROUTE
-lassign [route_changed $nets_before eco_pins $eco_route_end_iteration] rerouted markers route_seconds
-set summary [format "ECO pins: %d pins moved, %d nets rerouted, cells %d added, %d resized, %d moved, %d removed, %d markers, route %d s, stage %d s" \
+# GLOBAL ROUTE
+set rerouted [prepare_route $nets_before eco_pins]
+set summary [format "ECO pins: %d pins moved, %d nets to route again, cells %d added, %d resized, %d moved, %d removed" \
     [llength $names] $rerouted [dict get $changes added] [dict get $changes resized] [dict get $changes moved] \
-    [dict get $changes removed] $markers $route_seconds [expr {[clock seconds] - $eco_start}]]
-set handle [open $report_dir/eco_pins_round.rpt w]
+    [dict get $changes removed]]
+set handle [open $report_dir/eco_pins_round.rpt a]
 puts $handle $summary
 close $handle
 puts $summary
-
-write_db $out_dir/5_1_eco_pins.odb
+write_db $out_dir/5_1_eco_pins_unrouted.odb

@@ -79,7 +79,8 @@ $(FLOW_DIR)/5_2_route.odb: $(call ROAD_INPUTS,flow/detail_route.tcl $(FLOW_DIR)/
 
 # Setup, hold, slew and clock-pin repair on the extracted wires, and a new route of
 # the nets that it changed.
-$(FLOW_DIR)/5_3_repair.odb: $(call ROAD_INPUTS,flow/route_repair.tcl flow/extract.tcl flow/incremental.tcl $(FLOW_DIR)/5_2_route.odb)
+$(FLOW_DIR)/5_3_repair.odb: $(call ROAD_INPUTS,flow/route_repair.tcl flow/extract.tcl flow/incremental.tcl flow/reroute.tcl \
+	$(FLOW_DIR)/5_2_route.odb)
 	$(call run_stage,5_3_repair,$(STAGE_ENV) $(OPENROAD) flow/route_repair.tcl)
 
 $(FLOW_DIR)/6_final.odb: $(call ROAD_INPUTS,flow/finish.tcl $(FLOW_DIR)/5_3_repair.odb)

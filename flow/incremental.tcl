@@ -206,51 +206,14 @@ proc global_route_nets {nets before prefix} {
     return $routed
 }
 
-# DETAILED ROUTE OF CHANGED NETS
-# The router routes every net that has guides, wired or not (on route-3 it assigned
-# tracks to the whole design again), so the other nets' guides are set aside while it
-# runs and put back for the next round.
-proc route_changed {before prefix end_iteration} {
+# The changed nets are routed globally and listed for the router's session.
+proc prepare_route {before prefix} {
     global report_dir
     set nets [global_route_nets [changed_nets $before] $before $prefix]
-    set names [lmap net $nets {$net getName}]
-    set routed {}
+    set handle [open $report_dir/${prefix}_nets.txt w]
     foreach net $nets {
-        dict set routed [$net getName] 1
+        puts $handle [$net getName]
     }
-
-    set aside {}
-    foreach net [signal_nets] {
-        if {[dict exists $routed [$net getName]]} continue
-        foreach guide [$net getGuides] {
-            lappend aside [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-                [$guide isJumper] [$guide isConnectedToTerm]]
-        }
-        $net clearGuides
-    }
-    puts "$prefix: [llength $names] nets to route, [llength $aside] guides of the others set aside"
-
-    set drc_file $report_dir/${prefix}_drc.rpt
-    file delete $drc_file
-    set start [clock seconds]
-    detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $end_iteration
-    set markers [marker_count $drc_file]
-    set seconds [expr {[clock seconds] - $start}]
-
-    foreach saved $aside {
-        lassign $saved net layer via_layer box congested jumper connected
-        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $connected
-    }
-
-    set unwired [unwired_nets]
-    if {[llength $unwired]} {
-        error "[llength $unwired] nets have no wires, first [lindex $unwired 0]"
-    }
-    set antenna_nets [check_antennas -report_file $report_dir/${prefix}_antennas.rpt]
-    if {$antenna_nets} {
-        error "$antenna_nets nets break antenna rules"
-    }
-    return [list [llength $names] $markers $seconds]
+    close $handle
+    return [llength $nets]
 }

@@ -1,7 +1,3 @@
-set stage_corners {ss ff}
-source flow/open.tcl
-source flow/incremental.tcl
-
 # SETTINGS
 # Margins on the extracted wires. Sign-off reads the same extraction rules, so these
 # only cover the nets that the router draws again after the repair.
@@ -22,11 +18,36 @@ set round_input [expr {[info exists ::env(REPAIR_INPUT)] ? $::env(REPAIR_INPUT) 
 set round_output [expr {[info exists ::env(REPAIR_OUTPUT)] ? $::env(REPAIR_OUTPUT) : "5_3_repair.odb"}]
 set round_name [expr {[info exists ::env(REPAIR_NAME)] ? $::env(REPAIR_NAME) : "repair"}]
 set clock_tree_frozen [expr {[info exists ::env(CLOCK_TREE_FROZEN)] && $::env(CLOCK_TREE_FROZEN)}]
+set unrouted [file rootname $round_output]_unrouted.odb
 
-open_stage $round_input
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-set round_start [clock seconds]
+# STEPS
+# The repair, the route of the changed nets and the timing of the result each run in a
+# session of their own, started from this one. The router alone takes about 14 GB on
+# this block, and beside the repair's timer and parasitics of two corners the round
+# reached 21 GB.
+if {![info exists ::env(ROUND_STEP)]} {
+    set round_start [clock seconds]
+    set report $::env(FLOW_DIR)/reports/${round_name}_round.rpt
+    file delete $report
+    set ::env(ROUND_STEP) repair
+    exec openroad -no_init -threads $::env(THREADS) -exit flow/route_repair.tcl >@ stdout 2>@ stderr
+    set ::env(REROUTE_INPUT) $unrouted
+    set ::env(REROUTE_OUTPUT) $round_output
+    set ::env(REROUTE_NAME) $round_name
+    set ::env(REROUTE_END_ITERATION) $eco_route_end_iteration
+    exec openroad -no_init -threads $::env(THREADS) -exit flow/reroute.tcl >@ stdout 2>@ stderr
+    set ::env(ROUND_STEP) timing
+    exec openroad -no_init -threads $::env(THREADS) -exit flow/route_repair.tcl >@ stdout 2>@ stderr
+    set handle [open $report a]
+    puts $handle "round: [expr {[clock seconds] - $round_start}] s"
+    close $handle
+    puts [read [open $report]]
+    exit
+}
+
+set stage_corners {ss ff}
+source flow/open.tcl
+source flow/incremental.tcl
 
 # PARASITICS
 # Extracted from the routed wires in a session of its own, since extraction drops the
@@ -47,6 +68,19 @@ proc read_extracted {odb spef} {
     }
     read_func_constraints
 }
+
+# TIMING AFTER THE ROUND
+if {$::env(ROUND_STEP) eq "timing"} {
+    open_stage $round_output
+    set ::clock_tree_built 1
+    read_extracted $out_dir/$round_output $out_dir/[file rootname $round_output].spef
+    report_timing_groups $round_name {ss max ff min ss min}
+    exit
+}
+
+open_stage $round_input
+set block [ord::get_db_block]
+set ::clock_tree_built 1
 read_extracted $out_dir/$round_input $out_dir/[file rootname $round_output]_in.spef
 report_timing_groups ${round_name}_in {ss max ff min ss min}
 
@@ -128,18 +162,13 @@ repair_timing -hold -hold_margin $eco_hold_margin
 legalize_changed $cells_before
 set changes [cell_changes $cells_before]
 
-# ROUTE
-lassign [route_changed $nets_before $round_name $eco_route_end_iteration] \
-    rerouted markers route_seconds
-set summary [format "round: %d nets rerouted, cells %d added, %d resized, %d moved, %d removed, %d markers, route %d s, round %d s" \
-    $rerouted [dict get $changes added] [dict get $changes resized] [dict get $changes moved] \
-    [dict get $changes removed] $markers $route_seconds [expr {[clock seconds] - $round_start}]]
-set handle [open $report_dir/${round_name}_round.rpt w]
+# GLOBAL ROUTE
+set rerouted [prepare_route $nets_before $round_name]
+set summary [format "%s: %d nets to route again, cells %d added, %d resized, %d moved, %d removed" \
+    $round_name $rerouted [dict get $changes added] [dict get $changes resized] [dict get $changes moved] \
+    [dict get $changes removed]]
+set handle [open $report_dir/${round_name}_round.rpt a]
 puts $handle $summary
 close $handle
 puts $summary
-
-# TIMING AFTER REPAIR
-write_db $out_dir/$round_output
-read_extracted $out_dir/$round_output $out_dir/[file rootname $round_output].spef
-report_timing_groups $round_name {ss max ff min ss min}
+write_db $out_dir/$unrouted
