@@ -149,9 +149,9 @@ legalize_changed $cells_before
 set changes [cell_changes $cells_before]
 
 # GLOBAL ROUTE
-set rerouted [prepare_route $nets_before eco_pins]
-set summary [format "ECO pins: %d pins moved, %d nets to route again, cells %d added, %d resized, %d moved, %d removed" \
-    [llength $names] $rerouted [dict get $changes added] [dict get $changes resized] [dict get $changes moved] \
+lassign [prepare_route $nets_before eco_pins] changed_count rerouted
+set summary [format "ECO pins: %d pins moved, %d nets changed, %d to route again, cells %d added, %d resized, %d moved, %d removed" \
+    [llength $names] $changed_count $rerouted [dict get $changes added] [dict get $changes resized] [dict get $changes moved] \
     [dict get $changes removed]]
 set handle [open $report_dir/eco_pins_round.rpt a]
 puts $handle $summary

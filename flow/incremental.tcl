@@ -193,15 +193,31 @@ proc global_route_nets {nets before prefix} {
         lappend routed $net
     }
     global_route -end_incremental -congestion_report_file $report_dir/${prefix}_congestion.rpt
-    set names [lsort [lmap net $routed {$net getName}]]
-    set unwired [lsort [unwired_nets]]
-    if {$unwired ne $names} {
-        error "[llength $unwired] nets without wires after the global route, against [llength $names] changed"
+
+    # The global router may also reroute unchanged nets to clear congestion, and takes
+    # their wires too, so every net without wires is routed again.
+    set changed {}
+    foreach net $routed {
+        dict set changed [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            error "changed net [$net getName] kept its wires through the global route"
+        }
+    }
+    set others {}
+    foreach name [unwired_nets] {
+        if {![dict exists $changed $name]} {
+            lappend others $name
+            lappend routed [$block findNet $name]
+        }
     }
     foreach net $routed {
         if {![llength [$net getGuides]]} {
             error "the global route gave [$net getName] no guides"
         }
+    }
+    puts "$prefix: [dict size $changed] changed nets and [llength $others] more without wires after the global route"
+    if {[llength $others]} {
+        puts "$prefix: also rerouted [join [lrange $others 0 19] { }]"
     }
     return $routed
 }
@@ -209,11 +225,12 @@ proc global_route_nets {nets before prefix} {
 # The changed nets are routed globally and listed for the router's session.
 proc prepare_route {before prefix} {
     global report_dir
-    set nets [global_route_nets [changed_nets $before] $before $prefix]
+    set changed [changed_nets $before]
+    set nets [global_route_nets $changed $before $prefix]
     set handle [open $report_dir/${prefix}_nets.txt w]
     foreach net $nets {
         puts $handle [$net getName]
     }
     close $handle
-    return [llength $nets]
+    return [list [llength $changed] [llength $nets]]
 }

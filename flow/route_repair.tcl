@@ -163,9 +163,9 @@ legalize_changed $cells_before
 set changes [cell_changes $cells_before]
 
 # GLOBAL ROUTE
-set rerouted [prepare_route $nets_before $round_name]
-set summary [format "%s: %d nets to route again, cells %d added, %d resized, %d moved, %d removed" \
-    $round_name $rerouted [dict get $changes added] [dict get $changes resized] [dict get $changes moved] \
+lassign [prepare_route $nets_before $round_name] changed_count rerouted
+set summary [format "%s: %d nets changed, %d to route again, cells %d added, %d resized, %d moved, %d removed" \
+    $round_name $changed_count $rerouted [dict get $changes added] [dict get $changes resized] [dict get $changes moved] \
     [dict get $changes removed]]
 set handle [open $report_dir/${round_name}_round.rpt a]
 puts $handle $summary
