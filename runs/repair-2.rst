@@ -97,5 +97,7 @@ Not run or not checked
 ----------------------
 
 * The grouped clock-pin step, and the finish stage from this round's database.
+* The round as it now runs, in three sessions (repair, route, timing) with every net
+  that the global route leaves without wires routed again; it first ran in eco-1.
 * Sign-off on the round's result.
 * A round on a clean route, which is where its markers and slews can be judged.
