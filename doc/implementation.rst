@@ -599,25 +599,43 @@ ECO
 
 The ECO revision moves ``credit_return`` from the north edge to the northern quarter of the
 east edge, and tightens the credit input budget to 640 ps and the sector output budget to
-560 ps. It is a script on the routed base database.
+560 ps. It is a set of stages on the base's routed database (``make eco``), built in
+``build/flow_eco/``.
 
-* The 72 credit pins are removed from the north edge and placed on the east edge's northern
-  quarter on M4 and M6.
-* Their old routes are removed. The credit-return registers stay where they are, since the
-  north-east corner is within reach of both spans.
-* Timing is repaired on data nets only. Clock nets and clock cells are marked so that nothing
-  is added, moved or resized on the tree.
-* The new and touched cells are legalized, the changed nets routed again, and fill and views
-  written as for the base.
+* ``flow/eco.tcl`` takes the fill out and marks every clock net and the cells that drive
+  them so that no repair touches them. It places the 72 ``credit_return`` pins and
+  ``credit_ready`` on the east edge's northern quarter, alternating M4 and M6, in name order
+  from the south end, as the floorplan spreads an edge. ``credit_return[0]`` then lies
+  nearest the west end of the north span it leaves, and the nets from the new pins to the
+  pin buffers at the north edge do not cross.
+* The moved nets lose their old wires and are routed globally. They are then buffered and
+  sized alone on the global-route estimate, with every other net and cell held. The
+  credit-return registers and their pin buffers stay where they are, since the north-east
+  corner is within reach of both spans.
+* The new and touched cells are legalized with every other cell locked, and the changed
+  nets alone are routed again.
+* The repair round of the base (``flow/route_repair.tcl``) then runs on the extracted wires
+  with the clock tree frozen, and the finish stage writes fill, netlist, parasitics and GDS
+  as for the base. ``make views-eco`` writes the hand-off views.
+
+The span is the floorplan's northern quarter of the east edge, y = 125.28 to 166.32 um, so
+the 73 pins stand 0.562 um apart (eco-1). The ECO's constraints are the base's, followed by
+``constraints/flit_packer_eco.func.sdc``, which sets only the two budgets again.
 
 The frozen conditions are checked by our own scripts: a comparison of every clock cell
-(master, location, orientation and connections) against the base, and a count of the cells
-added and moved against 3% of the base's standard cells (about 1,500). We expect under 150,
-mostly buffers on the 72 credit nets. The macros and the west and south pins stay in place.
-No RTL change is needed, so the netlist stays equivalent to the frozen RTL, and sign-off
-checks the equivalence. The ECO has its own sign-off configuration,
-``signoff/flit_packer_eco.toml``, with its own limits for the two tighter budgets ahead of
-the locked ones and a ``[frozen]`` table against the base's routed database.
+(master, location, orientation and the nets on its pins) and every tree net against the
+base, and a count of the cells added and moved against 3% of the base's standard cells
+(3,123 of route-3's 104,105). We expected under 150, mostly buffers on the 73 moved nets.
+The moved nets needed none, and the 104 cells of eco-1 come from the repair round's slew
+buffers.
+The macros and the west and south pins stay in place. No RTL change is needed, so the
+netlist stays equivalent to the frozen RTL, and sign-off checks the equivalence. The ECO
+has its own sign-off configuration, ``signoff/flit_packer_eco.toml`` (level
+``flit_packer_eco``), which includes ``signoff/flit_packer_eco.limits.toml`` with the two
+tighter budgets ahead of the locked limits. Its ``[frozen]`` table keeps ports, logic, clock
+tree, pins, pin order and outline against the base's routed database, with the credit
+ports excepted because the ECO moves them. Placement is not kept, since a resized cell may
+move, and our own count bounds the moves instead.
 
 Sign-off
 --------
@@ -671,6 +689,8 @@ Block power in the workload run (mW)                  no estimate         80.7, 
 Static IR drop, VDD and VSS (%)                       at most 2           VDD 2.56, VSS under 2 (signoff-2)
 Scan chain length, core chains (flops)                600 to 670          849 (place-5)
 Scan chain length, ring chain (flops)                 shorter             539 (place-5)
-ECO cells added and moved                             under 150           ECO not run
-ECO clock cells changed                               none                ECO not run
+ECO cells added and moved                             under 150           102 added, 2 moved (eco-1)
+ECO clock cells changed                               none                none of 1,577 (eco-1)
+ECO ``credit_return`` setup at 640 ps, SS (ps)        0 or better         +268.2 (eco-1)
+ECO sector output setup at 560 ps, SS (ps)            0 or better         +394.1 (eco-1)
 ====================================================  ==================  ==========================================

@@ -15,9 +15,9 @@ Views
 
 Two revisions are handed over. The base revision ships first, so that the full-chip timing
 trial is not held back, and the ECO revision follows with the credit return moved (see
-`ECO revision`_). ``make views`` writes the base revision's views to ``build/flow/views/``.
-The ECO revision's views will be written the same way from its own database, with
-``VIEWS_DIR`` naming their folder, and keep the same file names.
+`ECO revision`_). ``make views`` writes the base revision's views to ``build/flow/views/``,
+and ``make views-eco`` writes the ECO revision's to ``build/flow_eco/views/`` from its own
+database, with the same file names.
 
 ==========  ===================================  =============================================
 View        File                                 Notes

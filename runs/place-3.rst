@@ -1,5 +1,5 @@
 place-3: the header gate for first headers, placed
-=================================================
+==================================================
 
 The full flow through detailed placement at full effort (``make THREADS=8 EFFORT=full place``),
 on the RTL of commit aa1aa4c, which adds the header gate at ingress and the arrival order of

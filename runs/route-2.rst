@@ -1,5 +1,5 @@
 route-2: detailed routing of grt-3, stopped after eight iterations
-=================================================================
+==================================================================
 
 The detailed-route stage run alone on the global-route database of grt-3
 (``ROUTE_END_ITERATION=7``, 14 threads), so that the first full pass reaches GDS and the

@@ -41,6 +41,8 @@ cts-8      clock tree    +1.4      0         +9.9       not run    not run    no
 route-4    detail route  not run   not run   not run    not run    5,575      not run   `route-4`_
 grt-6      global route  stopped   stopped   stopped    3,416      not run    not run   `grt-6`_
 place-8    placement     +31.9     0         not run    5,554      not run    16,093    `place-8`_
+repair-2   route repair  +2.4      0         -48.2      not run    5,854      not read  `repair-2`_
+eco-1      ECO           +1.0      0         +7.7       not run    5,987      not read  `eco-1`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -79,3 +81,5 @@ overflow is that of a short global route of its tree stage (place-8).
 .. _route-4: route-4.rst
 .. _grt-6: grt-6.rst
 .. _place-8: place-8.rst
+.. _repair-2: repair-2.rst
+.. _eco-1: eco-1.rst

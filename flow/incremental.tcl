@@ -1,0 +1,236 @@
+# CHANGES TO A ROUTED DATABASE
+# Shared by the repair round and the ECO. A round records the cells and nets, makes
+# its changes, legalizes with every unchanged cell locked, and routes again only the
+# nets whose pins changed or moved.
+
+# Standard cells with master, place and orientation, fill left out
+proc cell_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        dict set state [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+# A net's signature lists its pins with each cell's master and place, and the shapes
+# of its ports.
+proc net_state {} {
+    set state {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend pins [list [$bterm getName] [[$box getTechLayer] getName] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        dict set state [$net getName] [lsort $pins]
+    }
+    return $state
+}
+
+# Cells added, resized and moved since a cell state was taken
+proc cell_changes {before} {
+    set counts {added 0 resized 0 moved 0 removed 0}
+    set after [cell_state]
+    dict for {name state} $after {
+        if {![dict exists $before $name]} {
+            dict incr counts added
+            continue
+        }
+        set old [dict get $before $name]
+        if {[lindex $state 0] ne [lindex $old 0]} {
+            dict incr counts resized
+        }
+        if {[lrange $state 1 end] ne [lrange $old 1 end]} {
+            dict incr counts moved
+        }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            dict incr counts removed
+        }
+    }
+    return $counts
+}
+
+proc changed_nets {before} {
+    set block [ord::get_db_block]
+    set nets {}
+    dict for {name state} [net_state] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        set net [$block findNet $name]
+        if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Clock nets and the cells that drive them are marked so that no repair adds, moves
+# or resizes anything on the tree.
+proc freeze_clock_tree {} {
+    set nets 0
+    set cells 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        $net setDoNotTouch 1
+        incr nets
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] setDoNotTouch 1
+                incr cells
+            }
+        }
+    }
+    puts "clock tree frozen: $nets nets, $cells driving cells"
+}
+
+# LEGALIZATION
+# Cells that were placed before the change and kept their master are locked, so that
+# only new and resized cells move, and are placed again afterwards.
+proc legalize_changed {before} {
+    set block [ord::get_db_block]
+    set locked {}
+    dict for {name state} $before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] getName] eq [lindex $state 0]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "legalization: [llength $locked] cells locked"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    check_supplies
+}
+
+# ROUTING
+proc signal_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc unwired_nets {} {
+    set names {}
+    foreach net [signal_nets] {
+        if {[$net getWire] eq "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Markers are counted both in the router's report and in the database, because a
+# clean run may leave either one out.
+proc marker_count {file} {
+    set count 0
+    if {[file exists $file]} {
+        set handle [open $file]
+        set count [regexp -all -line {^violation type:} [read $handle]]
+        close $handle
+    }
+    set category [[ord::get_db_block] findMarkerCategory DRC]
+    if {$category ne "NULL"} {
+        set count [expr {max($count, [$category getMarkerCount])}]
+    }
+    return $count
+}
+
+# GLOBAL ROUTE OF CHANGED NETS
+# The incremental global route reroutes the nets that change while it is open, and
+# takes off their wires. Opened around the repair, it also took every net that the
+# repair tried and restored (2,369 unchanged nets on route-3, against 219 changed), so
+# it is opened after the repair. Each changed net is then marked by connecting one of
+# its pins again. A net made by the repair is unknown to the global router and gets no
+# guides that way, so it is made again inside the incremental route.
+proc global_route_nets {nets before prefix} {
+    global report_dir
+    set block [ord::get_db_block]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -start_incremental
+    set routed {}
+    foreach net $nets {
+        set name [$net getName]
+        if {[dict exists $before $name]} {
+            set iterm [lindex [$net getITerms] 0]
+            $iterm disconnect
+            $iterm connect $net
+        } else {
+            set fresh [odb::dbNet_create $block ${name}_fresh]
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $fresh
+            }
+            odb::dbNet_destroy $net
+            $fresh rename $name
+            set net $fresh
+        }
+        lappend routed $net
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/${prefix}_congestion.rpt
+
+    # The global router may also reroute unchanged nets to clear congestion, and takes
+    # their wires too, so every net without wires is routed again.
+    set changed {}
+    foreach net $routed {
+        dict set changed [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            error "changed net [$net getName] kept its wires through the global route"
+        }
+    }
+    set others {}
+    foreach name [unwired_nets] {
+        if {![dict exists $changed $name]} {
+            lappend others $name
+            lappend routed [$block findNet $name]
+        }
+    }
+    foreach net $routed {
+        if {![llength [$net getGuides]]} {
+            error "the global route gave [$net getName] no guides"
+        }
+    }
+    puts "$prefix: [dict size $changed] changed nets and [llength $others] more without wires after the global route"
+    if {[llength $others]} {
+        puts "$prefix: also rerouted [join [lrange $others 0 19] { }]"
+    }
+    return $routed
+}
+
+# The changed nets are routed globally and listed for the router's session.
+proc prepare_route {before prefix} {
+    global report_dir
+    set changed [changed_nets $before]
+    set nets [global_route_nets $changed $before $prefix]
+    set handle [open $report_dir/${prefix}_nets.txt w]
+    foreach net $nets {
+        puts $handle [$net getName]
+    }
+    close $handle
+    return [list [llength $changed] [llength $nets]]
+}

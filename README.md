@@ -32,6 +32,9 @@ Each figure names its run, and each run's record in `runs/` names its commit.
 | Core clock at SS and FF after the clock tree | setup and hold met | setup +1.4 ps, hold +9.9 ps (placement estimate) | cts-8, commit cbeed23 |
 | Global routing at the realistic reductions | no overflow | 3,416 after three congestion iterations, mostly on M6, M4 and M2 | grt-6, commit 54c6d1a |
 | Detailed routing | no markers | 5,575 after iteration 1 (route-3: 20,244 then, 2,140 after iteration 7) | route-4, commit eb1894d with cbeed23's grid |
+| Repair round on the routed database | reroutes only the nets it changes | 219 of 219 nets, 3,006 s at 4 threads on route-3; setup +2.4 ps, but hold -48.2 ps at FF from one clock-pin buffer (grouped since, not rerun), and 5,854 markers after its two router iterations | repair-2 |
+| ECO cells added and moved, clock cells changed | under 3% (3,123), none | 102 added and 2 moved; 0 of 1,577 clock cells | eco-1, on route-3's database |
+| ECO budgets, `credit_return` 640 ps and sector output 560 ps | met at SS and FF | setup +1.0 ps and hold +7.1 ps for the whole block in the sign-off command's slack check; +268.2 and +394.1 ps setup at SS at the two port groups | eco-1 |
 | Clock tree, `clk` at SS | under 40 ps skew, under 300 ps insertion | 74.7 ps skew, 381.8 ps insertion (69.9 ps skew at FF), routed | `scripts/clock_report.tcl` in signoff-2, commit e3c8ac4 |
 | Macro clock offset at FF | at least 45 ps at every macro clock pin | 34.0 to 43.5 ps at 11 pins, routed; at least 89.2 ps at SS on the placement estimate in cts-8 | signoff-2; cts-8 |
 | Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup -1.5 ps at SS in func (3 endpoints, TNS -3.4 ps); hold met everywhere; shift met | signoff-2, commit e3c8ac4 |
@@ -79,8 +82,11 @@ every figure that rests on it is an estimate.
   to 43.5 ps at FF against 45, though sign-off finds no hold miss at any macro input.
 - The sector rate reads 0.998 against 1.0 after four attempts; the fourth reached 1.000 on
   three of four seeds and is described in the implementation plan.
-- The credit-return ECO's scripts and checks are written; the ECO has not yet run on a
-  signed-off base, and the hand-off views have not been written from this pass.
+- The credit-return ECO ran once, on route-3's final database (eco-1): 73 pins moved to the
+  east edge, no clock cell changed, 104 cells added or moved, both new budgets met. Its
+  router leaves 5,987 markers, 187 on the moved credit nets and 4,969 in route-3's hot spot,
+  and the sign-off command fails its clock-pin and slew items, both inherited from route-3.
+  It needs the clean base route. The hand-off views have not been written from this pass.
 
 ## Building
 
@@ -95,6 +101,9 @@ installed on the project's machines. `make model` also needs Debian's `rumur`, w
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement and scan stitch, detailed placement, in `build/flow/` |
 | `make cts`, `make grt` | the clock tree with timing repair at SS and FF; global routing with its congestion map |
 | `make route`, `make route-repair`, `make finish` | detailed routing; repair of slew, clock-pin slew, setup and hold on the extracted wires, and a new route of the nets it changed; fill, final reports, netlist, parasitics, GDS and picture |
+| `make eco`, `make views-eco` | the credit-return ECO on the base's final database, in `build/flow_eco/`: pins moved, moved nets buffered and routed, the repair round with the clock tree frozen, fill, GDS; its hand-off views |
+| `make signoff-eco` | the ECO after the base, then `signoff run signoff/flit_packer_eco.toml` and the ECO's own checks |
+| `make clock-compare`, `make eco-cell-count` | every clock cell and tree net of the ECO against the base; the cells the ECO added and moved against 3% of the base's |
 | `make signoff` | every stage at full effort to GDS, then `signoff run --record` and the project's own checks; `THREADS=12` was used for signoff-2, and `THREADS=8` for the runs since |
 | `make views` | the hand-off views of the routed block: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, GDS |
 | `make floorplan-check` | holds the placed database to the floorplan and scan targets |
@@ -108,7 +117,8 @@ installed on the project's machines. `make model` also needs Debian's `rumur`, w
 then `make bench-runs bench-bad`, then `make ci-flow`, then
 `signoff run signoff/flit_packer.toml --early build/flow/3_2_place.odb`.
 Each own check has a bad-input target that must fail (`floorplan-check-test`,
-`clock-report-test`, `scan-sim-bad`, `xcheck-bad`, `bench-bad`).
+`clock-report-test`, `clock-compare-test`, `eco-cell-count-test`, `scan-sim-bad`,
+`xcheck-bad`, `bench-bad`).
 
 ## Layout of the repository
 
