@@ -34,5 +34,8 @@ Hold buffers at the tree          9,320            8,537
 Utilization, placed               45.7%            45.7%
 ================================  ===============  ===============
 
-The change was taken (commit after dcb9c87). The trial's router was stopped before its
-first iteration ended, to leave memory for route-5, so its markers were not counted.
+The change was taken (commit 54c6d1a). The trial's router was stopped before its first
+iteration ended, to leave memory for other runs, so its markers were not counted. The chain
+itself then ran from the grid through the tree at 8 threads (``make route THREADS=8
+EFFORT=full``, commit 018c63d) and gave the same figures: 89,120 instances, +31.9 ps at
+placement, +0.8 ps and +10.0 ps after the tree, 8,537 hold buffers.

@@ -30,7 +30,8 @@ Each figure names its run, and each run's record in `runs/` names its commit.
 |---|---|---|---|
 | Core clock at SS, placed | 1,176 ps | WNS +5.7 ps, TNS 0 (+31.9 ps in the trial place-8) | place-7, commit cbeed23 |
 | Core clock at SS and FF after the clock tree | setup and hold met | setup +1.4 ps, hold +9.9 ps (placement estimate) | cts-8, commit cbeed23 |
-| Global routing at the realistic reductions | no overflow | 3,416 after three congestion iterations, mostly on M6, M4 and M2 | grt-6, commit 54c6d1a |
+| Global routing at the realistic reductions | no overflow | 2,844 on the first route, 4,369 after repair, mostly on M6, M4 and M2; stage 1,126 s at 8 threads (grt-4: 4,517 s at 12) | grt-7, commit 018c63d |
+| Core clock at the global-route estimate | setup and hold met | setup -86.5 ps, hold -8.4 ps after the second route | grt-7 |
 | Detailed routing | no markers | 5,575 after iteration 1 (route-3: 20,244 then, 2,140 after iteration 7) | route-4, commit eb1894d with cbeed23's grid |
 | Repair round on the routed database | reroutes only the nets it changes | 219 of 219 nets, 3,006 s at 4 threads on route-3; setup +2.4 ps, but hold -48.2 ps at FF from one clock-pin buffer (grouped since, not rerun), and 5,854 markers after its two router iterations | repair-2 |
 | ECO cells added and moved, clock cells changed | under 3% (3,123), none | 102 added and 2 moved; 0 of 1,577 clock cells | eco-1, on route-3's database |
@@ -64,9 +65,10 @@ every figure that rests on it is an estimate.
 
 ## What is open
 
-- Routing: global routing at the realistic reductions overflows (3,416 in grt-6), mostly on
-  the horizontal layers over the datapath and the south row, and the route stage has not run
-  to its end on the new placement. route-4 showed the router's markers after iteration 1 at
+- Routing: global routing at the realistic reductions overflows (4,369 after repair in
+  grt-7), mostly on the horizontal layers over the datapath and the south row, and its second
+  route after the repairs costs 97 ps of setup (-86.5 ps). The route stage has not run to
+  its end on the new placement. route-4 showed the router's markers after iteration 1 at
   5,575, spread over the datapath, against route-3's 20,244 in one hot window. DRC shorts
   and LVS follow from the route.
 - The repair round on the routed database now reroutes only the nets it changes and stands
