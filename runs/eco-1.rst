@@ -4,8 +4,8 @@ eco-1: the credit-return ECO on route-3's final database
 ``make -o build/flow/6_final.odb eco THREADS=4`` on a copy of route-3's final database
 (``6_final.odb``, the database that signoff-2 judged), so that the base was taken as it
 stood and not rebuilt. The pin stage ran at commit 87fd906 and the repair round and finish
-at commit 779a294. Then ``make clock-compare eco-cell-count`` and
-``signoff run signoff/flit_packer_eco.toml -D flow=build/flow_eco --only lock,timing -j 4``.
+at commit 779a294. Then ``make clock-compare eco-cell-count``, ``make views-eco`` and the sign-off command on
+the ECO's configuration with ``--only lock,timing`` and ``--only frozen``.
 
 Two earlier tries stopped. The first pin stage was ended by the kernel at 19 GB during its
 router's iteration 0, while another session's runs held 31 GB of the machine's 48, so the
@@ -34,7 +34,7 @@ From the stages' reports (``eco_pins_round.rpt``, ``eco_repair_round.rpt``)::
    eco_repair route: 236 nets, 5987 markers, 2287 s
 
 The moved nets needed neither buffers nor sizes: on the global-route estimate the worst
-input path into the core was 95.9 ps and the worst hold at FF on a credit register
+setup slack from any input was 95.9 ps at SS and the worst hold at FF on a credit register
 +26.6 ps, where route-3 had read +3.4 ps on its extracted wires. The repair round's
 changes are those that repair-2 made on the same route, less the clock-pin buffers, which
 the frozen tree rules out, and the hold buffer, which the longer credit wires made
@@ -86,28 +86,49 @@ the ECO can pass the routing, DRC and LVS checks.
 Sign-off
 --------
 
-``signoff run signoff/flit_packer_eco.toml -D flow=build/flow_eco --only
-lock,electrical,parasitics,slack,corners,constrained,clocks,exceptions,sdc -j 4`` ended
-SIGNOFF FAIL for ``flit_packer_eco``::
+``signoff run signoff/flit_packer_eco.toml -D flow=build/flow_eco --only lock,timing -j 4``
+took 1,391 s and ended::
 
-   FAIL  electrical   7 of 13 items passed
-           fail slew/func/SS: 161 pins over; worst _087448_/A1 0.6799 ns (at most 0.32)
-   PASS  slack        39 of 39 items passed
-   FAIL  clocks       14 of 16 items passed
+   FAIL  electrical   7 of 13 items passed, 518 s
+           fail slew/func/SS: 161 pins over; worst _087448_/A1 0.6799 ns (at most 0.32), ...
+   PASS  parasitics   3 of 3 items passed, 521 s
+   PASS  slack        39 of 39 items passed, 522 s
+   PASS  corners      11 of 11 items passed, 522 s
+   PASS  constrained  19 of 19 items passed, 1389 s
+   FAIL  clocks       14 of 16 items passed, 1389 s
            fail slew/func/TT: 88.658 ps (at most 60), gen_queue[7].u_header_queue.granted_header[45]_reg/CLK; 12 of 13280 pins over
-   figures: period_ns=1.176 setup_slack_ns=0.00103 hold_slack_ns=0.0071 ...
+   PASS  exceptions   3 of 3 items passed, 1389 s
+   PASS  sdc          23 of 23 items passed, 1391 s
+   figures: period_ns=1.176 setup_slack_ns=0.00103 hold_slack_ns=0.0071 timed_endpoints=57256 ...
+   SIGNOFF FAIL flit_packer_eco (not signed off): 6 passed; failed: clocks, electrical; not applicable: lock; ...
 
-Setup (+1.0 ps) and hold (+7.1 ps) pass at both budgets in both modes. The clock-pin slew
-is route-3's own (the frozen tree keeps it), and the slew misses come from the base's
-shifter nets and the repair round's reroute in the hot spot.
+Setup (+1.0 ps) and hold (+7.1 ps) pass in both modes at every corner, where signoff-2
+read -1.5 ps of setup on the base. The sdc check passes, so the ECO's own limits bound the
+two new budgets ahead of the locked ones. The clock-pin slew is the base's: the same 12
+pins at 88.7 ps, which the frozen tree keeps. The slews over 320 ps (161 pins at SS, worst
+680 ps, against 303 and 377 ps in signoff-2) are on nets that the round rerouted through
+the hot spot. Both failures are now on the pending list.
+
+A run with ``--only frozen`` against route-3's final database passed::
+
+   PASS  frozen       7 of 7 items passed, 219 s
+           note: pins: frozen.except allows 73 changes
+           note: pin_order: frozen.except allows 73 changes
+
+Its figures agree with our own count: 102 cells added, 2 moved, 5 resized, none removed.
+It counts 331 nets rerouted, against the 73 and 236 that the two stages routed, the rest
+being nets that the router moved while it mended markers.
 
 Not run or not checked
 ----------------------
 
-* ``make signoff-eco`` and the sign-off command's other checks (frozen, equiv, rtl, layout,
-  decks). ``lock`` could not compare anything here, since this checkout has no
+* ``make signoff-eco`` and the sign-off command's other checks (equiv, rtl, layout, decks,
+  goals). ``lock`` could not compare anything here, since this checkout has no
   ``../shared/lock``.
 * The ECO on a base that went through the repair round in the chain, which is how
   ``make eco`` now starts from a new base.
-* The ECO's views (``make views-eco``) were being written when this record was taken, and
-  are not recorded here.
+* The views that ``make views-eco`` wrote (run with the base's database under another
+  name so that make did not rebuild the base) have not been read by a top level. The
+  written ``flit_packer.func.sdc`` carries 640 ps on ``credit_return`` and 560 ps on the
+  sector output, and the LEF has the 73 credit pins on the east edge. The abstract took
+  26 s, each Liberty file 108 to 122 s and each SDC 122 to 161 s.
