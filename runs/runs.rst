@@ -44,6 +44,7 @@ place-8    placement     +31.9     0         not run    5,554      not run    16
 repair-2   route repair  +2.4      0         -48.2      not run    5,854      not read  `repair-2`_
 eco-1      ECO           +1.0      0         +7.7       not run    5,987      not read  `eco-1`_
 grt-7      global route  -86.5     not read  -8.4       4,369      not run    not read  `grt-7`_
+route-5    detail route  not run   not run   not run    4,369      4          not read  `route-5`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -85,3 +86,4 @@ overflow is that of a short global route of its tree stage (place-8).
 .. _repair-2: repair-2.rst
 .. _eco-1: eco-1.rst
 .. _grt-7: grt-7.rst
+.. _route-5: route-5.rst

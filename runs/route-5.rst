@@ -1,0 +1,36 @@
+route-5: detailed routing of grt-7, uncapped
+============================================
+
+The route stage of the chain on grt-7 (``make route THREADS=8 EFFORT=full``, commit
+018c63d), the first route of the padded datapath on the new grid, with the router no longer
+stopped early. Its marker counts, from the stage's log::
+
+   iteration  0  34,905   (route-3: 53,412)
+   iteration  1   5,371   (route-3: 20,244)
+   iteration  2   3,951
+   iteration  3     168
+   iteration  4      15
+   iteration  6       6
+   iteration  8       4   and 4 in each later iteration
+
+The first three iterations took 14, 15 and 9 minutes at 8 threads, the later ones seconds to
+2.5 minutes each. route-3 had stood at 2,140 after iteration 7.
+
+The four that remain are all at the keep-out (``route_drc.rpt-15.rpt``)::
+
+   violation type: Short
+     srcs: obstruction: ... net:net4315
+     bbox = (120.1500, 91.2060) - (144.1500, 91.2240) on Layer M2
+   violation type: Short ... net:net4365  (120.1500, 103.3200) - (144.1500, 103.3380) on Layer M2
+   violation type: Short ... net:net4372  (120.1500, 107.3700) - (144.1500, 107.3880) on Layer M2
+   violation type: Metal Spacing ... net:net19823  (120.0830, 92.9760) - (120.1500, 93.0000) on Layer M4
+
+Three nets run on M2 straight across the keep-out's 24 um, through its routing
+obstruction, and one M4 wire touches its west side. The global router left these routes
+through the blockage among the overflow that grt-7 keeps (it routes with congestion
+allowed), and the detailed router cannot leave its guides, so no later iteration mends
+them. The fix is at global routing: no overflow, or these nets' guides made again around
+the keep-out before the router runs.
+
+The stage was still iterating on the four markers when this record was written; its end
+and the repair round, finish and sign-off that follow have not run.
