@@ -626,9 +626,9 @@ The frozen conditions are checked by our own scripts: a comparison of every cloc
 (master, location, orientation and the nets on its pins) and every tree net against the
 base, and a count of the cells added and moved against 3% of the base's standard cells
 (3,123 of route-3's 104,105). We expected under 150, mostly buffers on the 73 moved nets.
-The moved nets needed none, and the 104 cells of eco-1 come from the repair round's slew
-buffers.
-The macros and the west and south pins stay in place. No RTL change is needed, so the
+The moved nets needed none. The 102 cells added in eco-1 are the repair round's slew
+buffers, and the 2 moved are cells that it resized. The macros and the west and south pins
+stay in place. No RTL change is needed, so the
 netlist stays equivalent to the frozen RTL, and sign-off checks the equivalence. The ECO
 has its own sign-off configuration, ``signoff/flit_packer_eco.toml`` (level
 ``flit_packer_eco``), which includes ``signoff/flit_packer_eco.limits.toml`` with the two

@@ -42,6 +42,7 @@ route-4    detail route  not run   not run   not run    not run    5,575      no
 grt-6      global route  stopped   stopped   stopped    3,416      not run    not run   `grt-6`_
 place-8    placement     +31.9     0         not run    5,554      not run    16,093    `place-8`_
 repair-2   route repair  +2.4      0         -48.2      not run    5,854      not read  `repair-2`_
+repair-3   route repair  +5.1      0         +2.5       not run    5,791      not read  `repair-3`_
 eco-1      ECO           +1.0      0         +7.7       not run    5,987      not read  `eco-1`_
 grt-7      global route  -86.5     not read  -8.4       4,369      not run    not read  `grt-7`_
 route-5    detail route  not run   not run   not run    4,369      4          not read  `route-5`_
@@ -87,3 +88,4 @@ overflow is that of a short global route of its tree stage (place-8).
 .. _eco-1: eco-1.rst
 .. _grt-7: grt-7.rst
 .. _route-5: route-5.rst
+.. _repair-3: repair-3.rst

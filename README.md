@@ -34,7 +34,7 @@ Each figure names its run, and each run's record in `runs/` names its commit.
 | Global routing at the realistic reductions | no overflow | 2,844 on the first route, 4,369 after repair, mostly on M6, M4 and M2; stage 1,126 s at 8 threads (grt-4: 4,517 s at 12) | grt-7, commit 018c63d |
 | Core clock at the global-route estimate | setup and hold met | setup -86.5 ps, hold -8.4 ps after the second route | grt-7 |
 | Detailed routing | no markers | 4 after iteration 8 and in every later one, all at the keep-out (route-3: 2,140 after iteration 7); 5,371 after iteration 1 against route-3's 20,244 | route-5, commit 018c63d |
-| Repair round on the routed database | reroutes only the nets it changes | 219 of 219 nets, 3,006 s at 4 threads on route-3; setup +2.4 ps, but hold -48.2 ps at FF from one clock-pin buffer (grouped since, not rerun), and 5,854 markers after its two router iterations | repair-2 |
+| Repair round on the routed database | reroutes only the nets it changes | 220 of 220 nets, 3,321 s at 4 threads on route-3; setup +5.1 ps and hold +2.5 ps on the flow's extraction, and 5,791 markers after its two router iterations (4,911 in route-3's hot spot) | repair-3 |
 | ECO cells added and moved, clock cells changed | under 3% (3,123), none | 102 added and 2 moved; 0 of 1,577 clock cells | eco-1, on route-3's database |
 | ECO budgets, `credit_return` 640 ps and sector output 560 ps | met at SS and FF | setup +1.0 ps and hold +7.1 ps for the whole block in the sign-off command's slack check; +268.2 and +394.1 ps setup at SS at the two port groups | eco-1 |
 | Clock tree, `clk` at SS | under 40 ps skew, under 300 ps insertion | 74.7 ps skew, 381.8 ps insertion (69.9 ps skew at FF), routed | `scripts/clock_report.tcl` in signoff-2, commit e3c8ac4 |
