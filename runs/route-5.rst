@@ -11,12 +11,14 @@ stopped early. Its marker counts, from the stage's log::
    iteration  3     168
    iteration  4      15
    iteration  6       6
-   iteration  8       4   and 4 in each later iteration
+   iteration  8       4
+   later              3   to the router's last iteration
 
 The first three iterations took 14, 15 and 9 minutes at 8 threads, the later ones seconds to
-2.5 minutes each. route-3 had stood at 2,140 after iteration 7.
+5 minutes each. The stage ended after 5,549 s (5,488 s in the router) with 3 markers, every
+signal net wired and no antenna violation. route-3 had stood at 2,140 after iteration 7.
 
-The four that remain are all at the keep-out (``route_drc.rpt-15.rpt``)::
+The four markers of iteration 8 were all at the keep-out (``route_drc.rpt-15.rpt``)::
 
    violation type: Short
      srcs: obstruction: ... net:net4315
@@ -32,5 +34,7 @@ allowed), and the detailed router cannot leave its guides, so no later iteration
 them. The fix is at global routing: no overflow, or these nets' guides made again around
 the keep-out before the router runs.
 
-The stage was still iterating on the four markers when this record was written; its end
-and the repair round, finish and sign-off that follow have not run.
+The router mended the short of ``net4315`` in a later iteration. The shorts of ``net4365``
+and ``net4372`` across the keep-out on M2 and the M4 spacing of ``net19823`` at its west
+side remain in the final report (``route_drc.rpt``, ``route_markers.txt``: 3). The repair
+round, finish and sign-off that follow have not run on this database.

@@ -45,7 +45,7 @@ repair-2   route repair  +2.4      0         -48.2      not run    5,854      no
 repair-3   route repair  +5.1      0         +2.5       not run    5,791      not read  `repair-3`_
 eco-1      ECO           +1.0      0         +7.7       not run    5,987      not read  `eco-1`_
 grt-7      global route  -86.5     not read  -8.4       4,369      not run    not read  `grt-7`_
-route-5    detail route  not run   not run   not run    4,369      4          not read  `route-5`_
+route-5    detail route  not run   not run   not run    4,369      3          not read  `route-5`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells

@@ -13,9 +13,9 @@ endpoints, and IR drop, slew, clock-pin slew, routing, DRC and LVS fail. Since t
 has changed at the causes that signoff-2 and route-3 showed: the grid's via arrays and strap
 pitches, a padded and spread datapath, realistic global-route reductions, cheap repair at
 global route, clock leaves split at the keep-out, an uncapped router, and a repair round that
-reroutes only what it changes. On the new placement the router comes down to 4 markers by
-iteration 8 (route-5, against route-3's 2,140 after iteration 7), all of them nets that the
-global router's overflow left across the keep-out. None of these changes has yet been read
+reroutes only what it changes. On the new placement the router ends with 3 markers (route-5,
+against route-3's 2,140 after iteration 7), all of them on nets that the global router's
+overflow left across the keep-out. None of these changes has yet been read
 by a sign-off run.
 
 The RTL and the outline are frozen at commit 7d8ce41. A later RTL change needs a reason from a
@@ -33,7 +33,7 @@ Each figure names its run, and each run's record in `runs/` names its commit.
 | Core clock at SS and FF after the clock tree | setup and hold met | setup +1.4 ps, hold +9.9 ps (placement estimate) | cts-8, commit cbeed23 |
 | Global routing at the realistic reductions | no overflow | 2,844 on the first route, 4,369 after repair, mostly on M6, M4 and M2; stage 1,126 s at 8 threads (grt-4: 4,517 s at 12) | grt-7, commit 018c63d |
 | Core clock at the global-route estimate | setup and hold met | setup -86.5 ps, hold -8.4 ps after the second route | grt-7 |
-| Detailed routing | no markers | 4 after iteration 8 and in every later one, all at the keep-out (route-3: 2,140 after iteration 7); 5,371 after iteration 1 against route-3's 20,244 | route-5, commit 018c63d |
+| Detailed routing | no markers | 3 at the router's end, all at the keep-out (route-3: 2,140 after iteration 7); 5,371 after iteration 1 against route-3's 20,244; 5,549 s at 8 threads | route-5, commit 018c63d |
 | Repair round on the routed database | reroutes only the nets it changes | 220 of 220 nets, 3,321 s at 4 threads on route-3; setup +5.1 ps and hold +2.5 ps on the flow's extraction, and 5,791 markers after its two router iterations (4,911 in route-3's hot spot) | repair-3 |
 | ECO cells added and moved, clock cells changed | under 3% (3,123), none | 102 added and 2 moved; 0 of 1,577 clock cells | eco-1, on route-3's database |
 | ECO budgets, `credit_return` 640 ps and sector output 560 ps | met at SS and FF | setup +1.0 ps and hold +7.1 ps for the whole block in the sign-off command's slack check; +268.2 and +394.1 ps setup at SS at the two port groups | eco-1 |
@@ -68,9 +68,9 @@ every figure that rests on it is an estimate.
 
 - Routing: global routing at the realistic reductions overflows (4,369 after repair in
   grt-7), mostly on the horizontal layers over the datapath and the south row, and its second
-  route after the repairs costs 97 ps of setup (-86.5 ps). The router on it comes down to 4
-  markers by iteration 8 (route-5): three M2 wires across the keep-out and one M4 wire at its
-  edge, on guides that the global router's overflow left through the blockage. DRC shorts
+  route after the repairs costs 97 ps of setup (-86.5 ps). The router on it ends with 3
+  markers (route-5): two M2 wires across the keep-out and one M4 wire at its edge, on guides
+  that the global router's overflow left through the blockage. DRC shorts
   and LVS follow from the route.
 - The repair round on the routed database now reroutes only the nets it changes and stands
   in the chain before the finish stage (repair-2), but its router stops after iteration 1
