@@ -37,4 +37,28 @@ the keep-out before the router runs.
 The router mended the short of ``net4315`` in a later iteration. The shorts of ``net4365``
 and ``net4372`` across the keep-out on M2 and the M4 spacing of ``net19823`` at its west
 side remain in the final report (``route_drc.rpt``, ``route_markers.txt``: 3). The repair
-round, finish and sign-off that follow have not run on this database.
+round's router, finish and sign-off that follow have not run to their end on this database.
+
+Timing on the extracted wires
+-----------------------------
+
+The repair round was started on this database by hand (``flow/route_repair.tcl``, 8
+threads) near the end of the session. Its extraction and timing report came out before the
+session ended; its router did not finish. Before any repair (``repair_in_timing.rpt``)::
+
+   clk_reg_to_reg       ss     setup      -115.8  u_flit_assembler.gen_ring[3].content[275]_reg/D
+   clk_reg_to_reg       ff     hold         -8.2  enqueue_header[51]_reg/SI
+   worst slack max -115.76
+   tns max -24042.15
+
+The round then found 53 slew violations (43 buffers), 535 setup endpoints (35 cells resized)
+and 66 hold endpoints (66 buffers), 288 nets to route again in all; its result on setup was
+not read before the session ended. The setup loss follows grt-7's (-86.5 ps at the global-route estimate after its second
+route) on the same assembler ring inputs. The slew report also shows the shifter's gated
+clock spread with its cells: register clock pins of ``u_alignment_shifter`` at 437 to 461 ps
+against 320, on leaf nets of ``u_alignment_shifter.stage_clk`` whose sinks lie from x 58 to
+200 um (the round's clock-pin step split them into groups at (58.6, 78.8), (91.1, 95.0),
+(146.9, 95.6) and (199.6, 97.5) um among others). The tree stage must cluster that branch
+by place now that the padded datapath covers most of the die's south half, and setup on the
+ring inputs needs the first global route's wires kept through the repairs.
+

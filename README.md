@@ -33,6 +33,7 @@ Each figure names its run, and each run's record in `runs/` names its commit.
 | Core clock at SS and FF after the clock tree | setup and hold met | setup +1.4 ps, hold +9.9 ps (placement estimate) | cts-8, commit cbeed23 |
 | Global routing at the realistic reductions | no overflow | 2,844 on the first route, 4,369 after repair, mostly on M6, M4 and M2; stage 1,126 s at 8 threads (grt-4: 4,517 s at 12) | grt-7, commit 018c63d |
 | Core clock at the global-route estimate | setup and hold met | setup -86.5 ps, hold -8.4 ps after the second route | grt-7 |
+| Core clock on route-5's extracted wires, before repair | setup and hold met | setup -115.8 ps (TNS -24.0 ns), hold -8.2 ps at FF; shifter clock pins at up to 461 ps of slew | route-5 |
 | Detailed routing | no markers | 3 at the router's end, all at the keep-out (route-3: 2,140 after iteration 7); 5,371 after iteration 1 against route-3's 20,244; 5,549 s at 8 threads | route-5, commit 018c63d |
 | Repair round on the routed database | reroutes only the nets it changes | 220 of 220 nets, 3,321 s at 4 threads on route-3; setup +5.1 ps and hold +2.5 ps on the flow's extraction, and 5,791 markers after its two router iterations (4,911 in route-3's hot spot) | repair-3 |
 | ECO cells added and moved, clock cells changed | under 3% (3,123), none | 102 added and 2 moved; 0 of 1,577 clock cells | eco-1, on route-3's database |
