@@ -111,12 +111,19 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
-# LEAVES ACROSS THE KEEP-OUT
-# The tree builder clusters sinks without regard to the keep-out. On route-3 one leaf
-# net ran round it from a buffer on its east side to twelve registers at its south-west
-# corner, at 88.6 ps of slew at TT against 60. Sinks that lie on the side of the
-# keep-out opposite their leaf buffer get a copy of that buffer on their own side,
-# driven from the same net, so they keep the leaf's level.
+# LEAF SPLIT
+# The tree builder's clusters neither see the keep-out nor keep to their diameter.
+# On route-3 one leaf net ran round the keep-out from a buffer on its east side to
+# twelve registers at its south-west corner, at 88.6 ps of slew at TT against 60. On
+# cts-8 a leaf of the shifter's gated clock held 30 registers from x 60 to 201 um,
+# whose farthest clock pin came to 437 ps of slew and 146 ps of wire delay at SS on
+# route-5, the launch of the worst setup path. Sinks on the far side of the keep-out
+# from their leaf buffer, and leaves wider than the split limit, are therefore
+# divided by place. The group nearest the buffer stays on it, and each other group
+# gets a copy of the buffer at its centroid, fed from the same net, so every sink
+# keeps its level in the tree.
+set leaf_split_limit [expr {1.5 * $clock_cluster_diameter}]  ;# um, half perimeter of the sinks
+
 set keepout ""
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
@@ -136,8 +143,52 @@ proc keepout_side {x y} {
     return inside
 }
 
-set opposite {west east east west south north north south}
+proc sink_location {sink} {
+    return [[$sink getInst] getLocation]
+}
+
+proc half_perimeter {sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [sink_location $sink] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Halves at the median along the longer side until each group is within the limit
+proc split_by_place {sinks limit} {
+    lassign [half_perimeter $sinks] width height
+    if {[llength $sinks] < 2 || $width + $height <= $limit} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -command [list apply {{axis a b} {
+        expr {[lindex [sink_location $a] $axis] - [lindex [sink_location $b] $axis]}
+    }} $axis] $sinks]
+    set middle [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$middle - 1}]] $limit] \
+        [split_by_place [lrange $sorted $middle end] $limit]]
+}
+
+proc centroid {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        lassign [sink_location $sink] sx sy
+        incr x $sx
+        incr y $sy
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+set opposite {west east east west south north north south inside none}
+set limit_dbu [expr {round($leaf_split_limit * $dbu)}]
 set copies 0
+set split_leaves 0
 foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]]} continue
     set driver ""
@@ -150,40 +201,67 @@ foreach net [$block getNets] {
         }
     }
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set leaf 1
+    foreach sink $sinks {
+        if {[is_buffer [$sink getInst]]} { set leaf 0 }
+    }
+    if {!$leaf} continue
     set buffer [$driver getInst]
     lassign [$buffer getLocation] bx by
-    set driver_side [keepout_side $bx $by]
-    if {$driver_side eq "inside"} continue
+    set far_side [dict get $opposite [keepout_side $bx $by]]
+    set near {}
     set far {}
     foreach sink $sinks {
-        lassign [[$sink getInst] getLocation] sx sy
-        if {[keepout_side $sx $sy] eq [dict get $opposite $driver_side]} {
+        lassign [sink_location $sink] sx sy
+        if {[keepout_side $sx $sy] eq $far_side} {
             lappend far $sink
+        } else {
+            lappend near $sink
         }
     }
-    if {![llength $far]} continue
-    set x 0
-    set y 0
-    foreach sink $far {
-        lassign [[$sink getInst] getLocation] sx sy
-        incr x $sx
-        incr y $sy
+    set groups {}
+    if {[llength $near]} {
+        set groups [split_by_place $near $limit_dbu]
     }
-    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_far"]
-    set copy_net [odb::dbNet_create $block "[$net getName]_far"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    foreach sink $far {
-        $sink disconnect
-        $sink connect $copy_net
+    set near_groups [llength $groups]
+    if {[llength $far]} {
+        lappend groups {*}[split_by_place $far $limit_dbu]
     }
-    $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    puts "leaf [$net getName]: [llength $far] sinks on the $driver_side buffer's far side moved to [$copy getName]"
-    incr copies
+    if {[llength $groups] < 2} continue
+
+    # The buffer keeps the nearest group on its own side of the keep-out
+    set kept 0
+    set best 1e18
+    for {set index 0} {$index < $near_groups} {incr index} {
+        lassign [centroid [lindex $groups $index]] gx gy
+        set distance [expr {abs($gx - $bx) + abs($gy - $by)}]
+        if {$distance < $best} {
+            set best $distance
+            set kept $index
+        }
+    }
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        if {$index == $kept} continue
+        set group [lindex $groups $index]
+        set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split_$index"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $group {
+            $sink disconnect
+            $sink connect $copy_net
+        }
+        $copy setLocation {*}[centroid $group]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+    lassign [half_perimeter $sinks] width height
+    puts [format "leaf %s: %d sinks over %.1f um split into %d groups" [$net getName] [llength $sinks] \
+        [expr {double($width + $height) / $dbu}] [llength $groups]]
+    incr split_leaves
 }
-puts "leaf buffers copied across the keep-out: $copies"
+puts "leaf nets split: $split_leaves, with $copies buffer copies"
 global_connect
 pad_datapath detail
 detailed_placement

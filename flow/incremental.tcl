@@ -222,10 +222,48 @@ proc global_route_nets {nets before prefix} {
     return $routed
 }
 
-# The changed nets are routed globally and listed for the router's session.
-proc prepare_route {before prefix} {
+# Nets named in the router's markers of the database. The router cannot leave its
+# guides, so a net that the global route took through the keep-out keeps its marker
+# to the end (route-5), and only a new global route can take it round.
+proc marker_nets {} {
+    set block [ord::get_db_block]
+    set category [$block findMarkerCategory DRC]
+    set names {}
+    if {$category eq "NULL"} {
+        return {}
+    }
+    set pending [list $category]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        lappend pending {*}[$current getMarkerCategories]
+        foreach marker [$current getMarkers] {
+            regsub {^Layer: \S+ } [$marker getName] {} sources
+            foreach source [split $sources ,] {
+                set name [string trim $source]
+                if {$name eq "obstruction" || $name eq ""} continue
+                set net [$block findNet $name]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+                dict set names $name 1
+            }
+        }
+    }
+    return [lmap name [dict keys $names] {$block findNet $name}]
+}
+
+# The changed nets, and the nets of the router's markers, are routed globally and
+# listed for the router's session.
+proc prepare_route {before prefix {extra {}}} {
     global report_dir
     set changed [changed_nets $before]
+    set names {}
+    foreach net $changed {
+        dict set names [$net getName] 1
+    }
+    foreach net $extra {
+        if {![dict exists $names [$net getName]]} {
+            lappend changed $net
+        }
+    }
     set nets [global_route_nets $changed $before $prefix]
     set handle [open $report_dir/${prefix}_nets.txt w]
     foreach net $nets {

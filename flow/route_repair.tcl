@@ -86,6 +86,8 @@ report_timing_groups ${round_name}_in {ss max ff min ss min}
 
 set cells_before [cell_state]
 set nets_before [net_state]
+set marked [marker_nets]
+puts "nets in the router's markers: [llength $marked]"
 if {$clock_tree_frozen} {
     freeze_clock_tree
 }
@@ -163,8 +165,8 @@ legalize_changed $cells_before
 set changes [cell_changes $cells_before]
 
 # GLOBAL ROUTE
-lassign [prepare_route $nets_before $round_name] changed_count rerouted
-set summary [format "%s: %d nets changed, %d to route again, cells %d added, %d resized, %d moved, %d removed" \
+lassign [prepare_route $nets_before $round_name $marked] changed_count rerouted
+set summary [format "%s: %d nets changed or marked, %d to route again, cells %d added, %d resized, %d moved, %d removed" \
     $round_name $changed_count $rerouted [dict get $changes added] [dict get $changes resized] [dict get $changes moved] \
     [dict get $changes removed]]
 set handle [open $report_dir/${round_name}_round.rpt a]
