@@ -12,6 +12,7 @@ set eco_route_end_iteration 0
 # The changes and the route of the changed nets run in sessions of their own, started
 # from this one, so that the router's session holds no timer.
 if {![info exists ::env(ECO_STEP)]} {
+    source flow/incremental.tcl
     set stage_start [clock seconds]
     set report $::env(FLOW_DIR)/reports/eco_pins_round.rpt
     file delete $report
@@ -21,7 +22,7 @@ if {![info exists ::env(ECO_STEP)]} {
     set ::env(REROUTE_OUTPUT) 5_1_eco_pins.odb
     set ::env(REROUTE_NAME) eco_pins
     set ::env(REROUTE_END_ITERATION) $eco_route_end_iteration
-    exec openroad -no_init -threads $::env(THREADS) -exit flow/reroute.tcl >@ stdout 2>@ stderr
+    run_reroute $::env(REROUTE_NAME)
     set handle [open $report a]
     puts $handle "ECO pins: [expr {[clock seconds] - $stage_start}] s"
     close $handle

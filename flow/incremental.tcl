@@ -272,3 +272,35 @@ proc prepare_route {before prefix {extra {}}} {
     close $handle
     return [list [llength $changed] [llength $nets]]
 }
+
+# ROUTER SESSION
+# An incremental route can stop at a pin that has lost its access points to new
+# neighbours (DRT-1231, on route-5's repair round at a register's SE pin), on a net
+# that the round did not touch. That net's wires are then taken off too, and the
+# router's session starts again.
+proc run_reroute {prefix} {
+    set log $::env(FLOW_DIR)/logs/${prefix}_reroute.log
+    file mkdir [file dirname $log]
+    set pins {}
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        set ::env(REROUTE_EXTRA_PINS) $pins
+        set failed [catch {exec openroad -no_init -threads $::env(THREADS) -exit flow/reroute.tcl >& $log} message]
+        set handle [open $log]
+        set text [read $handle]
+        close $handle
+        puts $text
+        if {!$failed} return
+        set new {}
+        foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            if {$pin ni $pins} {
+                lappend new $pin
+            }
+        }
+        if {![llength $new]} {
+            error "the router's session of $prefix failed: $message"
+        }
+        lappend pins {*}$new
+        puts "$prefix: the router stopped at [llength $new] pins without access, whose nets are routed again: [join $new { }]"
+    }
+    error "the router's session of $prefix failed $attempt times"
+}

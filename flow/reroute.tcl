@@ -23,6 +23,25 @@ foreach name $names {
     dict set routed $name 1
 }
 
+# Nets of the pins at which an earlier session stopped (run_reroute) lose their wires
+# and keep their guides.
+foreach pin $::env(REROUTE_EXTRA_PINS) {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        error "no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net eq "NULL"} {
+        error "pin $pin has no net"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set routed [$net getName] 1
+    puts "$prefix: [$net getName] of $pin routed again"
+}
+
 # GUIDES
 # The router routes every net that has guides, wired or not (on route-3 it assigned
 # tracks to the whole design again), so the guides of the nets that keep their wires

@@ -8,10 +8,10 @@ set eco_slew_margin 10              ;# percent of the Liberty limits
 # the wire sets it, the slow corner reads little more (71.2 against 69.7 ps on route-2).
 set clock_pin_slew_ss 55.0          ;# ps at SS
 set clock_buffer BUFx12f_ASAP7_75t_SL
-# The router redraws the changed nets in its first iteration and mends the markers
-# around them in the second. Each iteration reads the whole die, about 10 minutes at
-# 4 threads on route-3 however small the change, so the round stops there.
-set eco_route_end_iteration 1
+# The router runs, as in the route stage, until it has no markers left. It redraws
+# the changed nets in its first iteration, and on route-3 each iteration read the
+# whole die (about 10 minutes at 4 threads) however small the change.
+set eco_route_end_iteration 64
 
 # The ECO runs the same round on its own database with the clock tree frozen.
 set round_input [expr {[info exists ::env(REPAIR_INPUT)] ? $::env(REPAIR_INPUT) : "5_2_route.odb"}]
@@ -26,6 +26,7 @@ set unrouted [file rootname $round_output]_unrouted.odb
 # this block, and beside the repair's timer and parasitics of two corners the round
 # reached 21 GB.
 if {![info exists ::env(ROUND_STEP)]} {
+    source flow/incremental.tcl
     set round_start [clock seconds]
     set report $::env(FLOW_DIR)/reports/${round_name}_round.rpt
     file delete $report
@@ -35,7 +36,7 @@ if {![info exists ::env(ROUND_STEP)]} {
     set ::env(REROUTE_OUTPUT) $round_output
     set ::env(REROUTE_NAME) $round_name
     set ::env(REROUTE_END_ITERATION) $eco_route_end_iteration
-    exec openroad -no_init -threads $::env(THREADS) -exit flow/reroute.tcl >@ stdout 2>@ stderr
+    run_reroute $::env(REROUTE_NAME)
     set ::env(ROUND_STEP) timing
     exec openroad -no_init -threads $::env(THREADS) -exit flow/route_repair.tcl >@ stdout 2>@ stderr
     set handle [open $report a]
