@@ -156,6 +156,110 @@ proc marker_count {file} {
     return $count
 }
 
+# GUIDES ROUND THE KEEP-OUT
+# The global router, opened incrementally in a session of its own, draws nets straight
+# through the keep-out's obstruction. On route-5's repair round it took net4365 across it
+# on M4 again, even with every other net's guides cleared, and the detailed router cannot
+# leave its guides (route-5 ended with its markers there). The guides that reach into the
+# keep-out are therefore cut at its edge, and the net gets a ring of guides just outside it
+# on every signal layer, which joins the cut ends.
+proc keepout_box {} {
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+            return [$blockage getBBox]
+        }
+    }
+    error "no keep-out blockage in the database"
+}
+
+proc guide_record {guide} {
+    return [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
+}
+
+proc make_guide {net layer via_layer x0 y0 x1 y1 congested jumper connected} {
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+}
+
+proc detour_keepout_guides {nets} {
+    global min_routing_layer max_routing_layer
+    set keepout [keepout_box]
+    set kx0 [$keepout xMin]
+    set ky0 [$keepout yMin]
+    set kx1 [$keepout xMax]
+    set ky1 [$keepout yMax]
+    set tech [[ord::get_db] getTech]
+    set layers {}
+    set found 0
+    foreach layer [$tech getLayers] {
+        if {[$layer getName] eq $min_routing_layer} { set found 1 }
+        if {$found && [$layer getType] eq "ROUTING"} { lappend layers $layer }
+        if {[$layer getName] eq $max_routing_layer} break
+    }
+    set detoured 0
+    foreach net $nets {
+        set kept {}
+        set cut {}
+        set gcell 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set size [expr {min([$box dx], [$box dy])}]
+            set overlap_x [expr {min([$box xMax], $kx1) - max([$box xMin], $kx0)}]
+            set overlap_y [expr {min([$box yMax], $ky1) - max([$box yMin], $ky0)}]
+            # A guide that only straddles the edge keeps room outside it
+            if {$overlap_x > $size / 2 && $overlap_y > $size / 2} {
+                lappend cut [guide_record $guide]
+                set gcell [expr {max($gcell, $size)}]
+            } else {
+                lappend kept [guide_record $guide]
+            }
+        }
+        if {![llength $cut]} continue
+        $net clearGuides
+        foreach record $kept {
+            lassign $record layer via_layer box congested jumper connected
+            make_guide $net $layer $via_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $congested $jumper $connected
+        }
+
+        # Parts of each cut guide outside the keep-out
+        foreach record $cut {
+            lassign $record layer via_layer box congested jumper connected
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            set pieces {}
+            if {$x0 < $kx0} { lappend pieces [list $x0 $y0 $kx0 $y1] }
+            if {$x1 > $kx1} { lappend pieces [list $kx1 $y0 $x1 $y1] }
+            set middle_x0 [expr {max($x0, $kx0)}]
+            set middle_x1 [expr {min($x1, $kx1)}]
+            if {$y0 < $ky0} { lappend pieces [list $middle_x0 $y0 $middle_x1 $ky0] }
+            if {$y1 > $ky1} { lappend pieces [list $middle_x0 $ky1 $middle_x1 $y1] }
+            foreach piece $pieces {
+                make_guide $net $layer $via_layer {*}$piece $congested $jumper $connected
+            }
+        }
+
+        # Ring, two gcells wide, on every signal layer
+        set width [expr {2 * $gcell}]
+        for {set index 0} {$index < [llength $layers]} {incr index} {
+            set layer [lindex $layers $index]
+            set via_layer [lindex $layers [expr {min($index + 1, [llength $layers] - 1)}]]
+            foreach box [list \
+                    [list [expr {$kx0 - $width}] $ky1 [expr {$kx1 + $width}] [expr {$ky1 + $width}]] \
+                    [list [expr {$kx0 - $width}] [expr {$ky0 - $width}] [expr {$kx1 + $width}] $ky0] \
+                    [list [expr {$kx0 - $width}] [expr {$ky0 - $width}] $kx0 [expr {$ky1 + $width}]] \
+                    [list $kx1 [expr {$ky0 - $width}] [expr {$kx1 + $width}] [expr {$ky1 + $width}]]] {
+                make_guide $net $layer $via_layer {*}$box 0 0 0
+            }
+        }
+        incr detoured
+    }
+    return $detoured
+}
+
 # GLOBAL ROUTE OF CHANGED NETS
 # The incremental global route reroutes the nets that change while it is open, and
 # takes off their wires. Opened around the repair, it also took every net that the
@@ -215,6 +319,7 @@ proc global_route_nets {nets before prefix} {
             error "the global route gave [$net getName] no guides"
         }
     }
+    puts "$prefix: guides of [detour_keepout_guides $routed] nets taken round the keep-out"
     puts "$prefix: [dict size $changed] changed nets and [llength $others] more without wires after the global route"
     if {[llength $others]} {
         puts "$prefix: also rerouted [join [lrange $others 0 19] { }]"
