@@ -105,12 +105,12 @@ eco-cell-count-test: $(ECO_BASE_ODB)
 	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ECO_BASE_DB=$(ECO_BASE_ODB) bash tests/eco_cell_count_bad.sh
 
 # SIGN-OFF
-# The ECO after the base's finish at full effort, then the sign-off command on the ECO's
-# configuration and the ECO's own checks, each run even after another fails.
+# The ECO after the base's finish at full effort and its views, then the sign-off command
+# on the ECO's configuration and the ECO's own checks, each run even after another fails.
 SIGNOFF_ECO_STEPS := signoff-run-eco clock-compare eco-cell-count
 
 signoff-eco:
-	$(MAKE) FLOW_DIR=build/flow EFFORT=full eco
+	$(MAKE) FLOW_DIR=build/flow EFFORT=full eco views-eco
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_ECO_STEPS); do \
 	  echo "=== $$step"; \

@@ -4,9 +4,9 @@ set pin_layers {M4 M6}              ;# as the floorplan's east-edge pins
 set pin_depth 0.4                   ;# um into the die
 set pin_span_start 0.75             ;# of the core height: the east edge's northern quarter
 set moved_setup_margin 10.0         ;# ps, on the global-route estimate
-# The router stops after its first iteration here, since the repair round that follows
-# routes again and mends every marker in its second.
-set eco_route_end_iteration 0
+# The router runs until it has no markers left, as in the route stage, because the repair
+# round that follows routes again every net that a marker names.
+set eco_route_end_iteration 64
 
 # STEPS
 # The changes and the route of the changed nets run in sessions of their own, started

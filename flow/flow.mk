@@ -186,12 +186,13 @@ views: $(VIEW).lef $(VIEW).v $(VIEW).spef $(VIEWS_CORNERS:%=$(VIEW)_%.lib) $(VIE
 	@ls -l $^
 
 # SIGN-OFF
-# Every stage at full effort to GDS, then the sign-off command and the project's own
-# checks. Each check runs even after another fails. The configuration reads build/flow.
+# Every stage at full effort to GDS and the hand-off views, then the sign-off command and
+# the project's own checks. Each check runs even after another fails. The configuration
+# reads build/flow, and holds the committed views in views/base equal to the built ones.
 SIGNOFF_STEPS := signoff-run floorplan-check clock-report scan-sim xcheck
 
 signoff:
-	$(MAKE) FLOW_DIR=build/flow EFFORT=full finish
+	$(MAKE) FLOW_DIR=build/flow EFFORT=full finish views
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \

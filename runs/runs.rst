@@ -46,6 +46,8 @@ repair-3   route repair  +5.1      0         +2.5       not run    5,791      no
 eco-1      ECO           +1.0      0         +7.7       not run    5,987      not read  `eco-1`_
 grt-7      global route  -86.5     not read  -8.4       4,369      not run    not read  `grt-7`_
 route-5    detail route  not run   not run   not run    4,369      3          not read  `route-5`_
+cts-9      clock tree    +0.9      0         +9.9       not run    not run    not read  `cts-9`_
+grt-8      global route  -86.0     -2.25     -5.8       4,392      not run    not read  `grt-8`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -89,3 +91,5 @@ overflow is that of a short global route of its tree stage (place-8).
 .. _grt-7: grt-7.rst
 .. _route-5: route-5.rst
 .. _repair-3: repair-3.rst
+.. _cts-9: cts-9.rst
+.. _grt-8: grt-8.rst
