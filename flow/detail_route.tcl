@@ -11,6 +11,19 @@ if {![grt::have_routes]} {
     error "5_1_grt.odb holds no global routes"
 }
 
+# KEEP-OUT
+# The global router takes a few nets straight across the keep-out's routing blockage
+# (26 in grt-8), and the router cannot leave a net's guides, so such a net keeps its
+# marker to the end (route-6). Their guides are taken round the keep-out first.
+source flow/incremental.tcl
+set guided_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        lappend guided_nets $net
+    }
+}
+puts "guides of [detour_keepout_guides $guided_nets] nets taken round the keep-out"
+
 # DETAILED ROUTE
 # Markers are counted both in the router's report and in the database, because
 # a clean run may leave either one out.

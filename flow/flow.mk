@@ -74,7 +74,7 @@ $(FLOW_DIR)/4_cts.odb: $(call ROAD_INPUTS,flow/cts.tcl $(PLACED_ODB)) $(HASH_DIR
 $(FLOW_DIR)/5_1_grt.odb: $(call ROAD_INPUTS,flow/global_route.tcl $(FLOW_DIR)/4_cts.odb) $(HASH_DIR)/EFFORT.var
 	$(call run_stage,5_1_grt,$(STAGE_ENV) $(OPENROAD) flow/global_route.tcl)
 
-$(FLOW_DIR)/5_2_route.odb: $(call ROAD_INPUTS,flow/detail_route.tcl $(FLOW_DIR)/5_1_grt.odb)
+$(FLOW_DIR)/5_2_route.odb: $(call ROAD_INPUTS,flow/detail_route.tcl flow/incremental.tcl $(FLOW_DIR)/5_1_grt.odb)
 	$(call run_stage,5_2_route,$(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl)
 
 # Setup, hold, slew and clock-pin repair on the extracted wires, and a new route of
