@@ -48,13 +48,18 @@ grt-7      global route  -86.5     not read  -8.4       4,369      not run    no
 route-5    detail route  not run   not run   not run    4,369      3          not read  `route-5`_
 cts-9      clock tree    +0.9      0         +9.9       not run    not run    not read  `cts-9`_
 grt-8      global route  -86.0     -2.25     -5.8       4,392      not run    not read  `grt-8`_
+route-6    detail route  not run   not run   not run    4,392      2          not read  `route-6`_
+repair-4   route repair  not read  not read  not read   not run    0          not read  `repair-4`_
+signoff-3  stopped       -98.9     not read  -5.9       4,392      2          not read  `signoff-3`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
 after repair, with taps, tree and hold buffers. From grt-5 on, global routing keeps back what
 each layer really loses (M2 0.50 down to M7 0.25), so its overflow is not comparable with the
 earlier rows. route-4 counts the router's markers after its second iteration, and place-8's
-overflow is that of a short global route of its tree stage (place-8).
+overflow is that of a short global route of its tree stage (place-8). repair-4 counts the
+markers of its second trial, on five nets. signoff-3 stopped in its repair round, and its
+slack is that round's reading of route-6's extracted wires before any change.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -93,3 +98,6 @@ overflow is that of a short global route of its tree stage (place-8).
 .. _repair-3: repair-3.rst
 .. _cts-9: cts-9.rst
 .. _grt-8: grt-8.rst
+.. _route-6: route-6.rst
+.. _repair-4: repair-4.rst
+.. _signoff-3: signoff-3.rst
