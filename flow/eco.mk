@@ -78,7 +78,7 @@ $(ECO_VIEW).gds: $(FLOW_DIR_ECO)/6_final.gds
 	cp $< $@
 
 # TARGETS
-.PHONY: eco views-eco clock-compare clock-compare-test eco-cell-count eco-cell-count-test signoff-eco signoff-run-eco
+.PHONY: eco views-eco views-eco-update clock-compare clock-compare-test eco-cell-count eco-cell-count-test signoff-eco signoff-run-eco
 
 eco: $(FLOW_DIR_ECO)/6_final.odb $(FLOW_DIR_ECO)/6_final.gds $(FLOW_DIR_ECO)/6_final.v $(FLOW_DIR_ECO)/6_final.spef \
 	$(ECO_REPORT_DIR)/final.png
@@ -88,6 +88,10 @@ eco: $(FLOW_DIR_ECO)/6_final.odb $(FLOW_DIR_ECO)/6_final.gds $(FLOW_DIR_ECO)/6_f
 views-eco: $(ECO_VIEW).lef $(ECO_VIEW).v $(ECO_VIEW).spef $(VIEWS_CORNERS:%=$(ECO_VIEW)_%.lib) \
 	$(VIEWS_MODES:%=$(ECO_VIEW).%.sdc) $(ECO_VIEW).gds
 	@ls -l $^
+
+views-eco-update: views-eco
+	mkdir -p views/eco
+	cp $(ECO_VIEW).lef $(VIEWS_CORNERS:%=$(ECO_VIEW)_%.lib) $(VIEWS_MODES:%=$(ECO_VIEW).%.sdc) views/eco/
 
 # OWN CHECKS
 # Every clock cell and tree net of the ECO against the base, and the standard cells

@@ -110,7 +110,7 @@ $(FLOW_DIR)/synth_units.done: $(call hashes,$(DESIGN_FILES) flow/synth.tcl flow/
 
 # TARGETS
 .PHONY: synth synth-units floorplan pdn scan global-place place image floorplan-check floorplan-check-test ci-flow flow-clean \
-	cts grt route route-repair finish views clock-report clock-report-test signoff signoff-run
+	cts grt route route-repair finish views views-update clock-report clock-report-test signoff signoff-run
 
 synth: $(FLOW_DIR)/1_synth.v
 synth-units: $(FLOW_DIR)/synth_units.done
@@ -184,6 +184,13 @@ $(VIEW).gds: $(FLOW_DIR)/6_final.gds
 views: $(VIEW).lef $(VIEW).v $(VIEW).spef $(VIEWS_CORNERS:%=$(VIEW)_%.lib) $(VIEWS_MODES:%=$(VIEW).%.sdc) \
 	$(if $(VIEWS_FINAL),$(VIEW).gds)
 	@ls -l $^
+
+# COMMITTED VIEWS
+# The text views of a signed-off run are copied into views/base, and sign-off then holds
+# them equal to every rebuild.
+views-update: views
+	mkdir -p views/base
+	cp $(VIEW).lef $(VIEWS_CORNERS:%=$(VIEW)_%.lib) $(VIEWS_MODES:%=$(VIEW).%.sdc) views/base/
 
 # SIGN-OFF
 # Every stage at full effort to GDS and the hand-off views, then the sign-off command and
