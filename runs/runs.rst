@@ -51,6 +51,7 @@ grt-8      global route  -86.0     -2.25     -5.8       4,392      not run    no
 route-6    detail route  not run   not run   not run    4,392      2          not read  `route-6`_
 repair-4   route repair  not read  not read  not read   not run    0          not read  `repair-4`_
 signoff-3  stopped       -98.9     not read  -5.9       4,392      2          not read  `signoff-3`_
+route-7    detail route  not run   not run   not run    4,392      0          not read  `route-7`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -101,3 +102,4 @@ slack is that round's reading of route-6's extracted wires before any change.
 .. _route-6: route-6.rst
 .. _repair-4: repair-4.rst
 .. _signoff-3: signoff-3.rst
+.. _route-7: route-7.rst
