@@ -65,13 +65,6 @@ detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $end_iteration
 set markers [marker_count $drc_file]
 set seconds [expr {[clock seconds] - $start}]
 
-# Nets on both sides of each marker left, for a pass of their own
-set handle [open $report_dir/${prefix}_marker_nets.txt w]
-foreach net [marker_nets] {
-    puts $handle [$net getName]
-}
-close $handle
-
 foreach saved $aside {
     lassign $saved net layer via_layer box congested jumper connected
     set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]

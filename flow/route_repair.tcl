@@ -8,13 +8,12 @@ set eco_slew_margin 10              ;# percent of the Liberty limits
 # the wire sets it, the slow corner reads little more (71.2 against 69.7 ps on route-2).
 set clock_pin_slew_ss 55.0          ;# ps at SS
 set clock_buffer BUFx12f_ASAP7_75t_SL
-# The round's router stops at iteration 8. On signoff-4's round it held 28 to 30
-# markers from iteration 4 to 16 and then grew to 3,006 by iteration 57, since it takes
-# up only the nets it was given. The markers left go to the passes below, each of
-# which routes the nets on both sides of every marker and runs until it has none.
+# The round's router stops after iteration 8. On signoff-4's round it held 28 to 30
+# markers from iteration 4 to 16 and then grew to 3,006 by iteration 57, at about
+# five minutes an iteration, however few nets it had. Most of the 28 lie at the pins of
+# buffers that the round added, and routing alone did not clear them: a further router
+# session on the 49 nets on both sides of the markers started again at 28.
 set eco_route_end_iteration 8
-set marker_passes 3
-set marker_pass_end_iteration 64
 
 # The ECO runs the same round on its own database with the clock tree frozen.
 set round_input [expr {[info exists ::env(REPAIR_INPUT)] ? $::env(REPAIR_INPUT) : "5_2_route.odb"}]
@@ -40,32 +39,6 @@ if {![info exists ::env(ROUND_STEP)]} {
     set ::env(REROUTE_NAME) $round_name
     set ::env(REROUTE_END_ITERATION) $eco_route_end_iteration
     run_reroute $::env(REROUTE_NAME)
-
-    # MARKER PASSES
-    # Each pass routes the nets on both sides of the markers left, from the round's
-    # result, so that a net that kept its wires can make way.
-    set ::env(REROUTE_INPUT) $round_output
-    set ::env(REROUTE_END_ITERATION) $marker_pass_end_iteration
-    set last $round_name
-    for {set pass 1} {$pass <= $marker_passes} {incr pass} {
-        set handle [open $::env(FLOW_DIR)/reports/${last}_marker_nets.txt]
-        set names [string trim [read $handle]]
-        close $handle
-        if {$names eq ""} break
-        set last ${round_name}_pass$pass
-        set handle [open $::env(FLOW_DIR)/reports/${last}_nets.txt w]
-        puts $handle $names
-        close $handle
-        set ::env(REROUTE_NAME) $last
-        file delete $::env(FLOW_DIR)/reports/${last}_round.rpt
-        run_reroute $last
-        set handle [open $::env(FLOW_DIR)/reports/${last}_round.rpt]
-        set line [string trim [read $handle]]
-        close $handle
-        set handle [open $report a]
-        puts $handle $line
-        close $handle
-    }
     set ::env(ROUND_STEP) timing
     exec openroad -no_init -threads $::env(THREADS) -exit flow/route_repair.tcl >@ stdout 2>@ stderr
     set handle [open $report a]
