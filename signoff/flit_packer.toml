@@ -24,6 +24,20 @@ sdc = ["constraints/flit_packer.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
 
+# HAND-OFF VIEWS
+# The committed text views, copied by make views-update, equal those of each rebuild.
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built = "$flow/views/*.sdc"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
