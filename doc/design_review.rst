@@ -114,8 +114,9 @@ routed database and has not been done.
        needs more grid. The macro straps now stack up to M8, and signoff-2 reads 2.56% on
        VDD at ``u_data_buffer.u_sram_2`` and passes VSS. Its drop grows with each south
        macro's distance from the nearest M9 strap (7.4 to 16.1 mV), so the M8 and M9
-       straps now stand at half the pitch (commit eb1894d); no sign-off run has read the
-       new grid yet, and the finding is not closed
+       straps now stand at half the pitch (commit eb1894d). On that grid signoff-4 reads
+       VDD 2.51% and VSS 2.75%, both at a clock buffer of the register tree beside the south
+       macro row, so the finding is not closed
    * - DR-10
      - An early macro clock of 50 ps set at the slow corner is about 28 ps at the fast one.
        Hold slack at the macro inputs is then -2 ps before variation on the clock branches
@@ -131,8 +132,9 @@ routed database and has not been done.
        grt-3). With the lead target raised to 90 ps at SS, signoff-2 finds no hold miss at
        any corner, but the clock report on its routed wires finds 11 macro clock pins
        34.0 to 43.5 ps ahead at FF, so the offset that the plan asks for is still missed.
-       The tree stages since (cts-7, cts-8) keep at least 89 ps of lead at SS on the
-       placement estimate; the routed lead at FF has not been read again
+       The tree stages since (cts-7 to cts-9) keep at least 89 ps of lead at SS on the
+       placement estimate, and the clock report on signoff-4's routed wires finds every
+       macro clock pin 55.9 ps or more ahead at FF. The finding is closed
    * - DR-11
      - An 11 um channel held two queues' write registers and head prefetch, at least 408
        scan flops in about 235 um2 of rows (55 to 87% local use). One channel mouth lay
@@ -155,7 +157,11 @@ routed database and has not been done.
        a density of 0.55 and M5 straps at 10.8 um, the router's first two iterations
        leave 5,575 markers against route-3's 20,244, 695 of them in the old hot window
        (route-4). Global routing at those reductions still ends with 3,416 overflow,
-       mostly on the horizontal layers M6, M4 and M2 (grt-6). The finding is not closed
+       mostly on the horizontal layers M6, M4 and M2 (grt-6). With the guides that
+       cross the keep-out taken round it, the route stage ends at zero markers (route-7 in
+       signoff-4), so the band and the channels route. The repair round that follows leaves
+       28 markers, most of them at the pins of buffers that it adds among the shifter's
+       cells (signoff-4), and that is where the finding still stands
    * - DR-12
      - The 46% utilization was sized on a netlist without scan flops or hold buffers. The
        swap to ``SDFHx1`` and hold repair make it read 48.7 to 49.8%.

@@ -52,6 +52,8 @@ route-6    detail route  not run   not run   not run    4,392      2          no
 repair-4   route repair  not read  not read  not read   not run    0          not read  `repair-4`_
 signoff-3  stopped       -98.9     not read  -5.9       4,392      2          not read  `signoff-3`_
 route-7    detail route  not run   not run   not run    4,392      0          not read  `route-7`_
+signoff-4  sign-off      -13.6     -0.039    -15.8      4,392      0          17,750    `signoff-4`_
+eco-2      ECO           stopped   stopped   stopped    not run    not run    not run   `eco-2`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -103,3 +105,5 @@ slack is that round's reading of route-6's extracted wires before any change.
 .. _repair-4: repair-4.rst
 .. _signoff-3: signoff-3.rst
 .. _route-7: route-7.rst
+.. _signoff-4: signoff-4.rst
+.. _eco-2: eco-2.rst
