@@ -16,8 +16,16 @@ The verdict, as printed::
 windows that it drew (``fail pending/*: nothing fails under the pending row
 flit_packer:drc:*: remove the row``). The row is removed, and every other failure is on the
 pending list, where each row now gives signoff-4's figure and cause. ``rebuilt`` had no
-entries when the run started; the views of this run are committed in ``views/base`` since,
-and ``signoff run --only rebuilt`` on this build passes 6 of 6 items.
+entries when the run started; the views of this run are committed in ``views/base`` since.
+
+The sign-off command was then run again on the same build at commit 10a3031, with the
+updated pending list, the ``[[rebuilt]]`` entries and this run's ``runs/signoff.csv``
+(``signoff run signoff/flit_packer.toml -j 8 -D flow=...``, 2,651 s)::
+
+   SIGNOFF OPEN flit_packer (not signed off): 23 passed; open: routing, ir, lvs, slack,
+   clocks, electrical, goals; not applicable: frozen, antenna, levels, faults
+
+``drc`` (3 of 3), ``rebuilt`` (6 of 6) and ``record`` (29 of 29) pass there.
 
 Stages and time
 ---------------

@@ -6,7 +6,7 @@ class queues, and packs them into 64-byte sectors, ten to a 640-byte flit, for t
 layer: one sector a cycle at 850 MHz. It is implemented flat on ASAP7, with 16
 `fakeregfile_128x64` macros (eight header queues and an eight-macro write-data buffer).
 
-The design is **not signed off**. The last whole `make signoff` is signoff-4 (commit 727a5c1
+The design is **not signed off** (SIGNOFF OPEN). The last whole `make signoff` is signoff-4 (commit 727a5c1
 for its final database): function, logic, equivalence, crossings, placement, grid, power, DRC
 and the constraint checks pass, and the route stage ends at zero router markers (route-7).
 The repair round after it leaves 28 router markers, 23 LVS shorts, setup at -13.6 ps and hold
