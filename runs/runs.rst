@@ -54,6 +54,7 @@ signoff-3  stopped       -98.9     not read  -5.9       4,392      2          no
 route-7    detail route  not run   not run   not run    4,392      0          not read  `route-7`_
 signoff-4  sign-off      -13.6     -0.039    -15.8      4,392      0          17,750    `signoff-4`_
 eco-2      ECO           stopped   stopped   stopped    not run    not run    not run   `eco-2`_
+repair-5   route repair  not run   not run   not run    not run    11         not read  `repair-5`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -107,3 +108,4 @@ slack is that round's reading of route-6's extracted wires before any change.
 .. _route-7: route-7.rst
 .. _signoff-4: signoff-4.rst
 .. _eco-2: eco-2.rst
+.. _repair-5: repair-5.rst
