@@ -3,14 +3,16 @@ source flow/open.tcl
 # SETTINGS
 set rail_width 0.018
 set rail_pitch 0.54
-# The M5 and M6 straps stand every 10.8 um. route-3's 2,140 markers lined up under the
-# M5 straps (x modulo 5.4 um at 2.4 to 2.7, five times the count between them), where
-# the rails' stacked vias up to M5 cut M3 and M4 at every row, and the rails need no
-# more than one stack every 10.8 um (about 0.2 mV along a rail at the block's mean power
-# density). The global router's overflow is mostly on the horizontal layers, and M6
-# straps at 10.8 um left 5,554 overflow against 6,526 at 5.4 um in a short route of each
-# placement (place-8, place-7).
+# The M6 straps stand every 10.8 um and the M5 straps every 5.4 um. route-3's 2,140
+# markers lined up under the M5 straps, where the rails' stacked vias up to M5 cut M3
+# and M4 at every row, and M6 straps at 10.8 um left 5,554 global-route overflow against
+# 6,526 at 5.4 um (place-8, place-7). At 10.8 um on M5 as well, signoff-4 read 2.51% of
+# drop on VDD and 2.75% on VSS among the clock buffers west of the south macro row,
+# where a rail reaches a strap only every 10.8 um through one stack of single cuts.
+# The grid rebuilt on signoff-4's database with M5 at 5.4 um read 1.15% and 1.36%
+# (ir-1), for 3,357 overflow on its tree against 2,917 (M6 1,920 against 1,572).
 set core_strap_pitch 10.8
+set core_m5_pitch 5.4
 set macro_strap_pitch 2.16
 set top_strap_width 1.6
 # Half the pitch of signoff-2's grid, whose drop on VDD grew with each south macro's
@@ -33,7 +35,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width \
     -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -pitch $top_strap_pitch -offset 2.0
