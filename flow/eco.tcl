@@ -3,7 +3,7 @@ set moved_ports {credit_return[*] credit_ready}
 set pin_layers {M4 M6}              ;# as the floorplan's east-edge pins
 set pin_depth 0.4                   ;# um into the die
 set pin_span_start 0.75             ;# of the core height: the east edge's northern quarter
-set moved_setup_margin 10.0         ;# ps, on the global-route estimate
+set moved_setup_margin 10.0         ;# ps, on the placement estimate
 # The router runs until it has no markers left, as in the route stage, because the repair
 # round that follows routes again every net that a marker names.
 set eco_route_end_iteration 64
@@ -111,10 +111,12 @@ puts [format "pins: %d ports moved to the east edge, y %.2f to %.2f um, %.3f um 
 set moved_nets [global_route_nets $moved_nets $nets_before eco_pins_moved]
 
 # BUFFERING AND SIZING ON THE MOVED NETS
-# Timed on the global-route estimate. Every other net and cell is held, so that only
-# the moved nets and the cells on them are buffered or sized here. The repair round
-# that follows works on the extracted wires of the whole block.
-estimate_parasitics -global_routing
+# Timed on the placement estimate. The global-route estimate stopped eco-2 with
+# RSZ-0074 on one of the base's nets whose guides did not reach its pins, and the
+# base's extracted wires do not hold the moved nets. Every other net and cell is
+# held, so that only the moved nets and the cells on them are buffered or sized
+# here. The repair round that follows works on the extracted wires of the whole block.
+estimate_parasitics -placement
 set moved_cells {}
 foreach net $moved_nets {
     foreach iterm [$net getITerms] {
