@@ -152,7 +152,7 @@ legalize_changed $cells_before
 set changes [cell_changes $cells_before]
 
 # GLOBAL ROUTE
-lassign [prepare_route $nets_before eco_pins] changed_count rerouted
+lassign [prepare_route $nets_before eco_pins [nets_over_cells $cells_before]] changed_count rerouted
 set summary [format "ECO pins: %d pins moved, %d nets changed, %d to route again, cells %d added, %d resized, %d moved, %d removed" \
     [llength $names] $changed_count $rerouted [dict get $changes added] [dict get $changes resized] [dict get $changes moved] \
     [dict get $changes removed]]

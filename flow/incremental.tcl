@@ -97,20 +97,32 @@ proc freeze_clock_tree {} {
 
 # LEGALIZATION
 # Cells that were placed before the change and kept their master are locked, so that
-# only new and resized cells move, and are placed again afterwards.
-proc legalize_changed {before} {
+# only new and resized cells move, and are placed again afterwards. The cells that
+# move get free sites on both sides. On signoff-4's repair round, buffers legalized
+# into the shifter's gaps without them left 24 shorts at their own pins on M2 and M3
+# that the router could not clear.
+proc legalize_changed {before {padding 0}} {
     set block [ord::get_db_block]
     set locked {}
-    dict for {name state} $before {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
-        if {[[$inst getMaster] getName] eq [lindex $state 0]} {
+    set movable {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [[$inst getMaster] getName] eq [lindex [dict get $before $name] 0]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } else {
+            lappend movable $name
         }
     }
-    puts "legalization: [llength $locked] cells locked"
+    puts "legalization: [llength $locked] cells locked, [llength $movable] to place"
+    if {$padding > 0 && [llength $movable]} {
+        set_placement_padding -instances [get_cells $movable] -left $padding -right $padding
+    }
     detailed_placement
+    if {$padding > 0 && [llength $movable]} {
+        set_placement_padding -instances [get_cells $movable] -left 0 -right 0
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -154,6 +166,17 @@ proc marker_count {file} {
         set count [expr {max($count, [$category getMarkerCount])}]
     }
     return $count
+}
+
+# Markers that a router session left, from the last line of its round report
+proc routed_markers {report} {
+    set handle [open $report]
+    set lines [regexp -all -inline -line {route: \d+ nets, (\d+) markers} [read $handle]]
+    close $handle
+    if {![llength $lines]} {
+        error "$report holds no router summary"
+    }
+    return [lindex $lines end]
 }
 
 # GUIDES ROUND THE KEEP-OUT
@@ -355,6 +378,170 @@ proc marker_nets {} {
     return [lmap name [dict keys $names] {$block findNet $name}]
 }
 
+# CELLS AT THE ROUTER'S MARKERS
+# Cells on a marker's nets within reach of the marker are moved apart, with the rest
+# locked, so that a new global route and router session see new pin access. Cells on
+# clock nets stay where they are. In a trial on signoff-4's repair round, 60 cells moved
+# this way took the router from 28 markers to 11.
+proc marker_boxes {} {
+    set block [ord::get_db_block]
+    set category [$block findMarkerCategory DRC]
+    set boxes {}
+    if {$category eq "NULL"} {
+        return {}
+    }
+    set pending [list $category]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        lappend pending {*}[$current getMarkerCategories]
+        foreach marker [$current getMarkers] {
+            lappend boxes [$marker getBBox]
+        }
+    }
+    return $boxes
+}
+
+proc on_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc move_marker_cells {reach padding} {
+    set block [ord::get_db_block]
+    set margin [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set boxes [marker_boxes]
+    set movers {}
+    foreach net [marker_nets] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [on_clock_net $inst]} continue
+            set cell [$inst getBBox]
+            foreach box $boxes {
+                if {[$cell xMax] > [$box xMin] - $margin && [$cell xMin] < [$box xMax] + $margin &&
+                    [$cell yMax] > [$box yMin] - $margin && [$cell yMin] < [$box yMax] + $margin} {
+                    dict set movers [$inst getName] [$inst getLocation]
+                    break
+                }
+            }
+        }
+    }
+    puts "markers: [llength $boxes], cells within $reach um on their nets: [dict size $movers]"
+    if {![dict size $movers]} {
+        return 0
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movers [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set cells [get_cells [dict keys $movers]]
+    set_placement_padding -instances $cells -left $padding -right $padding
+    detailed_placement
+    set_placement_padding -instances $cells -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    check_supplies
+
+    set moved 0
+    dict for {name location} $movers {
+        if {[[$block findInst $name] getLocation] ne $location} {
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# NETS OVER CHANGED CELLS
+# A cell placed or moved under another net's M1 or M2 wire can only reach its pins
+# across that wire, and a router session that routes only the changed nets cannot move
+# the wire. On the repair round of signoff-4's route (repair-6), 30 of the 34 markers
+# that its router left were M2 shorts between a net that it routed and one that it left
+# alone, most at the pins of the cells that it added. The nets whose M1 or M2 shapes, or
+# vias on M1 or M2, cross a new, resized or moved cell are therefore routed again as well.
+# Clock nets are left, since their wires set the tree's timing.
+proc nets_over_cells {before} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bin [expr {2 * $dbu}]
+    set margin [expr {$dbu / 20}]
+    set bins {}
+    set cells 0
+    dict for {name state} [cell_state] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        set box [[$block findInst $name] getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                dict lappend bins $bx,$by [list $x0 $y0 $x1 $y1]
+            }
+        }
+        incr cells
+    }
+
+    set low_layers {M1 M2}
+    set found {}
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    foreach net [signal_nets] {
+        if {[$net getSigType] eq "CLOCK"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set iterator [odb::new_dbWirePathItr]
+        $iterator begin $wire
+        set hit 0
+        while {!$hit && [$iterator getNextPath $path]} {
+            while {!$hit && [$iterator getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    if {[[$via getBottomLayer] getName] ni $low_layers} continue
+                } elseif {[[$shape getTechLayer] getName] ni $low_layers} {
+                    continue
+                }
+                set sx0 [$shape xMin]
+                set sy0 [$shape yMin]
+                set sx1 [$shape xMax]
+                set sy1 [$shape yMax]
+                for {set bx [expr {$sx0 / $bin}]} {!$hit && $bx <= $sx1 / $bin} {incr bx} {
+                    for {set by [expr {$sy0 / $bin}]} {!$hit && $by <= $sy1 / $bin} {incr by} {
+                        if {![dict exists $bins $bx,$by]} continue
+                        foreach box [dict get $bins $bx,$by] {
+                            lassign $box x0 y0 x1 y1
+                            if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        odb::delete_dbWirePathItr $iterator
+        if {$hit} {
+            lappend found $net
+        }
+    }
+    puts "nets over changed cells: [llength $found] nets cross $cells new, resized or moved cells"
+    return $found
+}
+
 # The changed nets, and the nets of the router's markers, are routed globally and
 # listed for the router's session.
 proc prepare_route {before prefix {extra {}}} {
@@ -366,6 +553,7 @@ proc prepare_route {before prefix {extra {}}} {
     }
     foreach net $extra {
         if {![dict exists $names [$net getName]]} {
+            dict set names [$net getName] 1
             lappend changed $net
         }
     }
