@@ -454,6 +454,13 @@ every macro at least two M5 straps of each net, joined to M4 and M6 with multi-c
 arrays, which roughly halves that part of the drop. Every macro's clocks are gated by its own
 read and write enables, so idle macros take little.
 
+The core's M6 straps stand every 10.8 um and its M5 straps every 5.4 um. Each rail meets an
+M5 strap through one stack of single cuts from M2 to M5, about 46 ohm, and those stacks set
+most of the drop where the clock buffers crowd. With M5 at 10.8 um, signoff-4 read 2.51% on
+VDD and 2.75% on VSS among the clock buffers west of the south macro row. The same database
+with its grid rebuilt at 5.4 um read 1.14% and 1.35%, for about 15% more global-route
+overflow (ir-1). Wider M5 straps at 10.8 um read 1.77% and 1.93%, too close to the limit.
+
 The core grid's stacked vias from M5 to M8 stop at the macros, so on their own the macro
 straps are fed only sideways through the M6 straps. That grid read 6.73% of drop on VDD at
 ``u_data_buffer.u_sram_4`` in signoff-1. The macro straps are therefore stacked up to each M8
@@ -609,7 +616,9 @@ east edge, and tightens the credit input budget to 640 ps and the sector output 
   nearest the west end of the north span it leaves, and the nets from the new pins to the
   pin buffers at the north edge do not cross.
 * The moved nets lose their old wires and are routed globally. They are then buffered and
-  sized alone on the global-route estimate, with every other net and cell held. The
+  sized alone on the placement estimate, with every other net and cell held. The
+  global-route estimate stopped eco-2 on one of the base's nets whose guides did not reach
+  its pins. The
   credit-return registers and their pin buffers stay where they are, since the north-east
   corner is within reach of both spans.
 * The new and touched cells are legalized with every other cell locked, and the changed
