@@ -83,8 +83,16 @@ source flow/incremental.tcl
 # with the platform's mean signal RC it left 11 pins over the limit, among them
 # place6548/A at 455 ps on a 93 um net of 6.2 kilohm, and with M2's RC it left 3 (a
 # trial at commit 1b60392).
-proc read_extracted {odb spef} {
+proc read_parasitics {spef} {
     global stage_corners
+    set_wire_rc -signal -layer M2
+    estimate_parasitics -placement
+    foreach corner $stage_corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc read_extracted {odb spef} {
     set ::env(EXTRACT_ODB) $odb
     set ::env(EXTRACT_SPEF) $spef
     file delete $spef
@@ -92,11 +100,7 @@ proc read_extracted {odb spef} {
     if {![file exists $spef]} {
         error "extraction of $odb wrote no $spef"
     }
-    set_wire_rc -signal -layer M2
-    estimate_parasitics -placement
-    foreach corner $stage_corners {
-        read_spef -corner $corner $spef
-    }
+    read_parasitics $spef
     read_func_constraints
 }
 
@@ -254,6 +258,12 @@ if {!$clock_tree_frozen} {
     }
 }
 puts "clock-pin slew copies: $index"
+
+# The repair stops with EST-0104 once the database has been edited under the estimate,
+# so the estimate is made again and the extraction read over it.
+if {$index} {
+    read_parasitics $out_dir/[file rootname $round_output]_in.spef
+}
 
 # REPAIR
 # Slew and capacitance with the case analysis on the test controls lifted as at
