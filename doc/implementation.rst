@@ -601,6 +601,32 @@ placement. ``SDFHx1`` has only an inverting output, so each chain inverts at eve
 simulation runs through every chain. With 9,000 to 10,000 flops the fifteen core chains are
 600 to 670 flops long. The ring chain is shorter, which costs only shift time.
 
+Route and repair
+----------------
+
+The route stage routes every net until the router has no markers left, with the guides that
+cross the keep-out taken round it first. The repair round (``flow/route_repair.tcl``) then
+works on the extracted wires of the routed database:
+
+* Register clock pins over 55 ps of slew at SS are grouped by distance, and each group gets a
+  copy of its leaf's driver, fed from the driver's own input net, so that the group stays at
+  the same level of the tree. A group that holds every load of its leaf gets a buffer below
+  it instead.
+* Slew and capacitance, then setup with a 15 ps margin and hold with a 5 ps margin, are
+  repaired. The extraction is read over a placement estimate at M2's RC, so that the nets
+  that the repair makes are timed on an estimate and not on the wire-load model, and a net
+  that the repair leaves over the slew limit gets a buffer half way along it.
+* New and resized cells are legalized with every other cell locked and one free site on each
+  side.
+* The nets whose pins changed or moved, and the nets whose M1 or M2 wires cross a changed
+  cell, lose their wires and are routed globally and then by the router, which stops after
+  iteration 8. If markers are left, the cells on the marker nets within 1.5 um of a marker
+  (clock cells excepted) are moved apart with two sites of padding and their nets routed
+  again, up to three times. On signoff-4's route this took the markers from 34 to 1 to 0
+  (repair-6).
+
+The ECO runs the same round with the clock tree frozen.
+
 ECO
 ---
 
