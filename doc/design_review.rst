@@ -116,7 +116,9 @@ routed database and has not been done.
        macro's distance from the nearest M9 strap (7.4 to 16.1 mV), so the M8 and M9
        straps now stand at half the pitch (commit eb1894d). On that grid signoff-4 reads
        VDD 2.51% and VSS 2.75%, both at a clock buffer of the register tree beside the south
-       macro row, so the finding is not closed
+       macro row, where each rail met an M5 strap only every 10.8 um through one stack of
+       single cuts. With the core's M5 straps every 5.4 um (ir-1), signoff-5 reads VDD 1.04%
+       and VSS 1.29%. The finding is closed
    * - DR-10
      - An early macro clock of 50 ps set at the slow corner is about 28 ps at the fast one.
        Hold slack at the macro inputs is then -2 ps before variation on the clock branches
@@ -159,9 +161,13 @@ routed database and has not been done.
        (route-4). Global routing at those reductions still ends with 3,416 overflow,
        mostly on the horizontal layers M6, M4 and M2 (grt-6). With the guides that
        cross the keep-out taken round it, the route stage ends at zero markers (route-7 in
-       signoff-4), so the band and the channels route. The repair round that follows leaves
-       28 markers, most of them at the pins of buffers that it adds among the shifter's
-       cells (signoff-4), and that is where the finding still stands
+       signoff-4), so the band and the channels route. The repair round that follows left
+       28 markers in signoff-4, most of them at the pins of buffers that it added among the
+       shifter's cells. It now routes again the nets over the cells it changes and moves the
+       cells beside any marker left, and in signoff-5 the route stage (now with M5 straps
+       every 5.4 um) ends at zero markers and the repair round at one, an M4 spacing between
+       a net and the keep-out's west edge outside the band and the channels. The finding is
+       closed for the band and the channels, and the keep-out edge stays open
    * - DR-12
      - The 46% utilization was sized on a netlist without scan flops or hold buffers. The
        swap to ``SDFHx1`` and hold repair make it read 48.7 to 49.8%.

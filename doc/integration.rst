@@ -18,7 +18,7 @@ trial is not held back, and the ECO revision follows with the credit return move
 `ECO revision`_). ``make views`` writes the base revision's views to ``build/flow/views/``,
 and ``make views-eco`` writes the ECO revision's to ``build/flow_eco/views/`` from its own
 database, with the same file names. The text views (LEF, Liberty, SDC) of the last whole run
-are also kept in ``views/base`` (signoff-4), and sign-off holds them equal to each rebuild.
+are also kept in ``views/base`` (signoff-5), and sign-off holds them equal to each rebuild.
 That run is not signed off, so these views are for the top level's early timing and
 floorplan trials only.
 

@@ -19,7 +19,15 @@ The first sign-off run, at commit 036a053, printed::
 ``ir``, ``lvs``, ``clocks`` and ``electrical`` failed only on their pending rows
 (``nothing fails under the pending row ...: remove the row``): every other item of those
 checks passed. Those rows are removed in commit 3a2c377, and the others carry this run's
-figures.
+figures. The sign-off command was then run again on the same build at that commit
+(``make signoff-run THREADS=8``, about 2,200 s, with the ECO's stages running beside it),
+which also wrote ``runs/signoff.csv``::
+
+   SIGNOFF OPEN flit_packer (not signed off): 26 passed; open: routing, slack, goals;
+   not applicable: frozen, antenna, levels, faults, record
+
+IR drop reads 1.04% on VDD and 1.29% on VSS. Power in the workload at SS is 82.1 mW, of which
+the macros take 55.2 mW (an estimate on the typical-only macro model).
 
 Stages and time
 ---------------
