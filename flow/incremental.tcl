@@ -186,6 +186,11 @@ proc routed_markers {report} {
 # leave its guides (route-5 ended with its markers there). The guides that reach into the
 # keep-out are therefore cut at its edge, and the net gets a ring of guides just outside it
 # on every signal layer, which joins the cut ends.
+# Nets that a router marker at the keep-out names lose every guide that reaches into it,
+# and the cut guides keep this far from its edge (in database units).
+set keepout_strict_nets {}
+set keepout_guide_margin 200
+
 proc keepout_box {} {
     foreach blockage [[ord::get_db_block] getBlockages] {
         if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
@@ -226,13 +231,15 @@ proc detour_keepout_guides {nets} {
         set kept {}
         set cut {}
         set gcell 0
+        set strict [dict exists $::keepout_strict_nets [$net getName]]
         foreach guide [$net getGuides] {
             set box [$guide getBox]
             set size [expr {min([$box dx], [$box dy])}]
             set overlap_x [expr {min([$box xMax], $kx1) - max([$box xMin], $kx0)}]
             set overlap_y [expr {min([$box yMax], $ky1) - max([$box yMin], $ky0)}]
-            # A guide that only straddles the edge keeps room outside it
-            if {$overlap_x > $size / 2 && $overlap_y > $size / 2} {
+            # A guide that only straddles the edge keeps room outside it, except on a net
+            # that a marker at the keep-out names.
+            if {($strict && $overlap_x > 0 && $overlap_y > 0) || ($overlap_x > $size / 2 && $overlap_y > $size / 2)} {
                 lappend cut [guide_record $guide]
                 set gcell [expr {max($gcell, $size)}]
             } else {
@@ -246,7 +253,13 @@ proc detour_keepout_guides {nets} {
             make_guide $net $layer $via_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $congested $jumper $connected
         }
 
-        # Parts of each cut guide outside the keep-out
+        # Parts of each cut guide outside the keep-out, and on a strict net also clear of
+        # its edge by the spacing margin
+        set margin [expr {$strict ? $::keepout_guide_margin : 0}]
+        set ex0 [expr {$kx0 - $margin}]
+        set ey0 [expr {$ky0 - $margin}]
+        set ex1 [expr {$kx1 + $margin}]
+        set ey1 [expr {$ky1 + $margin}]
         foreach record $cut {
             lassign $record layer via_layer box congested jumper connected
             set x0 [$box xMin]
@@ -254,12 +267,12 @@ proc detour_keepout_guides {nets} {
             set x1 [$box xMax]
             set y1 [$box yMax]
             set pieces {}
-            if {$x0 < $kx0} { lappend pieces [list $x0 $y0 $kx0 $y1] }
-            if {$x1 > $kx1} { lappend pieces [list $kx1 $y0 $x1 $y1] }
-            set middle_x0 [expr {max($x0, $kx0)}]
-            set middle_x1 [expr {min($x1, $kx1)}]
-            if {$y0 < $ky0} { lappend pieces [list $middle_x0 $y0 $middle_x1 $ky0] }
-            if {$y1 > $ky1} { lappend pieces [list $middle_x0 $ky1 $middle_x1 $y1] }
+            if {$x0 < $ex0} { lappend pieces [list $x0 $y0 $ex0 $y1] }
+            if {$x1 > $ex1} { lappend pieces [list $ex1 $y0 $x1 $y1] }
+            set middle_x0 [expr {max($x0, $ex0)}]
+            set middle_x1 [expr {min($x1, $ex1)}]
+            if {$y0 < $ey0 && $middle_x1 > $middle_x0} { lappend pieces [list $middle_x0 $y0 $middle_x1 $ey0] }
+            if {$y1 > $ey1 && $middle_x1 > $middle_x0} { lappend pieces [list $middle_x0 $ey1 $middle_x1 $y1] }
             foreach piece $pieces {
                 make_guide $net $layer $via_layer {*}$piece $congested $jumper $connected
             }
@@ -540,6 +553,39 @@ proc nets_over_cells {before} {
     }
     puts "nets over changed cells: [llength $found] nets cross $cells new, resized or moved cells"
     return $found
+}
+
+proc marker_list {} {
+    set category [[ord::get_db_block] findMarkerCategory DRC]
+    if {$category eq "NULL"} {
+        return {}
+    }
+    set markers {}
+    set pending [list $category]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        lappend pending {*}[$current getMarkerCategories]
+        lappend markers {*}[$current getMarkers]
+    }
+    return $markers
+}
+
+# Nets of the markers that the keep-out's obstruction takes part in
+proc keepout_marker_nets {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach marker [marker_list] {
+        if {![string match "*obstruction*" [$marker getName]]} continue
+        regsub {^Layer: \S+ } [$marker getName] {} sources
+        foreach source [split $sources ,] {
+            set name [string trim $source]
+            if {$name eq "" || $name eq "obstruction"} continue
+            if {[$block findNet $name] ne "NULL"} {
+                dict set names $name 1
+            }
+        }
+    }
+    return $names
 }
 
 # The changed nets, and the nets of the router's markers, are routed globally and

@@ -67,9 +67,10 @@ every figure that rests on it is an estimate.
 - Routing: the repair round's router leaves one marker, an M4 spacing between `net25348` and
   the keep-out's west edge. The global router took the net down M5 in a gcell column that
   straddles the edge, and the detour round the keep-out keeps such a guide when less than
-  half of it lies inside. The next step is to cut that guide at the edge, with room for the
-  spacing, for the nets that a keep-out marker names. The route stage itself ends at zero
-  markers.
+  half of it lies inside. The marker pass now cuts every guide of such a net that reaches
+  into the keep-out, 0.1 um clear of its edge, which cleared the marker in one pass on
+  signoff-5's database (repair-7); no whole run has it yet. The route stage itself ends at
+  zero markers.
 - Setup: -18.5 ps at SS in func on 33 endpoints, from `u_alignment_shifter.header_valid[3]`
   into the flit assembler's ring. The ring's capture clock comes through its clock gate on
   the undelayed tree, 54 ps before the launch on the register tree, which the tree stage
