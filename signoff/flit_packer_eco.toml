@@ -29,6 +29,20 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 except = ["credit_return*", "credit_ready"]
 reason = "credit_return and credit_ready are the ports that the ECO moves from the north edge to the east edge's northern quarter; every other pin stays where the base put it"
 
+# HAND-OFF VIEWS
+# The committed text views, copied by make views-eco-update, equal those of each rebuild.
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/eco/*.sdc"
+built = "$flow/views/*.sdc"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
