@@ -126,5 +126,5 @@ signoff-eco:
 	[ $$failed -eq 0 ]
 
 signoff-run-eco:
-	signoff run signoff/flit_packer_eco.toml -D flow=$(FLOW_DIR_ECO) -D base=$(FLOW_DIR) -j $(THREADS) \
+	signoff run signoff/flit_packer_eco.toml -D flow=$(FLOW_DIR_ECO) -D base=$(FLOW_DIR) -j $(THREADS) --record \
 		--out build/signoff/eco
