@@ -59,6 +59,7 @@ ir-1       grid trial    not run   not run   not run    3,357      not run    no
 repair-6   route repair  -3.3      not read  -5.8       not run    0          not read  `repair-6`_
 signoff-5  sign-off      -18.5     -0.249    +1.7       4,015      0          17,811    `signoff-5`_
 repair-7   route repair  not run   not run   not run    not run    0          not read  `repair-7`_
+eco-3      ECO           -8.6      -0.038    +5.1       not run    0          not read  `eco-3`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -117,3 +118,4 @@ slack is that round's reading of route-6's extracted wires before any change.
 .. _repair-6: repair-6.rst
 .. _signoff-5: signoff-5.rst
 .. _repair-7: repair-7.rst
+.. _eco-3: eco-3.rst
