@@ -660,9 +660,9 @@ the 73 pins stand 0.562 um apart (eco-1). The ECO's constraints are the base's, 
 The frozen conditions are checked by our own scripts: a comparison of every clock cell
 (master, location, orientation and the nets on its pins) and every tree net against the
 base, and a count of the cells added and moved against 3% of the base's standard cells
-(3,123 of route-3's 104,105). We expected under 150, mostly buffers on the 73 moved nets.
-The moved nets needed none. The 102 cells added in eco-1 are the repair round's slew
-buffers, and the 2 moved are cells that it resized. The macros and the west and south pins
+(3,172 on signoff-5's database). We expected under 150, mostly buffers on the 73 moved
+nets. The moved nets needed none. The 8 cells added in eco-3 are the repair round's one slew
+buffer and seven hold buffers, and no cell moved. The macros and the west and south pins
 stay in place. No RTL change is needed, so the
 netlist stays equivalent to the frozen RTL, and sign-off checks the equivalence. The ECO
 has its own sign-off configuration, ``signoff/flit_packer_eco.toml`` (level
@@ -724,8 +724,8 @@ Block power in the workload run (mW)                  no estimate         82.1, 
 Static IR drop, VDD and VSS (%)                       at most 2           VDD 1.04, VSS 1.29 (signoff-5)
 Scan chain length, core chains (flops)                600 to 670          849 (place-5)
 Scan chain length, ring chain (flops)                 shorter             539 (place-5)
-ECO cells added and moved                             under 150           102 added, 2 moved (eco-1)
-ECO clock cells changed                               none                none of 1,577 (eco-1)
-ECO ``credit_return`` setup at 640 ps, SS (ps)        0 or better         +268.2 (eco-1)
-ECO sector output setup at 560 ps, SS (ps)            0 or better         +394.1 (eco-1)
+ECO cells added and moved                             under 150           8 added, 0 moved (eco-3)
+ECO clock cells changed                               none                none of 1,589 (eco-3)
+ECO ``credit_return`` setup at 640 ps, SS (ps)        0 or better         +271.3 (eco-3)
+ECO sector output setup at 560 ps, SS (ps)            0 or better         +362.2 (eco-3)
 ====================================================  ==================  ==========================================

@@ -40,8 +40,8 @@ Each figure names its run, and each run's record in `runs/` names its commit.
 | Static IR drop, 1.5 mW per macro | at most 2% per rail | VDD 1.04%, VSS 1.29% | signoff-5 (ir-1 for the grid) |
 | DRC, LVS | clean | DRC 0 markers in the windows drawn (rules that stock blocks break not judged); LVS clean | signoff-5 |
 | Power on the workload at SS | reported | 82.1 mW, macros 55.2 mW (an estimate: typical-only macro model) | signoff-5 |
-| ECO cells added and moved, clock cells changed | under 3% (3,123), none | 102 added and 2 moved; 0 of 1,577 clock cells (on route-3's database); on signoff-4's database the ECO stopped in its first stage | eco-1; eco-2 |
-| ECO budgets, `credit_return` 640 ps and sector output 560 ps | met at SS and FF | +268.2 and +394.1 ps setup at SS at the two port groups on route-3's database | eco-1 |
+| ECO cells added and moved, clock cells changed | under 3% (3,172), none | 8 added and 0 moved; 0 of 1,589 clock cells and 0 of 1,591 tree nets changed | eco-3, `make eco-cell-count` and `make clock-compare` |
+| ECO budgets, `credit_return` 640 ps and sector output 560 ps | met at SS and FF | setup +271.3 ps and +362.2 ps at SS, hold +13.1 ps and +27.6 ps at FF, at the finish stage | eco-3 |
 | Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 0.998 (0.996 to 0.999 over seeds 1 to 4), four attempts | bench `+test=workload`, commit 7d8ce41; signoff-5 |
 | Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | bench `+test=header_rate`, signoff-5 |
 | Headers granted, all queues backlogged | at least 4.0 a cycle | 4.0 | bench `+test=backlog`, signoff-5 |
@@ -80,11 +80,12 @@ every figure that rests on it is an estimate.
   Every macro clock pin leads by 63.8 ps or more at FF.
 - The sector rate reads 0.998 against 1.0 after four attempts; the fourth reached 1.000 on
   three of four seeds and is described in the implementation plan.
-- The credit-return ECO ran once to the end, on route-3's final database (eco-1: 73 pins
-  moved, no clock cell changed, 104 cells added or moved, both new budgets met). On
-  signoff-4's database its first stage stopped (eco-2); it now buffers the moved nets on the
-  placement estimate, and its run on signoff-5's database is recorded in `runs/` when it
-  ends. Release 1.0 has not been made.
+- The credit-return ECO on signoff-5's database (eco-3) runs to its end: 73 pins moved, no
+  clock cell or tree net changed, 8 cells added and none moved, both new budgets met. Its
+  sign-off has the base's open items: setup -8.6 ps at SS on 10 endpoints of the same path
+  family, the base's one router marker, and the sector rate. Both revisions' text views are
+  committed (`views/base`, `views/eco`), and release 1.0 has not been made, since neither
+  revision ends SIGNOFF PASS.
 
 ## Building
 
