@@ -18,9 +18,9 @@ trial is not held back, and the ECO revision follows with the credit return move
 `ECO revision`_). ``make views`` writes the base revision's views to ``build/flow/views/``,
 and ``make views-eco`` writes the ECO revision's to ``build/flow_eco/views/`` from its own
 database, with the same file names. The text views (LEF, Liberty, SDC) of the last whole run
-are also kept in ``views/base`` (signoff-5), and sign-off holds them equal to each rebuild.
-That run is not signed off, so these views are for the top level's early timing and
-floorplan trials only.
+are also kept in ``views/base`` (signoff-5) and ``views/eco`` (eco-3), and sign-off holds
+them equal to each rebuild. Neither run is signed off, so these views are for the top
+level's early timing and floorplan trials only.
 
 ==========  ===================================  =============================================
 View        File                                 Notes
