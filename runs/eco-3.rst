@@ -72,6 +72,12 @@ the base's router marker and sector rate. ``record`` failed because ``runs/signo
 had no row for the ECO; the ECO's sign-off target now passes ``--record``. The rows for
 slack, routing and the sector rate are on the pending list (commit b909636).
 
+The ECO's sign-off command was then run again at that commit (``make signoff-run-eco
+THREADS=8``, about 1,800 s), which wrote the ECO's rows of ``runs/signoff.csv``::
+
+   SIGNOFF OPEN flit_packer_eco (not signed off): 27 passed; open: routing, slack, goals;
+   not applicable: antenna, levels, faults, record
+
 Large views, not committed:
 
 ===================  ============  ==================

@@ -82,7 +82,7 @@ every figure that rests on it is an estimate.
   three of four seeds and is described in the implementation plan.
 - The credit-return ECO on signoff-5's database (eco-3) runs to its end: 73 pins moved, no
   clock cell or tree net changed, 8 cells added and none moved, both new budgets met. Its
-  sign-off has the base's open items: setup -8.6 ps at SS on 10 endpoints of the same path
+  sign-off ends SIGNOFF OPEN (27 passed) with the base's open items: setup -8.6 ps at SS on 10 endpoints of the same path
   family, the base's one router marker, and the sector rate. Both revisions' text views are
   committed (`views/base`, `views/eco`), and release 1.0 has not been made, since neither
   revision ends SIGNOFF PASS.
