@@ -41,7 +41,7 @@ Global placement               573
 Detailed placement             71
 Clock tree                     448
 Global route                   708       setup -76.2 ps, hold -27.8 ps, overflow 4,015
-Detailed route                 2,037     0 markers after 8 iterations
+Detailed route                 2,037     0 markers at iteration 8
 Repair round                   3,898     see below
 Finish, GDS, picture           258
 Views                          377       abstract, three Liberty, two SDC

@@ -30,7 +30,7 @@ Each figure names its run, and each run's record in `runs/` names its commit.
 | Core clock at SS and FF after the clock tree | setup and hold met | setup +2.5 ps, hold +9.8 ps (placement estimate) | signoff-5 |
 | Global routing at the realistic reductions | no overflow | 4,015 after repair, mostly on M6, M4 and M2; 708 s at 8 threads | signoff-5 |
 | Core clock at the global-route estimate | setup and hold met | setup -76.2 ps, hold -27.8 ps | signoff-5 |
-| Detailed routing | no markers | 0 at the route stage's end, after 8 iterations, 2,037 s at 8 threads | signoff-5, commit 036a053 |
+| Detailed routing | no markers | 0 at the route stage's end, at its iteration 8, 2,037 s at 8 threads | signoff-5, commit 036a053 |
 | Repair round on the routed database | reroutes only the nets it changes or crosses, no markers | 1,782 nets; setup -70.7 ps before and +2.8 ps after its repair; 7 markers after its first router session, then 1 through three marker passes (an M4 spacing to the keep-out's edge) | signoff-5; repair-6 (34, 1, 0 on signoff-4's route) |
 | Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup -18.5 ps at SS in func (33 of 28,075 endpoints, TNS -0.249 ns); hold met (+1.7 ps at FF); shift met | signoff-5 |
 | Port skew, `clk` | 5% of the period (58.8 ps) | met | signoff-5 |
@@ -82,9 +82,9 @@ every figure that rests on it is an estimate.
   three of four seeds and is described in the implementation plan.
 - The credit-return ECO on signoff-5's database (eco-3) runs to its end: 73 pins moved, no
   clock cell or tree net changed, 8 cells added and none moved, both new budgets met. Its
-  sign-off ends SIGNOFF OPEN (27 passed) with the base's open items: setup -8.6 ps at SS on 10 endpoints of the same path
-  family, the base's one router marker, and the sector rate. Both revisions' text views are
-  committed (`views/base`, `views/eco`), and release 1.0 has not been made, since neither
+  sign-off ends SIGNOFF OPEN (27 passed) with the base's open items: setup -8.6 ps at SS on
+  10 endpoints of the same path family, the base's one router marker, and the sector rate.
+  Both revisions' text views are committed (`views/base`, `views/eco`), and release 1.0 has not been made, since neither
   revision ends SIGNOFF PASS.
 
 ## Building
