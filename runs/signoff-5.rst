@@ -120,6 +120,35 @@ undelayed tree. The 54 ps between them is most of the miss::
      1463.3 ^ clkbuf_leaf_2_u_flit_assembler.gen_ring[3].ring_clk/Y (BUFx12f_ASAP7_75t_SL)
       -18.5   slack (VIOLATED)
 
+Worst paths by group
+--------------------
+
+The five worst paths of each ``clk`` path group, from the finish stage's reports on its own
+extraction (``build/flow/reports/final_*``), which give the same worst setup as sign-off.
+Slack in ps:
+
+=====================  ======================================================  =================
+Group and check        Worst five (start to end)                               Slack
+=====================  ======================================================  =================
+In to register, SS     ``fabric_header[70]`` to ``u_ingress.header_gate``;     +50.5, +61.9,
+setup                  ``fabric_data_valid`` to ``u_ingress.data_spare``       +62.6, +63.2,
+                       [398] to [395]                                          +63.8
+Register to register,  ``u_alignment_shifter.header_valid[3]`` to              -18.5, -17.6,
+SS setup               ``u_flit_assembler.gen_ring[3|0].content`` [315],       -16.3, -16.1,
+                       [315], [239], [328], [239]                              -15.5
+Register to out, SS    ``u_fabric_gate.stages`` to ``fabric_header_ready``,    +96.6, +137.0,
+setup                  ``fabric_space`` [5], [7], [0], [2]                     +137.8, +142.9,
+                                                                               +145.2
+In to register, FF     ``fabric_data`` [446], [457], [461], [124], [511] to    +3.8, +5.9,
+hold                   the ingress data registers                              +6.1, +6.2, +6.7
+Register to register,  ``gen_queue[4|3].u_header_queue.granted_header`` to     +4.8, +4.8,
+FF hold                ``u_alignment_shifter.header_word``, and                +5.0, +5.2, +5.3
+                       ``u_ingress.data_head[464]`` to ``beat_write_data``
+Register to out, FF    ``sector_data`` [317], [312], [311], [310], [321]       +27.6, +27.8,
+hold                                                                           +28.1, +28.5,
+                                                                               +28.7
+=====================  ======================================================  =================
+
 Other figures of the run: power 82.1 mW in the workload at SS (an estimate on the
 typical-only macro model), 100,003 placed cells and 5,737 taps, 51% of the core with the tree
 and repair, and wire length 1.05 m. The clock report fails its skew and insertion aims
