@@ -534,6 +534,72 @@ dict for {group members} $groups {
 close $handle
 puts [read [open $report_dir/cts_macro_taps.rpt]]
 
+# EARLY LAUNCH
+# The shifter's header_valid registers select the merge of every ring word across the
+# east region, and their paths into the assembler's ring were the only setup misses
+# after routing (signoff-5, -18.5 ps on 33 endpoints). The ring's clock comes through
+# the macro tree and its gates while these registers sit on the delayed register tree,
+# so the 5% derate on the unshared tree costs about 30 ps on those paths. Their own
+# inputs had 548 ps to spare, so they are clocked from a buffer of their own that
+# arrives earlier by the lead, through a tap like the macro pairs'.
+set early_launch_patterns {u_alignment_shifter.header_valid*}
+set early_launch_lead 60.0          ;# ps at SS
+set early_launch_input_margin 150.0 ;# ps of setup that their inputs must keep
+set early_buffer_delay 50.0         ;# ps at SS through the tap and the early buffer, a first guess
+
+read_constraints constraints/flit_packer.func.sdc
+estimate_parasitics -placement
+set early_pins {}
+set early_inputs {}
+foreach pattern $early_launch_patterns {
+    foreach cell [get_cells $pattern] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_register_clock]} { lappend early_pins $pin }
+            if {[get_property $pin name] eq "D"} { lappend early_inputs $pin }
+        }
+    }
+}
+if {![llength $early_pins]} {
+    error "no register matches the early launch patterns $early_launch_patterns"
+}
+set input_path [lindex [find_timing_paths -to $early_inputs -path_delay max -group_path_count 1] 0]
+set input_slack [get_property $input_path slack]
+set lead [expr {min($early_launch_lead, $input_slack - $early_launch_input_margin)}]
+if {$lead <= 0} {
+    error [format "early launch: the inputs have %.1f ps of setup, no room for a lead" $input_slack]
+}
+set arrivals [lmap pin $early_pins {late_arrival $pin}]
+set arrival_before [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+set early_sinks_db [lmap pin $early_pins {sta::sta_to_db_pin $pin}]
+set xs [lmap sink $early_sinks_db {lindex [centre_of [$sink getInst]] 0}]
+set ys [lmap sink $early_sinks_db {lindex [centre_of [$sink getInst]] 1}]
+set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+set early_buffer [odb::dbInst_create $block $buffer_master early_launch_buffer]
+$early_buffer setLocation $x $y
+$early_buffer setPlacementStatus PLACED
+set early_net [odb::dbNet_create $block early_launch_net]
+$early_net setSigType CLOCK
+[$early_buffer findITerm Y] connect $early_net
+foreach sink $early_sinks_db {
+    $sink disconnect
+    $sink connect $early_net
+}
+lassign [choose_tap $x $y [expr {$arrival_before - $lead - $early_buffer_delay}]] tap estimate
+[$early_buffer findITerm A] connect [tap_output $tap early_launch]
+detailed_placement
+
+read_constraints constraints/flit_packer.func.sdc
+estimate_parasitics -placement
+set arrivals [lmap pin $early_pins {late_arrival $pin}]
+set arrival_after [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "early launch: %d registers from %.1f to %.1f ps at SS on %s (lead asked %.1f, input slack %.1f)" \
+    [llength $early_pins] $arrival_before $arrival_after [$tap getName] $lead $input_slack]
+if {$arrival_before - $arrival_after < $lead / 2} {
+    error [format "early launch: %.1f ps of lead where %.1f was asked" [expr {$arrival_before - $arrival_after}] $lead]
+}
+
 # Tap buffers that the rounds left without a pair are removed. The others' long
 # wires count as trunks.
 set tap_count 0

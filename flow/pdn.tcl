@@ -9,7 +9,7 @@ set rail_pitch 0.54
 # 6,526 at 5.4 um (place-8, place-7). At 10.8 um on M5 as well, signoff-4 read 2.51% of
 # drop on VDD and 2.75% on VSS among the clock buffers west of the south macro row,
 # where a rail reaches a strap only every 10.8 um through one stack of single cuts.
-# The grid rebuilt on signoff-4's database with M5 at 5.4 um read 1.15% and 1.36%
+# The grid rebuilt on signoff-4's database with M5 at 5.4 um read 1.14% and 1.35%
 # (ir-1), for 3,357 overflow on its tree against 2,917 (M6 1,920 against 1,572).
 set core_strap_pitch 10.8
 set core_m5_pitch 5.4
