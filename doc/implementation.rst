@@ -493,6 +493,17 @@ nothing on the write side, where each path is one register beside the macro with
 1,000 ps of room, and it brings the read data about 80 ps earlier into the S stage. The
 offset is checked at every macro clock pin.
 
+The tree builder puts the clock gates on a tree of their own and the ungated registers on
+another, and delays the second by four buffers to match the gated branches. The two share
+only the port net and the first buffer, so on every path from an ungated register into a
+gated bank the 5% derate applies to about 300 ps of clock on each side, some 30 ps in all.
+In signoff-5 this decided the only setup misses, from the shifter's ``header_valid`` registers
+into the assembler's ring (-18.5 ps). Those four registers select the merge of every ring
+word across the east region, and their own inputs had 548 ps to spare. The tree stage
+therefore clocks them from a buffer of their own behind a tap, chosen for a lead of 60 ps at
+SS. On signoff-5's placement the tap is the leaf that also feeds the ring's gates, which moves
+them from 336.3 to 284.0 ps and shares all but the last buffers with the ring's clock.
+
 Register banks with an enable (sector register, shift window, head prefetch, contexts,
 counters, configuration copies) are gated through ``clock_gate``, which holds one
 ``ICGx1_ASAP7_75t_L``. The gate's test enable is ``scan_en``.

@@ -60,6 +60,7 @@ repair-6   route repair  -3.3      not read  -5.8       not run    0          no
 signoff-5  sign-off      -18.5     -0.249    +1.7       4,015      0          17,811    `signoff-5`_
 repair-7   route repair  not run   not run   not run    not run    0          not read  `repair-7`_
 eco-3      ECO           -8.6      -0.038    +5.1       not run    0          not read  `eco-3`_
+grt-9      global route  -43.7     -0.667    -7.4       3,955      not run    not read  `grt-9`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -119,3 +120,4 @@ slack is that round's reading of route-6's extracted wires before any change.
 .. _signoff-5: signoff-5.rst
 .. _repair-7: repair-7.rst
 .. _eco-3: eco-3.rst
+.. _grt-9: grt-9.rst
