@@ -541,9 +541,12 @@ puts [read [open $report_dir/cts_macro_taps.rpt]]
 # the macro tree and its gates while these registers sit on the delayed register tree,
 # so the 5% derate on the unshared tree costs about 30 ps on those paths. Their own
 # inputs had 548 ps to spare, so they are clocked from a buffer of their own that
-# arrives earlier by the lead, through a tap like the macro pairs'.
+# arrives earlier by the lead, through a tap like the macro pairs'. A lead of 60 ps put
+# them on the leaf that feeds the ring's gates, but the repair round's second route
+# stretched the data path to 1,208 ps and the family read -55.5 ps (signoff-6, first
+# start), so the lead is taken nearer the root.
 set early_launch_patterns {u_alignment_shifter.header_valid*}
-set early_launch_lead 60.0          ;# ps at SS
+set early_launch_lead 140.0         ;# ps at SS
 set early_launch_input_margin 150.0 ;# ps of setup that their inputs must keep
 set early_buffer_delay 50.0         ;# ps at SS through the tap and the early buffer, a first guess
 

@@ -307,7 +307,10 @@ dict for {net_name net} $slow_nets {
 }
 puts "slew buffers half way: $index"
 set_case_analysis 0 $test_controls
-repair_timing -setup -setup_margin $eco_setup_margin
+# The critical-path Vt swap, the last phase of the setup repair, ended below the best
+# slack that the repair had reached: from +13.1 to +2.8 ps in signoff-5, and from +12.5
+# to -15.5 ps in signoff-6's first start, where without it the repair ended at +12.5 ps.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_crit_vt_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 
 legalize_changed $cells_before $new_cell_padding
