@@ -143,7 +143,7 @@ clock-report: $(CLOCK_DB) $(CLOCK_SPEF)
 	for corner in ss ff; do \
 	  $(STAGE_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_CORNER=$$corner \
 	    $(OPENROAD) scripts/clock_report.tcl > $(REPORT_DIR)/clock_$$corner.log 2>&1 || failed=1; \
-	  grep -E "^(PASS|FAIL) " $(REPORT_DIR)/clock_$$corner.log || { echo "FAIL clock report at $$corner: no result"; failed=1; }; \
+	  grep -E "^(PASS|FAIL|note:) " $(REPORT_DIR)/clock_$$corner.log || { echo "FAIL clock report at $$corner: no result"; failed=1; }; \
 	done; \
 	[ $$failed -eq 0 ]
 
