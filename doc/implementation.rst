@@ -500,9 +500,13 @@ gated bank the 5% derate applies to about 300 ps of clock on each side, some 30 
 In signoff-5 this decided the only setup misses, from the shifter's ``header_valid`` registers
 into the assembler's ring (-18.5 ps). Those four registers select the merge of every ring
 word across the east region, and their own inputs had 548 ps to spare. The tree stage
-therefore clocks them from a buffer of their own behind a tap, chosen for a lead of 60 ps at
-SS. On signoff-5's placement the tap is the leaf that also feeds the ring's gates, which moves
-them from 336.3 to 284.0 ps and shares all but the last buffers with the ring's clock.
+therefore clocks them from a buffer of their own behind a tap, chosen for a lead of 140 ps
+at SS and bounded by their input slack less 150 ps. A lead of 60 ps first put them on the
+leaf that feeds the ring's gates (grt-9), but after the repair round's second route the data
+path had grown to 1,208 ps and the family read -55.5 ps. With 140 ps the tap is a second-level
+buffer of the gate tree, which also carries the ring's clock, and the registers move from
+336.3 to 198.9 ps (signoff-6). The clock report leaves them out of the skew and prints their
+lead.
 
 Register banks with an enable (sector register, shift window, head prefetch, contexts,
 counters, configuration copies) are gated through ``clock_gate``, which holds one
