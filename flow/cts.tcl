@@ -574,31 +574,42 @@ if {$lead <= 0} {
 set arrivals [lmap pin $early_pins {late_arrival $pin}]
 set arrival_before [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-set early_sinks_db [lmap pin $early_pins {sta::sta_to_db_pin $pin}]
-set xs [lmap sink $early_sinks_db {lindex [centre_of [$sink getInst]] 0}]
-set ys [lmap sink $early_sinks_db {lindex [centre_of [$sink getInst]] 1}]
-set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-set early_buffer [odb::dbInst_create $block $buffer_master early_launch_buffer]
-$early_buffer setLocation $x $y
-$early_buffer setPlacementStatus PLACED
-set early_net [odb::dbNet_create $block early_launch_net]
-$early_net setSigType CLOCK
-[$early_buffer findITerm Y] connect $early_net
-foreach sink $early_sinks_db {
-    $sink disconnect
-    $sink connect $early_net
+# One buffer for each side of the keep-out. A single buffer east of it left 90 um of
+# leaf wire to header_valid[1] on its west side, and the repair round's copy of that
+# buffer, fed across the keep-out, ended as signoff-6's one router marker.
+set early_groups {}
+foreach pin $early_pins {
+    set sink [sta::sta_to_db_pin $pin]
+    dict lappend early_groups [keepout_side {*}[centre_of [$sink getInst]]] $sink
 }
-lassign [choose_tap $x $y [expr {$arrival_before - $lead - $early_buffer_delay}]] tap estimate
-[$early_buffer findITerm A] connect [tap_output $tap early_launch]
+set early_index 0
+dict for {side sinks} $early_groups {
+    lassign [centroid $sinks] x y
+    set suffix [expr {$early_index ? "_$early_index" : ""}]
+    set early_buffer [odb::dbInst_create $block $buffer_master early_launch_buffer$suffix]
+    $early_buffer setLocation $x $y
+    $early_buffer setPlacementStatus PLACED
+    set early_net [odb::dbNet_create $block early_launch_net$suffix]
+    $early_net setSigType CLOCK
+    [$early_buffer findITerm Y] connect $early_net
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $early_net
+    }
+    lassign [choose_tap $x $y [expr {$arrival_before - $lead - $early_buffer_delay}]] tap estimate
+    [$early_buffer findITerm A] connect [tap_output $tap early_launch_$side]
+    puts [format "early launch: %d registers %s of the keep-out on %s from %s" [llength $sinks] $side \
+        [$early_buffer getName] [$tap getName]]
+    incr early_index
+}
 detailed_placement
 
 read_constraints constraints/flit_packer.func.sdc
 estimate_parasitics -placement
 set arrivals [lmap pin $early_pins {late_arrival $pin}]
 set arrival_after [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "early launch: %d registers from %.1f to %.1f ps at SS on %s (lead asked %.1f, input slack %.1f)" \
-    [llength $early_pins] $arrival_before $arrival_after [$tap getName] $lead $input_slack]
+puts [format "early launch: %d registers from %.1f to %.1f ps at SS (lead asked %.1f, input slack %.1f)" \
+    [llength $early_pins] $arrival_before $arrival_after $lead $input_slack]
 if {$arrival_before - $arrival_after < $lead / 2} {
     error [format "early launch: %.1f ps of lead where %.1f was asked" [expr {$arrival_before - $arrival_after}] $lead]
 }

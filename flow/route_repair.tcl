@@ -1,9 +1,11 @@
 # SETTINGS
 # Margins on the extracted wires. Sign-off reads the same extraction rules, so these
-# cover the nets that the router draws again after the repair. On signoff-4 the round
-# met setup by 5.6 ps and hold on its own extraction, and sign-off then read -13.6 ps
-# and -15.8 ps.
-set eco_setup_margin 15.0           ;# ps
+# cover the nets that the router draws again after the repair. The round's own setup
+# figure fell by 19 ps on signoff-4, 21 ps on signoff-5 and 36 ps on signoff-6 once its
+# router had drawn the changed nets again, so the base's round repairs to 40 ps. The
+# ECO's round routes about 50 nets again and keeps 15 ps.
+set clock_tree_frozen [expr {[info exists ::env(CLOCK_TREE_FROZEN)] && $::env(CLOCK_TREE_FROZEN)}]
+set eco_setup_margin [expr {$clock_tree_frozen ? 15.0 : 40.0}]  ;# ps
 set eco_hold_margin 5.0             ;# ps
 set eco_slew_margin 10              ;# percent of the Liberty limits
 # Sign-off bounds the slew at register clock pins to 60 ps at the typical corner. Where
@@ -26,7 +28,6 @@ set slew_buffer BUFx6f_ASAP7_75t_L
 set round_input [expr {[info exists ::env(REPAIR_INPUT)] ? $::env(REPAIR_INPUT) : "5_2_route.odb"}]
 set round_output [expr {[info exists ::env(REPAIR_OUTPUT)] ? $::env(REPAIR_OUTPUT) : "5_3_repair.odb"}]
 set round_name [expr {[info exists ::env(REPAIR_NAME)] ? $::env(REPAIR_NAME) : "repair"}]
-set clock_tree_frozen [expr {[info exists ::env(CLOCK_TREE_FROZEN)] && $::env(CLOCK_TREE_FROZEN)}]
 set unrouted [file rootname $round_output]_unrouted.odb
 
 # STEPS

@@ -79,11 +79,14 @@ proc register_clock_pins {clock} {
     return $pins
 }
 
-# Registers that the tree stage clocks early on purpose, from the buffer it names
+# Registers that the tree stage clocks early on purpose, from the buffers it names
 proc early_launch_pins {} {
-    set buffer [get_cells -quiet early_launch_buffer]
-    if {![llength $buffer]} { return {} }
-    return [get_pins -of_objects [get_nets -of_objects [get_pins early_launch_buffer/Y]] -filter "direction == input"]
+    set pins {}
+    foreach buffer [get_cells -quiet early_launch_buffer*] {
+        set net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+        lappend pins {*}[get_pins -of_objects $net -filter "direction == input"]
+    }
+    return $pins
 }
 
 # TREE
@@ -122,7 +125,7 @@ foreach clock {clk ring_clk} {
                 $earliest $latest $skew_limit]
         if {$clock eq "clk" && [llength $early_pins]} {
             set early [lmap pin $early_pins {late_arrival $pin}]
-            puts [format "note: %d registers on early_launch_buffer at %.1f to %.1f ps, %.1f ps ahead of the mean" \
+            puts [format "note: %d registers on the early launch buffers at %.1f to %.1f ps, %.1f ps ahead of the mean" \
                 [llength $early] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
                 [expr {$mean - [tcl::mathfunc::max {*}$early]}]]
         }
