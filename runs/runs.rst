@@ -61,6 +61,7 @@ signoff-5  sign-off      -18.5     -0.249    +1.7       4,015      0          17
 repair-7   route repair  not run   not run   not run    not run    0          not read  `repair-7`_
 eco-3      ECO           -8.6      -0.038    +5.1       not run    0          not read  `eco-3`_
 grt-9      global route  -43.7     -0.667    -7.4       3,955      not run    not read  `grt-9`_
+signoff-6  stopped       -20.1     not read  +4.3       4,032      1          not read  `signoff-6`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -121,3 +122,4 @@ slack is that round's reading of route-6's extracted wires before any change.
 .. _repair-7: repair-7.rst
 .. _eco-3: eco-3.rst
 .. _grt-9: grt-9.rst
+.. _signoff-6: signoff-6.rst
