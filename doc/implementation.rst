@@ -505,8 +505,11 @@ at SS and bounded by their input slack less 150 ps. A lead of 60 ps first put th
 leaf that feeds the ring's gates (grt-9), but after the repair round's second route the data
 path had grown to 1,208 ps and the family read -55.5 ps. With 140 ps the tap is a second-level
 buffer of the gate tree, which also carries the ring's clock, and the registers move from
-336.3 to 198.9 ps (signoff-6). The clock report leaves them out of the skew and prints their
-lead.
+336.3 to 198.9 ps (signoff-6). Three of the registers sit east of the keep-out and one west of
+it, and one buffer at their centroid left 90 um of leaf wire to the west one, which the
+repair round then split across the keep-out (signoff-6's one router marker). Each side
+therefore gets a buffer and a tap of its own. The clock report leaves these registers out of
+the skew and prints their lead.
 
 Register banks with an enable (sector register, shift window, head prefetch, contexts,
 counters, configuration copies) are gated through ``clock_gate``, which holds one
@@ -627,8 +630,11 @@ works on the extracted wires of the routed database:
   copy of its leaf's driver, fed from the driver's own input net, so that the group stays at
   the same level of the tree. A group that holds every load of its leaf gets a buffer below
   it instead.
-* Slew and capacitance, then setup with a 15 ps margin and hold with a 5 ps margin, are
-  repaired. The extraction is read over a placement estimate at M2's RC, so that the nets
+* Slew and capacitance, then setup with a 40 ps margin and hold with a 5 ps margin, are
+  repaired. The setup figure fell by 21 ps (signoff-5) and 36 ps (signoff-6) once the round's
+  router had drawn the changed nets again, since the long wires from the shifter into the
+  ring come out longer than their estimate. The ECO's round, which routes about 50 nets
+  again, keeps a margin of 15 ps. The extraction is read over a placement estimate at M2's RC, so that the nets
   that the repair makes are timed on an estimate and not on the wire-load model, and a net
   that the repair leaves over the slew limit gets a buffer half way along it.
 * New and resized cells are legalized with every other cell locked and one free site on each
