@@ -83,8 +83,13 @@ $(FLOW_DIR)/5_3_repair.odb: $(call ROAD_INPUTS,flow/route_repair.tcl flow/extrac
 	$(FLOW_DIR)/5_2_route.odb)
 	$(call run_stage,5_3_repair,$(STAGE_ENV) $(OPENROAD) flow/route_repair.tcl)
 
-$(FLOW_DIR)/6_final.odb: $(call ROAD_INPUTS,flow/finish.tcl $(FLOW_DIR)/5_3_repair.odb)
-	$(call run_stage,6_final,$(STAGE_ENV) FINISH_INPUT=5_3_repair.odb $(OPENROAD) flow/finish.tcl)
+# Hold repaired to its margin on the routed database, and the changed nets routed again
+$(FLOW_DIR)/5_4_hold.odb: $(call ROAD_INPUTS,flow/hold_fix.tcl flow/route_repair.tcl flow/extract.tcl flow/incremental.tcl \
+	flow/reroute.tcl $(FLOW_DIR)/5_3_repair.odb)
+	$(call run_stage,5_4_hold,$(STAGE_ENV) $(OPENROAD) flow/hold_fix.tcl)
+
+$(FLOW_DIR)/6_final.odb: $(call ROAD_INPUTS,flow/finish.tcl $(FLOW_DIR)/5_4_hold.odb)
+	$(call run_stage,6_final,$(STAGE_ENV) FINISH_INPUT=5_4_hold.odb $(OPENROAD) flow/finish.tcl)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
 	@test -r $@ || { echo "$@ was not written by the finish stage"; exit 1; }
@@ -110,7 +115,7 @@ $(FLOW_DIR)/synth_units.done: $(call hashes,$(DESIGN_FILES) flow/synth.tcl flow/
 
 # TARGETS
 .PHONY: synth synth-units floorplan pdn scan global-place place image floorplan-check floorplan-check-test ci-flow flow-clean \
-	cts grt route route-repair finish views views-update clock-report clock-report-test signoff signoff-run
+	cts grt route route-repair hold-fix finish views views-update clock-report clock-report-test signoff signoff-run
 
 synth: $(FLOW_DIR)/1_synth.v
 synth-units: $(FLOW_DIR)/synth_units.done
@@ -124,6 +129,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb $(REPORT_DIR)/congestion_All.png
 route: $(FLOW_DIR)/5_2_route.odb
 route-repair: $(FLOW_DIR)/5_3_repair.odb
+hold-fix: $(FLOW_DIR)/5_4_hold.odb
 finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(REPORT_DIR)/final.png
 
 floorplan-check: $(PLACED_ODB)
