@@ -622,9 +622,11 @@ simulation runs through every chain. With 9,000 to 10,000 flops the fifteen core
 Route and repair
 ----------------
 
-The route stage routes every net until the router has no markers left, with the guides that
-cross the keep-out taken round it first. The repair round (``flow/route_repair.tcl``) then
-works on the extracted wires of the routed database:
+The route stage routes every net until the router has no markers left. Every guide that
+reaches into the keep-out is first cut 0.2 um clear of its edge and the net given a ring of
+guides round it, since a guide that only straddled the edge let the router end a wire too
+close to it (one marker at the end of signoff-7's route stage, none in route-8). The repair
+round (``flow/route_repair.tcl``) then works on the extracted wires of the routed database:
 
 * Register clock pins over 55 ps of slew at SS are grouped by distance, and each group gets a
   copy of its leaf's driver, fed from the driver's own input net, so that the group stays at
@@ -646,7 +648,10 @@ works on the extracted wires of the routed database:
   again, up to three times. On signoff-4's route this took the markers from 34 to 1 to 0
   (repair-6).
 
-The ECO runs the same round with the clock tree frozen.
+A hold stage (``flow/hold_fix.tcl``) follows the round and repairs hold to 5 ps on the
+routed wires, routing only the nets that it changes, because sign-off read an input path
+2.5 ps below the round's own extraction (signoff-7). The ECO runs the same round with the
+clock tree frozen.
 
 ECO
 ---

@@ -183,12 +183,11 @@ proc routed_markers {report} {
 # The global router, opened incrementally in a session of its own, draws nets straight
 # through the keep-out's obstruction. On route-5's repair round it took net4365 across it
 # on M4 again, even with every other net's guides cleared, and the detailed router cannot
-# leave its guides (route-5 ended with its markers there). The guides that reach into the
-# keep-out are therefore cut at its edge, and the net gets a ring of guides just outside it
-# on every signal layer, which joins the cut ends.
-# Nets that a router marker at the keep-out names lose every guide that reaches into it,
-# and the cut guides keep this far from its edge (in database units).
-set keepout_strict_nets {}
+# leave its guides (route-5 ended with its markers there). Every guide that reaches into
+# the keep-out is therefore cut, clear of its edge by the spacing margin (in database
+# units), and the net gets a ring of guides just outside it on every signal layer, which
+# joins the cut ends. A guide that only straddled the edge was kept at first, and the
+# router then drew a wire end too close to the edge (signoff-5, signoff-7).
 set keepout_guide_margin 200
 
 proc keepout_box {} {
@@ -231,15 +230,12 @@ proc detour_keepout_guides {nets} {
         set kept {}
         set cut {}
         set gcell 0
-        set strict [dict exists $::keepout_strict_nets [$net getName]]
         foreach guide [$net getGuides] {
             set box [$guide getBox]
             set size [expr {min([$box dx], [$box dy])}]
             set overlap_x [expr {min([$box xMax], $kx1) - max([$box xMin], $kx0)}]
             set overlap_y [expr {min([$box yMax], $ky1) - max([$box yMin], $ky0)}]
-            # A guide that only straddles the edge keeps room outside it, except on a net
-            # that a marker at the keep-out names.
-            if {($strict && $overlap_x > 0 && $overlap_y > 0) || ($overlap_x > $size / 2 && $overlap_y > $size / 2)} {
+            if {$overlap_x > 0 && $overlap_y > 0} {
                 lappend cut [guide_record $guide]
                 set gcell [expr {max($gcell, $size)}]
             } else {
@@ -253,9 +249,8 @@ proc detour_keepout_guides {nets} {
             make_guide $net $layer $via_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $congested $jumper $connected
         }
 
-        # Parts of each cut guide outside the keep-out, and on a strict net also clear of
-        # its edge by the spacing margin
-        set margin [expr {$strict ? $::keepout_guide_margin : 0}]
+        # Parts of each cut guide clear of the keep-out
+        set margin $::keepout_guide_margin
         set ex0 [expr {$kx0 - $margin}]
         set ey0 [expr {$ky0 - $margin}]
         set ex1 [expr {$kx1 + $margin}]
@@ -568,24 +563,6 @@ proc marker_list {} {
         lappend markers {*}[$current getMarkers]
     }
     return $markers
-}
-
-# Nets of the markers that the keep-out's obstruction takes part in
-proc keepout_marker_nets {} {
-    set block [ord::get_db_block]
-    set names {}
-    foreach marker [marker_list] {
-        if {![string match "*obstruction*" [$marker getName]]} continue
-        regsub {^Layer: \S+ } [$marker getName] {} sources
-        foreach source [split $sources ,] {
-            set name [string trim $source]
-            if {$name eq "" || $name eq "obstruction"} continue
-            if {[$block findNet $name] ne "NULL"} {
-                dict set names $name 1
-            }
-        }
-    }
-    return $names
 }
 
 # The changed nets, and the nets of the router's markers, are routed globally and

@@ -112,8 +112,6 @@ if {$::env(ROUND_STEP) eq "markers"} {
     set cells_before [cell_state]
     set nets_before [net_state]
     set marked [marker_nets]
-    set ::keepout_strict_nets [keepout_marker_nets]
-    puts "nets in markers at the keep-out: [dict keys $::keepout_strict_nets]"
     set moved [move_marker_cells $marker_reach $marker_padding]
     lassign [prepare_route $nets_before $prefix [concat $marked [nets_over_cells $cells_before]]] changed_count rerouted
     set summary [format "%s: %d cells moved, %d nets changed, marked or over moved cells, %d to route again" \
