@@ -6,14 +6,14 @@ class queues, and packs them into 64-byte sectors, ten to a 640-byte flit, for t
 layer: one sector a cycle at 850 MHz. It is implemented flat on ASAP7, with 16
 `fakeregfile_128x64` macros (eight header queues and an eight-macro write-data buffer).
 
-The design is **not signed off** (SIGNOFF OPEN). The last whole `make signoff` is signoff-5
-(commit 036a053 for its final database): every check passes except three. The repair round
-after the route leaves one router marker, an M4 spacing between a net and the keep-out's
-west edge (routing), setup misses by 18.5 ps at SS on 33 endpoints where the assembler's
-gated ring clock comes 54 ps before the shifter's launch (slack), and the sector rate reads
-0.998 against 1.0 (goals). IR drop, LVS, slew, port skew, DRC and hold pass. The base
-revision's text views are committed in `views/base`; the credit-return ECO on this database
-is described under What is open, and release 1.0 has not been made.
+The design is **not signed off** (SIGNOFF OPEN). The last whole `make signoff` is signoff-7
+(commit 4812cd9): it routes clean and meets setup at every corner, and every check passes
+except two. One hold endpoint misses by 1.1 ps at FF (slack), and the sector rate reads 0.998
+against 1.0 (goals). IR drop, LVS, slew, port skew, DRC and routing pass. Since then a hold
+stage after the repair round (commit 4d078b3) and a keep-out guide rule that lets the route
+stage end at zero markers (commit 3b1eeb4, route-8) have landed, and no whole run has them
+yet. The base revision's text views in `views/base` are signoff-7's. The credit-return ECO
+last ran on signoff-5's database (eco-3), and release 1.0 has not been made.
 
 The RTL and the outline are frozen at commit 7d8ce41. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
@@ -27,19 +27,19 @@ Each figure names its run, and each run's record in `runs/` names its commit.
 | Target | Goal | Measured | From |
 |---|---|---|---|
 | Core clock at SS, placed | 1,176 ps | WNS +9.9 ps, TNS 0 | signoff-5 (place-7: +5.7 ps) |
-| Core clock at SS and FF after the clock tree | setup and hold met | setup +2.5 ps, hold +9.8 ps (placement estimate) | signoff-5 |
-| Global routing at the realistic reductions | no overflow | 4,015 after repair, mostly on M6, M4 and M2; 708 s at 8 threads | signoff-5 |
-| Core clock at the global-route estimate | setup and hold met | setup -76.2 ps, hold -27.8 ps | signoff-5 |
-| Detailed routing | no markers | 0 at the route stage's end, at its iteration 8, 2,037 s at 8 threads | signoff-5, commit 036a053 |
-| Repair round on the routed database | reroutes only the nets it changes or crosses, no markers | 1,782 nets; setup -70.7 ps before and +2.8 ps after its repair; 7 markers after its first router session, then 1 through three marker passes (an M4 spacing to the keep-out's edge) | signoff-5; repair-6 (34, 1, 0 on signoff-4's route) |
-| Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup -18.5 ps at SS in func (33 of 28,075 endpoints, TNS -0.249 ns); hold met (+1.7 ps at FF); shift met | signoff-5 |
-| Port skew, `clk` | 5% of the period (58.8 ps) | met | signoff-5 |
-| Clock tree, `clk` | under 40 ps skew, under 300 ps insertion | 177.6 ps skew, 443.0 ps insertion at SS (140.3 ps and 321.8 ps at FF), routed | `scripts/clock_report.tcl` in signoff-5 |
-| Macro clock offset at FF | at least 45 ps at every macro clock pin | 63.8 ps or more at every macro clock pin, routed | `scripts/clock_report.tcl` in signoff-5 |
-| Slew | Liberty's limits, 60 ps at clock pins at TT | met at every pin and corner | signoff-5 |
-| Static IR drop, 1.5 mW per macro | at most 2% per rail | VDD 1.04%, VSS 1.29% | signoff-5 (ir-1 for the grid) |
-| DRC, LVS | clean | DRC 0 markers in the windows drawn (rules that stock blocks break not judged); LVS clean | signoff-5 |
-| Power on the workload at SS | reported | 82.1 mW, macros 55.2 mW (an estimate: typical-only macro model) | signoff-5 |
+| Core clock at SS and FF after the clock tree | setup and hold met | setup +1.0 ps, hold +9.7 ps (placement estimate) | signoff-7 |
+| Global routing at the realistic reductions | no overflow | 2,916 after repair, mostly horizontal; 1,617 s at 8 threads | signoff-7 |
+| Core clock at the global-route estimate | setup and hold met | setup -61.0 ps, hold -23.9 ps | signoff-7 |
+| Detailed routing | no markers | 1 at the route stage's end (iteration 60, 5,077 s at 8 threads), an M4 spacing at the keep-out's edge; 0 at iteration 10 with every keep-out guide cut clear of the edge | signoff-7, commit 4812cd9; route-8, commit 3b1eeb4 |
+| Repair round on the routed database | reroutes only the nets it changes or crosses, no markers | 2,206 nets; setup -16.5 ps before and +39.5 ps after its repair; 10 markers after its first router session, 0 after one marker pass | signoff-7 |
+| Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup met (+3.3 ps at SS in func); hold -1.1 ps at FF in func and shift on 1 endpoint (`fabric_data[463]` to `u_ingress.data_spare[463]`) | signoff-7 |
+| Port skew, `clk` | 5% of the period (58.8 ps) | met | signoff-7 |
+| Clock tree, `clk` | under 40 ps skew, under 300 ps insertion | 161.1 ps skew, 430.3 ps insertion at SS (126.7 ps and 311.4 ps at FF), routed | `scripts/clock_report.tcl` in signoff-7 |
+| Macro clock offset at FF | at least 45 ps at every macro clock pin | 59.6 ps or more at every macro clock pin, routed | `scripts/clock_report.tcl` in signoff-7 |
+| Slew | Liberty's limits, 60 ps at clock pins at TT | met at every pin and corner | signoff-7 |
+| Static IR drop, 1.5 mW per macro | at most 2% per rail | VDD 1.05%, VSS 1.17% | signoff-7 (ir-1 for the grid) |
+| DRC, LVS | clean | DRC 0 markers in the windows drawn (rules that stock blocks break not judged); LVS clean | signoff-7 |
+| Power on the workload at SS | reported | 82.1 mW (an estimate: typical-only macro model) | signoff-7 |
 | ECO cells added and moved, clock cells changed | under 3% (3,172), none | 8 added and 0 moved; 0 of 1,589 clock cells and 0 of 1,591 tree nets changed | eco-3, `make eco-cell-count` and `make clock-compare` |
 | ECO budgets, `credit_return` 640 ps and sector output 560 ps | met at SS and FF | setup +271.3 ps and +362.2 ps at SS, hold +13.1 ps and +27.6 ps at FF, at the finish stage | eco-3 |
 | Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 0.998 (0.996 to 0.999 over seeds 1 to 4), four attempts | bench `+test=workload`, commit 7d8ce41; signoff-5 |
@@ -47,16 +47,16 @@ Each figure names its run, and each run's record in `runs/` names its commit.
 | Headers granted, all queues backlogged | at least 4.0 a cycle | 4.0 | bench `+test=backlog`, signoff-5 |
 | Latency, header at an empty queue | at most 10 cycles | 10 | bench `+test=workload`, `+test=flit_boundary`, signoff-5 |
 | Cells | about 83,000 planned (by unit in the implementation plan), 100,000 ceiling | 83,017 synthesized; 100,003 placed with tree and repair, and 5,737 taps | signoff-5 |
-| Utilization of the placed scan netlist | 46% | 45.7% | floorplan check in signoff-5 |
+| Utilization of the placed scan netlist | 46% | 45.7% | floorplan check in signoff-7 |
 | Outline | about 1.3:1, wide east-west, at most 36,874 um2 | 214.542 x 164.160 um core, 218.862 x 168.480 um die (36,874 um2), fixed at RTL freeze | signoff-5 |
 | SLVT share | at most 25% of cells | 10.6% | place-7 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor's state is checked unreachable on every bench run | signoff-5 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | signoff-5 |
 | Protocol models | no error, 10-cycle bound | all four runs pass | `make model`, commit 7d8ce41 |
-| Four-state simulation | no unknown output after reset | every output known from the first cycle after reset release | `make xcheck` in signoff-5 |
-| Scan shift | every chain shifts | 16 of 16 chains, all 13,274 scan flops | `make scan-sim` in signoff-5 |
+| Four-state simulation | no unknown output after reset | every output known from the first cycle after reset release | `make xcheck` in signoff-7 |
+| Scan shift | every chain shifts | 16 of 16 chains, all 13,274 scan flops | `make scan-sim` in signoff-7 |
 | Gate-level simulation, equivalence, RTL match, crossings | pass | pass | signoff-5 |
-| `make signoff` from an empty build | within five hours at the pinned thread count | stages 8,524 s and the sign-off command about 1,800 s at 8 threads, about 2.9 hours with the own checks | signoff-5 |
+| `make signoff` from an empty build | within five hours at the pinned thread count | stages 16,940 s and the sign-off command 2,946 s at 8 threads, about 5.5 hours, on a machine about 2.4 times slower than signoff-5's (2.9 hours there) | signoff-7; signoff-5 |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst` and the sign-off
 command's recorded figures in `runs/signoff.csv`. The macro's Liberty is typical only, so
@@ -64,27 +64,25 @@ every figure that rests on it is an estimate.
 
 ## What is open
 
-- Routing: the repair round's router leaves one marker, an M4 spacing between `net25348` and
-  the keep-out's west edge. The global router took the net down M5 in a gcell column that
-  straddles the edge, and the detour round the keep-out keeps such a guide when less than
-  half of it lies inside. The marker pass now cuts every guide of such a net that reaches
-  into the keep-out, 0.1 um clear of its edge, which cleared the marker in one pass on
-  signoff-5's database (repair-7); no whole run has it yet. The route stage itself ends at
-  zero markers.
-- Setup: -18.5 ps at SS in func on 33 endpoints, from `u_alignment_shifter.header_valid[3]`
-  into the flit assembler's ring. The ring's capture clock comes through its clock gate on
-  the undelayed tree, 54 ps before the launch on the register tree, which the tree stage
-  delays so that the macros lead. The repair round met setup by 2.8 ps on its own figures
-  and read -18.5 ps once its router had drawn 1,782 nets again.
-- The clock tree misses the plan's skew and insertion aims (177.6 ps and 443.0 ps at SS).
-  Every macro clock pin leads by 63.8 ps or more at FF.
+- Slack: hold misses by 1.1 ps at FF in func and shift on one input path, `fabric_data[463]`
+  to `u_ingress.data_spare[463]`, where the finish stage's own extraction read +1.5 ps
+  (signoff-7). The hold stage after the repair round repairs such misses to 5 ps on the
+  routed database and routes only the nets it changes; on signoff-7's database it adds two
+  buffers in four nets. No whole run has it yet.
+- Routing at the route stage: signoff-7's route stage ended at one marker, an M4 spacing at
+  the keep-out's west edge, which the repair round then cleared. With every guide that
+  reaches into the keep-out cut clear of its edge, the route stage ended at zero markers on
+  the same global route (route-8); no whole run has it yet.
+- The clock tree misses the plan's skew and insertion aims (161.1 ps and 430.3 ps at SS).
+  Every macro clock pin leads by 59.6 ps or more at FF.
+- `make signoff` took about 5.5 hours at 8 threads on the current machine, against the five
+  hours asked; the same flow took 2.9 hours on the machine of signoff-5.
 - The sector rate reads 0.998 against 1.0 after four attempts; the fourth reached 1.000 on
   three of four seeds and is described in the implementation plan.
-- The credit-return ECO on signoff-5's database (eco-3) runs to its end: 73 pins moved, no
-  clock cell or tree net changed, 8 cells added and none moved, both new budgets met. Its
-  sign-off ends SIGNOFF OPEN (27 passed) with the base's open items: setup -8.6 ps at SS on
-  10 endpoints of the same path family, the base's one router marker, and the sector rate.
-  Both revisions' text views are committed (`views/base`, `views/eco`), and release 1.0 has not been made, since neither
+- The credit-return ECO last ran on signoff-5's database (eco-3): 73 pins moved, no clock
+  cell or tree net changed, 8 cells added and none moved, both new budgets met. Its sign-off
+  ended SIGNOFF OPEN (27 passed) with that base's open items. It has not run on signoff-7's
+  database, so `views/eco` is still eco-3's. Release 1.0 has not been made, since neither
   revision ends SIGNOFF PASS.
 
 ## Building
@@ -99,11 +97,11 @@ installed on the project's machines. `make model` also needs Debian's `rumur`, w
 | `make ci` | the test command: function checks, the flow through placement, the early sign-off run |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement and scan stitch, detailed placement, in `build/flow/` |
 | `make cts`, `make grt` | the clock tree with timing repair at SS and FF; global routing with its congestion map |
-| `make route`, `make route-repair`, `make finish` | detailed routing; repair of slew, clock-pin slew, setup and hold on the extracted wires, and a new route of the nets it changed; fill, final reports, netlist, parasitics, GDS and picture |
+| `make route`, `make route-repair`, `make hold-fix`, `make finish` | detailed routing; repair of slew, clock-pin slew, setup and hold on the extracted wires, and a new route of the nets it changed; the last hold misses repaired the same way; fill, final reports, netlist, parasitics, GDS and picture |
 | `make eco`, `make views-eco` | the credit-return ECO on the base's final database, in `build/flow_eco/`: pins moved, moved nets buffered and routed, the repair round with the clock tree frozen, fill, GDS; its hand-off views |
 | `make signoff-eco` | the ECO after the base, then `signoff run signoff/flit_packer_eco.toml` and the ECO's own checks |
 | `make clock-compare`, `make eco-cell-count` | every clock cell and tree net of the ECO against the base; the cells the ECO added and moved against 3% of the base's |
-| `make signoff` | every stage at full effort to GDS and the views, then `signoff run --record` and the project's own checks; `THREADS=8` for signoff-5 |
+| `make signoff` | every stage at full effort to GDS and the views, then `signoff run --record` and the project's own checks; `THREADS=8` for signoff-7 |
 | `make views` | the hand-off views of the routed block: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, GDS |
 | `make views-update`, `make views-eco-update` | copy the text views into `views/base` and `views/eco`, which sign-off holds equal to each rebuild |
 | `make floorplan-check` | holds the placed database to the floorplan and scan targets |
