@@ -6,14 +6,16 @@ class queues, and packs them into 64-byte sectors, ten to a 640-byte flit, for t
 layer: one sector a cycle at 850 MHz. It is implemented flat on ASAP7, with 16
 `fakeregfile_128x64` macros (eight header queues and an eight-macro write-data buffer).
 
-The design is **not signed off** (SIGNOFF OPEN). The last whole `make signoff` is signoff-7
-(commit 4812cd9): it routes clean and meets setup at every corner, and every check passes
-except two. One hold endpoint misses by 1.1 ps at FF (slack), and the sector rate reads 0.998
-against 1.0 (goals). IR drop, LVS, slew, port skew, DRC and routing pass. Since then a hold
-stage after the repair round (commit 4d078b3) and a keep-out guide rule that lets the route
-stage end at zero markers (commit 3b1eeb4, route-8) have landed, and no whole run has them
-yet. The base revision's text views in `views/base` are signoff-7's. The credit-return ECO
-last ran on signoff-5's database (eco-3), and release 1.0 has not been made.
+The design is **not signed off**. The last sign-off run is signoff-8 (commit 4d078b3), which
+continues signoff-7's build (commit 4812cd9) with a hold stage after the repair round. It
+meets setup and hold at every corner and mode. In signoff-7, on the same wires but for the
+four nets that the hold stage routed again, every other check passed except the sector rate,
+which reads 0.998 against 1.0 (goals) after four attempts. The
+project's clock report still misses the plan's skew and insertion aims. A keep-out guide rule
+that lets the route stage itself end at zero markers (commit 3b1eeb4, route-8) landed later,
+and no whole run has it yet. The base revision's text views in `views/base` are signoff-8's.
+The credit-return ECO last ran on signoff-5's database (eco-3), and release 1.0 has not been
+made.
 
 The RTL and the outline are frozen at commit 7d8ce41. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
@@ -32,7 +34,7 @@ Each figure names its run, and each run's record in `runs/` names its commit.
 | Core clock at the global-route estimate | setup and hold met | setup -61.0 ps, hold -23.9 ps | signoff-7 |
 | Detailed routing | no markers | 1 at the route stage's end (iteration 60, 5,077 s at 8 threads), an M4 spacing at the keep-out's edge; 0 at iteration 10 with every keep-out guide cut clear of the edge | signoff-7, commit 4812cd9; route-8, commit 3b1eeb4 |
 | Repair round on the routed database | reroutes only the nets it changes or crosses, no markers | 2,206 nets; setup -16.5 ps before and +39.5 ps after its repair; 10 markers after its first router session, 0 after one marker pass | signoff-7 |
-| Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup met (+3.3 ps at SS in func); hold -1.1 ps at FF in func and shift on 1 endpoint (`fabric_data[463]` to `u_ingress.data_spare[463]`) | signoff-7 |
+| Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | met: setup +3.3 ps at SS, hold +4.2 ps at FF (after the hold stage; signoff-7 read hold -1.1 ps on 1 endpoint) | signoff-8 |
 | Port skew, `clk` | 5% of the period (58.8 ps) | met | signoff-7 |
 | Clock tree, `clk` | under 40 ps skew, under 300 ps insertion | 161.1 ps skew, 430.3 ps insertion at SS (126.7 ps and 311.4 ps at FF), routed | `scripts/clock_report.tcl` in signoff-7 |
 | Macro clock offset at FF | at least 45 ps at every macro clock pin | 59.6 ps or more at every macro clock pin, routed | `scripts/clock_report.tcl` in signoff-7 |
@@ -64,11 +66,6 @@ every figure that rests on it is an estimate.
 
 ## What is open
 
-- Slack: hold misses by 1.1 ps at FF in func and shift on one input path, `fabric_data[463]`
-  to `u_ingress.data_spare[463]`, where the finish stage's own extraction read +1.5 ps
-  (signoff-7). The hold stage after the repair round repairs such misses to 5 ps on the
-  routed database and routes only the nets it changes; on signoff-7's database it adds two
-  buffers in four nets. No whole run has it yet.
 - Routing at the route stage: signoff-7's route stage ended at one marker, an M4 spacing at
   the keep-out's west edge, which the repair round then cleared. With every guide that
   reaches into the keep-out cut clear of its edge, the route stage ended at zero markers on
