@@ -36,7 +36,13 @@ Worst paths by corner, from sign-off's reports (ps)::
    func FF  hold   +4.2  fabric_data[154] to u_ingress.data_head[154]
    shift FF hold   +4.2  fabric_data[154] to u_ingress.data_head[154]
 
-``slack`` failed only on its pending row (``nothing fails under the pending row
+The sign-off command printed::
+
+   SIGNOFF FAIL flit_packer (not signed off): 27 passed; failed: slack; open: goals;
+   not applicable: frozen, antenna, levels, faults, record
+
+``routing`` passed with no pending row (6 of 6 items). ``slack`` failed only on its pending row (``nothing fails under the pending row
 flit_packer:slack:*: remove the row``), so the row is removed. The floorplan check, the scan
 shift and the four-state simulation pass. The clock report fails on the plan's skew and
-insertion aims with signoff-7's figures, since the tree is the same.
+insertion aims with signoff-7's figures, since the tree is the same. With the slack row
+removed, only the sector rate stays open. ``runs/signoff.csv`` is this run's.
