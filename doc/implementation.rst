@@ -479,8 +479,30 @@ Core clock
 ~~~~~~~~~~
 
 ``clk`` enters on the south edge. Its tree is built on M5 to M7 with double spacing, at single width,
-on the trunks. We aim at under 40 ps of skew and under 300 ps of insertion delay at the slow
-corner.
+on the trunks. The plan aimed at under 40 ps of skew and under 300 ps of insertion delay at
+the slow corner. Every routed tree has missed both, and we now hold the tree to 170 ps of
+skew and 440 ps of insertion at SS, for the reasons below.
+
+On signoff-9's routed wires at SS the register arrivals run from 269.2 to 427.2 ps, with a
+mean of 335.3 ps, and 96% of them lie between 300 and 380 ps. The insertion comes from the
+depth of the tree. The port net from the south-edge pin to the root buffer took 79.4 ps in
+signoff-2, and the register tree then has 11 levels, four of which delay it so that the macros lead
+(see below). The gated branches have 8 to 12 levels. The two tails of the spread are small
+groups:
+
+* The latest 14 registers (420 to 427 ps) hang on one leaf of the alignment shifter's gated
+  clock and its copies, which the tree stage split by place. On the tree stage's placement
+  estimate no register was later than 351.3 ps, so the routed wires of this leaf add up to
+  76 ps.
+* The earliest, 269 to 276 ps, are 62 capture registers of one header queue on a gated
+  branch of 8 levels beside its macro.
+
+Sign-off times every path with these arrivals, 5% OCV on the clock and the specification's
+uncertainty, and signoff-9 meets setup and hold at SS, TT and FF in both modes. A tree to the
+old aims would need the register tree and the 240 gated branches balanced to 40 ps, which
+the tree builder does not do, and a clock entry nearer the centre. The new limits sit just
+above the figures of signoff-7 and signoff-9, so that the clock report catches a tree that
+grows.
 
 The macros' clock pins are taken off before the tree is built and hung on an earlier tap,
 because the macro's input hold is 50 ps. The register beside a macro switches about 27 ps

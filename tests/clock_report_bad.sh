@@ -62,6 +62,29 @@ $pin disconnect
 $pin connect $leaf'
 expect_failure late_macro "$work/late_macro.odb" "macro offset ff u_data_buffer.u_sram_0.u_macro/wclk"
 
+# One register hung on the root buffer's output, far ahead of the leaves
+damage early_register '
+set port_net [[$block findBTerm clk] getNet]
+set root NULL
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set root [$iterm getInst]
+    }
+}
+set root_net [[$root findITerm Y] getNet]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    set driver NULL
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} break
+}
+$pin disconnect
+$pin connect $root_net'
+expect_failure early_register "$work/early_register.odb" "clk skew ff"
+
 # The placed database, which has no clock tree
 expect_failure no_tree "$placed" "clk tree ff"
 
