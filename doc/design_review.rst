@@ -166,8 +166,11 @@ routed database and has not been done.
        shifter's cells. It now routes again the nets over the cells it changes and moves the
        cells beside any marker left, and in signoff-5 the route stage (now with M5 straps
        every 5.4 um) ends at zero markers and the repair round at one, an M4 spacing between
-       a net and the keep-out's west edge outside the band and the channels. The finding is
-       closed for the band and the channels, and the keep-out edge stays open
+       a net and the keep-out's west edge outside the band and the channels. Such a marker
+       came from a guide in a gcell column that straddles the keep-out's edge. With every
+       guide that reaches into the keep-out cut clear of its edge, the route stage ends at
+       zero markers at iteration 10 (route-8, and signoff-9 from an empty build), and the
+       repair round's six markers clear in one marker pass. The finding is closed
    * - DR-12
      - The 46% utilization was sized on a netlist without scan flops or hold buffers. The
        swap to ``SDFHx1`` and hold repair make it read 48.7 to 49.8%.
