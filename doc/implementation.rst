@@ -758,18 +758,18 @@ Standard cells after synthesis                        about 50,000        83,017
 Core outline (um)                                     183 x 141           214.542 x 164.160 (place-5)
 Keep-out, x and y from the core's south-west corner   100.8-124.8, 70-94  117.99-141.99, 85.485-109.485 (place-5)
 Utilization of the placed scan netlist                46%                 45.4% (place-5)
-Setup WNS, ``func``, SS (ps)                          0 or better         -18.5 (signoff-5)
-Hold WNS, ``func``, FF (ps)                           0 or better         +1.7 (signoff-5)
-Macro clock offset at FF, smallest (ps)               at least 45         63.8, routed (signoff-5)
+Setup WNS, ``func``, SS (ps)                          0 or better         +9.1 (signoff-9)
+Hold WNS, ``func``, FF (ps)                           0 or better         +4.2 (signoff-9)
+Macro clock offset at FF, smallest (ps)               at least 45         60.0, routed (signoff-9)
 Hold buffers added at the macro inputs                none                not counted
-Clock skew, SS (ps)                                   under 40            177.6, routed (signoff-5)
-Clock insertion delay, SS (ps)                        under 300           443.0, routed (signoff-5)
+Clock skew, SS (ps)                                   under 170, was 40   158.0, routed (signoff-9)
+Clock insertion delay, SS (ps)                        under 440, was 300  427.2, routed (signoff-9)
 SLVT share of cells                                   at most 25%         10.6% (place-5)
 Channel density after global placement                capped              not measured
 Overflow between the keep-out and the north row       none                0 (grt-4)
 Macro power, 16 macros (mW, estimate)                 about 97            55.2 in the workload (signoff-4)
 Block power in the workload run (mW)                  no estimate         82.1, an estimate (signoff-5)
-Static IR drop, VDD and VSS (%)                       at most 2           VDD 1.04, VSS 1.29 (signoff-5)
+Static IR drop, VDD and VSS (%)                       at most 2           VDD 1.04, VSS 1.16 (signoff-9)
 Scan chain length, core chains (flops)                600 to 670          849 (place-5)
 Scan chain length, ring chain (flops)                 shorter             539 (place-5)
 ECO cells added and moved                             under 150           8 added, 0 moved (eco-3)

@@ -65,6 +65,7 @@ signoff-6  stopped       -20.1     not read  +4.3       4,032      1          no
 signoff-7  sign-off      +3.3      0         -1.1       2,916      0          not read  `signoff-7`_
 route-8    detail route  not run   not run   not run    2,916      0          not read  `route-8`_
 signoff-8  sign-off      +3.3      0         +4.2       2,916      0          not read  `signoff-8`_
+signoff-9  sign-off      +9.1      0         +4.2       3,926      0          17,605    `signoff-9`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -129,3 +130,4 @@ slack is that round's reading of route-6's extracted wires before any change.
 .. _signoff-7: signoff-7.rst
 .. _route-8: route-8.rst
 .. _signoff-8: signoff-8.rst
+.. _signoff-9: signoff-9.rst

@@ -13,19 +13,19 @@ flit_packer,bench_sector_rate,0.998
 flit_packer,bench_write_behind_reads_latency,7
 flit_packer,bench_write_sector_fill,0.842
 flit_packer,bench_write_sector_rate,1
-flit_packer,cell_area_um2,13112.9
+flit_packer,cell_area_um2,13110.2
 flit_packer,core_area_um2,35219.2
 flit_packer,die_area_um2,36873.9
 flit_packer,excepted_endpoints,1256
 flit_packer,exceptions,18
-flit_packer,hold_slack_ns,0.004228
+flit_packer,hold_slack_ns,0.004155
 flit_packer,max_delays_ns,1.176
 flit_packer,period_ns,1.176
-flit_packer,power_mw,82.0794
-flit_packer,setup_slack_ns,0.003257
+flit_packer,power_mw,82.0686
+flit_packer,setup_slack_ns,0.009104
 flit_packer,synth_cells,83017
 flit_packer,timed_endpoints,57256
-flit_packer,wire_length_um,1.0482e+06
+flit_packer,wire_length_um,1.04754e+06
 flit_packer_eco,bench_backlog_header_rate,4
 flit_packer_eco,bench_backlog_read_latency,7
 flit_packer_eco,bench_close_latency,10
