@@ -18,9 +18,11 @@ trial is not held back, and the ECO revision follows with the credit return move
 `ECO revision`_). ``make views`` writes the base revision's views to ``build/flow/views/``,
 and ``make views-eco`` writes the ECO revision's to ``build/flow_eco/views/`` from its own
 database, with the same file names. The text views (LEF, Liberty, SDC) of the last whole run
-are also kept in ``views/base`` (signoff-5) and ``views/eco`` (eco-3), and sign-off holds
-them equal to each rebuild. Neither run is signed off, so these views are for the top
-level's early timing and floorplan trials only.
+are also kept in ``views/base`` (signoff-9) and ``views/eco`` (eco-4, on signoff-9's
+database), and sign-off holds them equal to each rebuild. signoff-9 ends SIGNOFF OPEN with
+only the sector-rate goal open (0.998 sectors a cycle against 1.0 in the backlogged workload).
+That goal concerns throughput and not the views, which are complete for timing, floorplan
+and routing at the top. The block is not signed off until that goal is met.
 
 ==========  ===================================  =============================================
 View        File                                 Notes
@@ -188,6 +190,10 @@ between the levels. The top should take the difference between the chip's limit 
 block's 2% as its own share at every block. The block's current for sizing the top's grid is
 given with the measured power in the implementation plan. The macro part alone is estimated
 at about 97 mW at 850 MHz with every macro clock running.
+
+In signoff-9 the block draws 82.1 mW at SS in the workload run, 55.2 mW of it in the macros.
+The static drop is 1.04% on VDD and 1.16% on VSS. Both figures rest on the macro's
+typical-only model and are estimates.
 
 ECO revision
 ------------
