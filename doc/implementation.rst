@@ -772,8 +772,8 @@ Block power in the workload run (mW)                  no estimate         82.1, 
 Static IR drop, VDD and VSS (%)                       at most 2           VDD 1.04, VSS 1.16 (signoff-9)
 Scan chain length, core chains (flops)                600 to 670          849 (place-5)
 Scan chain length, ring chain (flops)                 shorter             539 (place-5)
-ECO cells added and moved                             under 150           8 added, 0 moved (eco-3)
-ECO clock cells changed                               none                none of 1,589 (eco-3)
-ECO ``credit_return`` setup at 640 ps, SS (ps)        0 or better         +271.3 (eco-3)
-ECO sector output setup at 560 ps, SS (ps)            0 or better         +362.2 (eco-3)
+ECO cells added and moved                             under 150           3 added, 0 moved (eco-4)
+ECO clock cells changed                               none                none of 1,594 (eco-4)
+ECO ``credit_return`` setup at 640 ps, SS (ps)        0 or better         +261.1 (eco-4)
+ECO sector output setup at 560 ps, SS (ps)            0 or better         +365.5 (eco-4)
 ====================================================  ==================  ==========================================

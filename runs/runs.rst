@@ -66,6 +66,7 @@ signoff-7  sign-off      +3.3      0         -1.1       2,916      0          no
 route-8    detail route  not run   not run   not run    2,916      0          not read  `route-8`_
 signoff-8  sign-off      +3.3      0         +4.2       2,916      0          not read  `signoff-8`_
 signoff-9  sign-off      +9.1      0         +4.2       3,926      0          17,605    `signoff-9`_
+eco-4      ECO           +1.5      0         +5.1       not run    0          17,605    `eco-4`_
 =========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -131,3 +132,4 @@ slack is that round's reading of route-6's extracted wires before any change.
 .. _route-8: route-8.rst
 .. _signoff-8: signoff-8.rst
 .. _signoff-9: signoff-9.rst
+.. _eco-4: eco-4.rst

@@ -15,10 +15,13 @@ that database: the floorplan check, the scan shift, the four-state simulation, a
 report once its `clk` figures were restated from the plan's 40 ps and 300 ps to 170 ps and
 440 ps with their reason (implementation plan, section Core clock).
 
-The credit-return ECO has run on signoff-9's database (eco-4) through its repair round, which
-ended at zero router markers. Its sign-off has not run at this commit, so `views/eco` and the
-ECO's pending rows are still those of eco-3 on signoff-5's database. Release 1.0 has not been
-made.
+The credit-return ECO ran on signoff-9's database in the same build (eco-4). It changed no
+clock cell, added 3 cells and moved none, and meets both new budgets. Its release run
+(`signoff run --release`) printed SIGNOFF FAIL (30 passed; failed: goals), and its only
+failure is the same sector-rate goal. The base's release run printed SIGNOFF FAIL (29 passed;
+failed: goals). Release 1.0 hands over both revisions, with their views in `views/base` and
+`views/eco` and the record in `runs/release-1.0.rst`. Neither revision is signed off while the
+sector rate stays open.
 
 The RTL and the outline are frozen at commit 7d8ce41. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
@@ -45,8 +48,8 @@ Each figure names its run, and each run's record in `runs/` names its commit.
 | Static IR drop, 1.5 mW per macro | at most 2% per rail | VDD 1.04%, VSS 1.16% | signoff-9 (ir-1 for the grid) |
 | DRC, LVS | clean | DRC 0 markers in the windows drawn (rules that stock blocks break not judged); LVS clean | signoff-9 |
 | Power on the workload at SS | reported | 82.1 mW (an estimate: typical-only macro model) | signoff-9 |
-| ECO cells added and moved, clock cells changed | under 3% (3,172), none | 8 added and 0 moved; 0 of 1,589 clock cells and 0 of 1,591 tree nets changed | eco-3, `make eco-cell-count` and `make clock-compare` |
-| ECO budgets, `credit_return` 640 ps and sector output 560 ps | met at SS and FF | setup +271.3 ps and +362.2 ps at SS, hold +13.1 ps and +27.6 ps at FF, at the finish stage | eco-3 |
+| ECO cells added and moved, clock cells changed | under 3% (3,160), none | 3 added and 0 moved; 0 of 1,594 clock cells and 0 of 1,596 tree nets changed | eco-4, `make eco-cell-count` and `make clock-compare` |
+| ECO budgets, `credit_return` 640 ps and sector output 560 ps | met at SS and FF | setup +261.1 ps and +365.5 ps at SS, hold +17.0 ps and +25.5 ps at FF, at the finish stage; sign-off setup +1.5 ps and hold +5.1 ps over the whole block | eco-4 |
 | Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 0.998 (0.996 to 0.999 over seeds 1 to 4), four attempts | bench `+test=workload`, commit 7d8ce41; signoff-5 |
 | Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | bench `+test=header_rate`, signoff-5 |
 | Headers granted, all queues backlogged | at least 4.0 a cycle | 4.0 | bench `+test=backlog`, signoff-5 |
@@ -79,8 +82,9 @@ every figure that rests on it is an estimate.
   while the ECO shared the machine during its views and sign-off command. With those two at
   their idle times of signoff-7 the run comes to about 4.7 hours; no run on an idle machine
   has measured it yet.
-- The ECO's sign-off on signoff-9's database, its views, and release 1.0 (both revisions
-  from a clean checkout, then `signoff run --release` on each).
+- The ECO's sign-off run with `--record` was stopped by the kernel for lack of memory while
+  two release runs were going. It was started again, and its verdict is in eco-4's record
+  once it ends. `runs/signoff.csv` still holds eco-3's rows for the ECO.
 
 ## Building
 
