@@ -19,8 +19,9 @@ trial is not held back, and the ECO revision follows with the credit return move
 and ``make views-eco`` writes the ECO revision's to ``build/flow_eco/views/`` from its own
 database, with the same file names. The text views (LEF, Liberty, SDC) of the last whole run
 are also kept in ``views/base`` (signoff-9) and ``views/eco`` (eco-4, on signoff-9's
-database), and sign-off holds them equal to each rebuild. signoff-9 ends SIGNOFF OPEN with
-only the sector-rate goal open (0.998 sectors a cycle against 1.0 in the backlogged workload).
+database), and sign-off holds them equal to each rebuild. signoff-9 and eco-4 each end
+SIGNOFF OPEN with only the sector-rate goal open (0.998 sectors a cycle against 1.0 in the
+backlogged workload).
 That goal concerns throughput and not the views, which are complete for timing, floorplan
 and routing at the top. The block is not signed off until that goal is met.
 

@@ -66,8 +66,17 @@ Sign-off
 
 The ECO's pending rows for slack and routing, which came from eco-3 on signoff-5's
 database, were removed before these runs. The first ``make signoff-run-eco`` ran beside
-two release runs, and the kernel stopped it for lack of memory after 730 s. It was started
-again. ``signoff run signoff/flit_packer_eco.toml --release`` printed::
+two release runs, and the kernel stopped it for lack of memory after 730 s. A second one,
+started while the release run was still going, ended with the session before it printed a
+verdict. The third ran alone on the same build, with the clone at commit 6ce86bf and
+``THREADS=12``, and took 3,280 s. It printed::
+
+   SIGNOFF OPEN flit_packer_eco (not signed off): 29 passed; open: goals; not applicable:
+   antenna, levels, faults, record
+
+and wrote the ECO's 27 figures to ``runs/signoff.csv``. ``frozen`` passed (7 of 7),
+``slack`` 39 of 39 and ``routing`` 6 of 6. The one open item is the sector-rate goal on its
+pending row. ``signoff run signoff/flit_packer_eco.toml --release`` printed::
 
    SIGNOFF FAIL flit_packer_eco (not signed off): 30 passed; failed: goals; not applicable:
    antenna, levels, faults
@@ -83,8 +92,8 @@ Clock cells changed            0 of 1,589                           0 of 1,594
 IR drop, VDD and VSS           not read                             1.04%, 1.16%
 =============================  ===================================  ===================================
 
-The failing goal is the sector rate (0.998), on its pending row. A release run accepts no
-open item, so the same run without ``--release`` would end SIGNOFF OPEN with that row alone.
+The open goal is the sector rate (0.998), on its pending row. A release run accepts no
+open item, so there the same goal fails.
 
 Large views, not committed:
 

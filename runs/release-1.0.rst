@@ -37,6 +37,9 @@ The table shortens each verdict, and the lines below quote them as printed.
    * - ``make signoff-run-eco`` (ECO, ``--record``)
      - 730
      - killed by the kernel, out of memory
+   * - ``make signoff-run-eco THREADS=12`` (ECO, ``--record``, alone)
+     - 3,280
+     - SIGNOFF OPEN, 29 passed; open: goals
    * - ``signoff run signoff/flit_packer_eco.toml --release``
      - 3,954
      - SIGNOFF FAIL, 30 passed; failed: goals
@@ -65,8 +68,14 @@ the base's RTL. ``frozen`` passed with no change to ports, logic, clock tree, pi
 or outline beyond the listed moved pins. ``slack`` passed with setup +1.5 ps at SS and hold
 +5.1 ps at FF, and ``routing`` passed with no router marker. Its first run with ``--record``
 ran beside the base's and the ECO's release runs, and the kernel stopped it for lack of
-memory after 730 s. The run was started again with the release run still going, and its verdict
-is in eco-4's record once it ends.
+memory after 730 s. A second one ended with the session before its verdict. The third ran
+alone on the same build, with the clone at commit 6ce86bf, and printed::
+
+   SIGNOFF OPEN flit_packer_eco (not signed off): 29 passed; open: goals; not applicable:
+   antenna, levels, faults, record
+
+Both revisions therefore end SIGNOFF OPEN with only the sector-rate goal open, and both
+release runs fail on that goal alone.
 
 ECO against its base
 --------------------

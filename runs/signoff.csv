@@ -40,16 +40,16 @@ flit_packer_eco,bench_sector_rate,0.998
 flit_packer_eco,bench_write_behind_reads_latency,7
 flit_packer_eco,bench_write_sector_fill,0.842
 flit_packer_eco,bench_write_sector_rate,1
-flit_packer_eco,cell_area_um2,13150.2
+flit_packer_eco,cell_area_um2,13111.1
 flit_packer_eco,core_area_um2,35219.2
 flit_packer_eco,die_area_um2,36873.9
 flit_packer_eco,excepted_endpoints,1256
 flit_packer_eco,exceptions,18
-flit_packer_eco,hold_slack_ns,0.005062
+flit_packer_eco,hold_slack_ns,0.005122
 flit_packer_eco,max_delays_ns,1.176
 flit_packer_eco,period_ns,1.176
-flit_packer_eco,power_mw,82.1346
-flit_packer_eco,setup_slack_ns,-0.008599
+flit_packer_eco,power_mw,82.0721
+flit_packer_eco,setup_slack_ns,0.001485
 flit_packer_eco,synth_cells,83017
 flit_packer_eco,timed_endpoints,57256
-flit_packer_eco,wire_length_um,1.05535e+06
+flit_packer_eco,wire_length_um,1.05079e+06

@@ -16,9 +16,10 @@ report once its `clk` figures were restated from the plan's 40 ps and 300 ps to 
 440 ps with their reason (implementation plan, section Core clock).
 
 The credit-return ECO ran on signoff-9's database in the same build (eco-4). It changed no
-clock cell, added 3 cells and moved none, and meets both new budgets. Its release run
-(`signoff run --release`) printed SIGNOFF FAIL (30 passed; failed: goals), and its only
-failure is the same sector-rate goal. The base's release run printed SIGNOFF FAIL (29 passed;
+clock cell, added 3 cells and moved none, and meets both new budgets. Its sign-off command
+printed SIGNOFF OPEN (29 passed; open: goals), and its release run (`signoff run --release`)
+SIGNOFF FAIL (30 passed; failed: goals). In both the only item left is the same sector-rate
+goal. The base's release run printed SIGNOFF FAIL (29 passed;
 failed: goals). Release 1.0 hands over both revisions, with their views in `views/base` and
 `views/eco` and the record in `runs/release-1.0.rst`. Neither revision is signed off while the
 sector rate stays open.
@@ -82,9 +83,6 @@ every figure that rests on it is an estimate.
   while the ECO shared the machine during its views and sign-off command. With those two at
   their idle times of signoff-7 the run comes to about 4.7 hours; no run on an idle machine
   has measured it yet.
-- The ECO's sign-off run with `--record` was stopped by the kernel for lack of memory while
-  two release runs were going. It was started again, and its verdict is in eco-4's record
-  once it ends. `runs/signoff.csv` still holds eco-3's rows for the ECO.
 
 ## Building
 
