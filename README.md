@@ -31,41 +31,47 @@ report, a review or a failing test, named in its commit.
 
 ## Targets and measured results
 
-Each figure names its run, and each run's record in `runs/` names its commit.
+The base column comes from signoff-9 and the ECO column from eco-4, unless a cell names
+another run. signoff-9's stages ran at commit ceef318 and its sign-off command at a6e707c.
+eco-4's stages ran at ceef318 on signoff-9's database and its sign-off command at 6ce86bf.
+The flow inputs are the same at those commits. Bench figures are the sign-off command's own
+runs of the testbench.
 
-| Target | Goal | Measured | From |
+| Target | Goal | Base revision | ECO revision |
 |---|---|---|---|
-| Core clock at SS, placed | 1,176 ps | WNS +9.9 ps, TNS 0 | signoff-5 (place-7: +5.7 ps) |
-| Core clock at SS and FF after the clock tree | setup and hold met | setup +1.0 ps, hold +9.7 ps (placement estimate) | signoff-9 |
-| Global routing at the realistic reductions | no overflow | 3,926 after repair; 1,191 s at 14 threads | signoff-9 |
-| Core clock at the global-route estimate | setup and hold met | setup -61.0 ps, hold -23.9 ps | signoff-9 |
-| Detailed routing | no markers | 0 at the route stage's end (iteration 10, 3,025 s at 14 threads), with every keep-out guide cut clear of the edge | signoff-9, commit ceef318 |
-| Repair round on the routed database | reroutes only the nets it changes or crosses, no markers | 2,118 nets; setup -15.8 ps before and +9.1 ps after; 6 markers after its first router session, 0 after one marker pass; the hold stage then 1 buffer in 2 nets | signoff-9 |
-| Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | met: setup +9.1 ps at SS, hold +4.2 ps at FF | signoff-9 |
-| Port skew, `clk` | 5% of the period (58.8 ps) | 54.1 ps | signoff-9 |
-| Clock tree, `clk` | under 170 ps skew and 440 ps insertion at SS, restated from the plan's 40 ps and 300 ps | 158.0 ps skew, 427.2 ps insertion at SS (123.5 ps and 308.2 ps at FF), routed | `scripts/clock_report.tcl` on signoff-9 |
-| Macro clock offset at FF | at least 45 ps at every macro clock pin | 60.0 ps or more at every macro clock pin, routed | `scripts/clock_report.tcl` on signoff-9 |
-| Slew | Liberty's limits, 60 ps at clock pins at TT | met at every pin and corner | signoff-9 |
-| Static IR drop, 1.5 mW per macro | at most 2% per rail | VDD 1.04%, VSS 1.16% | signoff-9 (ir-1 for the grid) |
-| DRC, LVS | clean | DRC 0 markers in the windows drawn (rules that stock blocks break not judged); LVS clean | signoff-9 |
-| Power on the workload at SS | reported | 82.1 mW (an estimate: typical-only macro model) | signoff-9 |
-| ECO cells added and moved, clock cells changed | under 3% (3,160), none | 3 added and 0 moved; 0 of 1,594 clock cells and 0 of 1,596 tree nets changed | eco-4, `make eco-cell-count` and `make clock-compare` |
-| ECO budgets, `credit_return` 640 ps and sector output 560 ps | met at SS and FF | setup +261.1 ps and +365.5 ps at SS, hold +17.0 ps and +25.5 ps at FF, at the finish stage; sign-off setup +1.5 ps and hold +5.1 ps over the whole block | eco-4 |
-| Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 0.998 (0.996 to 0.999 over seeds 1 to 4), four attempts | bench `+test=workload`, commit 7d8ce41; signoff-5 |
-| Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | bench `+test=header_rate`, signoff-5 |
-| Headers granted, all queues backlogged | at least 4.0 a cycle | 4.0 | bench `+test=backlog`, signoff-5 |
-| Latency, header at an empty queue | at most 10 cycles | 10 | bench `+test=workload`, `+test=flit_boundary`, signoff-5 |
-| Cells | about 83,000 planned (by unit in the implementation plan), 100,000 ceiling | 83,017 synthesized; 100,003 placed with tree and repair, and 5,737 taps | signoff-5 |
-| Utilization of the placed scan netlist | 46% | 45.7% | floorplan check in signoff-9 |
-| Outline | about 1.3:1, wide east-west, at most 36,874 um2 | 214.542 x 164.160 um core, 218.862 x 168.480 um die (36,874 um2), fixed at RTL freeze | signoff-5 |
-| SLVT share | at most 25% of cells | 10.6% | place-7 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor's state is checked unreachable on every bench run | signoff-5 |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | signoff-5 |
-| Protocol models | no error, 10-cycle bound | all four runs pass | `make model`, commit 7d8ce41 |
-| Four-state simulation | no unknown output after reset | every output known from the first cycle after reset release | `make xcheck` in signoff-9 |
-| Scan shift | every chain shifts | 16 of 16 chains, all 13,274 scan flops | `make scan-sim` in signoff-9 |
-| Gate-level simulation, equivalence, RTL match, crossings | pass | pass | signoff-5 |
-| `make signoff` from an empty build | within five hours at the pinned thread count | stages 14,279 s and the sign-off command 4,379 s at 14 threads, 5.2 hours, with the ECO running beside the views and the sign-off command; about 4.7 hours with those two at signoff-7's idle times | signoff-9 |
+| Core clock at SS, placed | 1,176 ps | WNS +9.9 ps, TNS 0 | base database |
+| Core clock at SS and FF after the clock tree | setup and hold met | setup +1.0 ps, hold +9.7 ps (placement estimate) | tree frozen |
+| Global routing at the realistic reductions | no overflow | 3,926 after repair (1,191 s at 14 threads) | incremental route only |
+| Core clock at the global-route estimate | setup and hold met | setup -61.0 ps, hold -23.9 ps | not run |
+| Detailed routing | no markers | 0 at iteration 10 of the route stage (3,025 s), every keep-out guide cut clear of the edge | 35 after the pin move, 0 after the repair round |
+| Repair round on the routed database | reroutes only the nets it changes or crosses, no markers | 2,118 nets, setup -15.8 ps before and +9.1 ps after, 0 markers after one marker pass; then the hold stage, 1 buffer in 2 nets | 42 nets, 3 slew buffers, 0 markers |
+| Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup +9.1 ps at SS, hold +4.2 ps at FF | setup +1.5 ps at SS, hold +5.1 ps at FF |
+| Sector output budget at SS, hold at FF | 470 ps (base), 560 ps (ECO) | setup +455.5 ps, hold +25.5 ps | setup +365.5 ps, hold +25.5 ps |
+| Credit-return input budget at SS, hold at FF | 530 ps on the north edge (base), 640 ps on the east edge (ECO) | setup +398.0 ps, hold +12.8 ps | setup +261.1 ps, hold +17.0 ps |
+| Port skew, `clk` | 5% of the period (58.8 ps) | 54.1 ps | 54.1 ps |
+| Clock tree, `clk` | under 170 ps skew and 440 ps insertion at SS, restated from the plan's 40 ps and 300 ps | 158.0 ps skew, 427.2 ps insertion at SS (123.5 ps and 308.2 ps at FF) | tree frozen, report not run |
+| Macro clock offset at FF | at least 45 ps at every macro clock pin | 60.0 ps or more | tree frozen, report not run |
+| Clock cells changed by the ECO | none | | 0 of 1,594 clock cells, 0 of 1,596 tree nets |
+| Cells added and moved by the ECO | under 3% of the base's (3,160) | | 3 added, 0 moved |
+| Slew | Liberty's limits, 60 ps at clock pins at TT | met at every pin and corner | met at every pin and corner |
+| Static IR drop, 1.5 mW per macro | at most 2% per rail | VDD 1.04%, VSS 1.16% | VDD 1.04%, VSS 1.16% |
+| DRC, LVS | clean | DRC 0 markers in the windows drawn (rules that stock blocks break not judged); LVS clean | the same |
+| Power on the workload at SS | reported | 82.1 mW (an estimate: typical-only macro model) | 82.1 mW (an estimate) |
+| Sector rate, backlogged mixed traffic | at least 1.0 a cycle | **0.998**, after four attempts; 0.996 to 0.999 over seeds 1 to 4 in the bench at commit 7d8ce41 | **0.998** |
+| Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | 2.000 |
+| Headers granted, all queues backlogged | at least 4.0 a cycle | 4.0 | 4.0 |
+| Latency, header at an empty queue | at most 10 cycles | 10 | 10 |
+| Cells | about 83,000 planned (by unit in the implementation plan), 100,000 ceiling | 83,017 synthesized; 99,604 in the final netlist, with 5,737 taps beside them | 99,607 in the final netlist |
+| Utilization of the placed scan netlist | 46% | 45.7% | base database |
+| Outline | about 1.3:1, wide east-west, at most 36,874 um2 | 214.542 x 164.160 um core, 218.862 x 168.480 um die (36,874 um2), fixed at RTL freeze | unchanged |
+| SLVT share | at most 25% of cells | 10.6% of the synthesized cells | base netlist with 3 buffers added |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor's state is checked unreachable on every bench run | 29 of 30, 20 of 20 |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
+| Gate-level simulation, equivalence, RTL match, crossings | pass | pass | pass |
+| Protocol models | no error, 10-cycle bound | all four runs pass (`make model`, commit 7d8ce41) | same RTL |
+| Four-state simulation | no unknown output after reset | every output known from the first cycle after reset release | same synthesized netlist, not run |
+| Scan shift | every chain shifts | 16 of 16 chains, all 13,274 scan flops | not run |
+| Time from an empty build | `make signoff` within five hours at the pinned thread count | stages 14,279 s and the sign-off command 4,379 s at 14 threads, 5.2 hours, with the ECO running beside the views and the sign-off command | `make eco views-eco` 7,518 s, its sign-off command 3,280 s alone |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst` and the sign-off
 command's recorded figures in `runs/signoff.csv`. The macro's Liberty is typical only, so
