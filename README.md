@@ -86,9 +86,10 @@ every figure that rests on it is an estimate.
   insertion at SS (158.0 ps and 427.2 ps in signoff-9). The aims are restated as 170 ps and
   440 ps with their reason, and every macro clock pin leads by 60.0 ps or more at FF.
 - `make signoff` took 5.2 hours at 14 threads in signoff-9, against the five hours asked,
-  while the ECO shared the machine during its views and sign-off command. With those two at
-  their idle times of signoff-7 the run comes to about 4.7 hours; no run on an idle machine
-  has measured it yet.
+  while the ECO shared the machine during its views and sign-off command. signoff-10 repeats
+  it on an otherwise idle machine: its stages to the views took 14,822 s (signoff-9: 14,279
+  s), since the threaded stages ran 7 to 21% slower on the day, and its verdict and whole
+  time are in its record once it ends.
 
 ## Building
 
