@@ -67,7 +67,7 @@ route-8     detail route  not run   not run   not run    2,916      0          n
 signoff-8   sign-off      +3.3      0         +4.2       2,916      0          not read  `signoff-8`_
 signoff-9   sign-off      +9.1      0         +4.2       3,926      0          17,605    `signoff-9`_
 eco-4       ECO           +1.5      0         +5.1       not run    0          17,605    `eco-4`_
-signoff-10  sign-off      running   running   running    3,926      0          17,605    `signoff-10`_
+signoff-10  sign-off      +9.1      0         +4.2       3,926      0          17,605    `signoff-10`_
 ==========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells

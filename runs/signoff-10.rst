@@ -35,10 +35,34 @@ this record does not examine further.
 Sign-off
 --------
 
-The sign-off command started at 14,822 s of stages plus the make steps between them. Its
-``lock`` and ``rebuilt`` checks passed, and it was still running, with every check so far
-passing, when this record was first written. Its verdict, its time and the own checks follow
-in this record once they end.
+The sign-off command took about 3,330 s (its last check, ``routing``, ended at 3,331 s) and
+printed::
+
+   SIGNOFF OPEN flit_packer (not signed off): 28 passed; open: goals; not applicable: frozen,
+   antenna, levels, faults, record
+
+``lock`` passed here, where signoff-9's clone had no lock to compare with. The one open item
+is the sector rate, 0.998 against 1.0, on its pending row. The figures that the command wrote
+to ``runs/signoff.csv`` equal signoff-9's in every row. The own checks all passed (``signoff:
+5 passed, 0 failed``): the floorplan check, the clock report (``clk`` skew 158.0 ps and
+insertion 427.2 ps at SS, as signoff-9), the scan shift through all 16 chains and the
+four-state simulation.
+
+Whole run
+---------
+
+``/usr/bin/time`` gave 5:12:21 for the whole of ``make signoff``, 18,742 s, against the five
+hours asked. The stages to the views took 14,822 s and the sign-off command with the own checks
+the remaining 3,920 s. The run is therefore 742 s over on an idle machine, and signoff-9's
+estimate of about 4.7 hours did not hold. The host ran the threaded stages slower than on
+signoff-9's day. With signoff-9's stage times up to the finish and this run's views, sign-off
+command and own checks, the sum is 17,916 s, within five hours by 84 s, which leaves no margin
+for the host's speed.
+
+The largest items that do no design work are the router's passes over the whole block for a
+few nets. The repair round's marker pass routed 5 nets in 1,129 s, and the hold stage routed
+2 nets in 711 s, most of both in pin access and a detailed-route iteration over every worker.
+Cutting those is the next step for the time target. This run does not try it.
 
 Same results as signoff-9
 -------------------------

@@ -71,7 +71,7 @@ runs of the testbench.
 | Protocol models | no error, 10-cycle bound | all four runs pass (`make model`, commit 7d8ce41) | same RTL |
 | Four-state simulation | no unknown output after reset | every output known from the first cycle after reset release | same synthesized netlist, not run |
 | Scan shift | every chain shifts | 16 of 16 chains, all 13,274 scan flops | not run |
-| Time from an empty build | `make signoff` within five hours at the pinned thread count | stages 14,279 s and the sign-off command 4,379 s at 14 threads, 5.2 hours, with the ECO running beside the views and the sign-off command | `make eco views-eco` 7,518 s, its sign-off command 3,280 s alone |
+| Time from an empty build | `make signoff` within five hours at the pinned thread count | **18,742 s (5.2 hours)** at 14 threads on an idle machine, signoff-10 at commit 6ce86bf, with the same results | `make eco views-eco` 7,518 s, its sign-off command 3,280 s alone |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst` and the sign-off
 command's recorded figures in `runs/signoff.csv`. The macro's Liberty is typical only, so
@@ -85,11 +85,10 @@ every figure that rests on it is an estimate.
 - The clock tree of `clk` misses the plan's first aims of 40 ps of skew and 300 ps of
   insertion at SS (158.0 ps and 427.2 ps in signoff-9). The aims are restated as 170 ps and
   440 ps with their reason, and every macro clock pin leads by 60.0 ps or more at FF.
-- `make signoff` took 5.2 hours at 14 threads in signoff-9, against the five hours asked,
-  while the ECO shared the machine during its views and sign-off command. signoff-10 repeats
-  it on an otherwise idle machine: its stages to the views took 14,822 s (signoff-9: 14,279
-  s), since the threaded stages ran 7 to 21% slower on the day, and its verdict and whole
-  time are in its record once it ends.
+- `make signoff` takes longer than the five hours asked. signoff-10 ran it at 14 threads on
+  an otherwise idle machine in 18,742 s (5.2 hours), with the same results as signoff-9. The
+  router's whole-block passes for a few nets in the repair round and the hold stage (1,129 s
+  for 5 nets and 711 s for 2) are the first place to cut.
 
 ## Building
 
