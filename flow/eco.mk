@@ -78,7 +78,8 @@ $(ECO_VIEW).gds: $(FLOW_DIR_ECO)/6_final.gds
 	cp $< $@
 
 # TARGETS
-.PHONY: eco views-eco views-eco-update clock-compare clock-compare-test eco-cell-count eco-cell-count-test signoff-eco signoff-run-eco
+.PHONY: eco views-eco views-eco-update clock-compare clock-compare-test eco-cell-count eco-cell-count-test vt-mix-eco \
+	signoff-eco signoff-run-eco
 
 eco: $(FLOW_DIR_ECO)/6_final.odb $(FLOW_DIR_ECO)/6_final.gds $(FLOW_DIR_ECO)/6_final.v $(FLOW_DIR_ECO)/6_final.spef \
 	$(ECO_REPORT_DIR)/final.png
@@ -94,8 +95,8 @@ views-eco-update: views-eco
 	cp $(ECO_VIEW).lef $(VIEWS_CORNERS:%=$(ECO_VIEW)_%.lib) $(VIEWS_MODES:%=$(ECO_VIEW).%.sdc) views/eco/
 
 # OWN CHECKS
-# Every clock cell and tree net of the ECO against the base, and the standard cells
-# that the ECO added and moved against 3% of the base's.
+# Every clock cell and tree net of the ECO against the base, the standard cells that
+# the ECO added and moved against 3% of the base's, and the ECO's own Vt mix.
 clock-compare: $(ECO_BASE_ODB) $(FLOW_DIR_ECO)/6_final.odb
 	CLOCK_BASE_DB=$(ECO_BASE_ODB) CLOCK_ECO_DB=$(FLOW_DIR_ECO)/6_final.odb $(OPENROAD) scripts/clock_compare.tcl
 
@@ -108,10 +109,13 @@ eco-cell-count: $(ECO_BASE_ODB) $(FLOW_DIR_ECO)/6_final.odb
 eco-cell-count-test: $(ECO_BASE_ODB)
 	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ECO_BASE_DB=$(ECO_BASE_ODB) bash tests/eco_cell_count_bad.sh
 
+vt-mix-eco:
+	VT_DB=$(FLOW_DIR_ECO)/6_final.odb $(OPENROAD) scripts/vt_mix.tcl
+
 # SIGN-OFF
 # The ECO after the base's finish at full effort and its views, then the sign-off command
 # on the ECO's configuration and the ECO's own checks, each run even after another fails.
-SIGNOFF_ECO_STEPS := signoff-run-eco clock-compare eco-cell-count
+SIGNOFF_ECO_STEPS := signoff-run-eco clock-compare eco-cell-count vt-mix-eco
 
 signoff-eco:
 	$(MAKE) FLOW_DIR=build/flow EFFORT=full eco views-eco

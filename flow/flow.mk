@@ -115,7 +115,8 @@ $(FLOW_DIR)/synth_units.done: $(call hashes,$(DESIGN_FILES) flow/synth.tcl flow/
 
 # TARGETS
 .PHONY: synth synth-units floorplan pdn scan global-place place image floorplan-check floorplan-check-test ci-flow flow-clean \
-	cts grt route route-repair hold-fix finish views views-update clock-report clock-report-test signoff signoff-run
+	cts grt route route-repair hold-fix finish views views-update clock-report clock-report-test vt-mix vt-mix-test \
+	signoff signoff-run
 
 synth: $(FLOW_DIR)/1_synth.v
 synth-units: $(FLOW_DIR)/synth_units.done
@@ -155,6 +156,17 @@ clock-report: $(CLOCK_DB) $(CLOCK_SPEF)
 
 clock-report-test: $(CLOCK_DB)
 	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) CLOCK_DB=$(CLOCK_DB) bash tests/clock_report_bad.sh
+
+# VT MIX
+# The database is read as it stands and never rebuilt, because a prerequisite on the
+# placed database would place again whenever EFFORT differs from the run that made it.
+VT_DB ?= $(FLOW_DIR)/6_final.odb
+
+vt-mix:
+	VT_DB=$(VT_DB) $(OPENROAD) scripts/vt_mix.tcl
+
+vt-mix-test:
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) VT_DB=$(VT_DB) bash tests/vt_mix_bad.sh
 
 # HAND-OFF VIEWS
 # The routed block by default. VIEWS_ODB may name an earlier database, which is then
@@ -202,7 +214,7 @@ views-update: views
 # Every stage at full effort to GDS and the hand-off views, then the sign-off command and
 # the project's own checks. Each check runs even after another fails. The configuration
 # reads build/flow, and holds the committed views in views/base equal to the built ones.
-SIGNOFF_STEPS := signoff-run floorplan-check clock-report scan-sim xcheck
+SIGNOFF_STEPS := signoff-run floorplan-check clock-report vt-mix scan-sim xcheck
 
 signoff:
 	$(MAKE) FLOW_DIR=build/flow EFFORT=full finish views
@@ -223,6 +235,7 @@ signoff-run:
 # CI places at quick effort to stay within its time.
 ci-flow:
 	$(MAKE) EFFORT=quick place image floorplan-check floorplan-check-test
+	$(MAKE) VT_DB=$(PLACED_ODB) vt-mix vt-mix-test
 	@cat $(REPORT_DIR)/time_[1-9]*.txt $(REPORT_DIR)/time_image.txt
 
 flow-clean:

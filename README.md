@@ -111,6 +111,7 @@ installed on the project's machines. `make model` also needs Debian's `rumur`, w
 | `make views-update`, `make views-eco-update` | copy the text views into `views/base` and `views/eco`, which sign-off holds equal to each rebuild |
 | `make floorplan-check` | holds the placed database to the floorplan and scan targets |
 | `make clock-report` | skew and insertion delay at SS and FF, and the early tap at every macro clock pin |
+| `make vt-mix`, `make vt-mix-eco` | the share of SLVT among the standard cells of the final database (or of `VT_DB`) and of the ECO's, against the SLVT share target, with macros, taps and fill left out |
 | `make scan-sim` | a shift simulation through all 16 scan chains of the final (else the placed) database |
 | `make xcheck` | the four-state Icarus simulation of the synthesized netlist |
 | `make bench-runs` | every testbench run, outside `signoff`, with the grant stage check of `flit_packer_checked_tb` |
@@ -120,8 +121,8 @@ installed on the project's machines. `make model` also needs Debian's `rumur`, w
 then `make bench-runs bench-bad`, then `make ci-flow`, then
 `signoff run signoff/flit_packer.toml --early build/flow/3_2_place.odb`.
 Each own check has a bad-input target that must fail (`floorplan-check-test`,
-`clock-report-test`, `clock-compare-test`, `eco-cell-count-test`, `scan-sim-bad`,
-`xcheck-bad`, `bench-bad`).
+`clock-report-test`, `clock-compare-test`, `eco-cell-count-test`, `vt-mix-test`,
+`scan-sim-bad`, `xcheck-bad`, `bench-bad`).
 
 ## Layout of the repository
 
