@@ -112,6 +112,7 @@ module flit_packer
   logic [QUEUES-1:0]  arriving;
   logic [QUEUES-1:0]  arriving_data;
   logic [5:0]         committed_slots;
+  logic [2:0]         output_gaps;
 
   ingress u_ingress (
     .clk                 (clk),
@@ -138,6 +139,7 @@ module flit_packer
     .beat_read_valid     (beat_read_valid),
     .beat_read_class     (beat_read_class),
     .committed_slots     (committed_slots),
+    .output_gaps         (output_gaps),
     .queue_new           (marked_new),
     .head_data           (head_data),
     .arriving            (arriving),
@@ -314,6 +316,7 @@ module flit_packer
     .arriving            (arriving),
     .arriving_data       (arriving_data),
     .committed_slots     (committed_slots),
+    .output_gaps         (output_gaps),
     .granted             (granted),
     .granted_data        (granted_data),
     .beat_read_valid     (beat_read_valid),

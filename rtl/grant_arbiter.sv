@@ -23,6 +23,7 @@ module grant_arbiter
   output logic [QUEUES-1:0]      arriving,          // marked new at the next edge
   output logic [QUEUES-1:0]      arriving_data,     // their heads carry data
   output logic [5:0]             committed_slots,
+  output logic [2:0]             output_gaps,       // cycles of the next four with no sector ready to leave
   output logic [QUEUES-1:0]      granted,
   output logic [QUEUES-1:0]      granted_data,
   output logic                   beat_read_valid,
@@ -59,6 +60,7 @@ module grant_arbiter
   logic [QUEUES-1:0]      borrowed;          // granted once ahead of the next reload
   logic [QUEUES-1:0]      present;           // head present with the credits it needs
   logic [QUEUES-1:0]      open;              // present, and new, with deficit left or not yet borrowed
+  logic                   few_open;          // fewer than GRANTS queues open
   logic                   reload;
   logic                   pending_valid;     // a granted beat waits for the next cycle's item
   logic [2:0]             pending_class;
@@ -73,7 +75,7 @@ module grant_arbiter
   logic [QUEUES-1:0] eligible;
 
   assign send_long = ~(head_match & {QUEUES{config_compress}});
-  assign eligible = reload ? present : open;
+  assign eligible = (reload | few_open) ? present : open;
 
   // PRIORITY
 
@@ -161,6 +163,8 @@ module grant_arbiter
   end
 
   logic [GRANTS-1:0]      pick_valid;
+  logic [GRANTS-1:0]      pick_new;        // the pick is a new queue
+  logic [GRANTS-1:0]      pick_old;
   logic [GRANTS-1:0]      pick_data;
   logic [GRANTS-1:0]      pick_long;
   logic [GRANTS-1:0][2:0] pick_queue;
@@ -168,6 +172,8 @@ module grant_arbiter
   always_comb begin
     for (int k = 0; k < GRANTS; k++) begin
       pick_valid[k] = |pick[k];
+      pick_new[k]   = |(pick[k] & marked_new);
+      pick_old[k]   = |(pick[k] & ~marked_new);
       pick_data[k]  = |(pick[k] & head_data);
       pick_long[k]  = |(pick[k] & send_long);
       pick_queue[k] = 3'd0;
@@ -219,31 +225,94 @@ module grant_arbiter
     end
   end
 
+  // OUTPUT GAPS
+
+  // A sector completed by a grant reaches the outputs four advancing cycles
+  // later. The sectors completed by the last three grants are still on their
+  // way, and the rest of the complete ones can leave now. Counting the cycles
+  // of the next four in which none is ready, while some are still to come,
+  // tells ingress how late the committed slots will leave.
+  logic [2:0][2:0] completed_recent;   // [0] by the last grant
+  logic [2:0]      complete_sectors;
+  logic [2:0]      ready_sectors;
+  logic [1:0]      late_cycles;        // gaps before the complete sectors have left
+  logic [4:0]      room_late;          // room for groups of queues that are not new
+
+  assign complete_sectors = 3'((6'(ADMISSION_LIMIT) - 6'(room)) >> 2);
+  assign ready_sectors = complete_sectors - completed_recent[0] - completed_recent[1] - completed_recent[2];
+
+  always_comb begin
+    logic [3:0] ready;
+    logic [3:0] coming;
+    logic [1:0] late;
+    logic [2:0] gaps;
+    ready = 4'(ready_sectors);
+    coming = 4'(completed_recent[0]) + 4'(completed_recent[1]) + 4'(completed_recent[2]);
+    late = 2'd0;
+    gaps = 3'd0;
+    for (int step = 0; step < 4; step++) begin
+      if (ready == 4'd0) begin
+        gaps = gaps + 3'd1;
+        if (coming != 4'd0) begin
+          late = late + 2'd1;
+        end
+      end
+      ready = (ready == 4'd0) ? 4'd0 : ready - 4'd1;
+      if (step < 3) begin
+        ready = ready + 4'(completed_recent[2 - step]);
+        coming = coming - 4'(completed_recent[2 - step]);
+      end
+    end
+    late_cycles = late;
+    output_gaps = gaps;
+  end
+
+  // A group with a queue that is not new must leave the committed slots
+  // draining within the limit, gaps included. Its own sectors leave four
+  // cycles after the grant at the earliest, and while the count is below
+  // four sectors it may close its sector, which costs up to two more slots.
+  always_comb begin
+    logic [4:0] penalty;
+    penalty = {1'b0, late_cycles, 2'b00} + ((complete_sectors < 3'd4) ? 5'd2 : 5'd0);
+    if (4'(complete_sectors) + 4'(late_cycles) < 4'd4) begin
+      room_late = 5'(ADMISSION_LIMIT - 18);
+    end else if (room >= penalty) begin
+      room_late = room - penalty;
+    end else begin
+      room_late = 5'd0;
+    end
+  end
+
   // Admission: the group's slots on top of the count stay within the limit.
   // While a beat is pending, headers go only as far as the shifter reaches
   // behind that beat, and the group may take one beat.
-  logic [GRANTS:1] fits_header;
-  logic [2:1][4:1] fits_data;
-  logic [5:0]      header_reach;
+  logic [1:0][GRANTS:1] fits_header;   // [1] for groups with a queue that is not new
+  logic [1:0][2:1][4:1] fits_data;
+  logic [1:0][4:0]      room_for;
+  logic [5:0]           header_reach;
+
+  assign room_for = {room_late, room};
 
   assign header_reach = pending_valid ? 6'd32 - {pending_sectors, 4'd0} : 6'd32;
 
   always_comb begin
-    for (int count = 1; count <= GRANTS; count++) begin
-      // Every header is counted as long with a padding place, plus the two
-      // link layer places where the window starts at flit sector 9
-      fits_header[count] = pipe_advance && ((6'(window_start) + 6'(3 * count + 5)) / 6'd4 <= 6'(room))
-                         && (6'(window_start) + 6'(3 * count) + (last_sector ? 6'd2 : 6'd0) <= header_reach);
-    end
-    for (int beats = 1; beats <= 2; beats++) begin
-      for (int places = 1; places <= 4; places++) begin
-        logic current_fits;
-        logic next_fits;
-        current_fits = (3'(places) <= room_current) && (5'(data_end[0][beats]) <= room)
-                     && ({2'b00, position_slot, 2'b00} + 6'd4 <= header_reach);
-        next_fits = (3'(places) <= room_next) && (5'(data_end[1][beats]) <= room)
-                  && ({2'b00, position_slot, 2'b00} + 6'd8 <= header_reach);
-        fits_data[beats][places] = pipe_advance && (beats == 1 || !pending_valid) && (current_fits || next_fits);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int count = 1; count <= GRANTS; count++) begin
+        // Every header is counted as long with a padding place, plus the two
+        // link layer places where the window starts at flit sector 9
+        fits_header[kind][count] = pipe_advance && ((6'(window_start) + 6'(3 * count + 5)) / 6'd4 <= 6'(room_for[kind]))
+                                 && (6'(window_start) + 6'(3 * count) + (last_sector ? 6'd2 : 6'd0) <= header_reach);
+      end
+      for (int beats = 1; beats <= 2; beats++) begin
+        for (int places = 1; places <= 4; places++) begin
+          logic current_fits;
+          logic next_fits;
+          current_fits = (3'(places) <= room_current) && (5'(data_end[0][beats]) <= room_for[kind])
+                       && ({2'b00, position_slot, 2'b00} + 6'd4 <= header_reach);
+          next_fits = (3'(places) <= room_next) && (5'(data_end[1][beats]) <= room_for[kind])
+                    && ({2'b00, position_slot, 2'b00} + 6'd8 <= header_reach);
+          fits_data[kind][beats][places] = pipe_advance && (beats == 1 || !pending_valid) && (current_fits || next_fits);
+        end
       end
     end
   end
@@ -286,9 +355,10 @@ module grant_arbiter
         end
       end
       if (!beats[1]) begin
-        fit[k] = pick_valid[k] & fits_header[k + 1];
+        fit[k] = (pick_new[k] & fits_header[0][k + 1]) | (pick_old[k] & fits_header[1][k + 1]);
       end else if (!beats[3]) begin
-        fit[k] = pick_valid[k] & |(places_within & fits_data[beats[2] ? 2 : 1]);
+        fit[k] = (pick_new[k] & |(places_within & fits_data[0][beats[2] ? 2 : 1]))
+               | (pick_old[k] & |(places_within & fits_data[1][beats[2] ? 2 : 1]));
       end else begin
         fit[k] = 1'b0;
       end
@@ -524,12 +594,15 @@ module grant_arbiter
   // Both outcomes of each queue's grant are prepared from registers, and the
   // grant only selects between them. A queue with no deficit left may still
   // join a group behind the round's members, once, and that grant is repaid
-  // at the next reload.
+  // at the next reload. While fewer than GRANTS queues are open, every present
+  // queue takes part, or a heavy queue with deficit left would be granted
+  // alone until its deficit ran out.
   logic [QUEUES-1:0]      present_next;
   logic [QUEUES-1:0]      present_kept;
   logic [QUEUES-1:0]      new_next;
   logic [QUEUES-1:0]      has_deficit_next;
   logic [QUEUES-1:0]      borrowed_next;
+  logic [QUEUES-1:0]      open_next;
   logic [QUEUES-1:0][3:0] deficit_next;
 
   // A queue is marked new when its header arrives while it is empty and its
@@ -572,6 +645,8 @@ module grant_arbiter
     end
   end
 
+  assign open_next = present_next & (has_deficit_next | new_next | ~borrowed_next);
+
   // Arrival order of new queues. A queue marked now comes after every queue
   // already marked, and two marked together rank by queue number.
   logic [QUEUES-1:0][QUEUES-1:0] arrived_before_next;
@@ -607,6 +682,15 @@ module grant_arbiter
 
   assign advance = chosen.place[5:4];
 
+  // Sectors completed by the last three grants
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      completed_recent <= '0;
+    end else if (pipe_advance) begin
+      completed_recent <= {completed_recent[1:0], 3'(advance)};
+    end
+  end
+
   always_comb begin
     rotation_next = rotation_mask;
     for (int k = 0; k < GRANTS; k++) begin
@@ -633,13 +717,15 @@ module grant_arbiter
       has_deficit     <= '0;
       present         <= '0;
       open            <= '0;
+      few_open        <= 1'b1;
       borrowed        <= '0;
       reload          <= 1'b1;
       pending_valid   <= 1'b0;
     end else begin
       room <= room - (pipe_advance ? {1'b0, advance, 2'b00} : 5'd0) + (sector_accept ? 5'd4 : 5'd0);
       present        <= present_next;
-      open           <= present_next & (has_deficit_next | new_next | ~borrowed_next);
+      open           <= open_next;
+      few_open       <= $countones(open_next) < GRANTS;
       deficit        <= deficit_next;
       has_deficit    <= has_deficit_next;
       borrowed       <= borrowed_next;
@@ -672,6 +758,7 @@ module grant_arbiter
 
   // Slots committed and not yet accepted, read by ingress for its header gate
   assign committed_slots = 6'(ADMISSION_LIMIT) - 6'(room) + 6'(position_slot) + 6'(position_place != 2'd0);
+
 
   // ITEM REGISTER FOR R
 

@@ -25,6 +25,7 @@ module ingress (
   input  logic              beat_read_valid,
   input  logic [2:0]        beat_read_class,
   input  logic [5:0]        committed_slots,   // grant stage count, from its registers
+  input  logic [2:0]        output_gaps,       // cycles of the next four with no sector ready to leave
   input  logic [7:0]        queue_new,         // queues marked new and not yet granted
   input  logic [7:0]        head_data,
   input  logic [7:0]        arriving,          // queues marked new at the next edge
@@ -297,6 +298,7 @@ module ingress (
   logic [3:0]      entry_data;
   logic [3:0]      entry_first;
   logic [7:0]      class_few;           // at most one header of the class queued
+  logic [7:0]      class_two;           // at most two, for the beat at the pins
   logic [2:0]      waiting_writes;      // first headers in the skid buffer
   logic [4:0]      waiting_slots;
   logic [1:0]      going_writes;        // first headers leaving it for their queues
@@ -324,6 +326,7 @@ module ingress (
   always_comb begin
     for (int class_id = 0; class_id < 8; class_id++) begin
       class_few[class_id] = class_headers[class_id] - 8'(granted_late[class_id]) <= 8'd1;
+      class_two[class_id] = class_headers[class_id] - 8'(granted_late[class_id]) <= 8'd2;
     end
   end
 
@@ -386,7 +389,7 @@ module ingress (
         added = 8'(5 * writes + reads);
         open_for[writes][reads] = (8'(waiting_slots) + added <= 8'(GATE_NEAR))
                                 && (8'(front_slots) + added <= 8'(GATE_FRONT))
-                                && (8'(committed_slots) + known_slots + added <= 8'(GATE_TOTAL))
+                                && (8'(committed_slots) + {3'd0, output_gaps, 2'b00} + known_slots + added <= 8'(GATE_TOTAL))
                                 && (known_writes + 5'(writes) <= 5'(GATE_WRITES));
       end
     end
@@ -397,8 +400,8 @@ module ingress (
   logic [1:0] incoming_writes;
   logic [1:0] incoming_reads;
 
-  assign incoming_first[0] = header_push & (fabric_header[5:2] != 4'h0) & class_few[fabric_header[8:6]];
-  assign incoming_first[1] = header_push & (fabric_header[69:66] != 4'h0) & class_few[fabric_header[72:70]]
+  assign incoming_first[0] = header_push & (fabric_header[5:2] != 4'h0) & class_two[fabric_header[8:6]];
+  assign incoming_first[1] = header_push & (fabric_header[69:66] != 4'h0) & class_two[fabric_header[72:70]]
                            & ~(fabric_header[5:2] != 4'h0 && fabric_header[8:6] == fabric_header[72:70]);
   assign incoming_writes = 2'(incoming_first[0] && fabric_header[5]) + 2'(incoming_first[1] && fabric_header[69]);
   assign incoming_reads = 2'(incoming_first[0] && !fabric_header[5]) + 2'(incoming_first[1] && !fabric_header[69]);

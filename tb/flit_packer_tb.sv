@@ -1554,6 +1554,17 @@ module flit_packer_tb;
     wait_drained();
   endtask
 
+  // Two headers in one beat at empty queues whose classes already hold their credits,
+  // so that both are marked new together and granted as one group. Queues that are not
+  // new are held to the drain limit in an idle stream and may not pair up there.
+  task automatic arrive_together(logic [63:0] lane0, logic [63:0] lane1);
+    receiver.give(int'(lane0[8:6]), 1, int'(lane0[5]));
+    receiver.give(int'(lane1[8:6]), 1, int'(lane1[5]));
+    run(10);
+    plan(lane0, lane1);
+    wait_drained();
+  endtask
+
   // Next group away from flit slot 0
   task automatic leave_slot_0();
     if (receiver.expect_index == 0) begin
@@ -1571,7 +1582,7 @@ module flit_packer_tb;
     random_address = 1;
     align_to_flit();
     earlier = receiver.cover_pair_past_slot_0;
-    release_together('{make_header(0, WRITE), make_header(1, WRITE)});
+    arrive_together(make_header(0, WRITE), make_header(1, WRITE));
     if (receiver.cover_pair_past_slot_0 == earlier)
       fail("two long writes granted together at flit slot 0 did not both go to slot 1");
 
