@@ -444,6 +444,133 @@ module flit_packer_tb;
     for (int c = 0; c < 8; c++) class_source[c].delete();
   endtask
 
+  // SCRIPTED FABRIC
+  // Header and data beats offered from chosen edges of the receiver's count, while the
+  // generator is idle. A beat that is not taken at its edge stays offered, and the beats
+  // behind it on its channel wait for it. The space rule holds as for the generator.
+  logic [127:0] script_headers [$];
+  longint       script_header_edges [$];
+  longint       header_taken_edges [$];
+  logic [511:0] script_beats [$];
+  longint       script_beat_edges [$];
+  longint       beat_taken_edges [$];
+  bit           script_begun [int];     // data transactions by their beat's place in the script
+  localparam int SCRIPT_WAIT = 2000;
+
+  task automatic script_clear();
+    script_headers.delete();
+    script_header_edges.delete();
+    header_taken_edges.delete();
+    script_beats.delete();
+    script_beat_edges.delete();
+    beat_taken_edges.delete();
+    script_begun.delete();
+  endtask
+
+  task automatic script_header(longint edge_number, logic [63:0] lane0, logic [63:0] lane1);
+    script_headers.push_back({lane1, lane0});
+    script_header_edges.push_back(edge_number);
+  endtask
+
+  task automatic script_beat(longint edge_number, logic [63:0] header);
+    script_beats.push_back(make_beat(header, script_beats.size()));
+    script_beat_edges.push_back(edge_number);
+  endtask
+
+  function automatic bit lane_may_begin(logic [63:0] lane, int number);
+    if (lane[5:2] == 4'h0) return 1;
+    if (number >= 0 && script_begun.exists(number)) return 1;
+    return fabric_space[lane[8:6]];
+  endfunction
+
+  task automatic run_header_script();
+    int number = 0;
+    int numbers [2];
+    int count;
+    int waited;
+    logic [63:0] lane;
+    for (int i = 0; i < script_headers.size(); i++) begin
+      for (int k = 0; k < 2; k++) begin
+        lane = script_headers[i][64*k +: 64];
+        numbers[k] = -1;
+        if (lane[5:2] != 4'h0 && lane[5]) begin
+          numbers[k] = number;
+          number++;
+        end
+      end
+      while (receiver.edge_count + 1 < script_header_edges[i]) skew();
+      waited = 0;
+      while (!(lane_may_begin(script_headers[i][63:0], numbers[0]) && lane_may_begin(script_headers[i][127:64], numbers[1]))
+             && waited < SCRIPT_WAIT) begin
+        skew();
+        waited++;
+      end
+      for (int k = 0; k < 2; k++)
+        if (numbers[k] >= 0) script_begun[numbers[k]] = 1;
+      count = receiver.header_beats_in;
+      fabric_header = script_headers[i];
+      fabric_header_valid = 1'b1;
+      do begin
+        skew();
+        waited++;
+      end while (receiver.header_beats_in == count && waited < SCRIPT_WAIT);
+      fabric_header_valid = 1'b0;
+      if (receiver.header_beats_in == count) begin
+        fail($sformatf("scripted header beat %0d was not taken within %0d cycles", i, SCRIPT_WAIT));
+        return;
+      end
+      header_taken_edges.push_back(receiver.last_header_beat_edge);
+    end
+  endtask
+
+  task automatic run_beat_script();
+    int count;
+    int waited;
+    for (int i = 0; i < script_beats.size(); i++) begin
+      while (receiver.edge_count + 1 < script_beat_edges[i]) skew();
+      waited = 0;
+      while (!(script_begun.exists(i) || fabric_space[script_beats[i][58:56]]) && waited < SCRIPT_WAIT) begin
+        skew();
+        waited++;
+      end
+      script_begun[i] = 1;
+      count = receiver.beats_in;
+      fabric_data = script_beats[i];
+      fabric_data_valid = 1'b1;
+      do begin
+        skew();
+        waited++;
+      end while (receiver.beats_in == count && waited < SCRIPT_WAIT);
+      fabric_data_valid = 1'b0;
+      if (receiver.beats_in == count) begin
+        fail($sformatf("scripted data beat %0d was not taken within %0d cycles", i, SCRIPT_WAIT));
+        return;
+      end
+      beat_taken_edges.push_back(receiver.last_beat_edge);
+    end
+  endtask
+
+  task automatic run_script();
+    int number = 0;
+    logic [63:0] lane;
+    for (int i = 0; i < script_headers.size(); i++)
+      for (int k = 0; k < 2; k++) begin
+        lane = script_headers[i][64*k +: 64];
+        if (lane[5:2] != 4'h0 && lane[5]) begin
+          if (number >= script_beats.size() || script_beats[number][58:56] != lane[8:6])
+            fail($sformatf("scripted beat %0d does not belong to data header %0d", number, number));
+          number++;
+        end
+      end
+    if (number != script_beats.size())
+      fail($sformatf("the script holds %0d beats for %0d data headers", script_beats.size(), number));
+    skew();
+    fork
+      run_header_script();
+      run_beat_script();
+    join
+  endtask
+
   // The fabric drops what it has not transferred while the core is in reset, and offers
   // again from the first cycle in which fabric_core_ready is high.
   always @(posedge clk) begin
@@ -677,15 +804,22 @@ module flit_packer_tb;
       fill = real'(receiver.total_filled_bytes - bytes) / (64.0 * real'(receiver.total_sectors - sectors));
   endtask
 
-  // Rate between two sector departures, so that partly counted sectors do not bias it.
-  task automatic header_drain_rate(longint from_headers, longint to_headers, output real rate);
+  function automatic int fewest_pending();
+    fewest_pending = receiver.class_pending(0);
+    for (int c = 1; c < 8; c++)
+      if (receiver.class_pending(c) < fewest_pending) fewest_pending = receiver.class_pending(c);
+  endfunction
+
+  // Rate between two sector departures, so that partly counted sectors do not bias it. A
+  // non-zero keep also ends the window once a class has fewer headers left than that.
+  task automatic header_drain_rate(longint from_headers, longint to_headers, output real rate, input int keep = 0);
     longint first_edge = -1;
     longint first_count;
     longint last_edge;
     longint last_count;
     longint seen = receiver.total_sectors;
     int waited = 0;
-    while (receiver.total_headers < to_headers && waited < 20000) begin
+    while (receiver.total_headers < to_headers && !(keep > 0 && fewest_pending() < keep) && waited < 20000) begin
       @(posedge clk);
       waited++;
       if (receiver.total_sectors != seen) begin
@@ -909,10 +1043,13 @@ module flit_packer_tb;
     end
   endtask
 
+  localparam int BACKLOG_KEEP = 16;      // headers left in a class that end the weighted window
   localparam int MIXED_PER_CLASS = 24;   // a third of them with a beat, well inside each class's reserve
 
   task automatic test_backlog();
     real rate;
+    real equal_rate;
+    real weighted_rate;
     int per_class = 100;
     longint base;
     int counts [8];
@@ -942,7 +1079,8 @@ module flit_packer_tb;
       if (receiver.class_headers_out[c] - counts[c] < 60 || receiver.class_headers_out[c] - counts[c] > 90)
         fail($sformatf("class %0d took %0d of the first %0d headers at equal weights", c,
                        receiver.class_headers_out[c] - counts[c], receiver.total_headers - base));
-    $display("FIGURE backlog_header_rate %0.3f", rate);
+    equal_rate = rate;
+    $display("eight backlogged classes at equal weights: %0.3f headers a cycle", rate);
     if (rate < 3.9) fail($sformatf("only %0.3f headers a cycle left from eight backlogged classes", rate));
     wait_drained();
 
@@ -991,6 +1129,29 @@ module flit_packer_tb;
     header_drain_rate(base + 40, base + 7 * per_class - 200, rate);
     $display("seven backlogged classes: %0.3f headers a cycle", rate);
     if (rate < 3.9) fail($sformatf("only %0.3f headers a cycle left from seven backlogged classes", rate));
+    wait_drained();
+
+    // Weight 15 at class 0 and 1 elsewhere, after a core reset, with 100 long reads queued
+    // in each class before the partner returns any credit. The classes drain at different
+    // paces, so the window ends once one of them runs low.
+    hold_all(1);
+    core_reset(10);
+    receiver.compression = 1;
+    configure(0, 127, 127, 15);
+    run_ring(RELOAD_RING_CYCLES);
+    random_address = 1;
+    for (int i = 0; i < 4 * per_class; i++) plan(make_header(2 * (i % 4), READ), make_header(2 * (i % 4) + 1, READ));
+    random_address = 0;
+    while (receiver.headers_in < 8 * per_class) @(posedge clk);
+    run(50);
+    if (receiver.headers_out != 0) fail($sformatf("%0d headers left with no credit given after the core reset", receiver.headers_out));
+    base = receiver.total_headers;
+    hold_all(0);
+    header_drain_rate(base + 40, base + 8 * per_class - 200, weighted_rate, BACKLOG_KEEP);
+    $display("eight backlogged classes with weight 15 at class 0: %0.3f headers a cycle", weighted_rate);
+    $display("FIGURE backlog_header_rate %0.3f", (weighted_rate < equal_rate) ? weighted_rate : equal_rate);
+    if (weighted_rate < 3.9)
+      fail($sformatf("only %0.3f headers a cycle left from eight backlogged classes with weight 15 at class 0", weighted_rate));
     wait_drained();
   endtask
 
@@ -1190,6 +1351,11 @@ module flit_packer_tb;
     if (receiver.stall_cycles < 100) fail($sformatf("only %0d stall cycles", receiver.stall_cycles));
   endtask
 
+  // Grants of each class in one round at weights 1 to 8 with every queue backlogged. Every
+  // such queue takes part in every cycle and those with deficit left rank first, so a
+  // round lasts 11 cycles and 44 grants at four a cycle.
+  localparam int ROUND_SHARES [8] = '{3, 3, 4, 5, 6, 7, 8, 8};
+
   task automatic test_ring();
     logic [31:0] value;
     longint command_edge;
@@ -1264,10 +1430,13 @@ module flit_packer_tb;
     wait_drained();
     if (receiver.short_out != base + 1) fail("the header after the one sent long was not sent short");
 
-    // Weights 1 to 8: shares of the first 288 headers of a backlog drain, eight rounds
+    // Weights 1 to 8: rate and shares of the first 288 headers of a backlog drain
     begin
       int counts [8];
+      int shares [8];
       longint start_total;
+      real rate;
+      real expected;
       for (int c = 0; c < 8; c++) configure(c, 0, 0, c + 1);
       run_ring(RELOAD_RING_CYCLES);
       hold_all(1);
@@ -1284,13 +1453,25 @@ module flit_packer_tb;
       start_total = receiver.total_headers;
       for (int c = 0; c < 8; c++) receiver.give(c, 31, 15);
       hold_all(0);
-      while (receiver.total_headers < start_total + 288) @(posedge clk);
+      header_drain_rate(start_total + 8, start_total + 288, rate);
+      if (rate < 3.9) fail($sformatf("only %0.3f headers a cycle left from eight backlogged classes at weights 1 to 8", rate));
+
+      // The deficits left by the weight-1 traffic before (0 or 1 each), or a reload, and
+      // the rotation's starting queue shift the first round. From every such start, a model
+      // of the rule keeps each class within 3.1 grants of its fraction of the first 288 to
+      // 300 headers, so 4 is allowed.
       for (int c = 0; c < 8; c++) begin
-        int share = receiver.class_headers_out[c] - counts[c];
-        if (share < 8 * (c + 1) - 4 - 2 * c || share > 8 * (c + 1) + 4 + 2 * c)
-          fail($sformatf("class %0d took %0d of the first %0d headers at weight %0d, about %0d expected",
-                         c, share, receiver.total_headers - start_total, c + 1, 8 * (c + 1)));
+        shares[c] = receiver.class_headers_out[c] - counts[c];
+        expected = real'(ROUND_SHARES[c]) * real'(receiver.total_headers - start_total) / 44.0;
+        if (real'(shares[c]) < expected - 4.0 || real'(shares[c]) > expected + 4.0)
+          fail($sformatf("class %0d took %0d of the first %0d headers at weight %0d, %0.1f expected",
+                         c, shares[c], receiver.total_headers - start_total, c + 1, expected));
       end
+      $display("shares of the first %0d headers at weights 1 to 8: %0d %0d %0d %0d %0d %0d %0d %0d, %0.3f headers a cycle",
+               receiver.total_headers - start_total, shares[0], shares[1], shares[2], shares[3], shares[4], shares[5],
+               shares[6], shares[7], rate);
+      if (shares[7] < 2 * shares[0])
+        fail($sformatf("class 7 at weight 8 took %0d headers and class 0 at weight 1 took %0d", shares[7], shares[0]));
       wait_drained();
     end
     for (int c = 0; c < 8; c++) configure(c, 127, 127, 1);
@@ -1924,6 +2105,253 @@ module flit_packer_tb;
     if (behind < 6) fail($sformatf("at most %0d sectors left ahead of a read, not the six of a full stream", behind));
   endtask
 
+  // FIRST HEADER BURSTS
+  localparam int BURST_CLASSES [10] = '{6, 6, 4, 6, 1, 6, 3, 2, 5, 7};
+  localparam int BURST_HEADER_EDGES [5] = '{0, 1, 3, 4, 6};
+  localparam int BURST_LATE_BEAT_EDGES [3] = '{3, 4, 5};
+  localparam int BURST_LEAD = 50;
+  localparam int BURST_TRIALS = 600;
+
+  logic [34:0] burst_address [8];
+  logic [11:0] burst_tag [8];
+  int          directed_over;
+
+  function automatic string edge_name(longint edge_number, longint origin);
+    if (edge_number == origin) return "A";
+    return $sformatf("A%s%0d", edge_number > origin ? "+" : "-", edge_number > origin ? edge_number - origin : origin - edge_number);
+  endfunction
+
+  // Ten data headers at classes 6, 6, 4, 6, 1, 6, 3, 2, 5 and 7 into an idle stream. The
+  // beats of the first seven are stored 50 edges ahead, which is all that may wait for
+  // headers, and the header beats come at edges A, A+1, A+3, A+4 and A+6 with the last
+  // three beats at A+3 to A+5. Seven of the headers are first headers.
+  task automatic directed_burst(int sector, bit short_form);
+    logic [63:0] headers [10];
+    longint origin;
+    int worst = 0;
+    string latencies = "";
+    string delays = "";
+    string form = short_form ? "short" : "long";
+    int over = receiver.first_over;
+
+    align_to_sector(sector);
+    for (int h = 0; h < 10; h++) begin
+      int cls = BURST_CLASSES[h];
+      burst_address[cls] += short_form ? 35'd1 : 35'h100;
+      burst_tag[cls] += 12'd1;
+      headers[h] = header_at(cls, 0, (h % 3 == 1) ? READ_RESPONSE : WRITE, burst_address[cls], burst_tag[cls]);
+    end
+    script_clear();
+    origin = receiver.edge_count + BURST_LEAD + 4;
+    for (int h = 0; h < 7; h++) script_beat(origin - BURST_LEAD + h, headers[h]);
+    for (int h = 7; h < 10; h++) script_beat(origin + BURST_LATE_BEAT_EDGES[h - 7], headers[h]);
+    for (int b = 0; b < 5; b++) script_header(origin + BURST_HEADER_EDGES[b], headers[2 * b], headers[2 * b + 1]);
+    receiver.first_seen.delete();
+    run_script();
+    wait_drained();
+
+    foreach (receiver.first_seen[i]) begin
+      int latency = int'(receiver.first_seen[i].appear_edge - receiver.first_seen[i].start_edge);
+      if (latency > worst) worst = latency;
+      latencies = {latencies, $sformatf(" %0d:%s>%s=%0d", receiver.first_seen[i].cls, edge_name(receiver.first_seen[i].start_edge, origin),
+                                        edge_name(receiver.first_seen[i].appear_edge, origin), latency)};
+    end
+    for (int b = 0; b < script_headers.size() && b < header_taken_edges.size(); b++)
+      if (header_taken_edges[b] != script_header_edges[b])
+        delays = {delays, $sformatf(", header beat of %s taken at %s", edge_name(script_header_edges[b], origin),
+                                    edge_name(header_taken_edges[b], origin))};
+    for (int b = 0; b < script_beats.size() && b < beat_taken_edges.size(); b++)
+      if (beat_taken_edges[b] != script_beat_edges[b])
+        delays = {delays, $sformatf(", beat of %s taken at %s", edge_name(script_beat_edges[b], origin),
+                                    edge_name(beat_taken_edges[b], origin))};
+    if (delays == "") delays = ", every beat taken at its planned edge";
+    $display("directed burst from sector %0d, %s headers, first headers by class:start>shown=cycles%s, worst %0d%s",
+             sector, form, latencies, worst, delays);
+    if (receiver.first_seen.size() != 7)
+      fail($sformatf("the directed burst from sector %0d counted %0d first headers, not 7", sector, receiver.first_seen.size()));
+    if (receiver.first_over != over) directed_over++;
+  endtask
+
+  // Headers at random classes, two to a header beat with some lone lanes, from the given
+  // edge. Beats lead their headers by up to 10 edges, and one in eight follows its header.
+  // Beat edges are placed from the last beat back, so that a dense burst finds its early
+  // beats stored rather than the channel holding its late headers back.
+  task automatic add_burst(longint first_edge, int count, int data_percent, output longint next_edge);
+    logic [63:0] headers [$];
+    logic [63:0] lanes [2];
+    logic [3:0]  opcode;
+    logic [63:0] data_lanes [$];
+    longint      beat_edges [$];
+    longint      header_edge = first_edge;
+    longint      floor = (script_beat_edges.size() > 0) ? script_beat_edges[$] + 1 : receiver.edge_count + 2;
+    int          order [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int          unused = 1;
+    int          cls;
+
+    // One class takes the first header and about 40% of the rest, and the others go to
+    // classes not yet used while there are any, so that queues that are not new add
+    // their headers between many first headers.
+    order.shuffle();
+    for (int i = 0; i < count; i++) begin
+      if ($urandom_range(99, 0) < data_percent) opcode = ($urandom_range(4, 0) < 3) ? WRITE : READ_RESPONSE;
+      else opcode = $urandom_range(1, 0) ? READ : WRITE_RESPONSE;
+      if (i == 0 || unused == 8 || $urandom_range(99, 0) < 40) begin
+        cls = order[0];
+      end else begin
+        cls = order[unused];
+        unused++;
+      end
+      headers.push_back(make_header(cls, opcode));
+    end
+    while (headers.size() > 0) begin
+      lanes = '{64'h0, 64'h0};
+      if (headers.size() == 1 || $urandom_range(9, 0) == 0) begin
+        lanes[$urandom_range(1, 0)] = headers.pop_front();
+      end else begin
+        lanes[0] = headers.pop_front();
+        lanes[1] = headers.pop_front();
+      end
+      for (int k = 0; k < 2; k++)
+        if (lanes[k][5]) begin
+          data_lanes.push_back(lanes[k]);
+          if ($urandom_range(7, 0) == 0) beat_edges.push_back(header_edge + $urandom_range(3, 1));
+          else beat_edges.push_back(header_edge - $urandom_range(10, 0));
+        end
+      script_header(header_edge, lanes[0], lanes[1]);
+      header_edge += ($urandom_range(3, 0) == 0) ? $urandom_range(3, 2) : 1;
+    end
+    next_edge = header_edge;
+
+    for (int k = beat_edges.size() - 2; k >= 0; k--)
+      if (beat_edges[k] >= beat_edges[k + 1]) beat_edges[k] = beat_edges[k + 1] - 1;
+    for (int k = 0; k < beat_edges.size(); k++) begin
+      if (beat_edges[k] < floor) beat_edges[k] = floor;
+      floor = beat_edges[k] + 1;
+      script_beat(beat_edges[k], data_lanes[k]);
+    end
+  endtask
+
+  // Writes of one or two classes queued behind a stalled port, which then drain with the
+  // stream full. Their first headers saw sector_ready low and are not held to the bound.
+  task automatic stalled_backlog(output string state);
+    int classes [2];
+    int writes;
+    longint header_edge;
+
+    classes[0] = $urandom_range(7, 0);
+    classes[1] = $urandom_range(1, 0) ? (classes[0] + $urandom_range(7, 1)) % 8 : -1;
+    writes = (classes[1] < 0) ? $urandom_range(28, 8) : $urandom_range(32, 12);
+    ready_value = 0;
+    ready_forced = 1;
+    script_clear();
+    header_edge = receiver.edge_count + 3;
+    for (int i = 0; i < writes; i++) begin
+      logic [63:0] header = make_header(classes[1] < 0 ? classes[0] : classes[i % 2], WRITE);
+      script_beat(header_edge, header);
+      if (i % 2 == 0) script_header(header_edge, header, 64'h0);
+      else script_header(header_edge, 64'h0, header);
+      header_edge++;
+    end
+    run_script();
+    run($urandom_range(4, 1));
+    ready_forced = 0;
+    run($urandom_range(20, 0));
+    if (classes[1] < 0) state = $sformatf(" behind %0d writes of class %0d", writes, classes[0]);
+    else state = $sformatf(" behind %0d writes of classes %0d and %0d", writes, classes[0], classes[1]);
+  endtask
+
+  function automatic string lane_name(logic [63:0] lane);
+    string data = lane[5] ? "d" : "";
+    if (lane[5:2] == 4'h0) return "-";
+    return $sformatf("%0d%s", lane[8:6], data);
+  endfunction
+
+  // The script of a failing trial, by edge from the first header beat, with the edge at
+  // which each beat was taken when it was not the planned one
+  task automatic report_script(int trial, string state);
+    longint origin = script_header_edges[0];
+    string text = "";
+    for (int i = 0; i < script_headers.size(); i++) begin
+      text = {text, $sformatf(" %s(%s,%s)", edge_name(script_header_edges[i], origin),
+                              lane_name(script_headers[i][63:0]), lane_name(script_headers[i][127:64]))};
+      if (i < header_taken_edges.size() && header_taken_edges[i] != script_header_edges[i])
+        text = {text, $sformatf("@%s", edge_name(header_taken_edges[i], origin))};
+    end
+    text = {text, " beats"};
+    for (int i = 0; i < script_beats.size(); i++) begin
+      text = {text, $sformatf(" %s", edge_name(script_beat_edges[i], origin))};
+      if (i < beat_taken_edges.size() && beat_taken_edges[i] != script_beat_edges[i])
+        text = {text, $sformatf("@%s", edge_name(beat_taken_edges[i], origin))};
+    end
+    $display("trial %0d%s, header beats by edge (lanes)%s", trial, state, text);
+  endtask
+
+  task automatic test_first_burst();
+    int directed_worst;
+    int firsts;
+    int over;
+    int trial_over;
+    longint next_edge;
+    int histogram [int];
+    string counts = "";
+
+    for (int c = 0; c < 8; c++) begin
+      receiver.header_buffer[c] = 127;
+      receiver.data_buffer[c] = 127;
+      burst_address[c] = {3'(c), 32'h0010_0000};
+      burst_tag[c] = 12'(16 * c);
+    end
+    receiver.delay_min = 2;
+    receiver.delay_max = 12;
+    start();
+    receiver.first_bound = 10;
+
+    // Directed burst into an idle stream, from every sector of the flit
+    directed_over = 0;
+    for (int sector = 0; sector < 10; sector++)
+      for (int form = 0; form < 2; form++) directed_burst(sector, form == 1);
+    if (directed_over > 0)
+      fail($sformatf("%0d of 20 directed bursts put a first header over the bound of 10 cycles", directed_over));
+
+    // Random bursts from an idle stream, behind a write backlog, behind a short burst that
+    // is still draining, and behind both
+    firsts = receiver.first_count;
+    over = receiver.first_over;
+    directed_worst = receiver.first_latency_max;
+    receiver.first_latency_max = 0;
+    receiver.first_seen.delete();
+    for (int trial = 0; trial < BURST_TRIALS; trial++) begin
+      int kind = trial % 4;
+      string state = "";
+      wait_drained();
+      if (kind == 1 || kind == 3) stalled_backlog(state);
+      script_clear();
+      next_edge = receiver.edge_count + 20;
+      if (kind >= 2) begin
+        add_burst(next_edge, $urandom_range(8, 2), 60, next_edge);
+        next_edge += $urandom_range(15, 1);
+      end
+      add_burst(next_edge, $urandom_range(1, 0) ? $urandom_range(14, 9) : $urandom_range(14, 4), 80, next_edge);
+      trial_over = receiver.first_over;
+      run_script();
+      wait_drained();
+      if (receiver.first_over != trial_over) report_script(trial, state);
+      foreach (receiver.first_seen[i]) histogram[int'(receiver.first_seen[i].appear_edge - receiver.first_seen[i].start_edge)]++;
+      receiver.first_seen.delete();
+    end
+    foreach (histogram[k]) counts = {counts, $sformatf(" %0d:%0d", k, histogram[k])};
+    $display("first headers of random bursts by latency%s", counts);
+    $display("random bursts: %0d trials, %0d first headers, worst %0d cycles, %0d over the bound of 10",
+             BURST_TRIALS, receiver.first_count - firsts, receiver.first_latency_max, receiver.first_over - over);
+    if (receiver.first_over != over)
+      fail($sformatf("%0d first headers in random bursts took over 10 cycles, worst %0d", receiver.first_over - over,
+                     receiver.first_latency_max));
+    if (receiver.first_count - firsts < BURST_TRIALS)
+      fail($sformatf("only %0d first headers were seen in %0d random bursts", receiver.first_count - firsts, BURST_TRIALS));
+    if (receiver.first_latency_max < directed_worst) receiver.first_latency_max = directed_worst;
+    $display("FIGURE first_burst_latency %0d", receiver.first_latency_max);
+  endtask
+
   // The closing check must fire when every sector counts as backlogged.
   task automatic test_closing_bad();
     start();
@@ -1956,6 +2384,7 @@ module flit_packer_tb;
       "mixed":         test_mixed();
       "writes":        test_writes();
       "close_latency": test_close_latency();
+      "first_burst":   test_first_burst();
       "closing_bad":   test_closing_bad();
       default:         fail($sformatf("unknown test %s", test));
     endcase

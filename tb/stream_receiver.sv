@@ -32,7 +32,18 @@ module stream_receiver (
     logic [63:0] accept_edge;
     logic        at_empty;
     logic [31:0] sectors_before;        // sectors out before the accepting edge
+    logic        first_checked;
+    logic        beat_pending;          // last_beat was not yet taken at the accepting edge
+    logic [31:0] last_beat;             // own beat, or that of the last data header before
+    logic [63:0] ready_low_before;
   } entry_t;
+
+  typedef struct {
+    int     cls;
+    longint accept_edge;
+    longint start_edge;
+    longint appear_edge;
+  } first_record_t;
 
   // SETTINGS
   int header_buffer [8];                // credits advertised after each link reset
@@ -49,6 +60,7 @@ module stream_receiver (
   int check_rotation = 0;               // after this many headers, classes must follow 0 to 7 in turn
   int probe_class = -1;
   bit probe_classes [8];                // more classes whose headers at an empty queue are probes
+  int first_bound = 0;                  // cycles allowed to first headers, 0 for no check
   int report_limit = 20;
   bit trace = 0;                        // print every sector that leaves
 
@@ -85,6 +97,13 @@ module stream_receiver (
   int          cover_write_in_slot_0;    // one long data header in slot 0, its beat from slot 1
   int          cover_short_pair;         // two short data headers and two nulls, then data
   int          cover_short_four;         // four short headers, two with data, then data
+  int          first_count;              // first headers held to first_bound
+  int          first_latency_max;
+  int          first_over;
+  first_record_t first_seen [$];
+  int          header_beats_in;
+  longint      last_header_beat_edge;
+  longint      last_beat_edge;
   int          backlog_run;
   int          closed_under_backlog;
   longint      flits_out;
@@ -110,6 +129,8 @@ module stream_receiver (
   longint       free_edge;
   int           rotation_seen;
   int           last_class;
+  longint       beat_edge [int];        // while first headers are checked
+  longint       ready_low_edges;
 
   bit           held_last;
   logic [3:0]   held_index;
@@ -210,6 +231,7 @@ module stream_receiver (
       for (int k = 0; k < 4; k++) space_allowed[k][c] = 0;
     end
     data_class.delete();
+    beat_edge.delete();
     space_ready_edges = 0;
     quiet_edges = 0;
     for (int i = 0; i < 32; i++) context_valid[i] = 0;
@@ -244,6 +266,8 @@ module stream_receiver (
     int cls;
 
     if (fabric_header_valid && fabric_header_ready) begin
+      header_beats_in++;
+      last_header_beat_edge = edge_count;
       for (int lane = 0; lane < 2; lane++) begin
         header = fabric_header[64*lane +: 64];
         if (header[5:2] != 4'h0) begin
@@ -254,6 +278,10 @@ module stream_receiver (
           entry.accept_edge = 64'(edge_count);
           entry.at_empty = (expected[cls].size() == 0);
           entry.sectors_before = 32'(total_sectors);
+          entry.first_checked = (first_bound > 0);
+          entry.last_beat = header[5] ? 32'(data_headers_in) : 32'(data_headers_in - 1);
+          entry.beat_pending = int'(entry.last_beat) >= beats_in;
+          entry.ready_low_before = 64'(ready_low_edges);
           expected[cls].push_back(entry);
           headers_in++;
           class_headers_in[cls]++;
@@ -268,6 +296,8 @@ module stream_receiver (
     end
 
     if (fabric_data_valid && fabric_data_ready) begin
+      if (first_bound > 0) beat_edge[beats_in] = edge_count;
+      last_beat_edge = edge_count;
       beats[beats_in] = fabric_data;
       if (beats_in < data_headers_in) class_paired[data_class[beats_in]]++;
       beats_in++;
@@ -345,6 +375,8 @@ module stream_receiver (
       last_probe_behind = int'(total_sectors) - int'(entry.sectors_before);
       if (latency > probe_latency_max) probe_latency_max = latency;
     end
+    if (entry.first_checked && entry.at_empty && longint'(entry.ready_low_before) == ready_low_edges)
+      check_first(entry, place);
     if (check_rotation > 0) begin
       rotation_seen++;
       if (rotation_seen > check_rotation && cls != (last_class + 1) % 8)
@@ -356,6 +388,32 @@ module stream_receiver (
     end
 
     if (header[5]) owed.push_back(entry);
+  endtask
+
+  // FIRST HEADERS
+  // The bound counts from the later of the header's own edge and the edge that took the
+  // last beat it waits for. A beat still untaken when its header shows puts the start
+  // after the header, so that header passes.
+  task automatic check_first(entry_t entry, int place);
+    first_record_t record;
+    int latency;
+    record.cls = int'(entry.header[8:6]);
+    record.accept_edge = longint'(entry.accept_edge);
+    record.start_edge = record.accept_edge;
+    record.appear_edge = appear_edge;
+    if (entry.beat_pending) begin
+      if (!beat_edge.exists(int'(entry.last_beat))) record.start_edge = appear_edge;
+      else if (beat_edge[int'(entry.last_beat)] > record.start_edge) record.start_edge = beat_edge[int'(entry.last_beat)];
+    end
+    latency = int'(appear_edge - record.start_edge);
+    first_count++;
+    first_seen.push_back(record);
+    if (latency > first_latency_max) first_latency_max = latency;
+    if (latency > first_bound) begin
+      first_over++;
+      fail($sformatf("slot %0d place %0d: first header of class %0d taken at edge %0d, counted from edge %0d, at the outputs after edge %0d: %0d cycles, over the bound of %0d",
+                     slot_number, place, record.cls, record.accept_edge, record.start_edge, appear_edge, latency, first_bound));
+    end
   endtask
 
   task automatic read_header_slot(logic [127:0] slot);
@@ -648,6 +706,7 @@ module stream_receiver (
       free_edge = edge_count;
     end else begin
       reset_edges = 0;
+      if (!sector_ready) ready_low_edges++;
       if (sector_valid && !ready_seen)
         fail("sector_valid is high after a core reset before any credit return was counted");
       fabric_moved = 0;
