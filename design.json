@@ -67,7 +67,6 @@
       "+test=ring_reset",
       "+test=flit_boundary",
       "+test=reorder",
-      "+test=first_burst",
       "+test=mixed +seed=5",
       "+test=writes +seed=3"
     ]

@@ -294,10 +294,22 @@ The grant stage counts the slots committed to the stream and not yet sent in an 
 sector. A group is granted only while that count, with the group's slots, stays at or below
 26. The count runs to the end of the group's last beat, with null padding and skipped
 headers-only slots included and a partly used slot counted whole. The grant stage compares
-the count registered at the start of the cycle. The limit must keep at least the grant-to-output latency's worth of sectors in flight, so
-that a sector can leave every cycle, and few enough that a newly granted header leaves within
-the latency bound. Four sectors in flight (16 slots), plus one group of two long headers with
-two beats (one header slot and eight data slots) and one slot for place padding, give 26.
+the count registered at the start of the cycle. The limit must keep at least the
+grant-to-output latency's worth of sectors in flight, so that a sector can leave every
+cycle, and few enough that a newly granted header leaves within the latency bound. Four
+sectors in flight (16 slots), plus one group of two long headers with two beats (one header
+slot and eight data slots) and one slot for place padding, give 26.
+
+A sector completed by a grant reaches the outputs four cycles after the grant at the
+earliest, so committed sectors can still leave with cycles between them in which no sector
+is ready, as when a stream starts from idle. The grant stage counts, from its registers, the
+cycles of the next four in which no complete sector is ready to leave (the gaps), and those
+of them that come before the last complete sector has left (the late gaps). A group that
+holds a queue not marked new is also held to a drain rule: four slots for each complete
+sector committed and each late gap, and at least 16 slots, plus the group's slots from the
+start of the current sector, plus two while fewer than four complete sectors are committed,
+must stay at or below 26. The last two slots cover the nulls that close the group's sector,
+which can happen only then. Groups of new queues are held to the count alone.
 
 First headers
 ~~~~~~~~~~~~~
@@ -309,14 +321,15 @@ edges. Behind a full stream (26 slots) such a burst puts the last of them more t
 cycles from the edge that took it. We therefore hold headers back at the port, with a gate
 that counts the slots that possible first headers will need.
 
-Ingress treats a header as a possible first header when its class has at most one header that
-has left the skid buffer and has not been granted, counting grants up to the cycle before, and
-no earlier header of its class waits in the skid buffer. One queued header is allowed because
-it may be granted in the cycle in which the new one leaves the skid buffer. A possible first
-header needs 5 slots if it carries data (its header slot and four data slots) and 1 slot
-otherwise. It holds that need from the edge that takes it until the cycle after it leaves the
-skid buffer, and a queue marked new holds the need of its head until the grant. In each cycle
-ingress forms these sums, in slots:
+Ingress treats a header as a possible first header when no earlier header of its class waits
+in the skid buffer and its class has few enough headers that have left the skid buffer and
+have not been granted, counting grants up to the cycle before: at most one for a header in
+the skid buffer and at most two for one in the header beat at the pins. The queue gives one
+header a cycle, so those headers can all be granted before the new one joins. A possible
+first header needs 5 slots if it carries data (its header slot and four data slots) and 1
+slot otherwise. It holds that need from the edge that takes it until the cycle after it
+leaves the skid buffer, and a queue marked new holds the need of its head until the grant.
+In each cycle ingress forms these sums, in slots:
 
 .. list-table::
    :header-rows: 1
@@ -326,6 +339,9 @@ ingress forms these sums, in slots:
      - Meaning
    * - *c*
      - the admission count at the start of the cycle
+   * - *g*
+     - four for each gap of the admission limit's count, the cycles of the next four in which
+       no sector is ready to leave
    * - *n*
      - needs of the queues marked new
    * - *w*
@@ -339,38 +355,47 @@ ingress forms these sums, in slots:
 
 * *s* + *i* is at most 14,
 * *w* + *s* + *i* is at most 18,
-* *c* + *n* + *w* + *s* + *i* is at most 44,
+* *c* + *g* + *n* + *w* + *s* + *i* is at most 44,
 * at most four of the headers counted in *n*, *w*, *s* and *i* carry data.
 
 The bound counts from the later of the edge that takes the header and the edges that take
 the beats of its own transaction and of every data-carrying header taken before it, since
-the header channel cannot pass a header that waits for its beat. It also relies on one
-sector leaving in every cycle while at least four sectors are committed.
+the header channel cannot pass a header that waits for its beat.
 
-A header taken at edge *a* shows in cycle *a* + ⌊*x*/4⌋, where *x* is the number of slots
-ahead of it counted from the sector on the outputs in cycle *a*. The bound of 10 holds for
-*x* up to 43. The gate is a register, so in cycle *t* it admits the beat of edge *t* + 2 and
-knows every beat up to edge *t* + 1. Ahead of a first header *h* in the beat of edge *a* =
-*t* + 2 there can be the header in the other lane (5 slots), the first headers counted in *n*,
-*w*, *s* and *i*, which rank before *h* because new queues rank in arrival order, the
-committed slots, and what queues that are not new add before *h*'s queue is marked new in
-cycle *a* + 2. A group of such queues granted in cycle *u* leaves at most 26 slots committed,
-and 22 once the sector of that cycle has left. Taking *u* as the last cycle with such a group:
+The gate is a register, so in cycle *t* it admits the beat of edge *a* = *t* + 2 and knows
+every beat up to edge *t* + 1. Take a first header *h* in the beat of edge *a*, let *x* be
+the number of slots ahead of it counted from the first sector not yet accepted at the start
+of cycle *t*, and let *b* be the number of cycles from *t* in which no sector leaves before
+*h* does. With ``sector_ready`` high, *h* shows in cycle *t* + ⌊*x*/4⌋ + *b*, so the bound of
+10 cycles from edge *a* holds while *x* + 4\ *b* is at most 51. The gaps of cycles *t* to
+*t* + 3 are fixed by the grants before cycle *t*, and *g* counts them.
 
-* *u* = *a* + 1: *x* is at most 22 + 5 + 8, since two sectors leave between cycles *a* and
-  *a* + 2.
-* *u* = *a*: *x* is at most 22 + *i* + 5 + 4, with *i* at most 10.
-* *u* = *a* - 1: *x* is at most 22 + *s* + *i* + 5, which the first condition keeps at 41.
-* *u* = *t*: *x* is at most 22 + *w* + *s* + *i* + 5 - 4, which the second condition keeps at
-  41.
-* no such group from cycle *t* on: *x* is at most *c* + *n* + *w* + *s* + *i* + 5 - 8, which
-  the third condition keeps at 41.
+Ahead of *h* there can be the header in the other lane (5 slots), the committed slots, the
+first headers counted in *n*, *w*, *s* and *i*, which rank before *h* because new queues rank
+in arrival order, two headers-only slots that beats skip at a flit boundary, and what queues
+that are not new add before *h*'s queue is marked new in cycle *a* + 2. Such queues are held
+to the drain rule of the admission limit, so once a group of them is granted in cycle *u*,
+everything committed leaves within 26 slots' worth of cycles from *u*, gaps included. Taking
+*u* as the last cycle with such a group, *x* + 4\ *b* is at most:
 
-Each case adds 2 slots for the headers-only slots that beats skip at a flit boundary, since
-only one boundary falls within these slots, and stays within 43. When the stream is not full
-the grant stage sets the pace instead. The last condition leaves at most five data-carrying
-headers ahead of *h*, all of them marked new by cycle *a* + 2, and one is granted in each
-cycle from cycle *a*, so *h* is granted by cycle *a* + 5 and shows by cycle *a* + 9.
+* *u* = *t*: 26 + *w* + *s* + *i* + 7, which the second condition keeps at 51,
+* *u* = *t* + 1: 4 + 26 + *s* + *i* + 7, since the queues counted in *w* are marked by then,
+  which the first condition keeps at 51,
+* *u* = *t* + 2: 8 + 26 + *i* + 7, with *i* at most 10,
+* *u* = *t* + 3: 12 + 26 + 7,
+* no such group from cycle *t* on: *c* + *g* + *n* + *w* + *s* + *i* + 7, which the third
+  condition keeps at 51.
+
+Only one flit boundary falls within these slots, so the 7 covers both the other lane and the
+skipped slots. These sums assume that the first headers ahead of *h* keep the stream going
+once the cycles counted in *g* have passed. The last condition leaves at most five
+data-carrying headers ahead of *h*, all of them marked new by cycle *a* + 2, and from cycle *a*
+one is granted in each cycle unless the admission limit, the shifter's reach or a stall of the
+output holds the grant stage, and each of these waits on sectors already committed. Two things
+fall outside the sums: a gap after cycle *t* + 3, when nothing is granted in cycle *t*, and
+the nulls that close a first header's sector when at most three sectors stand ahead of it.
+Both happen only while little is committed ahead of *h*, and the testbench's burst runs check
+the bound in these cases, from an idle stream and behind writes, bursts and a stalled output.
 
 Header compression
 ------------------
@@ -427,30 +452,53 @@ Arbitration
 -----------
 
 The arbiter is a weighted deficit round robin over the eight queues. Each class has a weight
-from 1 to 15 and a deficit count. A queue takes part in a cycle when its head header is
-present, its class holds the credits that header needs, and the queue is new, has deficit
-left or has not borrowed since the last reload. When no queue that has a present head header
-and credits and is not marked new has any deficit left, every deficit is reloaded with its
-class's weight, less one for a queue that borrowed, and in that cycle every queue with a
-present head header and credits takes part. Each granted header takes one from its class's
-deficit. A queue with no deficit left borrows instead, once before the next reload, so that
-the last queues of a round do not leave groups short.
+from 1 to 15 and a deficit count. A queue whose head header is present and whose class holds
+the credits that header needs is open when it is new, has deficit left or has not borrowed
+since the last reload. The open queues take part in a cycle, and while fewer than ``GRANTS``
+queues are open every queue with a present head header and credits takes part. When no queue
+that has a present head header and credits and is not marked new has any deficit left, every
+deficit is reloaded with its class's weight, less one for a queue that borrowed, and in that
+cycle too every queue with a present head header and credits takes part. Each granted header
+takes one from its class's deficit. A queue with no deficit left borrows instead, once
+before the next reload, so that the last queues of a round do not leave groups short.
+
+With every queue backlogged and ample credits the weights set each class's share of a round,
+and ``GRANTS`` headers are granted in every cycle whatever the weights. At weights 1 to 8
+for classes 0 to 7 and four grants a cycle, a round lasts 10 cycles and the classes take 2,
+3, 4, 5, 5, 6, 7 and 8 of its 40 grants.
 
 Within a cycle the queues that take part are ranked: new queues first, in the order in which
 they were marked, then queues with deficit left, then the others, both in rotating order from
-the one after the last queue granted. Queues marked in the same cycle rank by queue number.
-In a cycle that reloads, the last two tiers rank as one. The arbiter adds queues to the group
-in rank order while the group stays within ``GRANTS`` headers, the beats it may carry, the
-slot rules above and the admission limit. The first queue that does not fit ends the group,
-and the queues ranked after it wait for the next cycle.
+the one after the last queue granted. After a core reset the rotation starts at queue 0.
+Queues marked in the same cycle rank by queue number. In a cycle that reloads, the last two
+tiers rank as one.
+
+The arbiter adds queues to the group in rank order while the group fits. The first queue
+that does not fit ends the group, and the queues ranked after it wait for the next cycle, so
+a cycle can grant nothing although a later queue would fit alone. The fit test is stricter
+than the slot rules, and counts slots from the start of the current sector:
+
+* The group holds at most ``GRANTS`` headers and at most two beats, or one while a beat of
+  the previous group is still to be read.
+* A group without data counts each header as three places (a long header and a null), plus
+  two places, from the stream position. The slots they reach must stay within the admission
+  limit.
+* A group with data must have its headers fit in the places left in the current slot, or
+  else in the next slot. The slot after its last beat must stay within the admission limit.
+* While a beat of the previous group is still to be read, the group's headers must end within
+  two sectors of the start of the sector in which that beat starts, which is as far as the
+  shifter reaches. Headers without data count at three places each, plus the two link layer
+  places at flit sector 9, and the headers of a group with data count as their whole slot.
+* A group that holds a queue not marked new must also meet the drain rule of the admission
+  limit.
 
 A queue is marked new when a header joins it while it is empty and its class holds the
 credits that header needs. The mark lasts until the queue's first grant, and a queue whose
 class loses those credits first loses the mark for good. At its first grant a new queue needs
 no deficit, and its deficit is left as it was. New queues rank first, so no queue is granted
-after a new queue whose head does not fit, and room builds up for it. A later first header
-never passes an earlier one. Together with the admission limit and the header gate this
-bounds the latency of a first header.
+after a new queue whose head does not fit, and room builds up for it. A later first header,
+one that joins its queue in a later cycle, never passes an earlier one. Together with the
+admission limit and the header gate this bounds the latency of a first header.
 
 Register ring
 -------------

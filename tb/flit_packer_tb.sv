@@ -1351,10 +1351,11 @@ module flit_packer_tb;
     if (receiver.stall_cycles < 100) fail($sformatf("only %0d stall cycles", receiver.stall_cycles));
   endtask
 
-  // Grants of each class in one round at weights 1 to 8 with every queue backlogged. Every
-  // such queue takes part in every cycle and those with deficit left rank first, so a
-  // round lasts 11 cycles and 44 grants at four a cycle.
-  localparam int ROUND_SHARES [8] = '{3, 3, 4, 5, 6, 7, 8, 8};
+  // Grants of each class in one round at weights 1 to 8 with every queue backlogged. A
+  // queue with its deficit spent takes one more grant on credit, and every queue takes
+  // part while fewer than four are open, so a round lasts 10 cycles and 40 grants at four
+  // a cycle.
+  localparam int ROUND_SHARES [8] = '{2, 3, 4, 5, 5, 6, 7, 8};
 
   task automatic test_ring();
     logic [31:0] value;
@@ -1430,6 +1431,29 @@ module flit_packer_tb;
     wait_drained();
     if (receiver.short_out != base + 1) fail("the header after the one sent long was not sent short");
 
+    // Match bits through the head prefetch: classes 5 and 6 alone at one header beat a
+    // cycle, with short output pauses, so that a queue holding two prefetched heads is
+    // granted in the cycle in which the next one arrives. Streams are followed in 70% of
+    // headers, so the match bits of neighbouring entries differ.
+    begin
+      longint headers = receiver.total_headers;
+      int shorts = receiver.short_out;
+      wait_drained();
+      for (int c = 0; c < 8; c++) class_on[c] = (c == 5 || c == 6);
+      profile(100, 0, 0, 0);
+      same_class_percent = 0;
+      empty_lane_percent = 0;
+      pause_permille = 150;
+      pause_max = 3;
+      generating = 1;
+      run(3000);
+      wait_drained();
+      pause_permille = 0;
+      for (int c = 0; c < 8; c++) class_on[c] = 1;
+      $display("prefetch match bits: %0d headers of classes 5 and 6, %0d of them short",
+               receiver.total_headers - headers, receiver.short_out - shorts);
+    end
+
     // Weights 1 to 8: rate and shares of the first 288 headers of a backlog drain
     begin
       int counts [8];
@@ -1456,14 +1480,14 @@ module flit_packer_tb;
       header_drain_rate(start_total + 8, start_total + 288, rate);
       if (rate < 3.9) fail($sformatf("only %0.3f headers a cycle left from eight backlogged classes at weights 1 to 8", rate));
 
-      // The deficits left by the weight-1 traffic before (0 or 1 each), or a reload, and
-      // the rotation's starting queue shift the first round. From every such start, a model
-      // of the rule keeps each class within 3.1 grants of its fraction of the first 288 to
-      // 300 headers, so 4 is allowed.
+      // The deficits and borrow marks left by the weight-1 traffic before (0 or 1 each), or
+      // a reload, and the rotation's starting queue shift the first rounds. From every such
+      // start, a model of the rule keeps each class within 6.6 grants of its fraction of the
+      // first 288 headers, so 7 is allowed.
       for (int c = 0; c < 8; c++) begin
         shares[c] = receiver.class_headers_out[c] - counts[c];
-        expected = real'(ROUND_SHARES[c]) * real'(receiver.total_headers - start_total) / 44.0;
-        if (real'(shares[c]) < expected - 4.0 || real'(shares[c]) > expected + 4.0)
+        expected = real'(ROUND_SHARES[c]) * real'(receiver.total_headers - start_total) / 40.0;
+        if (real'(shares[c]) < expected - 7.0 || real'(shares[c]) > expected + 7.0)
           fail($sformatf("class %0d took %0d of the first %0d headers at weight %0d, %0.1f expected",
                          c, shares[c], receiver.total_headers - start_total, c + 1, expected));
       end
@@ -1746,6 +1770,40 @@ module flit_packer_tb;
     wait_drained();
   endtask
 
+  // Header beats at empty queues whose classes hold their credits, taken while the grant
+  // stage holds, so that every lane is marked new before the next grant and all are
+  // granted as one group. Two lone reads close two sectors, and sector_ready low holds
+  // them in the sector register and the skid, which holds the grant stage.
+  task automatic arrive_held(logic [127:0] beats [$]);
+    int accepted = receiver.headers_in;
+    int lanes = 0;
+    wait_drained();
+    if (receiver.expect_index == 8) begin
+      plan(make_header(7, READ), 64'h0);
+      wait_drained();
+    end
+    foreach (beats[i])
+      for (int lane = 0; lane < 2; lane++)
+        if (beats[i][64*lane+2 +: 4] != 4'h0) begin
+          receiver.give(int'(beats[i][64*lane+6 +: 3]), 1, int'(beats[i][64*lane+5]));
+          lanes++;
+        end
+    run(10);
+    ready_value = 0;
+    ready_forced = 1;
+    plan(make_header(7, READ), 64'h0);
+    plan(64'h0, make_header(7, READ));
+    accepted = receiver.headers_in;
+    while (receiver.headers_in < accepted + 2) @(posedge clk);
+    run(12);
+    accepted = receiver.headers_in;
+    foreach (beats[i]) plan(beats[i][63:0], beats[i][127:64]);
+    while (receiver.headers_in < accepted + lanes) @(posedge clk);
+    run(4);
+    ready_forced = 0;
+    wait_drained();
+  endtask
+
   // Next group away from flit slot 0
   task automatic leave_slot_0();
     if (receiver.expect_index == 0) begin
@@ -1779,14 +1837,13 @@ module flit_packer_tb;
                        header_at(2, 3, READ, 35'h6000, 12'h400), header_at(3, 3, READ, 35'h7000, 12'h500)});
     leave_slot_0();
     earlier = receiver.cover_short_pair;
-    release_together('{header_at(0, 3, WRITE, 35'h4001, 12'h201), header_at(1, 3, WRITE, 35'h5001, 12'h301)});
+    arrive_together(header_at(0, 3, WRITE, 35'h4001, 12'h201), header_at(1, 3, WRITE, 35'h5001, 12'h301));
     if (receiver.cover_short_pair == earlier)
       fail("two short writes granted together did not share an ordinary slot with two nulls");
 
-    leave_slot_0();
     earlier = receiver.cover_short_four;
-    release_together('{header_at(0, 3, WRITE, 35'h4002, 12'h202), header_at(1, 3, WRITE, 35'h5002, 12'h302),
-                       header_at(2, 3, READ, 35'h6001, 12'h401), header_at(3, 3, READ, 35'h7001, 12'h501)});
+    arrive_held('{{header_at(1, 3, WRITE, 35'h5002, 12'h302), header_at(0, 3, WRITE, 35'h4002, 12'h202)},
+                  {header_at(3, 3, READ, 35'h7001, 12'h501), header_at(2, 3, READ, 35'h6001, 12'h401)}});
     if (receiver.cover_short_four == earlier)
       fail("two short writes and two short reads granted together did not share an ordinary slot");
   endtask
@@ -2383,7 +2440,13 @@ module flit_packer_tb;
 
     case (test)
       "workload":      test_workload();
-      "header_rate":   test_header_rate();
+      // The first-header bursts share the header rate's run, since both hold the header
+      // gate to its limits and the sign-off bench takes at most twelve runs
+      "header_rate": begin
+        test_header_rate();
+        #(period_ns / 4.0);
+        test_first_burst();
+      end
       "backlog":       test_backlog();
       "credits":       test_credits();
       "ready_pause":   test_ready_pause();
