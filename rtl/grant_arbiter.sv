@@ -229,42 +229,56 @@ module grant_arbiter
 
   // A sector completed by a grant reaches the outputs four advancing cycles
   // later. The sectors completed by the last three grants are still on their
-  // way, and the rest of the complete ones can leave now. Counting the cycles
-  // of the next four in which none is ready, while some are still to come,
-  // tells ingress how late the committed slots will leave.
+  // way, and the other complete ones can leave now, one a cycle. The gaps are
+  // the cycles of the next four in which none is ready, and the late gaps
+  // those of them before the last complete one has left. Both are registered
+  // for the next cycle from each outcome of this cycle's grant and accept, to
+  // keep them off the grant loop.
   logic [2:0][2:0] completed_recent;   // [0] by the last grant
   logic [2:0]      complete_sectors;
-  logic [2:0]      ready_sectors;
-  logic [1:0]      late_cycles;        // gaps before the complete sectors have left
-  logic [4:0]      room_late;          // room for groups of queues that are not new
+  logic [1:0]      late_cycles;
+  logic [4:0]      room_late;          // room for groups with a queue that is not new
 
   assign complete_sectors = 3'((6'(ADMISSION_LIMIT) - 6'(room)) >> 2);
-  assign ready_sectors = complete_sectors - completed_recent[0] - completed_recent[1] - completed_recent[2];
+
+  function automatic logic [4:0] count_gaps(input logic [3:0] ready, input logic [2:0] first,
+                                            input logic [2:0] second, input logic third);
+    logic [3:0] left;
+    logic [2:0] gaps;
+    logic [1:0] late;
+    left = ready;
+    gaps = 3'd0;
+    late = 2'd0;
+    for (int step = 0; step < 4; step++) begin
+      logic coming;
+      coming = (step < 1 && first != 3'd0) || (step < 2 && second != 3'd0) || (step < 3 && third);
+      if (left == 4'd0) begin
+        gaps = gaps + 3'd1;
+        late = late + 2'(coming);
+      end
+      left = (left == 4'd0) ? 4'd0 : left - 4'd1;
+      if (step == 0) left = left + 4'(first);
+      if (step == 1) left = left + 4'(second);
+      if (step == 2) left = left + 4'(third);
+    end
+    return {late, gaps};
+  endfunction
+
+  logic [1:0][1:0][4:0] gaps_for;      // [sector accepted][sectors completed by the grant]
 
   always_comb begin
-    logic [3:0] ready;
-    logic [3:0] coming;
-    logic [1:0] late;
-    logic [2:0] gaps;
-    ready = 4'(ready_sectors);
-    coming = 4'(completed_recent[0]) + 4'(completed_recent[1]) + 4'(completed_recent[2]);
-    late = 2'd0;
-    gaps = 3'd0;
-    for (int step = 0; step < 4; step++) begin
-      if (ready == 4'd0) begin
-        gaps = gaps + 3'd1;
-        if (coming != 4'd0) begin
-          late = late + 2'd1;
+    for (int accepted = 0; accepted < 2; accepted++) begin
+      for (int completed = 0; completed < 2; completed++) begin
+        if (pipe_advance) begin
+          gaps_for[accepted][completed] = count_gaps(4'(complete_sectors) - 4'(accepted) - 4'(completed_recent[0]) - 4'(completed_recent[1]),
+                                                     completed_recent[1], completed_recent[0], 1'(completed));
+        end else begin
+          gaps_for[accepted][completed] = count_gaps(4'(complete_sectors) - 4'(accepted) - 4'(completed_recent[0])
+                                                     - 4'(completed_recent[1]) - 4'(completed_recent[2]),
+                                                     completed_recent[2], completed_recent[1], completed_recent[0] != 3'd0);
         end
       end
-      ready = (ready == 4'd0) ? 4'd0 : ready - 4'd1;
-      if (step < 3) begin
-        ready = ready + 4'(completed_recent[2 - step]);
-        coming = coming - 4'(completed_recent[2 - step]);
-      end
     end
-    late_cycles = late;
-    output_gaps = gaps;
   end
 
   // A group with a queue that is not new must leave the committed slots
@@ -682,12 +696,17 @@ module grant_arbiter
 
   assign advance = chosen.place[5:4];
 
-  // Sectors completed by the last three grants
+  // Sectors completed by the last three grants, and the gaps of the next cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completed_recent <= '0;
-    end else if (pipe_advance) begin
-      completed_recent <= {completed_recent[1:0], 3'(advance)};
+      late_cycles      <= 2'd0;
+      output_gaps      <= 3'd4;
+    end else begin
+      if (pipe_advance) begin
+        completed_recent <= {completed_recent[1:0], 3'(advance)};
+      end
+      {late_cycles, output_gaps} <= gaps_for[sector_accept][pipe_advance && advance != 2'd0];
     end
   end
 
