@@ -141,7 +141,10 @@ Fabric channels
    * - Case
      - Outcome
    * - Two lanes of one header beat name different classes
-     - Both headers join their queues in the same cycle.
+     - Each lane joins its queue as soon as the queue has room and, if the lane carries
+       data, its beat is stored (lane 1's beat comes after lane 0's). The lanes can
+       therefore join in different cycles, lane 1 first when lane 0 waits for its beat. The
+       next header beat is taken once both lanes have joined.
    * - Two lanes of one header beat name one class
      - Both headers are queued, lane 0 ahead of lane 1. The beat takes one extra cycle, so
        back-to-back beats of this kind are taken at most one in two cycles. The cycle in
@@ -157,8 +160,8 @@ Fabric channels
    * - Beat arrives in the same cycle as its header
      - The beat is stored and the header joins its queue in that cycle.
    * - Beat arrives after its header
-     - The header beat waits at ingress until the beat is stored, and holds up the header
-       channel for every class meanwhile. Headers already queued keep being granted.
+     - The lane waits at ingress until its beat is stored, and its header beat holds up the
+       header channel for every class meanwhile. Headers already queued keep being granted.
    * - A header arrives for a full queue
      - ``fabric_header_ready`` is low while a queue that the next beat needs is full or the
        header skid buffer is full, so a full queue stops the channel for every class. No
@@ -193,8 +196,9 @@ Sector port
      - ``sector_valid``, ``sector_index`` and ``sector_data`` hold until the sector leaves.
        No sector is lost or repeated. ``STALL_COUNT`` counts each such cycle.
    * - ``sector_ready`` low for several cycles
-     - Grants go on while the admission limit allows, then stop. Queues and buffer then fill
-       and the fabric channels stop as above.
+     - Grants stop once a sector waits in the skid (Specification, Packing rules of this
+       packer), which can be well before the admission limit is reached. Queues and buffer
+       then fill and the fabric channels stop as above.
    * - ``sector_ready`` high while ``sector_valid`` is low
      - Nothing happens.
    * - ``sector_ready`` falls for one cycle in mid-flit

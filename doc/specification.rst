@@ -205,7 +205,7 @@ Bits         Field
 [31:21]      zero
 ===========  ==============================================================================
 
-The short header's address is one more than the stream's last address.
+The short header's address is one more than the stream's last address, modulo 2\ :sup:`35`.
 
 Data slots
 ~~~~~~~~~~
@@ -266,6 +266,10 @@ The decoding rule allows more streams than the packer writes. The packer keeps t
   group is still to be read. The buffer is read one beat a cycle in grant order. A group's
   first beat is read in the cycle after its grant, and its second beat, or the only beat of
   a group granted while a beat is still to be read, one cycle later.
+* The grant stage, the buffer read and the shifter hold in every cycle that begins with a
+  sector in the skid or with three complete sectors waiting for the sector register. The
+  second case also happens with ``sector_ready`` high, for example while sectors closed with
+  nulls pile up behind the first sector of an idle stream.
 * The group's headers take places in grant order, from the stream position. A long header
   that would start at the last place that its slot offers to headers leaves a null there and
   starts the next slot.
@@ -293,8 +297,9 @@ Admission limit
 The grant stage counts the slots committed to the stream and not yet sent in an accepted
 sector. A group is granted only while that count, with the group's slots, stays at or below
 26. The count runs to the end of the group's last beat, with null padding and skipped
-headers-only slots included and a partly used slot counted whole. The grant stage compares
-the count registered at the start of the cycle. The limit must keep at least the
+headers-only slots included and a partly used slot counted whole, and the group's slots are
+those that the fit test of `Arbitration`_ counts. The grant stage compares the count
+registered at the start of the cycle. The limit must keep at least the
 grant-to-output latency's worth of sectors in flight, so that a sector can leave every
 cycle, and few enough that a newly granted header leaves within the latency bound. Four
 sectors in flight (16 slots), plus one group of two long headers with two beats (one header
@@ -404,7 +409,8 @@ The packer keeps 32 stream contexts, one for each class and stream. A context ho
 address, a tag base and a valid bit.
 
 * A header matches its context when the context is valid, the header's address equals the
-  last address plus one, and its tag minus the tag base, modulo 4096, is below 16.
+  last address plus one, modulo 2\ :sup:`35` (address 0 follows 2\ :sup:`35` - 1), and its tag
+  minus the tag base, modulo 4096, is below 16.
 * With compression enabled, a matching header is sent short and every other header long.
   With compression disabled, every header is sent long.
 * Every header, short or long, then sets its context's last address to its address and its
