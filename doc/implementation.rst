@@ -42,8 +42,8 @@ depends on the grant is prepared a cycle early for both outcomes, and the grant 
 one. The first placement put 97 cells on the loop, and we cut it as follows.
 
 * Eligibility. The arbiter keeps its own registers of the queues whose head is present with
-  its credits, of those that may take part without a reload, and of whether the next cycle
-  reloads. Each queue's bits are loaded from the two outcomes of its grant, which the header
+  its credits, of those that may take part without a reload (the open queues), of whether
+  fewer than ``GRANTS`` are open, and of whether the next cycle reloads. Each queue's bits are loaded from the two outcomes of its grant, which the header
   queue (next head present, its data bit) and the credit tracker (a credit left, taken or
   not) prepare from their own registers.
 * Order. The rank order is a registered mask for each queue of the queues that rank before
@@ -252,6 +252,26 @@ the queues never filled, and ``sector_rate`` fell to 0.88. With the limits of th
 specification the gate is shut in at most one of the 1,500 measured cycles of that run, over
 six seeds.
 
+A sector reaches the outputs four cycles after its grant, so once a stream starts from idle
+no sector leaves for four cycles, while lone groups closed with nulls commit eight slots a
+cycle and queues that are not new can add slots. The gate cannot assume a sector leaving in
+every cycle while four are committed, and three parts of the design account for the gaps.
+
+* The grant stage registers, for the next cycle, the gaps (cycles of the next four in which
+  no complete sector is ready to leave) and the late gaps (those before the last complete
+  sector has left). The ready count of the next cycle does not depend on the grant, and only
+  whether the grant completes a sector changes the rest, so both counts are worked out for
+  each outcome of the grant and of the accept from the sectors completed by the last three
+  grants, and the register selects one. The serial count is then off the loop.
+* A group that holds a queue not marked new is held to the drain rule (*Transmit flit packer
+  specification*, Admission limit). Each rank's fit is looked up against both rooms, and the
+  pick's new bit selects one, an AND-OR in place of the AND. This is a narrower form of the
+  reserve given up above: it binds only while the stream drains with gaps or from fewer than
+  four sectors, and new queues never see it. The loop keeps +3.4 ps at placement (place-9).
+* Ingress adds four slots for each gap to its total, and a header in the beat at the pins
+  counts as a possible first header with up to two headers of its class queued, since two
+  grants can empty the queue before it joins.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 15 60
@@ -274,6 +294,15 @@ six seeds.
    * - ``arrived_before``
      - ``grant_arbiter``
      - for each new queue, the new queues marked before it
+   * - ``completed_recent``
+     - ``grant_arbiter``
+     - sectors completed by each of the last three grants
+   * - ``output_gaps``, ``late_cycles``
+     - ``grant_arbiter``
+     - gaps and late gaps of the cycle, read by ingress and by the drain rule
+   * - ``open``, ``few_open``
+     - ``grant_arbiter``
+     - queues that take part outside a reload, and whether fewer than ``GRANTS`` of them do
 
 Under backlog with writes the buffer is read every cycle. The second beat of a two-beat
 group is read a cycle after the first, and the group granted in between may carry one beat,
@@ -282,11 +311,16 @@ and some headers a cycle against the 64 that leave, so the output sets the pace 
 limit keeps the stream full. Under mixed backlog the last queues of a deficit round would
 leave groups of one or two header-only heads, which lets the stream run down to fewer sectors
 than the pipeline holds. Queues that have spent their deficit may therefore borrow one grant
-from the next round. The testbench measures both figures (``sector_rate`` and
-``empty_queue_latency``).
+from the next round. While fewer than ``GRANTS`` queues are open, every queue with a present
+head and credits takes part, in the same rank order, because a queue of high weight with
+deficit left would otherwise be granted alone until the reload. The testbench measures
+these figures (``sector_rate``, ``backlog_header_rate`` at equal weights and with weight 15
+at class 0, and ``empty_queue_latency``).
 
-The workload run still misses the goal of one sector a cycle by a little (0.998, and 0.996 to
-0.999 over four seeds). We traced each cycle without a sector back to its grant, on the RTL
+The workload run misses the goal of one sector a cycle by a little: 0.996, 0.996, 0.993 and
+0.999 on seeds 1 to 4 at commit cfb27cb. The drain rule below holds back some groups of
+queues that are not new while the stream drains with gaps, which costs about a tenth of a
+percent against the same runs without it. We traced each cycle without a sector back to its grant, on the RTL
 before the closing threshold moved to three sectors. 24 of the 25 misses over four seeds
 follow a grant made with 16 slots committed ahead of the current sector, where the group
 ends inside that sector:
@@ -727,7 +761,10 @@ Sign-off
 ``func`` and ``shift`` are timed at the slow and fast corners with extracted parasitics. Our
 own scripts measure what the command does not: utilization, outline and keep-out, pin sides,
 macro orientations, scan chains, routing layers, the Vt mix (SLVT at most 25% of cells),
-skew and insertion delay, and for the ECO the clock-tree comparison and the cell count.
+skew and insertion delay, and for the ECO the clock-tree comparison and the cell count. The
+Vt mix is counted on each revision's final database (``make vt-mix``, ``make vt-mix-eco``),
+over the standard cells without taps, fill and decap, because the clock tree is built from
+SLVT buffers and every resizer stage may swap to SLVT after synthesis.
 
 The sign-off bench sees only the ports, so one mutant that no port shows survives it:
 ``item_sector[1]`` of the grant stage held at 0 while the pipeline stalls. Of the sectors it
@@ -764,7 +801,7 @@ Macro clock offset at FF, smallest (ps)               at least 45         60.0, 
 Hold buffers added at the macro inputs                none                not counted
 Clock skew, SS (ps)                                   under 170, was 40   158.0, routed (signoff-9)
 Clock insertion delay, SS (ps)                        under 440, was 300  427.2, routed (signoff-9)
-SLVT share of cells                                   at most 25%         10.6% (place-5)
+SLVT share of cells                                   at most 25%         10.7% synthesized, 5.9% placed (place-9)
 Channel density after global placement                capped              not measured
 Overflow between the keep-out and the north row       none                0 (grt-4)
 Macro power, 16 macros (mW, estimate)                 about 97            55.2 in the workload (signoff-4)

@@ -1,0 +1,52 @@
+place-9: the mended grant stage and header gate, placed at full effort
+======================================================================
+
+Two placements of the RTL that mends the grant rate with unequal weights and the
+first-header latency after a burst into an idle stream, each at full effort with 8 threads
+in ``build/flow`` (``make place EFFORT=full THREADS=8``), with the flow scripts of signoff-9.
+
+The first, at commit 41ad355, worked out the output gaps in the grant stage's own cycle.
+The serial count sat in front of the fit tables and closed the loop at -59.3 ps:
+
+.. code-block:: text
+
+   worst slack max -59.34
+   tns max -5169.40
+   Startpoint: u_grant_arbiter.completed_recent[3]_reg
+   Endpoint: u_grant_arbiter.few_open_reg
+
+The next cycle's ready count does not depend on the grant, and only whether the grant
+completes a sector changes the rest, so commit cfb27cb registers both counts from each
+outcome of the grant and the accept. The second placement, at that commit:
+
+.. code-block:: text
+
+   worst slack max 3.42
+   tns max 0.00
+   Startpoint: u_grant_arbiter.reload_reg
+   Endpoint: gen_queue[0].u_header_queue.gen_slot[2].offset[3]_reg
+   instances 89540, area 16104.0 um2, core 35219.2 um2, utilization 45.7%
+
+================================  ===============  ===============  ===============
+Figure                            place-8 (frozen  place-9, first   place-9, second
+                                  RTL)             (41ad355)        (cfb27cb)
+================================  ===============  ===============  ===============
+WNS at placement (ps)             +31.9            -59.3            +3.4
+TNS at placement (ns)             0                -5.169           0
+Standard cells after synthesis    83,017           82,561           83,271
+SLVT share, synthesized           10.6%            9.7%             10.7%
+SLVT share, placed (vt-mix)       not counted      not counted      5.9% of 83,787
+Utilization, placed               45.7%            not read         45.7%
+================================  ===============  ===============  ===============
+
+The worst path of the second placement is the loop through the eligibility select (reload
+or fewer than ``GRANTS`` open) and the rank count to the head prefetch. It now passes the
+pick's new bit and an AND-OR at each rank's fit, where the frozen RTL had an AND. The loop
+keeps 3.4 ps against 31.9 ps before, so the clock tree and global route trial that follows
+decides whether the stream of the next layout starts from this placement.
+
+Stage times of the second placement: synthesis 112 s, floorplan 12 s, power grid 64 s, scan
+swap 8 s, global placement 837 s, detailed placement 74 s. On the same database the scan
+shift simulation traced 16 chains through all 13,286 scan flops, the four-state simulation
+of the synthesized netlist passed (every output known in 607 cycles from the first cycle
+after reset release) and its broken copy failed as it must.
