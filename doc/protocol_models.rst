@@ -15,8 +15,8 @@ and three configurations of the pipeline model, compiles each generated checker 
 end when a run finds an error, gives no result within five minutes, or cannot be generated or
 built, and when rumur is missing. ``make model-faults`` runs each model with one rule broken,
 selected by the model's ``FAULT`` constant, and fails unless every such run ends with the
-error that guards that rule. On this machine ``make model`` takes about 3 minutes and
-``make model-faults`` about 5. Scratch files go to ``build/model``, and every checker writes
+error that guards that rule. On this machine ``make model`` and ``make model-faults`` take
+about 2 minutes each. Scratch files go to ``build/model``, and every checker writes
 its counterexample trace to the log there.
 
 Message model
@@ -77,7 +77,7 @@ It checks the following.
   either drained, where the next run starts, or in a state with no enabled rule, which
   rumur reports as a deadlock.
 
-The run covers 16,936,937 states in 95 s with no error.
+The run covers 16,936,937 states in 74 s with no error.
 
 The model leaves out tags (a header matches on its address alone), more than one stream for
 each class, the pairing of beats with headers at ingress and the buffer index lists (a beat is
@@ -93,7 +93,9 @@ and the rotation pointer. The grant stage keeps the position as places counted f
 sector not yet accepted, so the admission count is the position rounded up to whole slots.
 The read queue holds the beats owed in grant order. R and S registers carry each group's
 header slot and any null padding, the shifter keeps the end of what it has written, and the
-output holds the sector register and a one-sector skid. Each edge takes nondeterministic
+output holds the sector register and a one-sector skid. G fits each group by the fit test
+of the RTL, and the exact placement by the packing rules only decides where the headers and
+beats go. Each edge takes nondeterministic
 inputs: ``sector_ready``, the next head of classes 0 and 1, and a header arriving at the
 empty class 2 queue, whose latency is tracked.
 
@@ -102,11 +104,15 @@ In each cycle the model does the following, all from registered state.
 #. The read port reads the oldest owed beat, which reaches the shifter in the next cycle.
 #. G reloads every deficit when no queue that is present and not new has deficit left. A
    queue that borrowed reloads to its weight less one.
-#. G ranks the queues that take part (new, then with deficit left, then the others, each in
-   rotation after the last queue granted, with the last two as one in a reload cycle). It adds
-   them in rank order while the group stays within ``GRANTS`` headers, the slot rules and the
-   limit, and carries at most two beats, or one while a beat is still owed after this cycle's
-   read. The first queue that does not fit ends the group.
+#. G selects the queues that take part. A queue is open when it is new, has deficit left or
+   has not borrowed since the last reload. The open queues take part, and every present queue
+   takes part while fewer than ``GRANTS`` queues are open and in a reload cycle. With three
+   classes and ``GRANTS`` = 4 fewer than four queues are always open, so in the model every
+   present queue takes part, and borrowing only sets the reload and the tier.
+#. G ranks them (new, then with deficit left, then the others, each in rotation after the
+   last queue granted, with the last two as one in a reload cycle) and adds them in rank order
+   while the group passes the fit test below. The first queue that does not pass ends the
+   group.
 #. G closes the partial sector with nulls when at most ``CLOSE_AHEAD`` sectors stand ahead
    of it (three, which is twelve slots at full size, as ``CLOSE_AHEAD_LIMIT`` in the RTL),
    counting the sector register and skid, and at most one granted beat is still to be read.
@@ -115,8 +121,32 @@ In each cycle the model does the following, all from registered state.
 #. S writes the beat read in the previous cycle and the header slot and padding of the group
    granted two cycles before, in stream order.
 
-While the skid holds a sector, G, the read port, S and O hold. The queue heads and ingress go
-on.
+G, the read port and S hold in every cycle that begins with a sector in the skid or with
+``HOLD_SECTORS`` complete sectors waiting for the sector register. O loads whenever the skid is
+empty, and the queue heads and ingress go on. ``HOLD_SECTORS`` is 3 at full size, as in the
+RTL, and 4 at the reduced size, one more than at full size as the window is (see the findings).
+
+The fit test counts slots from the start of the current sector, as the grant stage does.
+
+* The group holds at most ``GRANTS`` headers and at most two beats, or one while a beat is
+  still owed after this cycle's read.
+* A group without data counts each header as three places (a long header and a null), plus
+  two places, from the stream position, and the slots these reach must stay within the limit.
+  The RTL keeps the position at place 1 of flit slot 0, and the model counts from there too.
+* A group with data must have its headers in the places left in the current slot, or else in
+  the next slot, and the slot after its last beat must stay within the limit. Where the exact
+  placement would pass over a headers-only slot to a later one, the group does not fit.
+* While a beat is owed, the group's headers must end within ``REACH_SECTORS`` sectors (two)
+  of the start of the sector in which that beat starts. Headers without data count as three
+  places each, plus the two link layer places when the current sector is the last of its
+  flit, and the headers of a group with data count as their whole slot.
+
+A slot has four places at both sizes, and the flit header and CRC fields take one place each,
+so the three places for each header and the two link layer places are the same at both sizes.
+The shifter's reach is counted in sectors, so it is eight slots at full size and four at the
+reduced size, where a beat still fills a sector. The RTL also keeps headers within two sectors
+of the current sector when no beat is owed. That never binds at full size, and the model
+applies the reach only while a beat is owed.
 
 The checks are these.
 
@@ -132,7 +162,8 @@ The checks are these.
   than the 10th cycle after the accepting edge, when ``sector_ready`` stays high and no other
   queue is marked new while it waits.
 
-``make model`` runs these configurations.
+``make model`` runs these configurations. ``pipeline_full`` fails, and the first finding of
+the pipeline rules below gives its trace.
 
 .. list-table::
    :header-rows: 1
@@ -148,29 +179,27 @@ The checks are these.
      - as in the table above
      - free
      - 16,936,937
-     - 95 s
+     - 74 s
      - no error
    * - ``pipeline_mixed``
-     - sector 2 slots, flit 3 sectors, beat 2 slots, limit 14, window 5
+     - sector 2 slots, flit 3 sectors, beat 2 slots, limit 14, window 5, hold 4
      - any heads in class 0, writes in class 1, pauses of ``sector_ready``
-     - 528,775
-     - 15 s
+     - 440,931
+     - 11 s
      - no error
    * - ``pipeline_full``
-     - sector 4 slots, flit 10 sectors, beat 4 slots, limit 26, window 4
+     - sector 4 slots, flit 10 sectors, beat 4 slots, limit 26, window 4, hold 3
      - writes always at both heads, any header arriving at class 2, pauses while none is
        under way
-     - 285,751
-     - 8 s
-     - no error
+     - 127,432 to the error
+     - 3 s
+     - **fails**, output idle under backlog
    * - ``pipeline_latency``
      - as ``pipeline_full``
      - any writes in classes 0 and 1, any header arriving at class 2, no pauses
-     - 451,806
+     - 496,772
      - 19 s
      - no error
-
-With ``CLOSE_AHEAD`` = 2 the latency run failed, which is the first finding below.
 
 We also ran these once, outside ``make model``.
 
@@ -182,53 +211,55 @@ We also ran these once, outside ``make model``.
      - States
      - Time
      - Result
+   * - ``pipeline_full`` without headers arriving at class 2
+     - 10,037
+     - 0 s
+     - no error
+   * - ``pipeline_mixed`` with ``HOLD_SECTORS`` = 3
+     - 393,890 to the error
+     - 10 s
+     - output idle under backlog
    * - ``pipeline_latency`` with ``CLOSE_AHEAD`` = 2 (8 slots)
-     - 452,570 to the error
-     - 25 s
+     - 431,771 to the error
+     - 18 s
      - latency fails in cycle 11
    * - ``pipeline_latency`` with ``CLOSE_AHEAD`` = 2 and a bound of 11
-     - 465,142
-     - 29 s
-     - no error
-   * - ``pipeline_mixed`` with ``CLOSE_AHEAD`` = 2
-     - 588,350
+     - 497,642
      - 21 s
      - no error
-   * - ``pipeline_latency`` with reads in class 0, reads arriving at class 2, bound 11
-     - 3,826,770
-     - 421 s
+   * - ``pipeline_full`` without the rate check, bounds of 8 and 7
+     - 7,305 and 197
+     - 0 s and 0 s
+     - 8 holds, 7 fails
+   * - ``pipeline_full`` without the rate check, window 3
+     - 7,305
+     - 1 s
      - no error
    * - ``pipeline_mixed`` with reads in both classes
-     - 7,944,791
-     - 281 s
+     - 5,753,695
+     - 145 s
      - no error
-   * - ``pipeline_latency`` with reads in both classes, reads arriving at class 2
-     - over 8,800,000
-     - over 1,200 s
-     - stopped, no error found
-   * - ``pipeline_full`` with bounds of 8 and 7
-     - 285,751 and 11,421
-     - 10 s and 1 s
-     - 8 holds, 7 fails
-   * - Full size, free traffic and pauses, window 3
-     - over 11,200,000
-     - over 300 s
-     - stopped, no error found
+   * - ``pipeline_fault_1`` with ``REACH_SECTORS`` = 10
+     - 13,167 to the error
+     - 0 s
+     - stream written out of order
 
 The model leaves out credits (a class without credits looks like an empty head), the header
-gate of ingress (*Transmit flit packer specification*, First headers), the compression
-decision (short and long are free choices), weights above 1, and the content of
-the stream, which the message model checks. With three classes the ``GRANTS`` limit never
-binds, so the model checks that borrowing keeps order, window, rate and latency, but it
-cannot show the short groups at the end of an eight-queue round that borrowing avoids. Two
-new queues at once are left out of the latency claim, so the specification's burst of seven
-writes at empty classes is not checked.
+gate of ingress (*Transmit flit packer specification*, First headers), the drain rule
+(*Transmit flit packer specification*, Admission limit), the compression decision (short and
+long are free choices), weights above 1, and the content of the stream, which the message
+model checks. The drain rule needs the count of output gaps, and it only ever delays groups
+of queues that are not new. With three classes the ``GRANTS`` limit never binds and fewer
+than ``GRANTS`` queues are always open, so the model checks that borrowing keeps order,
+window, rate and latency, but it cannot show the short groups at the end of an eight-queue
+round that borrowing and the open count avoid. Two new queues at once are left out of the
+latency claim, so the specification's burst of seven writes at empty classes is not checked.
 
 Reads in class 1 are left out of ``pipeline_mixed``, and reads in classes 0 and 1 out of
-``pipeline_latency``, to keep each under five minutes. The runs with them in the table above
-found no error. The latency is checked at full size only. At the reduced size a sector holds
-two slots, so a two-write group covers four sectors against at most three at full size, and
-with a two-sector close a read behind it misses even a bound of 11 cycles.
+``pipeline_latency``, to keep each under five minutes. With reads in both classes ``pipeline_mixed`` finds no error in 145 s, as the table above shows. The latency run with reads
+has not been repeated since the fit test changed. The latency is checked at full size only.
+At the reduced size a sector holds two slots, so a two-write group covers four sectors
+against at most three at full size.
 
 Findings
 --------
@@ -279,30 +310,61 @@ Stream rules
 Pipeline rules
 ~~~~~~~~~~~~~~
 
-* **Closing with eight slots ahead misses the bound.** A read at an empty queue that lands at
-  the start of a sector with six sectors (24 slots) committed ahead of it, with nothing
-  granted after it, shows in cycle 11 (``pipeline_latency``). Its sector can only be closed
-  once two sectors stand ahead, and the count that G compares does not yet reflect the
-  acceptance in the same cycle. Trace, with ``CLOSE_AHEAD`` = 2, the stream written through
-  slot 26 and sectors 0 to 4 of the first flit accepted by the edge *A* that accepts the
-  read:
+* **A first header at flit slot 39 costs a sector under backlog.** ``pipeline_full`` fails
+  at the 97th edge. A data group must have its headers in the current slot or the next, and
+  flit slots 39 and 0 offer three places each, so a long read ranked ahead of a long write
+  is granted alone there, and the read port has no beat for one cycle. Trace, with classes 0
+  and 1 backlogged with writes since the reset and edge *A* accepting a long read at empty
+  class 2:
 
   ======  ==========================================================================
   Cycle   Event
   ======  ==========================================================================
-  -1      G grants the class 1 short write accepted at edge *A* - 3 (header slot 27,
-          beat slots 28 to 31)
-  0       G grants the class 1 short write accepted at *A* - 2 (header slot 32, beat
-          slots 33 to 36)
-  1       G grants together the short writes accepted at *A* - 1 at empty class 0 and at
-          class 1 (headers in slot 37, beats in slots 38 and 41 to 47, with flit slots
-          39 and 0 null)
-  2       G grants the short read accepted at *A* at empty class 2, alone, at place 0 of
-          slot 48 (flit 1, sector 2), with flit 0 sectors 6 to 9 and flit 1 sectors 0
-          and 1 ahead. Nothing more arrives.
-  3 to 6  one sector leaves each cycle
-  7       G sees two sectors ahead and closes the read's sector with nulls
-  11      the read's sector shows at the outputs
+  3       G grants the read alone at places 0 and 1 of flit slot 39. Class 1 holds a
+          long write with deficit left, so it ranks next, and the read and the write
+          need four places. Nothing is owed, so no beat is read.
+  4       G grants the class 0 short write and the class 1 long write, headers in
+          slot 0 of the next flit, beats in slots 1 to 8
+  5       S writes headers but no beat, so the stream written stops short of a
+          complete second sector
+  6       the sector register is not loaded, and no sector is at the outputs while
+          both classes hold writes and ``sector_ready`` is high
+  ======  ==========================================================================
+
+  The exact placement, which the model used before, puts both headers in flit slot 1 and
+  keeps the rate. Without headers arriving at class 2 the run holds. The RTL applies the
+  same test, so the testbench should see one cycle without a sector in such a case. Whether
+  the rate claim allows that, or the fit test should pass over a headers-only slot as the
+  packing rules do, is for the specification to settle.
+* **Holding at three sectors at the reduced size.** ``pipeline_mixed`` with ``HOLD_SECTORS``
+  = 3 fails with the output idle under backlog. At the reduced size a beat that passes over
+  the two headers-only slots of a flit covers two sectors, so after it four complete
+  sectors wait. Trace: with short writes at both heads, G grants a pair of them, waits a
+  cycle under the limit, grants one, and waits two more cycles under the limit. By then the
+  shifter has completed four sectors, so G, the read port and S hold for two cycles, and the
+  sector register is empty once in every seven cycles. At full size a beat covers at most one and a half sectors, and the
+  full-size runs hold at three. The reduced size holds at four, which is one more than at full
+  size, as its window is.
+* **Closing with eight slots ahead misses the bound.** A read at an empty queue that lands at
+  the start of a sector with six sectors (24 slots) committed ahead of it, with nothing
+  granted after it, shows in cycle 11 (``pipeline_latency`` with ``CLOSE_AHEAD`` = 2). Its
+  sector can only be closed once two sectors stand ahead, and the count that G compares does
+  not yet reflect the acceptance in the same cycle. Trace, with sectors 0 to 4 of the first
+  flit accepted by the edge *A* that accepts the read:
+
+  ======  ==========================================================================
+  Cycle   Event
+  ======  ==========================================================================
+  0, 1    G grants one class 1 short write in each cycle
+  2       G grants together a short write at empty class 0 and a class 1 short write
+          (headers in flit slot 37, beats in slot 38 and slots 1 to 7 of the next
+          flit, with flit slots 39 and 0 null)
+  3       G grants the short read at empty class 2, alone, at place 0 of slot 8 of
+          the second flit (its sector 2), with six sectors ahead. Nothing more
+          arrives.
+  4 to 7  one sector leaves each cycle
+  8       G sees two sectors ahead and closes the read's sector with nulls
+  10      the read's sector is not yet at the outputs
   ======  ==========================================================================
 
   The same configuration holds with a bound of 11 cycles, and with a bound of 10 when a
@@ -329,14 +391,18 @@ Pipeline rules
   while the second beat arrives only in cycle 4. The close must wait until at most one granted
   beat is still to be read.
 * **Two beats over an owed beat.** A group may not carry two beats while a beat of the
-  previous group is still to be read (``pipeline_fault_1``, at once). Trace: two write pairs
-  are granted in consecutive cycles and a read in the next, and the read's header reaches the
-  shifter a cycle before the second pair's last beat. With one beat over an owed beat the read
-  port keeps up with the grants, and no cycle is lost after a two-beat group.
+  previous group is still to be read. Trace: two write pairs are granted in consecutive
+  cycles and a read in the next, and the read's header reaches the shifter a cycle before the
+  second pair's last beat. With one beat over an owed beat the read port keeps up with the
+  grants, and no cycle is lost after a two-beat group. With the fit test in the model,
+  ``pipeline_fault_1``, which breaks only the beat count, now finds no error (441,768 states,
+  13 s), so ``make model-faults`` fails. The shifter's reach keeps every header behind the
+  owed beat on its own, and with the reach widened to ten sectors the fault fails at once. The
+  fault run therefore no longer shows that the beat count is needed for order.
 * **Rules from the earlier arbiter.** New queues first, the reload test without new queues,
   and the rule that nothing passes a new queue that does not fit came from runs with the
-  earlier arbiter, which had no borrowing. With the current rules, runs with each of them
-  broken found no failure. New queues in plain rotation passed ``pipeline_full`` and
+  earlier arbiter, which had no borrowing. With the rules before the open count and the fit test,
+  runs with each of them broken found no failure, and they have not been repeated since. New queues in plain rotation passed ``pipeline_full`` and
   ``pipeline_latency`` with a bound of 11, the reload test with new queues passed
   ``pipeline_full``, and later queues passing one that does not fit, with reads in class 0,
   gave no result within 300 s. Two backlogged queues with weight 1 are too few to show them,
@@ -346,25 +412,25 @@ Pipeline rules
   size, where four fails at once (``pipeline_window_4``). Trace: ``sector_ready`` low from
   reset, a read and a write granted in each of the first two cycles and a write in the third,
   the register and skid hold the first two sectors, and the third write's beat ends past the
-  window. ``pipeline_full`` also passes with a window of three, and the full-size run with
-  free traffic and pauses found no overrun of three within 300 s, where the earlier arbiter
-  overran it at once. Whether three sectors are enough is therefore not settled.
+  window. ``pipeline_full`` without the rate check also passes with a window of three. Whether
+  three sectors are enough with free traffic and pauses is not settled.
 
 The admission limit
 ~~~~~~~~~~~~~~~~~~~
 
-At full size under write backlog, with a header arriving at an empty queue, 26 slots keep a
-sector leaving every cycle with no null closing, and 25 do not. The reduced size follows the
-same derivation.
+At full size under write backlog alone, 26 slots keep a sector leaving every cycle with no
+null closing, and 25 do not. With a header arriving at an empty queue the full size fails at
+26 too, for the reason of the first pipeline finding. The reduced size follows the same
+derivation.
 
-========  =====  =====================  ========  =========================
-Size      Limit  Run                    States    Result
-========  =====  =====================  ========  =========================
-full      26     ``pipeline_full``      285,751   holds
-full      25     ``pipeline_limit_25``  166,737   output idle under backlog
-reduced   14     ``pipeline_mixed``     528,775   holds
-reduced   13     ``pipeline_limit_13``  325,213   output idle under backlog
-========  =====  =====================  ========  =========================
+========  =====  ================================================  ========  =========================
+Size      Limit  Run                                               States    Result
+========  =====  ================================================  ========  =========================
+full      26     ``pipeline_full``, no header arriving at class 2  10,037    holds
+full      25     the same with limit 25                            7,523     output idle under backlog
+reduced   14     ``pipeline_mixed``                                440,931   holds
+reduced   13     ``pipeline_limit_13``                             263,892   output idle under backlog
+========  =====  ================================================  ========  =========================
 
 Both sizes follow the derivation in the specification,
 
@@ -374,10 +440,11 @@ where *S* is the slots in a sector and *B* the slots in a beat. Four sectors cov
 cycles from G to the sector outputs, one header slot and two beats make the largest group
 without a headers-only slot, and one slot is for padding. That gives 26 for *S* = *B* = 4 and
 14 for *S* = *B* = 2, so the specification's 26 stands. A group that crosses a flit boundary
-is two slots larger. Both runs include such groups, and they do not starve the output.
+is two slots larger. Both passing runs include such groups, and they do not starve the output.
 
 With 26 slots, the latency of a header accepted at an empty queue while classes 0 and 1 are
-backlogged with writes is at most 8 cycles at full size (bound 8 holds, 7 fails).
+backlogged with writes is at most 8 cycles at full size (bound 8 holds, 7 fails, both without
+the rate check).
 
 Rules we settled
 ----------------
@@ -395,14 +462,22 @@ them.
   last beat, with padding and skipped headers-only slots included and a partly used slot
   counted whole. G compares the registered count, which does not yet reflect an acceptance in
   the same cycle.
+* G fits a group by the fit test of the grant stage, not by its exact placement. Headers
+  without data count three places each plus two, the headers of a data group go in the
+  current slot or the next, and while a beat is owed the headers end within two sectors of
+  the start of that beat's sector.
 * G closes the partial sector with nulls, after this cycle's grant, when at most three
   sectors stand ahead of it (counting the sector register and skid) and at most one granted
   beat is still to be read. Under sustained backlog this never happens. With two sectors the
   latency bound of 10 cycles fails by one cycle.
 * A new queue's first grant leaves its deficit unchanged. The reload happens when no queue
   that is present, has credits and is not new has any deficit left, and a queue that borrowed
-  reloads to its weight less one. The group ends at the first ranked queue that does not fit.
-* While the skid holds a sector, G, the read port, S and O hold, and ingress goes on.
+  reloads to its weight less one. The open queues take part, and every present queue takes
+  part while fewer than ``GRANTS`` queues are open and in a reload cycle. The group ends at
+  the first ranked queue that does not fit.
+* The grant stage, the buffer read and the shifter hold in every cycle that begins with a
+  sector in the skid or with three complete sectors waiting for the sector register. O loads
+  whenever the skid is empty, and ingress goes on.
 * The shifter window, counted from the first sector not yet loaded into the sector register
   or skid, spans four sectors.
 * The latency is counted from the accepting edge to the first cycle in which the header's
@@ -448,6 +523,12 @@ Each counterexample gives one directed case for the testbench.
        swept, so that the read starts a sector with 24 committed slots ahead of it, as in the
        trace above.
      - The read shows within 10 cycles. Closing with eight slots ahead gave 11.
+   * - Long read at flit slot 39 under backlog
+     - Classes 0 and 1 backlogged with writes at weight 1, and a long read at empty class 2
+       that is granted at place 0 of flit slot 39 while the next ranked queue holds a long
+       write.
+     - The read alone in slot 39, the writes' headers in flit slot 0, and one cycle with no
+       sector at the outputs, as in the first pipeline finding.
    * - Close after two writes
      - Two short writes at empty queues one edge before a short read at an empty queue,
        ``sector_ready`` high.

@@ -16,6 +16,8 @@ const
   WINDOW_SECTORS: 5;           -- sectors written by the shifter and not yet loaded
   CLOSE_AHEAD: 3;              -- sectors that may stand ahead of one closed with nulls
   BOUND: 10;                   -- cycles from the accepting edge to the sector outputs
+  HOLD_SECTORS: 4;             -- complete sectors waiting that hold G, R and S, 3 at full size
+  REACH_SECTORS: 2;            -- shifter reach for headers behind an owed beat
 
   -- TRAFFIC AND CHECKS
   RATE: true;                  -- count backlog cycles and check one sector a cycle
@@ -268,9 +270,26 @@ begin
   end;
 end;
 
+function open_queue(c: class_t): boolean;
+begin
+  return present(head[c]) & (fresh[c] | deficit[c] > 0 | !borrowed[c]);
+end;
+
+function open_count(): 0..CLASSES;
+var n: 0..CLASSES;
+begin
+  n := 0;
+  for c: class_t do
+    if open_queue(c) then n := n + 1; endif;
+  end;
+  return n;
+end;
+
+-- With three classes fewer than GRANTS queues are always open, so every present
+-- queue takes part, and the borrow flag only sets the reload and the tier.
 function takes_part(c: class_t; reloading: boolean): boolean;
 begin
-  return present(head[c]) & (reloading | fresh[c] | deficit[c] > 0 | !borrowed[c]);
+  return present(head[c]) & (reloading | open_count() < GRANTS | open_queue(c));
 end;
 
 -- In a reload cycle the queues with and without deficit rank as one tier.
@@ -300,9 +319,50 @@ begin
   return 0;
 end;
 
+-- FIT TEST
+
+-- The grant stage does not fit a group by its exact placement. It counts slots from
+-- the start of the current sector, with every header of a group without data taken
+-- as three places, and the exact placement only decides where the group goes.
+function fits_stage(members: member_list_t; count: 0..CLASSES; spot: placement_t;
+                    owed: boolean; owed_start: distance_t): boolean;
+var data: boolean;
+    start: reach_t;
+    sector_start: distance_t;
+    headers_end: reach_t;
+begin
+  data := false;
+  for i := 0 to count - 1 do
+    if is_data(head[members[i]]) then data := true; endif;
+  end;
+  sector_start := position - position % SECTOR_PLACES;
+
+  -- the RTL keeps the position at place 1 of flit slot 0
+  start := position;
+  if position % PLACES = 0 & slot_of(position) = 0 then start := position + 1; endif;
+
+  if data then
+    if spot.head.finish > position - position % PLACES + 2 * PLACES then return false; endif;
+    if slots_of(spot.finish) > LIMIT then return false; endif;
+    headers_end := spot.head.finish;
+  else
+    if slots_of(start + 3 * count + 2) > LIMIT then return false; endif;
+    headers_end := start + 3 * count;
+    if slot_of(sector_start) / SECTOR_SLOTS = FLIT_SECTORS - 1 then
+      headers_end := headers_end + 2;
+    endif;
+  endif;
+
+  if owed & headers_end > owed_start - owed_start % SECTOR_PLACES + REACH_SECTORS * SECTOR_PLACES then
+    return false;
+  endif;
+  return true;
+end;
+
 -- The group is the run of ranked queues that fit. The first queue that does not
 -- fit ends it, so room builds up for that queue.
-function choose_group(reloading: boolean; beat_room: 0..GROUP_BEATS): group_t;
+function choose_group(reloading: boolean; beat_room: 0..GROUP_BEATS;
+                      owed: boolean; owed_start: distance_t): group_t;
 var g: group_t;
     trial: member_list_t;
     spot: placement_t;
@@ -324,7 +384,7 @@ begin
         trial := g.members;
         trial[g.count] := c;
         spot := place_group(trial, g.count + 1);
-        fits := spot.fits & slots_of(spot.finish) <= LIMIT;
+        fits := spot.fits & fits_stage(trial, g.count + 1, spot, owed, owed_start);
       endif;
       if fits then
         g.members := trial;
@@ -441,6 +501,7 @@ ruleset ready: boolean; first: arrival_t; second: arrival_t; arrival: arrival_t 
       backlog: boolean;
       others_new: boolean;
       base: distance_t;
+      waiting: 0..SPAN;
       load: boolean;
       owed: 0..READS;
       read_valid: boolean;
@@ -465,12 +526,13 @@ ruleset ready: boolean; first: arrival_t; second: arrival_t; arrival: arrival_t 
     endif;
     others_new := fresh[0] | fresh[1];
 
-    stall := skid_valid;
     accepted := sector_valid & ready;
     backlog := ready & is_data(head[0]) & is_data(head[1]);
     base := 0;
     if sector_valid then base := base + SECTOR_PLACES; endif;
     if skid_valid then base := base + SECTOR_PLACES; endif;
+    waiting := (written - base) / SECTOR_PLACES;
+    stall := skid_valid | waiting >= HOLD_SECTORS;
 
     assert !(backlog_cycles = WARMUP & backlog & !sector_valid) "output idle under backlog";
 
@@ -481,7 +543,10 @@ ruleset ready: boolean; first: arrival_t; second: arrival_t; arrival: arrival_t 
     undefine close;
     read_valid := false;
     undefine read;
-    load := false;
+
+    -- output stage, held while the skid is full, frees its part of the window
+    load := !skid_valid & waiting > 0;
+    if load then base := base + SECTOR_PLACES; endif;
 
     if !stall then
       -- read port, one beat a cycle in grant order
@@ -507,7 +572,11 @@ ruleset ready: boolean; first: arrival_t; second: arrival_t; arrival: arrival_t 
           borrowed[c] := false;
         end;
       endif;
-      g := choose_group(reloading, beat_room);
+      if owed > 0 then
+        g := choose_group(reloading, beat_room, true, reads[0].start);
+      else
+        g := choose_group(reloading, beat_room, false, 0);
+      endif;
       for i := 0 to CLASSES - 1 do
         if i < g.count then
           if fresh[g.members[i]] then
@@ -550,10 +619,6 @@ ruleset ready: boolean; first: arrival_t; second: arrival_t; arrival: arrival_t 
           assert !(backlog_cycles = WARMUP & backlog) "sector closed with nulls under backlog";
         endif;
       endif;
-
-      -- output stage loads the first complete sector, which frees its part of the window
-      load := written >= base + SECTOR_PLACES;
-      if load then base := base + SECTOR_PLACES; endif;
 
       -- shifter writes this cycle's beat and group in stream order
       done := false;
