@@ -239,10 +239,6 @@ We also ran these once, outside ``make model``.
      - 5,753,695
      - 145 s
      - no error
-   * - ``pipeline_fault_1`` with ``REACH_SECTORS`` = 10
-     - 13,167 to the error
-     - 0 s
-     - stream written out of order
 
 The model leaves out credits (a class without credits looks like an empty head), the header
 gate of ingress (*Transmit flit packer specification*, First headers), the drain rule
@@ -394,11 +390,10 @@ Pipeline rules
   previous group is still to be read. Trace: two write pairs are granted in consecutive
   cycles and a read in the next, and the read's header reaches the shifter a cycle before the
   second pair's last beat. With one beat over an owed beat the read port keeps up with the
-  grants, and no cycle is lost after a two-beat group. With the fit test in the model,
-  ``pipeline_fault_1``, which breaks only the beat count, now finds no error (441,768 states,
-  13 s), so ``make model-faults`` fails. The shifter's reach keeps every header behind the
-  owed beat on its own, and with the reach widened to ten sectors the fault fails at once. The
-  fault run therefore no longer shows that the beat count is needed for order.
+  grants, and no cycle is lost after a two-beat group. With the fit test in the model, the
+  shifter's reach also keeps every header behind the owed beat on its own: the beat count
+  broken alone finds no error (441,768 states, 13 s). ``pipeline_fault_1`` therefore breaks
+  the beat count and widens the reach to ten sectors, and fails at once.
 * **Rules from the earlier arbiter.** New queues first, the reload test without new queues,
   and the rule that nothing passes a new queue that does not fit came from runs with the
   earlier arbiter, which had no borrowing. With the rules before the open count and the fit test,

@@ -17,7 +17,8 @@ model: model-tools
 	exit $$failed
 
 # Each run breaks one rule and must end with the error that guards it. Every run is made,
-# and the target fails at the end if any of them failed.
+# and the target fails at the end if any of them failed. Either the beat count or the
+# shifter's reach keeps the order, so pipeline_fault_1 breaks both.
 model-faults: model-tools
 	@failed=0; \
 	$(MODEL_RUN) stream_fault_1 stream_protocol "slot read as data carries headers" FAULT=1 || failed=1; \
@@ -28,7 +29,7 @@ model-faults: model-tools
 	$(MODEL_RUN) stream_fault_6 stream_protocol "slot read as data carries headers" FAULT=6 || failed=1; \
 	$(MODEL_RUN) stream_fault_7 stream_protocol "deadlock" FAULT=7 || failed=1; \
 	$(MODEL_RUN) stream_fault_8 stream_protocol "header credits overdrawn" FAULT=8 || failed=1; \
-	$(MODEL_RUN) pipeline_fault_1 grant_pipeline "stream written out of order" FAULT=1 $(PIPELINE_MIXED) || failed=1; \
+	$(MODEL_RUN) pipeline_fault_1 grant_pipeline "stream written out of order" FAULT=1 REACH_SECTORS=10 $(PIPELINE_MIXED) || failed=1; \
 	$(MODEL_RUN) pipeline_fault_2 grant_pipeline "sector closed with nulls under backlog" FAULT=2 $(PIPELINE_FULL) || failed=1; \
 	$(MODEL_RUN) pipeline_fault_3 grant_pipeline "leaves within the bound" FAULT=3 $(PIPELINE_LATENCY) BOUND=11 || failed=1; \
 	$(MODEL_RUN) pipeline_limit_13 grant_pipeline "under backlog" $(PIPELINE_MIXED) LIMIT=13 || failed=1; \
