@@ -28,6 +28,35 @@ module flit_packer_checked_tb;
     end
   end
 
+  // MATCH BITS OF THE THIRD PREFETCH ENTRY
+  // A header that lands in the third entry has its match bit written only when it moves up
+  // to the second, since the match bit of the third entry is never read. A write to it on
+  // landing is therefore invisible at the ports, which is why a mutant that adds one
+  // survives the sign-off bench. This fails any run in which a slot that landed in the third
+  // entry is read as the head or second entry before its match bit has been written again.
+  for (genvar queue = 0; queue < 8; queue++) begin : gen_third_entry
+    wire [2:0]       entry_valid  = bench.dut.gen_queue[queue].u_header_queue.entry_valid;
+    wire [2:0][2:0]  entry_slot   = bench.dut.gen_queue[queue].u_header_queue.entry_slot;
+    wire [2:0]       header_write = bench.dut.gen_queue[queue].u_header_queue.header_write;
+    wire [2:0]       match_write  = bench.dut.gen_queue[queue].u_header_queue.match_write;
+    wire             pop          = bench.dut.gen_queue[queue].u_header_queue.pop;
+    logic [2:0]      unwritten;   // slot holds a header whose match bit was not written with it
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        unwritten <= 3'b000;
+      end else begin
+        for (int slot = 0; slot < 3; slot++) begin
+          if ((entry_valid[0] && entry_slot[0][slot]) || (entry_valid[1] && entry_slot[1][slot]))
+            if (unwritten[slot])
+              bench.fail($sformatf("queue %0d reads the match bit of slot %0d before it was written", queue, slot));
+          if (match_write[slot]) unwritten[slot] <= 1'b0;
+          else if (header_write[slot]) unwritten[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // BAD INPUT
   // +skip_slot_bad moves the first beat seen at sector 7 to window slot 9 for one cycle.
   initial begin
@@ -36,6 +65,17 @@ module flit_packer_checked_tb;
       force bench.dut.u_grant_arbiter.item_beat_first = 4'd9;
       @(negedge clk);
       release bench.dut.u_grant_arbiter.item_beat_first;
+    end
+  end
+
+  // +match_write_bad drops the match write of queue 5 when its third entry moves up, once.
+  initial begin
+    if ($test$plusargs("match_write_bad")) begin
+      do @(negedge clk); while (!(rst_n && bench.dut.gen_queue[5].u_header_queue.pop
+                                  && bench.dut.gen_queue[5].u_header_queue.entry_valid[2]));
+      force bench.dut.gen_queue[5].u_header_queue.match_write = 3'b000;
+      @(negedge clk);
+      release bench.dut.gen_queue[5].u_header_queue.match_write;
     end
   end
 

@@ -28,8 +28,9 @@ bench-runs: bench
 	done < build/tb/runs.txt; \
 	[ $$failed -eq 0 ]
 
-# The closing check must fire when every sector counts as backlogged, and the
-# skip slot check when a beat of sector 7 is moved onto window slot 9.
+# The closing check must fire when every sector counts as backlogged, the skip slot
+# check when a beat of sector 7 is moved onto window slot 9, and the third-entry match
+# check when a match write of queue 5 is dropped.
 bench-bad: bench
 	@failed=0; \
 	$(TB_OUT)/sim +test=closing_bad +period_ns=1.176 > build/tb/run.closing_bad.log 2>&1; \
@@ -43,6 +44,12 @@ bench-bad: bench
 	  echo "skip_slot_bad: the skip slot check fails as it must"; \
 	else \
 	  echo "skip_slot_bad: the skip slot check did not fire"; failed=1; \
+	fi; \
+	$(TB_OUT)/sim +test=backlog +match_write_bad +period_ns=1.176 > build/tb/run.match_write_bad.log 2>&1; \
+	if grep -q "^BENCH FAIL backlog: queue 5 reads the match bit of slot" build/tb/run.match_write_bad.log; then \
+	  echo "match_write_bad: the third-entry match check fails as it must"; \
+	else \
+	  echo "match_write_bad: the third-entry match check did not fire"; failed=1; \
 	fi; \
 	[ $$failed -eq 0 ]
 
