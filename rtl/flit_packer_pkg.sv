@@ -11,7 +11,7 @@ package flit_packer_pkg;
   localparam int WINDOW_PLACES = 16 * WINDOW_SECTORS;
   localparam int WINDOW_SLOTS = 4 * WINDOW_SECTORS;
   localparam int ADMISSION_LIMIT = 26;     // slots committed and not yet accepted
-  localparam int CLOSE_AHEAD_LIMIT = 12;   // slots ahead of a partial sector that may still close it
+  localparam int CLOSE_AHEAD_LIMIT = 16;   // slots ahead of a partial sector that may still close it, with the one leaving
 
   // HEADER FIELDS
   localparam int DATA_BIT = 5;

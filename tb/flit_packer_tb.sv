@@ -2046,6 +2046,18 @@ module flit_packer_tb;
     $display("FIGURE write_sector_fill %0.3f", fill);
     wait_drained();
 
+    // One class of long writes, whose beats cross every flit boundary
+    for (int c = 1; c < 8; c++) class_on[c] = 0;
+    random_address = 1;
+    generating = 1;
+    run(300);
+    sector_rate_window(1500, rate, fill);
+    $display("one class of long writes: %0.3f sectors a cycle, fill %0.3f", rate, fill);
+    if (rate < 0.995) fail($sformatf("only %0.3f sectors a cycle from one class of long writes", rate));
+    wait_drained();
+    random_address = 0;
+    for (int c = 1; c < 8; c++) class_on[c] = 1;
+
     // Reads at empty class 7 while classes 0 and 1 are backlogged with writes
     profile(0, 100, 0, 0);
     for (int c = 2; c < 8; c++) class_on[c] = 0;
@@ -2420,6 +2432,61 @@ module flit_packer_tb;
     $display("FIGURE first_burst_latency %0d", receiver.first_latency_max);
   endtask
 
+  // Bursts of long headers into an idle stream from a given sector, with the header beats
+  // at the given edges from A and the beats ahead of their headers (at most seven wait, so
+  // later beats come at A and after). Each lane is a class, plus 8 for a write, or -1.
+  task automatic review_burst(string name, int sector, int edges [$], int lanes [$]);
+    logic [63:0] headers [$];
+    longint origin;
+    int worst = 0;
+    int over = receiver.first_over;
+    string latencies = "";
+
+    align_to_sector(sector);
+    foreach (lanes[i]) begin
+      if (lanes[i] < 0) begin
+        headers.push_back(64'h0);
+      end else begin
+        int cls = lanes[i] % 8;
+        burst_address[cls] += 35'h100;
+        burst_tag[cls] += 12'd1;
+        headers.push_back(header_at(cls, 0, (lanes[i] >= 8) ? WRITE : READ, burst_address[cls], burst_tag[cls]));
+      end
+    end
+    script_clear();
+    origin = receiver.edge_count + BURST_LEAD + 4;
+    begin
+      int stored = 0;
+      foreach (headers[i])
+        if (headers[i][5]) begin
+          script_beat((stored < 7) ? origin - BURST_LEAD + stored : origin + stored - 6, headers[i]);
+          stored++;
+        end
+    end
+    foreach (edges[b]) script_header(origin + edges[b], headers[2 * b], headers[2 * b + 1]);
+    receiver.first_seen.delete();
+    run_script();
+    wait_drained();
+    foreach (receiver.first_seen[i]) begin
+      int latency = int'(receiver.first_seen[i].appear_edge - receiver.first_seen[i].start_edge);
+      if (latency > worst) worst = latency;
+      latencies = {latencies, $sformatf(" %0d:%s>%s=%0d", receiver.first_seen[i].cls, edge_name(receiver.first_seen[i].start_edge, origin),
+                                        edge_name(receiver.first_seen[i].appear_edge, origin), latency)};
+    end
+    $display("burst %s from sector %0d, first headers by class:start>shown=cycles%s, worst %0d", name, sector, latencies, worst);
+    if (receiver.first_over != over) fail($sformatf("burst %s from sector %0d put a first header over the bound of 10 cycles", name, sector));
+  endtask
+
+  task automatic review_bursts();
+    for (int c = 0; c < 8; c++) begin
+      receiver.header_buffer[c] = 127;
+      receiver.data_buffer[c] = 127;
+    end
+    review_burst("held close", 2, '{0, 1, 4, 5}, '{3 + 8, 5 + 8, 3 + 8, 4 + 8, 2 + 8, 0 + 8, 5 + 8, 7});
+    review_burst("held close, late reads", 4, '{0, 1, 4, 5}, '{0 + 8, 3 + 8, 7 + 8, 4 + 8, 3 + 8, 2 + 8, 4, 1 + 8});
+    review_burst("completing group held", 2, '{0, 1, 3, 5, 7}, '{-1, 5 + 8, 7 + 8, 3 + 8, 6 + 8, 0 + 8, 2 + 8, 3 + 8, 7 + 8, 5 + 8});
+  endtask
+
   // The closing check must fire when every sector counts as backlogged.
   task automatic test_closing_bad();
     start();
@@ -2446,6 +2513,7 @@ module flit_packer_tb;
         test_header_rate();
         #(period_ns / 4.0);
         test_first_burst();
+        review_bursts();
       end
       "backlog":       test_backlog();
       "credits":       test_credits();
@@ -2458,6 +2526,11 @@ module flit_packer_tb;
       "mixed":         test_mixed();
       "writes":        test_writes();
       "close_latency": test_close_latency();
+      "review_bursts": begin
+        start();
+        receiver.first_bound = 10;
+        review_bursts();
+      end
       "first_burst":   test_first_burst();
       "closing_bad":   test_closing_bad();
       default:         fail($sformatf("unknown test %s", test));

@@ -14,7 +14,7 @@ const
   -- RULES UNDER TEST
   LIMIT: 14;                   -- admission limit in slots, 26 at full size
   WINDOW_SECTORS: 5;           -- sectors written by the shifter and not yet loaded
-  CLOSE_AHEAD: 3;              -- sectors that may stand ahead of one closed with nulls
+  CLOSE_AHEAD: 4;              -- sectors that may stand ahead of one closed with nulls
   BOUND: 10;                   -- cycles from the accepting edge to the sector outputs
   HOLD_SECTORS: 4;             -- complete sectors waiting that hold G, R and S, 3 at full size
   REACH_SECTORS: 2;            -- shifter reach for headers behind an owed beat
