@@ -446,9 +446,10 @@ module grant_arbiter
   // END OPTIONS
 
   // Every possible end of the group is worked out from the registers, and the
-  // group shape only selects one. A partial sector is closed when it has at
-  // most CLOSE_AHEAD_LIMIT committed slots ahead of it and the group leaves no
-  // beat pending.
+  // group shape only selects one. A partial sector is closed when the sectors
+  // ahead of it, with four slots for each late gap, come to at most
+  // CLOSE_AHEAD_LIMIT slots and the group leaves no beat pending, so that it
+  // reaches the outputs just as the last sector ahead of it leaves.
   logic [4:0] ahead_ok;
   logic [4:0] flit_start;            // the sector that many ahead starts a flit
   logic [4:0][3:0] sector_ahead;
@@ -463,7 +464,7 @@ module grant_arbiter
       flit_start[sectors] = sector_ahead[sectors] == 4'd0;
       skip_valid_ahead[sectors] = sector_ahead[sectors] >= 4'd7;
       skip_slot_ahead[sectors] = 4'((4'd9 - sector_ahead[sectors]) * 4'd4 + 4'd3);
-      ahead_ok[sectors] = 6'(room) >= 6'(ADMISSION_LIMIT - CLOSE_AHEAD_LIMIT + 4 * sectors);
+      ahead_ok[sectors] = 6'(room) >= 6'(ADMISSION_LIMIT - CLOSE_AHEAD_LIMIT + 4 * sectors) + {2'b00, late_cycles, 2'b00};
     end
   end
 
