@@ -299,7 +299,9 @@ every cycle while four are committed, and three parts of the design account for 
      - sectors completed by each of the last three grants
    * - ``output_gaps``, ``late_cycles``
      - ``grant_arbiter``
-     - gaps and late gaps of the cycle, read by ingress and by the drain rule
+     - gaps and late gaps of the cycle, for ingress's total (``drain_slots``, the admission
+       count with four slots for each gap, summed beside the registers), the drain rule and
+       the close test
    * - ``open``, ``few_open``
      - ``grant_arbiter``
      - queues that take part outside a reload, and whether fewer than ``GRANTS`` of them do

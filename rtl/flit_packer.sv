@@ -111,8 +111,7 @@ module flit_packer
   logic [QUEUES-1:0]  marked_new;
   logic [QUEUES-1:0]  arriving;
   logic [QUEUES-1:0]  arriving_data;
-  logic [5:0]         committed_slots;
-  logic [2:0]         output_gaps;
+  logic [5:0]         drain_slots;
 
   ingress u_ingress (
     .clk                 (clk),
@@ -138,8 +137,7 @@ module flit_packer
     .header_granted      (granted),
     .beat_read_valid     (beat_read_valid),
     .beat_read_class     (beat_read_class),
-    .committed_slots     (committed_slots),
-    .output_gaps         (output_gaps),
+    .drain_slots         (drain_slots),
     .queue_new           (marked_new),
     .head_data           (head_data),
     .arriving            (arriving),
@@ -315,8 +313,7 @@ module flit_packer
     .marked_new          (marked_new),
     .arriving            (arriving),
     .arriving_data       (arriving_data),
-    .committed_slots     (committed_slots),
-    .output_gaps         (output_gaps),
+    .drain_slots         (drain_slots),
     .granted             (granted),
     .granted_data        (granted_data),
     .beat_read_valid     (beat_read_valid),

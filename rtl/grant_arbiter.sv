@@ -22,8 +22,7 @@ module grant_arbiter
   output logic [QUEUES-1:0]      marked_new,
   output logic [QUEUES-1:0]      arriving,          // marked new at the next edge
   output logic [QUEUES-1:0]      arriving_data,     // their heads carry data
-  output logic [5:0]             committed_slots,
-  output logic [2:0]             output_gaps,       // cycles of the next four with no sector ready to leave
+  output logic [5:0]             drain_slots,       // committed slots and four for each gap of the next four cycles
   output logic [QUEUES-1:0]      granted,
   output logic [QUEUES-1:0]      granted_data,
   output logic                   beat_read_valid,
@@ -237,6 +236,7 @@ module grant_arbiter
   logic [2:0][2:0] completed_recent;   // [0] by the last grant
   logic [2:0]      complete_sectors;
   logic [1:0]      late_cycles;
+  logic [2:0]      output_gaps;
   logic [4:0]      room_late;          // room for groups with a queue that is not new
 
   assign complete_sectors = 3'((6'(ADMISSION_LIMIT) - 6'(room)) >> 2);
@@ -776,8 +776,9 @@ module grant_arbiter
     end
   end
 
-  // Slots committed and not yet accepted, read by ingress for its header gate
-  assign committed_slots = 6'(ADMISSION_LIMIT) - 6'(room) + 6'(position_slot) + 6'(position_place != 2'd0);
+  // Slots committed and not yet accepted, with the gaps, read by ingress for its
+  // header gate. The sum is made here from registers, so that ingress adds one term.
+  assign drain_slots = 6'(ADMISSION_LIMIT) - 6'(room) + 6'(position_slot) + 6'(position_place != 2'd0) + {1'b0, output_gaps, 2'b00};
 
 
   // ITEM REGISTER FOR R

@@ -24,8 +24,7 @@ module ingress (
   input  logic [7:0]        header_granted,    // queue pops at the end of G
   input  logic              beat_read_valid,
   input  logic [2:0]        beat_read_class,
-  input  logic [5:0]        committed_slots,   // grant stage count, from its registers
-  input  logic [2:0]        output_gaps,       // cycles of the next four with no sector ready to leave
+  input  logic [5:0]        drain_slots,       // grant stage count with its gaps, from its registers
   input  logic [7:0]        queue_new,         // queues marked new and not yet granted
   input  logic [7:0]        head_data,
   input  logic [7:0]        arriving,          // queues marked new at the next edge
@@ -389,7 +388,7 @@ module ingress (
         added = 8'(5 * writes + reads);
         open_for[writes][reads] = (8'(waiting_slots) + added <= 8'(GATE_NEAR))
                                 && (8'(front_slots) + added <= 8'(GATE_FRONT))
-                                && (8'(committed_slots) + {3'd0, output_gaps, 2'b00} + known_slots + added <= 8'(GATE_TOTAL))
+                                && (8'(drain_slots) + known_slots + added <= 8'(GATE_TOTAL))
                                 && (known_writes + 5'(writes) <= 5'(GATE_WRITES));
       end
     end
