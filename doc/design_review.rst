@@ -243,6 +243,111 @@ routed database and has not been done.
        with the credits for its head.
      - ``+test=workload`` (four such bursts, counted in ``empty_queue_latency``, 10 cycles)
 
+Review of the grant stage and header gate
+-----------------------------------------
+
+Two defects of the frozen RTL changed the arbitration and the header gate: R3-1 and R3-2
+below. The changed specification (Arbitration, Admission limit, First headers) was then
+reviewed in the same way by a reviewer who had no part in it and worked from the
+requirements and the specification alone, with a small cycle model of the text. R3-3 to
+R3-9 are its findings. Where a finding rests on one reading of the text, the testbench ran
+its case on the RTL, and the table says what that showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Weight 15 at class 0, weight 1 elsewhere, 100 long reads queued in each class before
+       any credit, then 127 header credits each. The weight-1 queues spent their deficit and
+       their one borrowed grant, and queue 0 was granted alone for 17 cycles of each 19: 1.4
+       headers a cycle against 4.
+     - high
+     - While fewer than ``GRANTS`` queues are open, every queue with a present head and
+       credits takes part.
+     - ``+test=backlog`` (weight 15 at class 0, 4.000 a cycle), ``+test=ring`` (shares at
+       weights 1 to 8)
+   * - R3-2
+     - An idle stream, ten data headers to classes 6, 6, 4, 6, 1, 6, 3, 2, 5 and 7, header
+       beats at A, A+1, A+3, A+4 and A+6. No sector leaves until four cycles after the first
+       grant, lone groups closed with nulls commit eight slots a cycle, and a queue that is
+       not new adds slots meanwhile, so the class 7 header taken at A+6 showed in cycle
+       A+17. The gate assumed a sector leaving in every cycle while four were committed.
+     - high
+     - The grant stage counts the gaps of the next four cycles, groups with a queue that is
+       not new meet the drain rule, the gate's total adds the gaps, and a header at the
+       pins is a possible first header with up to two of its class queued.
+     - ``+test=header_rate`` (the burst from every sector, short and long, and 600 random
+       bursts from idle and loaded streams)
+   * - R3-3
+     - A burst into an idle stream at flit slot 8 (A: 3W 5W, A+1: 3W 4W, A+4: 2W 0W, A+5:
+       5W 7R). The read's sector was closed once three sectors stood ahead on the registered
+       count, which still holds the sector leaving in the cycle, so a cycle passed without a
+       sector and the read showed in cycle 11. The RTL reproduced it.
+     - high
+     - The close waits for at most four sectors ahead (16 slots), with four slots for each
+       late gap. The read shows in 8 cycles, and the workload run's sector rate reads 1.000.
+     - ``+test=header_rate`` (the three review bursts), ``+test=workload``
+   * - R3-4
+     - The fit test asks the slot after the last beat to stay within the limit, the count
+       rule the group's slots, which differ by one slot. On one reading a single class of
+       long writes loses a sector every 21 cycles where a beat crosses slots 39 and 0, and
+       a held group that completes the partial sector delays a first header to 11 cycles.
+     - medium
+     - The specification states the fit test as the grant stage applies it, and the
+       admission count uses the slots of the fit test. On the RTL one class of long writes
+       runs at 1.000 sectors a cycle with no close, and the held-group burst reads 7 cycles.
+     - ``+test=writes`` (one class of long writes), ``+test=header_rate`` (review bursts)
+   * - R3-5
+     - Two headers of one class in one beat at an empty queue. The second joins behind the
+       first, is not marked new, and showed 16 to 17 cycles after its edge in the burst of
+       R3-2.
+     - medium
+     - None in the RTL. The specification states that a header is accepted at an empty
+       queue when it joins the queue while it is empty, so only lane 0 of such a beat is a
+       first header, and the bound is read that way. The second header is queued behind
+       the first, as a header that arrives behind a queued one is.
+     - the receiver counts only headers whose class holds nothing in the packer
+   * - R3-6
+     - Class 0 backlogged with writes while classes 1 to 7 each send a new write as soon
+       as the last is granted. Every one of them is a first header, new queues rank first
+       and, with a beat pending, one beat fits a group, so class 0 is never granted.
+     - medium
+     - None in this change, which adds no feature. New queues have ranked first since
+       DR-2, and a fabric that keeps every other class at one write in flight starves a
+       backlogged class. It is listed as open.
+     - not covered
+   * - R3-7
+     - The arbitration text left open where the rotation starts after a group, what a grant
+       does to a queue that has already borrowed, and the deficits at reset, and it claimed
+       ``GRANTS`` headers a cycle for any backlog, which holds only without data.
+     - low
+     - The specification states all of them.
+     - ``+test=ring`` (shares at weights 1 to 8), ``+test=backlog``
+   * - R3-8
+     - The burst of seven writes in Latency and throughput could not be taken at the stated
+       edges, since the gate holds the third beat.
+     - low
+     - The example says the fabric offers them at those edges and the bound counts from the
+       edge that takes each.
+     - ``+test=workload`` (the four bursts)
+   * - R3-9
+     - The drain rule claimed that a group's sector can be closed only in the cycle of its
+       grant.
+     - low
+     - The text says that the two slots cover a close in the cycle of the grant.
+     - not applicable
+
+The reviewer also worked and found sound: the derivation's arithmetic (51, 44, 18, 14, 10
+and the cases on *u*), the possible-first thresholds of one and two queued headers, a
+single header in cycle 6, ``GRANTS`` grants a cycle at weights 1 to 8, 15 and 1 and random
+weights for header-only backlog, and rounds of 15 to 16 cycles at weight 15 for class 0.
+
 Worked and found sound
 ----------------------
 

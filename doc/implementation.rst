@@ -319,43 +319,16 @@ deficit left would otherwise be granted alone until the reload. The testbench me
 these figures (``sector_rate``, ``backlog_header_rate`` at equal weights and with weight 15
 at class 0, and ``empty_queue_latency``).
 
-The workload run misses the goal of one sector a cycle by a little: 0.996, 0.996, 0.993 and
-0.999 on seeds 1 to 4 at commit cfb27cb. The drain rule below holds back some groups of
-queues that are not new while the stream drains with gaps, which costs about a tenth of a
-percent against the same runs without it. We traced each cycle without a sector back to its grant, on the RTL
-before the closing threshold moved to three sectors. 24 of the 25 misses over four seeds
-follow a grant made with 16 slots committed ahead of the current sector, where the group
-ends inside that sector:
-
-* 19 grant header-only picks and then a data pick whose headers cannot share their slot,
-* 5 grant four header-only picks, the ``GRANTS`` limit,
-* 1 has a beat that skips flit slots 39 and 0 and pushes its group past the limit.
-
-The assembler's stall with three complete sectors waiting caused none. Leaving the header-only
-picks in the current slot and starting the data pick in the next one cut the misses to 8
-(0.998 to 0.999), but took the loop's placed slack from +10.0 to +3.2 ps, and was not taken.
-An admission limit of 30 on top of it reached 1.000 on two seeds and broke the latency bound
-on three. The rest needs data picks mixed into header-only groups or five grants a cycle.
-
-A fourth attempt tried both (measured on the bench at the RTL, seeds 1 to 16 of the
-workload run). The header-only picks ahead of the first data pick were laid out as a group of
-their own, running on over slots, the data pick went into the slot where they end or the
-next one, ``GRANTS`` rose to 5, and a header-only group was admitted on its real end place.
-It read 1.000, 0.999, 1.000 and 1.000 on seeds 1 to 4, and 1.000 on 11 of 16 seeds, with
-every other figure held and every run passing. Two causes remain, and neither depends on how
-the groups are cut:
-
-* The rotation can offer up to ten header-only heads in a row. At five grants a cycle they
-  fill eleven places in two cycles while two sectors leave.
-* A data pick behind header-only picks at flit slot 36 has a beat that skips slots 39 and 0,
-  so its group needs 27 committed slots against the limit of 26.
-
-Ranking data heads first while four or fewer sectors are committed removes both and reads
-1.000 on all four seeds, but it changes the arbitration order of the specification, which
-the backlog run checks, and fails that run. The attempt was not taken. The general split's
-arbiter at five grants, mapped alone without wires, also had a register-to-register arrival
-of about 1,333 ps against 788 ps for the frozen one, far past the loop's 10 ps of placed
-slack. The goal stays open with 0.998.
+The workload run reads 1.000 sectors a cycle on seeds 1 to 8 at commit 567fd0d, with a fill
+of 0.886 to 0.893. The close test decides it. A partial sector that is closed once the
+sectors ahead of it, gaps counted, come to four (16 slots on the registered count, which
+still holds the sector leaving in the cycle) reaches the outputs as the last of them leaves.
+Closed at three, it reached them a cycle late, and that cycle carried no sector. Most misses
+of the earlier RTL (0.996 to 0.999 with the close at three) were such cycles after grants of
+header-only picks or of a lone data pick that ended inside the current sector. Closing at
+four without the gap term read 1.000 too, but in a stream starting from idle it closed
+sectors whose predecessors were still on their way, and the nulls pushed a first header to
+11 cycles in 7 of 8,000 random bursts; with the gap term none of 16,000 went over 10.
 
 Buffer reserve and class space
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

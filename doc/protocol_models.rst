@@ -17,7 +17,9 @@ built, and when rumur is missing. ``make model-faults`` runs each model with one
 selected by the model's ``FAULT`` constant, and fails unless every such run ends with the
 error that guards that rule. On this machine ``make model`` and ``make model-faults`` take
 about 2 minutes each. Scratch files go to ``build/model``, and every checker writes
-its counterexample trace to the log there.
+its counterexample trace to the log there. Every fault run at commit 567fd0d ended with its
+error. ``pipeline_fault_2`` ends with the closing error that ``pipeline_full`` also reaches
+without the fault, so it no longer shows that the rule it breaks is needed.
 
 Message model
 -------------
@@ -114,8 +116,10 @@ In each cycle the model does the following, all from registered state.
    while the group passes the fit test below. The first queue that does not pass ends the
    group.
 #. G closes the partial sector with nulls when at most ``CLOSE_AHEAD`` sectors stand ahead
-   of it (three, which is twelve slots at full size, as ``CLOSE_AHEAD_LIMIT`` in the RTL),
+   of it (four, which is sixteen slots at full size, as ``CLOSE_AHEAD_LIMIT`` in the RTL),
    counting the sector register and skid, and at most one granted beat is still to be read.
+   The RTL also counts four slots for each late gap, which the model leaves out with the
+   drain rule.
 #. O loads the first complete sector into the sector register, or into the skid when the
    register is held.
 #. S writes the beat read in the previous cycle and the header slot and padding of the group
@@ -163,7 +167,7 @@ The checks are these.
   queue is marked new while it waits.
 
 ``make model`` runs these configurations. ``pipeline_full`` fails, and the first finding of
-the pipeline rules below gives its trace.
+the pipeline rules below gives its trace. The figures are from the runs at commit 567fd0d.
 
 .. list-table::
    :header-rows: 1
@@ -179,29 +183,29 @@ the pipeline rules below gives its trace.
      - as in the table above
      - free
      - 16,936,937
-     - 74 s
+     - 66 s
      - no error
    * - ``pipeline_mixed``
      - sector 2 slots, flit 3 sectors, beat 2 slots, limit 14, window 5, hold 4
      - any heads in class 0, writes in class 1, pauses of ``sector_ready``
-     - 440,931
-     - 11 s
+     - 247,645
+     - 5 s
      - no error
    * - ``pipeline_full``
      - sector 4 slots, flit 10 sectors, beat 4 slots, limit 26, window 4, hold 3
      - writes always at both heads, any header arriving at class 2, pauses while none is
        under way
-     - 127,432 to the error
+     - 132,067 to the error
      - 3 s
-     - **fails**, output idle under backlog
+     - **fails**, sector closed with nulls under backlog
    * - ``pipeline_latency``
      - as ``pipeline_full``
      - any writes in classes 0 and 1, any header arriving at class 2, no pauses
-     - 496,772
-     - 19 s
+     - 360,894
+     - 11 s
      - no error
 
-We also ran these once, outside ``make model``.
+We also ran these once, outside ``make model``, with the close at three sectors.
 
 .. list-table::
    :header-rows: 1
@@ -306,32 +310,18 @@ Stream rules
 Pipeline rules
 ~~~~~~~~~~~~~~
 
-* **A first header at flit slot 39 costs a sector under backlog.** ``pipeline_full`` fails
-  at the 97th edge. A data group must have its headers in the current slot or the next, and
-  flit slots 39 and 0 offer three places each, so a long read ranked ahead of a long write
-  is granted alone there, and the read port has no beat for one cycle. Trace, with classes 0
-  and 1 backlogged with writes since the reset and edge *A* accepting a long read at empty
-  class 2:
-
-  ======  ==========================================================================
-  Cycle   Event
-  ======  ==========================================================================
-  3       G grants the read alone at places 0 and 1 of flit slot 39. Class 1 holds a
-          long write with deficit left, so it ranks next, and the read and the write
-          need four places. Nothing is owed, so no beat is read.
-  4       G grants the class 0 short write and the class 1 long write, headers in
-          slot 0 of the next flit, beats in slots 1 to 8
-  5       S writes headers but no beat, so the stream written stops short of a
-          complete second sector
-  6       the sector register is not loaded, and no sector is at the outputs while
-          both classes hold writes and ``sector_ready`` is high
-  ======  ==========================================================================
-
-  The exact placement, which the model used before, puts both headers in flit slot 1 and
-  keeps the rate. Without headers arriving at class 2 the run holds. The RTL applies the
-  same test, so the testbench should see one cycle without a sector in such a case. Whether
-  the rate claim allows that, or the fit test should pass over a headers-only slot as the
-  packing rules do, is for the specification to settle.
+* **A first header closes a sector under backlog.** ``pipeline_full`` fails on its closing
+  check (DR-5) at the 64th backlog cycle. Trace, with classes 0 and 1 backlogged with writes
+  since the reset: a long read at empty class 2 is granted alone at places 0 and 1 of the
+  last slot of a sector, with four complete sectors ahead of it, while the class 0 head
+  refills after its grant and the class 1 long write does not join the read, and the read's
+  sector is closed with nulls. The testbench's closing checks (the ``workload`` and
+  ``writes`` runs, under write backlog with reads at empty classes) find no such close in
+  the RTL, and whether the RTL can reach the model's state was not worked out. With the
+  close at three sectors the same run failed its rate check instead, at the 97th edge: a long
+  read granted alone at places 0 and 1 of flit slot 39, where a long write ranked next could
+  not join it in the three places of that slot, left the next group's headers to flit slot
+  0 and a cycle without a sector.
 * **Holding at three sectors at the reduced size.** ``pipeline_mixed`` with ``HOLD_SECTORS``
   = 3 fails with the output idle under backlog. At the reduced size a beat that passes over
   the two headers-only slots of a flit covers two sectors, so after it four complete

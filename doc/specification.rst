@@ -11,9 +11,9 @@ This document fixes the behaviour at the ports. The port and register tables, wi
 outcome wherever two requests meet on one resource, are in *Flit packer interface*, and the
 pipeline, floorplan and clocks in *Flit packer implementation plan*.
 
-The RTL is frozen at commit 7d8ce41, and with it the outline (core 214.542 x 164.160 um).
-From then on an RTL change needs a reason from a report, a review or a failing test, named in
-its commit.
+The outline was fixed at RTL freeze (commit 7d8ce41, core 214.542 x 164.160 um). An RTL
+change since then needs a reason from a report, a review or a failing test, named in its
+commit.
 
 Terms
 -----
@@ -281,11 +281,13 @@ The decoding rule allows more streams than the packer writes. The packer keeps t
   the group's last header the rest of its slot is nulls. Its beats then follow, in grant
   order, in the next slots that can take data.
 * A headers-only slot that a beat skips carries nulls.
-* A partial sector is closed with nulls, after the cycle's grant, once no more than twelve
-  committed slots (three sectors) ahead of it are still to be accepted and at most one granted
-  beat is still to be read. With two sectors a first header behind a full stream can show in
-  cycle 11, past the latency bound. A sector is never closed under sustained backlog, and it
-  always carries at least one header or one data byte.
+* A partial sector is closed with nulls, after the cycle's grant, once the complete sectors
+  ahead of it that are still to be accepted, the one that may leave in this cycle included,
+  come to no more than 16 slots with four more for each late gap (Admission limit), and at
+  most one granted beat is still to be read. The closed sector then reaches the outputs as
+  the last sector ahead of it leaves. A later close leaves a cycle without a sector, and a
+  first header behind it can show in cycle 11. A sector is never closed under sustained
+  backlog, and it always carries at least one header or one data byte.
 * The flit's link layer fields are zero in every sector.
 
 Per-class order is kept from the fabric to the stream. Headers of different classes may leave
@@ -313,8 +315,8 @@ of them that come before the last complete sector has left (the late gaps). A gr
 holds a queue not marked new is also held to a drain rule: four slots for each complete
 sector committed and each late gap, and at least 16 slots, plus the group's slots from the
 start of the current sector, plus two while fewer than four complete sectors are committed,
-must stay at or below 26. The last two slots cover the nulls that close the group's sector,
-which can happen only then. Groups of new queues are held to the count alone.
+must stay at or below 26. The last two slots cover the nulls that can close the group's
+sector in the cycle of its grant. Groups of new queues are held to the count alone.
 
 First headers
 ~~~~~~~~~~~~~
@@ -398,7 +400,7 @@ data-carrying headers ahead of *h*, all of them marked new by cycle *a* + 2, and
 one is granted in each cycle unless the admission limit, the shifter's reach or a stall of the
 output holds the grant stage, and each of these waits on sectors already committed. Two things
 fall outside the sums: a gap after cycle *t* + 3, when nothing is granted in cycle *t*, and
-the nulls that close a first header's sector when at most three sectors stand ahead of it.
+the nulls that close a first header's sector when at most four sectors stand ahead of it.
 Both happen only while little is committed ahead of *h*, and the testbench's burst runs check
 the bound in these cases, from an idle stream and behind writes, bursts and a stalled output.
 
@@ -466,16 +468,20 @@ that has a present head header and credits and is not marked new has any deficit
 deficit is reloaded with its class's weight, less one for a queue that borrowed, and in that
 cycle too every queue with a present head header and credits takes part. Each granted header
 takes one from its class's deficit. A queue with no deficit left borrows instead, once
-before the next reload, so that the last queues of a round do not leave groups short.
+before the next reload, so that the last queues of a round do not leave groups short, and a
+grant to a queue that has already borrowed changes neither. Every deficit is zero after a
+core reset, so the first cycle reloads.
 
-With every queue backlogged and ample credits the weights set each class's share of a round,
-and ``GRANTS`` headers are granted in every cycle whatever the weights. At weights 1 to 8
+With every queue backlogged with headers without data and ample credits, the weights set
+each class's share of a round, and ``GRANTS`` headers are granted in every cycle whatever the
+weights. At weights 1 to 8
 for classes 0 to 7 and four grants a cycle, a round lasts 10 cycles and the classes take 2,
 3, 4, 5, 5, 6, 7 and 8 of its 40 grants.
 
 Within a cycle the queues that take part are ranked: new queues first, in the order in which
 they were marked, then queues with deficit left, then the others, both in rotating order from
-the one after the last queue granted. After a core reset the rotation starts at queue 0.
+the one after the queue added last to the previous group. After a core reset the rotation
+starts at queue 0.
 Queues marked in the same cycle rank by queue number. In a cycle that reloads, the last two
 tiers rank as one.
 
@@ -604,12 +610,15 @@ Latency and throughput
 
 Every header accepted at an empty queue, with credits for its class and ``sector_ready`` high
 until it appears, appears at the sector outputs within 10 cycles of the clock edge that
-accepted it. Bursts are included. Behind a class 0 write backlog, write headers may arrive
-at empty classes 1 and 2 at one edge, 3 and 4 at the next, 5 and 6 at the next and 7 at the
-fourth, their beats already stored, and each of the seven must still appear within 10
-cycles. With nothing ahead of it, a header appears in cycle 6.
+accepted it. A header is accepted at an empty queue when it joins its queue while the queue
+is empty (`First headers`_), so of two headers of one class in one beat only lane 0 counts.
+Bursts are included. Behind a class 0 write backlog, the fabric may offer write headers for
+empty classes 1 and 2 at one edge, 3 and 4 at the next, 5 and 6 at the next and 7 at the
+fourth, their beats already stored. The header gate may take some of them later, and each
+of the seven must appear within 10 cycles of the edge that took it. With nothing ahead of
+it, a header appears in cycle 6.
 
 One sector can leave per cycle. The fabric can offer one header beat (two headers) and one
 data beat per cycle, and the packer accepts two headers a cycle sustained for header-only
-traffic. With all eight queues backlogged and ample credits, the arbiter grants ``GRANTS``
-headers a cycle.
+traffic. With all eight queues backlogged with headers without data and ample credits, the
+arbiter grants ``GRANTS`` headers a cycle at any weights.

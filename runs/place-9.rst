@@ -39,11 +39,34 @@ SLVT share, placed (vt-mix)       not counted      not counted      5.9% of 83,7
 Utilization, placed               45.7%            not read         45.7%
 ================================  ===============  ===============  ===============
 
+The clock tree and global route of the second placement followed (``make grt EFFORT=full
+THREADS=8``):
+
+.. code-block:: text
+
+   cts   worst slack max 0.39   worst slack min 9.40   Inserted 9419 hold buffers.   581 s
+   grt   Total  4244136  1861080  43.85%  20 / 10 / 9335   Global routing runtime = 00:04:00
+         worst slack max -78.46  tns max -1224.49  worst slack min -20.50
+         clk_reg_to_reg  ss  setup  -78.5  u_ingress.header_gate_reg/D
+   grt   837 s
+
+The overflow (M6 4,059, M4 3,479, M2 1,477) sits in the middle band around the keep-out, as
+the congestion map shows (``runs/place-9_congestion.png``). The worst estimated path at
+global route started at ``granted_late`` in ingress and ran through the gate's total sum, which
+had gained the gap term as a third operand after the long wire from the middle band. Commit
+567fd0d sums the admission count and the gaps beside the grant stage's registers, so ingress
+adds one term again. signoff-9 had -61.0 ps at this stage and closed at +9.1 ps after routing
+and repair, so the figure is judged by the next layout, not taken as final.
+
+The RTL changed twice more after these runs, in the close test (71d5a78) and the gate's sum
+(567fd0d). The layout run at 567fd0d (``make signoff THREADS=11`` from an empty build) placed
+at +17.9 ps, TNS 0, 90,272 instances, 45.9% utilization. It was still running when this
+record was written.
+
 The worst path of the second placement is the loop through the eligibility select (reload
 or fewer than ``GRANTS`` open) and the rank count to the head prefetch. It now passes the
 pick's new bit and an AND-OR at each rank's fit, where the frozen RTL had an AND. The loop
-keeps 3.4 ps against 31.9 ps before, so the clock tree and global route trial that follows
-decides whether the stream of the next layout starts from this placement.
+keeps 3.4 ps against 31.9 ps before.
 
 Stage times of the second placement: synthesis 112 s, floorplan 12 s, power grid 64 s, scan
 swap 8 s, global placement 837 s, detailed placement 74 s. On the same database the scan

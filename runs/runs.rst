@@ -68,6 +68,9 @@ signoff-8   sign-off      +3.3      0         +4.2       2,916      0          n
 signoff-9   sign-off      +9.1      0         +4.2       3,926      0          17,605    `signoff-9`_
 eco-4       ECO           +1.5      0         +5.1       not run    0          17,605    `eco-4`_
 signoff-10  sign-off      +9.1      0         +4.2       3,926      0          17,605    `signoff-10`_
+place-9     placement     +3.4      0         not run    not run    not run    16,104    `place-9`_
+cts-10      clock tree    +0.4      0         +9.4       not run    not run    not run   `place-9`_
+grt-10      global route  -78.5     -1.224    -20.5      9,335      not run    not run   `place-9`_
 ==========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -135,3 +138,4 @@ slack is that round's reading of route-6's extracted wires before any change.
 .. _signoff-9: signoff-9.rst
 .. _eco-4: eco-4.rst
 .. _signoff-10: signoff-10.rst
+.. _place-9: place-9.rst
