@@ -363,9 +363,10 @@ Pipeline rules
   for some of them zero to four cycles before a write at empty class 0 and the read at empty
   class 2 are offered on consecutive edges. Over 200 such trials the read took 11 cycles in
   three. Each time it started its sector, and six sectors left between its accepting edge
-  and its own sector. The RTL and the model now close with three sectors ahead. The read
-  then takes at most 10 cycles, every bench run passes, and the ``workload`` run keeps its
-  ``sector_rate`` (0.996 to 0.999 over seeds 1 to 4, against 0.993 to 0.998 before).
+  and its own sector. Closing with three sectors ahead mended that case. The RTL and the
+  model now close with four sectors ahead, the one leaving in the cycle included, and the
+  RTL also counts the late gaps (*Transmit flit packer specification*, Packing rules of
+  this packer), since with three a burst into an idle stream still put a read at 11 cycles.
 * **Closing only when next to leave.** If a partial sector may be closed only once every
   sector ahead of it has been accepted, the bound fails even at 11 cycles
   (``pipeline_fault_3``). Trace: long writes at empty classes 0 and 1 and then two class 1
@@ -451,10 +452,11 @@ them.
   without data count three places each plus two, the headers of a data group go in the
   current slot or the next, and while a beat is owed the headers end within two sectors of
   the start of that beat's sector.
-* G closes the partial sector with nulls, after this cycle's grant, when at most three
-  sectors stand ahead of it (counting the sector register and skid) and at most one granted
-  beat is still to be read. Under sustained backlog this never happens. With two sectors the
-  latency bound of 10 cycles fails by one cycle.
+* G closes the partial sector with nulls, after this cycle's grant, when at most four
+  sectors stand ahead of it (counting the sector register and skid), with four slots more
+  for each late gap in the RTL, and at most one granted beat is still to be read. The closed
+  sector then reaches the outputs as the last sector ahead of it leaves. With three the
+  latency bound of 10 cycles fails by one cycle, and with two by more.
 * A new queue's first grant leaves its deficit unchanged. The reload happens when no queue
   that is present, has credits and is not new has any deficit left, and a queue that borrowed
   reloads to its weight less one. The open queues take part, and every present queue takes

@@ -398,11 +398,11 @@ skipped slots. These sums assume that the first headers ahead of *h* keep the st
 once the cycles counted in *g* have passed. The last condition leaves at most five
 data-carrying headers ahead of *h*, all of them marked new by cycle *a* + 2, and from cycle *a*
 one is granted in each cycle unless the admission limit, the shifter's reach or a stall of the
-output holds the grant stage, and each of these waits on sectors already committed. Two things
-fall outside the sums: a gap after cycle *t* + 3, when nothing is granted in cycle *t*, and
-the nulls that close a first header's sector when at most four sectors stand ahead of it.
-Both happen only while little is committed ahead of *h*, and the testbench's burst runs check
-the bound in these cases, from an idle stream and behind writes, bursts and a stalled output.
+output holds the grant stage. Three things fall outside the sums: a gap after cycle *t* + 3,
+when nothing is granted in cycle *t*, the nulls that close a first header's sector, and a
+cycle without a sector when the group held back is the one that would complete the partial
+sector. The derivation does not bound them, and the testbench's burst runs check the bound in
+these cases, from an idle stream and behind writes, bursts and a stalled output.
 
 Header compression
 ------------------
