@@ -455,8 +455,8 @@ them.
 * G closes the partial sector with nulls, after this cycle's grant, when at most four
   sectors stand ahead of it (counting the sector register and skid), with four slots more
   for each late gap in the RTL, and at most one granted beat is still to be read. The closed
-  sector then reaches the outputs as the last sector ahead of it leaves. With three the
-  latency bound of 10 cycles fails by one cycle, and with two by more.
+  sector then reaches the outputs as the last sector ahead of it leaves. With three or two
+  the latency bound of 10 cycles fails by one cycle.
 * A new queue's first grant leaves its deficit unchanged. The reload happens when no queue
   that is present, has credits and is not new has any deficit left, and a queue that borrowed
   reloads to its weight less one. The open queues take part, and every present queue takes
