@@ -14,9 +14,10 @@ The design review of the change found that a partial sector was closed a cycle l
 also put a first header at 11 cycles, and the close test now waits for the sectors ahead to
 drain. The current RTL (commit 567fd0d) passes every testbench run, the mutants and coverage
 of the sign-off command, and CI; the workload run reads 1.000 sectors a cycle on seeds 1 to
-8. Its new layout of the base, the sign-off of both levels and the credit-return ECO on the
-new base are the next runs, and until they land the "Current RTL" column below has no routed
-figure.
+8. Its layout (signoff-11) had reached the route stage when this was written, with figures
+up to global route close to signoff-9's. The rest of that layout, the sign-off of both levels
+and the credit-return ECO on the new base are the next runs, and until they land the
+"Current RTL" column below has no routed figure.
 
 The last layout is signoff-9, a whole `make signoff` from an empty build at commit ceef318 of
 the RTL at 7d8ce41, with 14 threads (views committed in a6e707c). Its sign-off command printed
@@ -35,18 +36,18 @@ or a failing test, named in its commit.
 ## Targets and measured results
 
 The current RTL's figures come from the sign-off command's runs of the testbench in CI at
-commit 567fd0d, and from the placement trial place-9, whose stages ran at commit cfb27cb
-(before the close test and the gate's sum changed) unless a cell names 567fd0d. The columns of the RTL at
+commit 567fd0d, and from signoff-11, a whole `make signoff` at that commit that had reached
+the route stage when this was written. The placement trial place-9 ran the RTL at cfb27cb. The columns of the RTL at
 7d8ce41 come from signoff-9 and eco-4 unless a cell names another run. signoff-9's stages
 ran at commit ceef318 and its sign-off command at a6e707c. eco-4's stages ran at ceef318 on
 signoff-9's database and its sign-off command at 6ce86bf.
 
 | Target | Goal | Current RTL | Base, RTL 7d8ce41 | ECO, RTL 7d8ce41 |
 |---|---|---|---|---|
-| Core clock at SS, placed | 1,176 ps | WNS +3.4 ps, TNS 0 (place-9); +17.9 ps at 567fd0d with 11 threads | WNS +9.9 ps, TNS 0 | base database |
-| Core clock at SS and FF after the clock tree | setup and hold met | setup +0.4 ps, hold +9.4 ps (placement estimate, place-9) | setup +1.0 ps, hold +9.7 ps (placement estimate) | tree frozen |
-| Global routing at the realistic reductions | no overflow | 9,335 after repair at 8 threads (place-9) | 3,926 after repair (1,191 s at 14 threads) | incremental route only |
-| Core clock at the global-route estimate | setup and hold met | setup -78.5 ps at `u_ingress.header_gate_reg`, hold -20.5 ps (place-9; the gate's sum was shortened after it) | setup -61.0 ps, hold -23.9 ps | not run |
+| Core clock at SS, placed | 1,176 ps | WNS +17.9 ps, TNS 0 (signoff-11, still running) | WNS +9.9 ps, TNS 0 | base database |
+| Core clock at SS and FF after the clock tree | setup and hold met | setup +1.9 ps, hold +8.9 ps (placement estimate, signoff-11) | setup +1.0 ps, hold +9.7 ps (placement estimate) | tree frozen |
+| Global routing at the realistic reductions | no overflow | 3,650 after repair (921 s at 11 threads, signoff-11) | 3,926 after repair (1,191 s at 14 threads) | incremental route only |
+| Core clock at the global-route estimate | setup and hold met | setup -63.7 ps, hold -3.6 ps (signoff-11) | setup -61.0 ps, hold -23.9 ps | not run |
 | Detailed routing | no markers | not run | 0 at iteration 10 of the route stage (3,025 s), every keep-out guide cut clear of the edge | 35 after the pin move, 0 after the repair round |
 | Repair round on the routed database | reroutes only the nets it changes or crosses, no markers | not run | 2,118 nets, setup -15.8 ps before and +9.1 ps after, 0 markers after one marker pass; then the hold stage, 1 buffer in 2 nets | 42 nets, 3 slew buffers, 0 markers |
 | Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | not run | setup +9.1 ps at SS, hold +4.2 ps at FF | setup +1.5 ps at SS, hold +5.1 ps at FF |
@@ -83,9 +84,9 @@ every figure that rests on it is an estimate.
 
 ## What is open
 
-- The current RTL has no layout yet. Its base layout, the sign-off of both levels and the
-  credit-return ECO on the new base, with the ECO's clock-tree comparison and cell count,
-  are the next runs. The SLVT share of each final database is counted by `make vt-mix` and
+- The current RTL has no finished layout yet; signoff-11 had reached the route stage. The
+  rest of its base layout, the sign-off of both levels and the credit-return ECO on the new
+  base, with the ECO's clock-tree comparison and cell count, are the next runs. The SLVT share of each final database is counted by `make vt-mix` and
   `make vt-mix-eco` in those runs. Until then the views in `views/` are of the RTL at 7d8ce41.
 - The sector rate reads 1.000 on seeds 1 to 8 in the bench, but no sign-off run of the
   current RTL has recorded it, so its pending rows stay with the last sign-off's 0.998.
