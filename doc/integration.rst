@@ -23,7 +23,9 @@ database), and sign-off holds them equal to each rebuild. signoff-9 and eco-4 ea
 SIGNOFF OPEN with only the sector-rate goal open (0.998 sectors a cycle against 1.0 in the
 backlogged workload).
 That goal concerns throughput and not the views, which are complete for timing, floorplan
-and routing at the top. The block is not signed off until that goal is met.
+and routing at the top. The RTL has changed since those runs (grant stage and ingress, with
+the ports and registers as before), so those views are of the earlier RTL at 7d8ce41, and the
+block is not signed off until both revisions of the current RTL pass sign-off.
 
 ==========  ===================================  =============================================
 View        File                                 Notes
