@@ -312,12 +312,23 @@ Pipeline rules
 
 * **A first header closes a sector under backlog.** ``pipeline_full`` fails on its closing
   check (DR-5) at the 64th backlog cycle. Trace, with classes 0 and 1 backlogged with writes
-  since the reset: a long read at empty class 2 is granted alone at places 0 and 1 of the
-  last slot of a sector, with four complete sectors ahead of it, while the class 0 head
-  refills after its grant and the class 1 long write does not join the read, and the read's
-  sector is closed with nulls. The testbench's closing checks (the ``workload`` and
-  ``writes`` runs, under write backlog with reads at empty classes) find no such close in
-  the RTL, and whether the RTL can reach the model's state was not worked out. With the
+  since the reset: a long read at empty class 2 is granted alone at places 0 and 1 of flit
+  slot 39, the last slot of sector 9, with four complete sectors ahead of it, while the
+  class 1 head refills after its grant and the class 0 long write cannot join the read in
+  the one place left, and the read's sector is closed with a null at place 2. The RTL
+  reaches the same state. The flit end phase of ``+test=writes`` sends long reads to empty
+  class 2 behind writes of classes 0 and 1, swept over 41 arrival offsets; about one read
+  in fifteen lands at flit slot 39 place 0. Where the write ranked next is long, the read
+  is granted alone with 16 slots committed ahead and no late gap, and its sector is closed.
+  The close shows at the ports only when the next group could have used place 2 or starts
+  at slot 1: the receiver takes an empty flit slot 0, or one that holds a lone short header,
+  after a null at the end of slot 39 as a closed sector 9. With mixed writes the next group
+  is a long write with a short one, which the place could not take either, so those closes
+  are not seen. With long writes at both classes the next pair leaves slot 0 empty, and the
+  run fails (seed 3: the read granted in cycle 13935, sector 9 closed after 4118 cycles of
+  write backlog, seen at edge 13941). In these cases the two writes take the same ten slots
+  with or without the close, and without it sector 9 would be completed a cycle later,
+  behind the four sectors ahead. With the
   close at three sectors the same run failed its rate check instead, at the 97th edge: a long
   read granted alone at places 0 and 1 of flit slot 39, where a long write ranked next could
   not join it in the three places of that slot, left the next group's headers to flit slot

@@ -34,7 +34,8 @@ endef
 
 # STAGES
 # Pins moved and the moved nets buffered and routed again, then the repair round on
-# the extracted wires with the clock tree frozen, then fill, views and GDS.
+# the extracted wires with the clock tree frozen, a second round where the first one's
+# new wires miss, then fill, views and GDS.
 $(FLOW_DIR_ECO)/5_1_eco_pins.odb: $(call ECO_INPUTS,flow/eco.tcl $(ECO_BASE_ODB))
 	$(call eco_stage,5_1_eco_pins,$(ECO_ENV) ECO_BASE_ODB=$(ECO_BASE_ODB) $(OPENROAD) flow/eco.tcl)
 
@@ -42,8 +43,13 @@ $(FLOW_DIR_ECO)/5_3_repair.odb: $(call ECO_INPUTS,flow/route_repair.tcl flow/ext
 	$(call eco_stage,5_3_repair,$(ECO_ENV) REPAIR_INPUT=5_1_eco_pins.odb REPAIR_NAME=eco_repair CLOCK_TREE_FROZEN=1 \
 		$(OPENROAD) flow/route_repair.tcl)
 
-$(FLOW_DIR_ECO)/6_final.odb: $(call ECO_INPUTS,flow/finish.tcl $(FLOW_DIR_ECO)/5_3_repair.odb)
-	$(call eco_stage,6_final,$(ECO_ENV) FINISH_INPUT=5_3_repair.odb $(OPENROAD) flow/finish.tcl)
+$(FLOW_DIR_ECO)/5_3_repair_2.odb: $(call ECO_INPUTS,flow/repair_again.tcl flow/route_repair.tcl flow/extract.tcl \
+	$(FLOW_DIR_ECO)/5_3_repair.odb)
+	$(call eco_stage,5_3_repair_2,$(ECO_ENV) REPAIR_FIRST_NAME=eco_repair REPAIR_FIRST_OUTPUT=5_3_repair.odb \
+		REPAIR_OUTPUT=5_3_repair_2.odb REPAIR_NAME=eco_repair_2 CLOCK_TREE_FROZEN=1 $(OPENROAD) flow/repair_again.tcl)
+
+$(FLOW_DIR_ECO)/6_final.odb: $(call ECO_INPUTS,flow/finish.tcl $(FLOW_DIR_ECO)/5_3_repair_2.odb)
+	$(call eco_stage,6_final,$(ECO_ENV) FINISH_INPUT=5_3_repair_2.odb $(OPENROAD) flow/finish.tcl)
 
 $(FLOW_DIR_ECO)/6_final.def $(FLOW_DIR_ECO)/6_final.v $(FLOW_DIR_ECO)/6_final.spef: $(FLOW_DIR_ECO)/6_final.odb
 	@test -r $@ || { echo "$@ was not written by the finish stage"; exit 1; }
@@ -83,7 +89,7 @@ $(ECO_VIEW).gds: $(FLOW_DIR_ECO)/6_final.gds
 
 eco: $(FLOW_DIR_ECO)/6_final.odb $(FLOW_DIR_ECO)/6_final.gds $(FLOW_DIR_ECO)/6_final.v $(FLOW_DIR_ECO)/6_final.spef \
 	$(ECO_REPORT_DIR)/final.png
-	@cat $(ECO_REPORT_DIR)/eco_pins_round.rpt $(ECO_REPORT_DIR)/eco_repair_round.rpt
+	@cat $(ECO_REPORT_DIR)/eco_pins_round.rpt $(ECO_REPORT_DIR)/eco_repair_round.rpt $(ECO_REPORT_DIR)/eco_repair_2_round.rpt
 	@cat $(ECO_REPORT_DIR)/time_[56]*.txt
 
 views-eco: $(ECO_VIEW).lef $(ECO_VIEW).v $(ECO_VIEW).spef $(VIEWS_CORNERS:%=$(ECO_VIEW)_%.lib) \

@@ -83,9 +83,15 @@ $(FLOW_DIR)/5_3_repair.odb: $(call ROAD_INPUTS,flow/route_repair.tcl flow/extrac
 	$(FLOW_DIR)/5_2_route.odb)
 	$(call run_stage,5_3_repair,$(STAGE_ENV) $(OPENROAD) flow/route_repair.tcl)
 
+# A second round where the first one's timing on its new wires misses setup or a limit
+$(FLOW_DIR)/5_3_repair_2.odb: $(call ROAD_INPUTS,flow/repair_again.tcl flow/route_repair.tcl flow/extract.tcl \
+	flow/incremental.tcl flow/reroute.tcl $(FLOW_DIR)/5_3_repair.odb)
+	$(call run_stage,5_3_repair_2,$(STAGE_ENV) REPAIR_FIRST_NAME=repair REPAIR_FIRST_OUTPUT=5_3_repair.odb \
+		REPAIR_OUTPUT=5_3_repair_2.odb REPAIR_NAME=repair_2 $(OPENROAD) flow/repair_again.tcl)
+
 # Hold repaired to its margin on the routed database, and the changed nets routed again
 $(FLOW_DIR)/5_4_hold.odb: $(call ROAD_INPUTS,flow/hold_fix.tcl flow/route_repair.tcl flow/extract.tcl flow/incremental.tcl \
-	flow/reroute.tcl $(FLOW_DIR)/5_3_repair.odb)
+	flow/reroute.tcl $(FLOW_DIR)/5_3_repair_2.odb)
 	$(call run_stage,5_4_hold,$(STAGE_ENV) $(OPENROAD) flow/hold_fix.tcl)
 
 $(FLOW_DIR)/6_final.odb: $(call ROAD_INPUTS,flow/finish.tcl $(FLOW_DIR)/5_4_hold.odb)
@@ -129,7 +135,7 @@ image: $(REPORT_DIR)/place.png
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb $(REPORT_DIR)/congestion_All.png
 route: $(FLOW_DIR)/5_2_route.odb
-route-repair: $(FLOW_DIR)/5_3_repair.odb
+route-repair: $(FLOW_DIR)/5_3_repair_2.odb
 hold-fix: $(FLOW_DIR)/5_4_hold.odb
 finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(REPORT_DIR)/final.png
 

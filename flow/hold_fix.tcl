@@ -6,7 +6,7 @@
 set hold_margin 5.0                 ;# ps
 set hold_route_end_iteration 8
 set marker_passes 3
-set round_input 5_3_repair.odb
+set round_input 5_3_repair_2.odb
 set round_output 5_4_hold.odb
 set round_name hold
 set unrouted [file rootname $round_output]_unrouted.odb

@@ -2104,7 +2104,58 @@ module flit_packer_tb;
       fail($sformatf("a write at an empty class behind writes and long reads took %0d cycles, over 10", receiver.probe_latency_max));
     random_address = 0;
     wait_drained();
+
+    flit_end_reads();
     $display("FIGURE closings_under_backlog %0d", receiver.closed_under_backlog);
+  endtask
+
+  // Long reads at empty class 2 behind writes of classes 0 and 1, the full-size form of
+  // the grant-pipeline model's closing counterexample. A read that lands at flit slot 39
+  // place 0 while a long write ranks next is granted alone, and with four complete
+  // sectors ahead its sector is due to close with a null at place 2. The arrival is swept
+  // over 41 offsets, first with the generator's mix of short and long writes and then
+  // with long writes only, whose next pair leaves slot 0 empty if the sector was closed.
+  localparam int FLIT_END_READS = 400;
+
+  task automatic flit_end_reads();
+    logic [34:0] address = 35'h7_0000_0000;
+    int at_slot_39 [2] = '{0, 0};
+    int closings = receiver.flit_end_closings;
+    int waited;
+    int probes;
+
+    profile(0, 100, 0, 0);
+    for (int c = 2; c < 8; c++) class_on[c] = 0;
+    data_mode = 1;
+    receiver.probe_class = 2;
+    for (int mix = 0; mix < 2; mix++) begin
+      random_address = (mix == 1);
+      generating = 1;
+      run(300);
+      for (int i = 0; i < FLIT_END_READS; i++) begin
+        run(8 + i % 41);
+        probes = receiver.probe_count;
+
+        // Addresses two apart never match the stream context, so every read is long
+        address += 35'd2;
+        probe_beat = {64'h0, header_at(2, 0, READ, address, 12'h000)};
+        probe_pending = 1;
+        waited = 0;
+        while (receiver.probe_count == probes && waited < 400) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (receiver.probe_count == probes) fail("a long read at empty class 2 behind writes of classes 0 and 1 never left");
+        else if (receiver.last_probe_slot == 39 && receiver.last_probe_place == 0) at_slot_39[mix]++;
+      end
+      wait_drained();
+    end
+    random_address = 0;
+
+    $display("long reads at flit slot 39 place 0 behind writes of classes 0 and 1: %0d of %0d with mixed writes, %0d of %0d with long writes, %0d closings seen at flit ends",
+             at_slot_39[0], FLIT_END_READS, at_slot_39[1], FLIT_END_READS, receiver.flit_end_closings - closings);
+    if (at_slot_39[0] == 0 || at_slot_39[1] == 0)
+      fail("no long read behind the write backlog landed at flit slot 39 place 0");
   endtask
 
   // Lone reads close one sector each, until the next sector has the given index.

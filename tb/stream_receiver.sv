@@ -85,6 +85,8 @@ module stream_receiver (
   int          probe_count;
   int          last_probe_latency;
   int          last_probe_behind;        // sectors out between the last probe's accepting edge and its sector
+  int          last_probe_slot;          // flit slot and place of the last probe
+  int          last_probe_place;
   int          cover_data_header_at_40;  // data header at sector 9 offset 40
   int          cover_header_at_48;       // header at sector 9 offset 48
   int          cover_run_on_flit;        // headers run from slot 39 into the next flit
@@ -106,6 +108,7 @@ module stream_receiver (
   longint      last_beat_edge;
   int          backlog_run;
   int          closed_under_backlog;
+  int          flit_end_closings;        // sector 9 closed from a null at the end of slot 39
   longint      flits_out;
   longint      last_data_header_place;   // place count from the start of the first flit
   int          given_header [8];
@@ -139,6 +142,7 @@ module stream_receiver (
   bit           three_in_38;
   bit           long_before_crc;
   bit           empty_39;
+  bit           open_39;                // slot 39 ends in a null and owes no beat
   bit           empty_0;
   longint       header_free_at [8][$];
   longint       data_free_at [8][$];
@@ -180,6 +184,7 @@ module stream_receiver (
   bit           slot_null_last;
   bit           slot_data_header;
   bit           slot_closing;
+  bit           flit_end_closed;
 
   initial begin
     for (int c = 0; c < 8; c++) begin
@@ -245,6 +250,7 @@ module stream_receiver (
     three_in_38 = 0;
     long_before_crc = 0;
     empty_39 = 0;
+    open_39 = 0;
     empty_0 = 0;
     backlog_run = 0;
     sectors_out = 0;
@@ -373,6 +379,8 @@ module stream_receiver (
       probe_count++;
       last_probe_latency = latency;
       last_probe_behind = int'(total_sectors) - int'(entry.sectors_before);
+      last_probe_slot = slot_number;
+      last_probe_place = place;
       if (latency > probe_latency_max) probe_latency_max = latency;
     end
     if (entry.first_checked && entry.at_empty && longint'(entry.ready_low_before) == ready_low_edges)
@@ -533,6 +541,7 @@ module stream_receiver (
     sector_nulls = 0;
     last_slot_null = 0;
     slot_closing = 0;
+    flit_end_closed = 0;
 
     for (int m = 0; m < 4; m++) begin
       slot_number = 4 * int'(index) + m;
@@ -567,9 +576,12 @@ module stream_receiver (
       if (slot_number == 39) begin
         long_before_crc = !skipped && slot_long_first && slot_null_last;
         empty_39 = !skipped && slot_nulls == 3;
+        open_39 = !skipped && slot_null_last && owed.size() == 0 && !beat_active;
       end
       if (slot_number == 0) begin
         if (long_before_crc && slot_long_first) cover_long_over_crc++;
+        flit_end_closed = open_39 && !skipped && slot[127:64] == '0 && (slot[63:32] == '0 || slot[33:32] == 2'b01);
+        open_39 = 0;
         empty_0 = empty_39 && !skipped && slot_nulls == 3;
       end
       if (slot_number == 1 && empty_0 && slot_as_headers && slot_used == 4 && slot_data_header) begin
@@ -605,6 +617,22 @@ module stream_receiver (
       closed_under_backlog++;
       if (check_closing)
         fail($sformatf("sector %0d was closed with nulls after %0d cycles of write backlog", index, backlog_run));
+    end
+
+    // With the position still at the null that ends slot 39, the next group would have
+    // put a lone short header there, and any other group would have started at slot 0
+    // place 1. An empty slot 0, or one with a lone short header, therefore shows that
+    // sector 9 was closed with nulls.
+    if (flit_end_closed) begin
+      flit_end_closings++;
+      if (backlog_run >= closing_after) begin
+        closed_under_backlog++;
+        if (check_closing) begin
+          string next_group = (data[63:32] == 32'h0) ? "empty" : "to a lone short header";
+          fail($sformatf("sector 9 was closed with nulls from slot 39 place 2 after %0d cycles of write backlog, and the next group left flit slot 0 %s",
+                         backlog_run, next_group));
+        end
+      end
     end
 
     filled = 4 * sector_places + 16 * sector_data_slots;
