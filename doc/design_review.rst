@@ -250,8 +250,10 @@ Two defects of the frozen RTL changed the arbitration and the header gate: R3-1 
 below. The changed specification (Arbitration, Admission limit, First headers) was then
 reviewed in the same way by a reviewer who had no part in it and worked from the
 requirements and the specification alone, with a small cycle model of the text. R3-3 to
-R3-9 are its findings. Where a finding rests on one reading of the text, the testbench ran
-its case on the RTL, and the table says what that showed.
+R3-9 are its findings. R3-10 came later from the pipeline model, and the text restated for
+it was reviewed in the same way, which gave R3-11 and R3-12. Where a finding rests on one
+reading of the text, the testbench ran its case on the RTL, and the table says what that
+showed.
 
 .. list-table::
    :header-rows: 1
@@ -341,6 +343,32 @@ its case on the RTL, and the table says what that showed.
        grant.
      - low
      - The text says that the two slots cover a close in the cycle of the grant.
+     - not applicable
+   * - R3-10
+     - Found by ``make model`` after the review. Packing rules promised that no sector is
+       closed under sustained backlog, while the close rule must close a long read's sector
+       at flit slot 39 place 2 with 16 slots ahead, or leave a cycle without a sector.
+     - low
+     - No RTL change. The text was restated, and the restated text reviewed (R3-11, R3-12).
+     - ``+test=writes`` (flit end phase), ``make model`` (``pipeline_full``),
+       ``make model-faults`` (``pipeline_fault_4``)
+   * - R3-11
+     - The first restatement allowed a close under backlog only from the last header place
+       of flit slot 39. Two long reads at empty queues, taken at one edge and granted
+       together at flit slot 10 with 16 slots ahead, fill the slot, the write ranked next
+       cannot join, and the close rule must close from slot 11. One read a cycle at slot 38
+       gives a close from slot 39 place 0.
+     - medium
+     - The text allows a close under write backlog in any cycle that grants first headers
+       without data that the next write cannot join, and the model's check allows it in a
+       cycle that grants its first-header class.
+     - ``make model`` covers one first header a cycle. Two first headers in one cycle are
+       not in a directed test, and the bench's closing check would fail such a close.
+   * - R3-12
+     - "Sustained backlog" also covered header-only backlog, where four long headers take
+       two slots and the close rule closes most sectors.
+     - low
+     - The text says write backlog and states the header-only case.
      - not applicable
 
 The reviewer also worked and found sound: the derivation's arithmetic (51, 44, 18, 14, 10

@@ -17,9 +17,7 @@ built, and when rumur is missing. ``make model-faults`` runs each model with one
 selected by the model's ``FAULT`` constant, and fails unless every such run ends with the
 error that guards that rule. On this machine ``make model`` and ``make model-faults`` take
 about 2 minutes each. Scratch files go to ``build/model``, and every checker writes
-its counterexample trace to the log there. Every fault run at commit 567fd0d ended with its
-error. ``pipeline_fault_2`` ends with the closing error that ``pipeline_full`` also reaches
-without the fault, so it no longer shows that the rule it breaks is needed.
+its counterexample trace to the log there. Every fault run ended with its error.
 
 Message model
 -------------
@@ -156,7 +154,7 @@ The checks are these.
 
 * Rate (DR-1). After 32 edges (64 at full size) in which both classes 0 and 1 hold writes and
   ``sector_ready`` is high, a sector leaves in every cycle and none is closed with nulls
-  (DR-5).
+  (DR-5) other than in a cycle that grants a read at class 2.
 * Order. Every write of the shifter starts where the stream written so far ends, so a group's
   headers never reach the stream ahead of an earlier group's beats, and no padding gets ahead
   of a beat.
@@ -166,8 +164,8 @@ The checks are these.
   than the 10th cycle after the accepting edge, when ``sector_ready`` stays high and no other
   queue is marked new while it waits.
 
-``make model`` runs these configurations. ``pipeline_full`` fails, and the first finding of
-the pipeline rules below gives its trace. The figures are from the runs at commit 567fd0d.
+``make model`` runs these configurations, and every run finds no error. The figures are
+from the runs with the closing check of the first pipeline finding.
 
 .. list-table::
    :header-rows: 1
@@ -183,26 +181,26 @@ the pipeline rules below gives its trace. The figures are from the runs at commi
      - as in the table above
      - free
      - 16,936,937
-     - 66 s
+     - 74 s
      - no error
    * - ``pipeline_mixed``
      - sector 2 slots, flit 3 sectors, beat 2 slots, limit 14, window 5, hold 4
      - any heads in class 0, writes in class 1, pauses of ``sector_ready``
      - 247,645
-     - 5 s
+     - 7 s
      - no error
    * - ``pipeline_full``
      - sector 4 slots, flit 10 sectors, beat 4 slots, limit 26, window 4, hold 3
      - writes always at both heads, any header arriving at class 2, pauses while none is
        under way
-     - 132,067 to the error
-     - 3 s
-     - **fails**, sector closed with nulls under backlog
+     - 203,453
+     - 6 s
+     - no error
    * - ``pipeline_latency``
      - as ``pipeline_full``
      - any writes in classes 0 and 1, any header arriving at class 2, no pauses
      - 360,894
-     - 11 s
+     - 13 s
      - no error
 
 We also ran these once, outside ``make model``, with the close at three sectors.
@@ -310,29 +308,32 @@ Stream rules
 Pipeline rules
 ~~~~~~~~~~~~~~
 
-* **A first header closes a sector under backlog.** ``pipeline_full`` fails on its closing
-  check (DR-5) at the 64th backlog cycle. Trace, with classes 0 and 1 backlogged with writes
-  since the reset: a long read at empty class 2 is granted alone at places 0 and 1 of flit
-  slot 39, the last slot of sector 9, with four complete sectors ahead of it, while the
-  class 1 head refills after its grant and the class 0 long write cannot join the read in
-  the one place left, and the read's sector is closed with a null at place 2. The RTL
-  reaches the same state. The flit end phase of ``+test=writes`` sends long reads to empty
-  class 2 behind writes of classes 0 and 1, swept over 41 arrival offsets; about one read
-  in fifteen lands at flit slot 39 place 0. Where the write ranked next is long, the read
-  is granted alone with 16 slots committed ahead and no late gap, and its sector is closed.
-  The close shows at the ports only when the next group could have used place 2 or starts
-  at slot 1: the receiver takes an empty flit slot 0, or one that holds a lone short header,
-  after a null at the end of slot 39 as a closed sector 9. With mixed writes the next group
-  is a long write with a short one, which the place could not take either, so those closes
-  are not seen. With long writes at both classes the next pair leaves slot 0 empty, and the
-  run fails (seed 3: the read granted in cycle 13935, sector 9 closed after 4118 cycles of
-  write backlog, seen at edge 13941). In these cases the two writes take the same ten slots
-  with or without the close, and without it sector 9 would be completed a cycle later,
-  behind the four sectors ahead. With the
-  close at three sectors the same run failed its rate check instead, at the 97th edge: a long
-  read granted alone at places 0 and 1 of flit slot 39, where a long write ranked next could
-  not join it in the three places of that slot, left the next group's headers to flit slot
-  0 and a cycle without a sector.
+* **A sector closed at the end of a flit under backlog.** With the closing check of DR-5 as
+  first written (no close at all after the 64th backlog cycle), ``pipeline_full`` failed
+  after 132,067 states. Trace, with classes 0 and 1 backlogged with writes since the reset:
+  a long read at empty class 2 is granted alone at places 0 and 1 of flit slot 39, the last
+  slot of sector 9, with four complete sectors ahead of it, while the class 1 head refills
+  after its grant and the class 0 long write cannot join the read in the one place left, and
+  the read's sector is closed with a null at place 2. The RTL reaches the same state in the
+  flit end phase of ``+test=writes``, where long reads at empty class 2 follow the write
+  backlog at 41 arrival offsets and about one in fifteen lands at flit slot 39 place 0. With
+  long writes at both classes the next pair then leaves slot 0 empty, since slot 0 offers
+  three places. The close is needed. A build of the RTL that holds it, with the close of a
+  cycle without a grant kept, gave one cycle without a sector after every such case (13 to
+  16 cycles in the ``writes`` run on seeds 1 to 3, and 0.999 in the ``workload`` run). The
+  model with the close held (``pipeline_fault_4``) ends with the output idle under backlog,
+  and with no close there at all the stream stops, because no write group fits from place
+  2 of slot 39. The two writes take the same ten slots with or without the close. The
+  specification (Packing rules) now allows a close under write backlog in a cycle that
+  grants first headers without data, and the model's check allows it in a cycle that grants
+  a read at class 2. The model has one class that takes first headers, so it cannot grant
+  two in one cycle, and the other closes of that kind (design review, R3-11) are not
+  modelled. ``pipeline_full`` passes. The flit end phase requires closes of sector 9 under
+  backlog to occur and no cycle without a sector under backlog. With the
+  close at three sectors the same run had failed its rate check instead, at the 97th edge:
+  a long read granted alone at places 0 and 1 of flit slot 39, where a long write ranked
+  next could not join it in the three places of that slot, left the next group's headers
+  to flit slot 0 and a cycle without a sector.
 * **Holding at three sectors at the reduced size.** ``pipeline_mixed`` with ``HOLD_SECTORS``
   = 3 fails with the output idle under backlog. At the reduced size a beat that passes over
   the two headers-only slots of a flit covers two sectors, so after it four complete
@@ -525,8 +526,8 @@ Each counterexample gives one directed case for the testbench.
      - Classes 0 and 1 backlogged with writes at weight 1, and a long read at empty class 2
        that is granted at place 0 of flit slot 39 while the next ranked queue holds a long
        write.
-     - The read alone in slot 39, the writes' headers in flit slot 0, and one cycle with no
-       sector at the outputs, as in the first pipeline finding.
+     - The read alone in slot 39 and its sector closed with a null at place 2, and a sector
+       at the outputs in every cycle (flit end phase of ``+test=writes``).
    * - Close after two writes
      - Two short writes at empty queues one edge before a short read at an empty queue,
        ``sector_ready`` high.
@@ -534,8 +535,10 @@ Each counterexample gives one directed case for the testbench.
    * - New read under backlog
      - Two or more classes backlogged with writes at weight 1, a read at an empty queue.
      - The read shows within 8 cycles. After the first 64 cycles no sector is closed with
-       nulls, so nulls appear only in the rest of a header slot and in skipped headers-only
-       slots.
+       a null slot, so nulls appear only in the rest of a header slot and in skipped
+       headers-only slots. The check is stricter than the specification, which allows such
+       a close behind two reads at empty queues granted together. The bench's traffic has
+       not produced one.
    * - New write behind reads
      - Classes 0 to 3 backlogged with writes, classes 4 to 6 with long reads, a write at
        empty class 7.

@@ -286,8 +286,15 @@ The decoding rule allows more streams than the packer writes. The packer keeps t
   come to no more than 16 slots with four more for each late gap (Admission limit), and at
   most one granted beat is still to be read. The closed sector then reaches the outputs as
   the last sector ahead of it leaves. A later close leaves a cycle without a sector, and a
-  first header behind it can show in cycle 11. A sector is never closed under sustained
-  backlog, and it always carries at least one header or one data byte.
+  first header behind it can show in cycle 11. Under sustained write backlog at least 16
+  slots stay ahead, and a sector is closed only in a cycle that grants first headers without
+  data, when the write ranked after them cannot join them in the places left. Holding such a
+  close would leave a cycle without a sector. A long read at an empty queue, granted alone at
+  places 0 and 1 of flit slot 39, is one case, since no long header can start at place 2.
+  Two long reads at empty queues, taken at one edge and granted together at the start of a
+  slot, are another. Under header-only backlog the close rule closes most sectors, since four
+  long headers take two slots. A closed sector always carries at least one header or one
+  data byte.
 * The flit's link layer fields are zero in every sector.
 
 Per-class order is kept from the fabric to the stream. Headers of different classes may leave

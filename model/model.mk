@@ -32,6 +32,7 @@ model-faults: model-tools
 	$(MODEL_RUN) pipeline_fault_1 grant_pipeline "stream written out of order" FAULT=1 REACH_SECTORS=10 $(PIPELINE_MIXED) || failed=1; \
 	$(MODEL_RUN) pipeline_fault_2 grant_pipeline "sector closed with nulls under backlog" FAULT=2 $(PIPELINE_FULL) || failed=1; \
 	$(MODEL_RUN) pipeline_fault_3 grant_pipeline "leaves within the bound" FAULT=3 $(PIPELINE_LATENCY) BOUND=11 || failed=1; \
+	$(MODEL_RUN) pipeline_fault_4 grant_pipeline "output idle under backlog" FAULT=4 $(PIPELINE_FULL) || failed=1; \
 	$(MODEL_RUN) pipeline_limit_13 grant_pipeline "under backlog" $(PIPELINE_MIXED) LIMIT=13 || failed=1; \
 	$(MODEL_RUN) pipeline_limit_25 grant_pipeline "under backlog" $(PIPELINE_FULL) LIMIT=25 || failed=1; \
 	$(MODEL_RUN) pipeline_window_4 grant_pipeline "shifter window overrun" $(PIPELINE_MIXED) WINDOW_SECTORS=4 || failed=1; \

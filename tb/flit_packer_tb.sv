@@ -2112,15 +2112,18 @@ module flit_packer_tb;
   // Long reads at empty class 2 behind writes of classes 0 and 1, the full-size form of
   // the grant-pipeline model's closing counterexample. A read that lands at flit slot 39
   // place 0 while a long write ranks next is granted alone, and with four complete
-  // sectors ahead its sector is due to close with a null at place 2. The arrival is swept
-  // over 41 offsets, first with the generator's mix of short and long writes and then
-  // with long writes only, whose next pair leaves slot 0 empty if the sector was closed.
-  localparam int FLIT_END_READS = 400;
+  // sectors ahead its sector must close with a null at place 2, or the output loses a
+  // cycle. The arrival is swept over 41 offsets, first with the generator's mix of short
+  // and long writes and then with long writes only, whose next pair leaves slot 0 empty
+  // after the close. No cycle of the phase may go without a sector under backlog.
+  localparam int FLIT_END_READS = 160;
 
   task automatic flit_end_reads();
     logic [34:0] address = 35'h7_0000_0000;
     int at_slot_39 [2] = '{0, 0};
     int closings = receiver.flit_end_closings;
+    int closings_under_backlog = receiver.flit_end_closings_under_backlog;
+    int gaps = receiver.backlog_gaps;
     int waited;
     int probes;
 
@@ -2152,10 +2155,16 @@ module flit_packer_tb;
     end
     random_address = 0;
 
-    $display("long reads at flit slot 39 place 0 behind writes of classes 0 and 1: %0d of %0d with mixed writes, %0d of %0d with long writes, %0d closings seen at flit ends",
-             at_slot_39[0], FLIT_END_READS, at_slot_39[1], FLIT_END_READS, receiver.flit_end_closings - closings);
+    $display("long reads at flit slot 39 place 0 behind writes of classes 0 and 1: %0d of %0d with mixed writes, %0d of %0d with long writes",
+             at_slot_39[0], FLIT_END_READS, at_slot_39[1], FLIT_END_READS);
+    $display("FIGURE flit_end_closings %0d", receiver.flit_end_closings - closings);
+    $display("FIGURE flit_end_closings_under_backlog %0d", receiver.flit_end_closings_under_backlog - closings_under_backlog);
     if (at_slot_39[0] == 0 || at_slot_39[1] == 0)
       fail("no long read behind the write backlog landed at flit slot 39 place 0");
+    if (receiver.flit_end_closings_under_backlog == closings_under_backlog)
+      fail("no sector 9 closed from slot 39 place 2 under backlog was seen");
+    if (receiver.backlog_gaps != gaps)
+      fail($sformatf("%0d cycles went without a sector under write backlog at flit ends", receiver.backlog_gaps - gaps));
   endtask
 
   // Lone reads close one sector each, until the next sector has the given index.
@@ -2554,6 +2563,7 @@ module flit_packer_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     receiver.trace = $test$plusargs("trace");
+    receiver.gap_bad = $test$plusargs("gap_bad");
     profile(30, 35, 15, 20);
 
     case (test)

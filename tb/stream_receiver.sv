@@ -109,6 +109,9 @@ module stream_receiver (
   int          backlog_run;
   int          closed_under_backlog;
   int          flit_end_closings;        // sector 9 closed from a null at the end of slot 39
+  int          flit_end_closings_under_backlog;
+  int          backlog_gaps;             // cycles without a sector under write backlog
+  bit          gap_bad;                  // count sectors as gaps, to see the gap check fail
   longint      flits_out;
   longint      last_data_header_place;   // place count from the start of the first flit
   int          given_header [8];
@@ -622,17 +625,11 @@ module stream_receiver (
     // With the position still at the null that ends slot 39, the next group would have
     // put a lone short header there, and any other group would have started at slot 0
     // place 1. An empty slot 0, or one with a lone short header, therefore shows that
-    // sector 9 was closed with nulls.
+    // sector 9 was closed from slot 39 place 2, which is the one close allowed under
+    // backlog.
     if (flit_end_closed) begin
       flit_end_closings++;
-      if (backlog_run >= closing_after) begin
-        closed_under_backlog++;
-        if (check_closing) begin
-          string next_group = (data[63:32] == 32'h0) ? "empty" : "to a lone short header";
-          fail($sformatf("sector 9 was closed with nulls from slot 39 place 2 after %0d cycles of write backlog, and the next group left flit slot 0 %s",
-                         backlog_run, next_group));
-        end
-      end
+      if (backlog_run >= closing_after) flit_end_closings_under_backlog++;
     end
 
     filled = 4 * sector_places + 16 * sector_data_slots;
@@ -750,6 +747,7 @@ module stream_receiver (
       held_data = sector_data;
       if (sector_valid && !sector_ready) stall_cycles++;
       backlog_run = (sector_ready && write_backlog()) ? backlog_run + 1 : 0;
+      if (backlog_run >= closing_after && sector_valid == gap_bad) backlog_gaps++;
 
       if (sector_valid && sector_ready) begin
         appear_edge = free_edge;

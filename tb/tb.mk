@@ -29,8 +29,9 @@ bench-runs: bench
 	[ $$failed -eq 0 ]
 
 # The closing check must fire when every sector counts as backlogged, the skip slot
-# check when a beat of sector 7 is moved onto window slot 9, and the third-entry match
-# check when a match write of queue 5 is dropped.
+# check when a beat of sector 7 is moved onto window slot 9, the third-entry match
+# check when a match write of queue 5 is dropped, and the flit end gap check when every
+# sector under backlog counts as a gap.
 bench-bad: bench
 	@failed=0; \
 	$(TB_OUT)/sim +test=closing_bad +period_ns=1.176 > build/tb/run.closing_bad.log 2>&1; \
@@ -50,6 +51,12 @@ bench-bad: bench
 	  echo "match_write_bad: the third-entry match check fails as it must"; \
 	else \
 	  echo "match_write_bad: the third-entry match check did not fire"; failed=1; \
+	fi; \
+	$(TB_OUT)/sim +test=writes +seed=3 +gap_bad +period_ns=1.176 > build/tb/run.gap_bad.log 2>&1; \
+	if grep -q "^BENCH FAIL writes: [0-9]* cycles went without a sector under write backlog at flit ends" build/tb/run.gap_bad.log; then \
+	  echo "gap_bad: the flit end gap check fails as it must"; \
+	else \
+	  echo "gap_bad: the flit end gap check did not fire"; failed=1; \
 	fi; \
 	[ $$failed -eq 0 ]
 

@@ -39,6 +39,7 @@ const
   TWO_BEATS_OVER_OWED: 1;
   CLOSE_ON_IDLE_GRANT: 2;
   CLOSE_WHEN_NEXT: 3;
+  HOLD_FLIT_END_CLOSE: 4;
 
 type
   class_t: 0..CLASSES-1;
@@ -508,12 +509,14 @@ ruleset ready: boolean; first: arrival_t; second: arrival_t; arrival: arrival_t 
       read: interval_t;
       close_valid: boolean;
       close: interval_t;
+      first_read: boolean;
       done: boolean;
       reloading: boolean;
       beat_room: 0..GROUP_BEATS;
   begin
     -- a probe seen at the outputs in this cycle is finished
     if probe_visible() then probe_done(); endif;
+    first_read := false;
 
     -- queue heads of classes 0 and 1
     if head[0] = EMPTY | head[0] = REFILL then
@@ -587,6 +590,7 @@ ruleset ready: boolean; first: arrival_t; second: arrival_t; arrival: arrival_t 
             borrowed[g.members[i]] := true;
           endif;
           if g.members[i] = PROBE then
+            first_read := !is_data(head[PROBE]);
             probe := GRANTED;
             probe_place := g.spot.probe_place;
             head[PROBE] := EMPTY;
@@ -611,12 +615,17 @@ ruleset ready: boolean; first: arrival_t; second: arrival_t; arrival: arrival_t 
         if (FAULT = CLOSE_ON_IDLE_GRANT & g.count = 0)
            | (FAULT = CLOSE_WHEN_NEXT & position < SECTOR_PLACES)
            | (FAULT != CLOSE_ON_IDLE_GRANT & FAULT != CLOSE_WHEN_NEXT
-              & position / SECTOR_PLACES <= CLOSE_AHEAD) then
+              & position / SECTOR_PLACES <= CLOSE_AHEAD
+              & !(FAULT = HOLD_FLIT_END_CLOSE & g.count > 0 & slot_of(position) = FLIT_SLOTS-1
+                  & position % PLACES = last_place(FLIT_SLOTS-1))) then
           close_valid := true;
           close.start := position;
           close.finish := position - position % SECTOR_PLACES + SECTOR_PLACES;
           position := close.finish;
-          assert !(backlog_cycles = WARMUP & backlog) "sector closed with nulls under backlog";
+          -- Under backlog a sector may close only behind a first header without data that
+          -- the write ranked next could not join, since holding it would leave a cycle
+          -- without a sector.
+          assert !(backlog_cycles = WARMUP & backlog & !first_read) "sector closed with nulls under backlog";
         endif;
       endif;
 

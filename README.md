@@ -73,7 +73,7 @@ signoff-9's database and its sign-off command at 6ce86bf.
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 with 1 proved equivalent, 20 of 20; both survivors' states are checked unreachable on every bench run | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 100% lines (1,010), 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
 | Gate-level simulation, equivalence, RTL match, crossings | pass | not run | pass | pass |
-| Protocol models | no error, 10-cycle bound | 3 of 4 runs pass; `pipeline_full` fails its closing check (a read's sector closed under backlog, not seen in the bench); every fault run ends with its error | all four runs pass (`make model`, commit 7d8ce41) | same RTL |
+| Protocol models | no error, 10-cycle bound | all four runs pass, with the closing check allowing a close under write backlog only in a cycle that grants a first header without data (specification, Packing rules); every fault run ends with its error | all four runs pass (`make model`, commit 7d8ce41) | same RTL |
 | Four-state simulation | no unknown output after reset | every output known from the first cycle after reset release (place-9) | every output known from the first cycle after reset release | same synthesized netlist, not run |
 | Scan shift | every chain shifts | 16 of 16 chains, all 13,286 scan flops of the placed database (place-9) | 16 of 16 chains, all 13,274 scan flops | not run |
 | Time from an empty build | `make signoff` within five hours at the pinned thread count | not run | **18,742 s (5.2 hours)** at 14 threads on an idle machine, signoff-10 at commit 6ce86bf, with the same results | `make eco views-eco` 7,518 s, its sign-off command 3,280 s alone |
@@ -90,10 +90,10 @@ every figure that rests on it is an estimate.
   `make vt-mix-eco` in those runs. Until then the views in `views/` are of the RTL at 7d8ce41.
 - The sector rate reads 1.000 on seeds 1 to 8 in the bench, but no sign-off run of the
   current RTL has recorded it, so its pending rows stay with the last sign-off's 0.998.
-- `make model` fails its `pipeline_full` run on the closing check: a read granted alone
-  under write backlog has its sector closed with nulls. The bench's closing checks find no
-  such close in the RTL, and whether the RTL can reach the model's state was not worked
-  out. The other three runs pass, and every fault run ends with its error.
+- Under write backlog the close rule must also close a sector behind two reads at empty
+  queues granted together (design review, R3-11). No directed test makes that case, the
+  bench's closing check would fail on it, and the pipeline model has one class of first
+  headers, so it covers only one such header a cycle.
 - The derivation of the first-header bound (specification, First headers) does not count a
   gap after its fourth cycle or the nulls that close a first header's sector. The testbench's
   first-header bursts check those cases, with no header over 10 cycles.
