@@ -39,6 +39,12 @@ foreach corner $stage_corners {
     read_spef -corner $corner $out_dir/6_final.spef
 }
 
+# The port budgets refer to the mean clock arrival, which the constraints measure when
+# they are read, so they are read again on the extracted wires. Read only before the
+# extraction, signoff-11's finish took a register 7.2 ps early at FF as the reference and
+# read hold -1.7 ps at fabric_data[412], where the hold stage had read +5.4 ps.
+read_func_constraints
+
 # REPORTS
 report_timing_groups final {ss max ff min ss min ff max}
 
