@@ -46,7 +46,17 @@ if {![info exists ::env(ROUND_STEP)]} {
     set ::env(REROUTE_OUTPUT) $round_output
     set ::env(REROUTE_NAME) $round_name
     set ::env(REROUTE_END_ITERATION) $eco_route_end_iteration
-    run_reroute $::env(REROUTE_NAME)
+
+    # A round that changes no net has nothing to route, and the router stops without
+    # guides (DRT-0626, on the ECO's round of signoff-11), so the database is copied.
+    if {[file size $::env(FLOW_DIR)/reports/${round_name}_nets.txt] == 0} {
+        file copy -force $::env(FLOW_DIR)/$unrouted $::env(FLOW_DIR)/$round_output
+        set handle [open $report a]
+        puts $handle "$round_name route: 0 nets, 0 markers, 0 s"
+        close $handle
+    } else {
+        run_reroute $round_name
+    }
     set markers [routed_markers $report]
     for {set pass 1} {$pass <= $marker_passes && $markers > 0} {incr pass} {
         set ::env(ROUND_STEP) markers
