@@ -121,6 +121,7 @@ vt-mix-eco:
 # SIGN-OFF
 # The ECO after the base's finish at full effort and its views, then the sign-off command
 # on the ECO's configuration and the ECO's own checks, each run even after another fails.
+# make signoff runs these steps after the base's.
 SIGNOFF_ECO_STEPS := signoff-run-eco clock-compare eco-cell-count vt-mix-eco
 
 signoff-eco:

@@ -217,15 +217,16 @@ views-update: views
 	cp $(VIEW).lef $(VIEWS_CORNERS:%=$(VIEW)_%.lib) $(VIEWS_MODES:%=$(VIEW).%.sdc) views/base/
 
 # SIGN-OFF
-# Every stage at full effort to GDS and the hand-off views, then the sign-off command and
-# the project's own checks. Each check runs even after another fails. The configuration
-# reads build/flow, and holds the committed views in views/base equal to the built ones.
+# Every stage of both revisions at full effort to GDS and the hand-off views, then the
+# sign-off command of each and the project's own checks. Each check runs even after
+# another fails. The configurations read build/flow and build/flow_eco, and hold the
+# committed views in views/base and views/eco equal to the built ones.
 SIGNOFF_STEPS := signoff-run floorplan-check clock-report vt-mix scan-sim xcheck
 
 signoff:
-	$(MAKE) FLOW_DIR=build/flow EFFORT=full finish views
+	$(MAKE) FLOW_DIR=build/flow EFFORT=full finish views eco views-eco
 	@passed=0; failed=0; failures=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(SIGNOFF_ECO_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory FLOW_DIR=build/flow EFFORT=full $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
