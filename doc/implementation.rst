@@ -679,10 +679,16 @@ round (``flow/route_repair.tcl``) then works on the extracted wires of the route
   again, up to three times. On signoff-4's route this took the markers from 34 to 1 to 0
   (repair-6).
 
-A hold stage (``flow/hold_fix.tcl``) follows the round and repairs hold to 5 ps on the
-routed wires, routing only the nets that it changes, because sign-off read an input path
-2.5 ps below the round's own extraction (signoff-7). The ECO runs the same round with the
-clock tree frozen.
+The round then times its own result on the new wires. Where that misses setup or a slew,
+capacitance or fanout limit, a second round (``flow/repair_again.tcl``) runs on its
+database, and otherwise the database passes through. On signoff-11 the first round read
++30.0 ps before its route and -26.8 ps after it, with three pins over the slew limit, and the
+second round, which routed 197 nets again, ended at +18.3 ps with no limit missed.
+
+A hold stage (``flow/hold_fix.tcl``) follows and repairs hold to 5 ps on the routed wires,
+routing only the nets that it changes, because sign-off read an input path 2.5 ps below
+the round's own extraction (signoff-7). The ECO runs the same rounds with the clock tree
+frozen.
 
 ECO
 ---
@@ -706,8 +712,8 @@ east edge, and tightens the credit input budget to 640 ps and the sector output 
   corner is within reach of both spans.
 * The new and touched cells are legalized with every other cell locked, and the changed
   nets alone are routed again.
-* The repair round of the base (``flow/route_repair.tcl``) then runs on the extracted wires
-  with the clock tree frozen, and the finish stage writes fill, netlist, parasitics and GDS
+* The repair rounds of the base (``flow/route_repair.tcl``, ``flow/repair_again.tcl``) then
+  run on the extracted wires with the clock tree frozen, and the finish stage writes fill, netlist, parasitics and GDS
   as for the base. ``make views-eco`` writes the hand-off views.
 
 The span is the floorplan's northern quarter of the east edge, y = 125.28 to 166.32 um, so
@@ -770,22 +776,22 @@ Standard cells after synthesis                        about 50,000        83,017
 Core outline (um)                                     183 x 141           214.542 x 164.160 (place-5)
 Keep-out, x and y from the core's south-west corner   100.8-124.8, 70-94  117.99-141.99, 85.485-109.485 (place-5)
 Utilization of the placed scan netlist                46%                 45.4% (place-5)
-Setup WNS, ``func``, SS (ps)                          0 or better         +9.1 (signoff-9)
-Hold WNS, ``func``, FF (ps)                           0 or better         +4.2 (signoff-9)
-Macro clock offset at FF, smallest (ps)               at least 45         60.0, routed (signoff-9)
+Setup WNS, ``func``, SS (ps)                          0 or better         +18.3 (signoff-11)
+Hold WNS, ``func``, FF (ps)                           0 or better         +5.1 (signoff-11)
+Macro clock offset at FF, smallest (ps)               at least 45         48.9, routed (signoff-11)
 Hold buffers added at the macro inputs                none                not counted
-Clock skew, SS (ps)                                   under 170, was 40   158.0, routed (signoff-9)
-Clock insertion delay, SS (ps)                        under 440, was 300  427.2, routed (signoff-9)
-SLVT share of cells                                   at most 25%         10.7% synthesized, 5.9% placed (place-9)
+Clock skew, SS (ps)                                   under 170, was 40   112.0, routed (signoff-11)
+Clock insertion delay, SS (ps)                        under 440, was 300  408.0, routed (signoff-11)
+SLVT share of cells                                   at most 25%         6.3% of 103,967, final (signoff-11, eco-5)
 Channel density after global placement                capped              not measured
 Overflow between the keep-out and the north row       none                0 (grt-4)
 Macro power, 16 macros (mW, estimate)                 about 97            55.2 in the workload (signoff-4)
-Block power in the workload run (mW)                  no estimate         82.1, an estimate (signoff-5)
-Static IR drop, VDD and VSS (%)                       at most 2           VDD 1.04, VSS 1.16 (signoff-9)
+Block power in the workload run (mW)                  no estimate         83.1, an estimate (signoff-11)
+Static IR drop, VDD and VSS (%)                       at most 2           VDD 1.23, VSS 1.19 (signoff-11)
 Scan chain length, core chains (flops)                600 to 670          849 (place-5)
 Scan chain length, ring chain (flops)                 shorter             539 (place-5)
-ECO cells added and moved                             under 150           3 added, 0 moved (eco-4)
-ECO clock cells changed                               none                none of 1,594 (eco-4)
-ECO ``credit_return`` setup at 640 ps, SS (ps)        0 or better         +261.1 (eco-4)
-ECO sector output setup at 560 ps, SS (ps)            0 or better         +365.5 (eco-4)
+ECO cells added and moved                             under 150           0 added, 0 moved (eco-5)
+ECO clock cells changed                               none                none of 1,595 (eco-5)
+ECO ``credit_return`` setup at 640 ps, SS (ps)        0 or better         +257.6 (eco-5)
+ECO sector output setup at 560 ps, SS (ps)            0 or better         +331.7 (eco-5)
 ====================================================  ==================  ==========================================

@@ -18,14 +18,9 @@ trial is not held back, and the ECO revision follows with the credit return move
 `ECO revision`_). ``make views`` writes the base revision's views to ``build/flow/views/``,
 and ``make views-eco`` writes the ECO revision's to ``build/flow_eco/views/`` from its own
 database, with the same file names. The text views (LEF, Liberty, SDC) of the last whole run
-are also kept in ``views/base`` (signoff-9) and ``views/eco`` (eco-4, on signoff-9's
-database), and sign-off holds them equal to each rebuild. signoff-9 and eco-4 each end
-SIGNOFF OPEN with only the sector-rate goal open (0.998 sectors a cycle against 1.0 in the
-backlogged workload).
-That goal concerns throughput and not the views, which are complete for timing, floorplan
-and routing at the top. The RTL has changed since those runs (grant stage and ingress, with
-the ports and registers as before), so those views are of the earlier RTL at 7d8ce41, and the
-block is not signed off until both revisions of the current RTL pass sign-off.
+are also kept in ``views/base`` (signoff-11) and ``views/eco`` (eco-5, on signoff-11's
+database), and sign-off holds them equal to each rebuild. Both are of the current RTL
+(commit 567fd0d), and the sign-off command printed SIGNOFF PASS for both.
 
 ==========  ===================================  =============================================
 View        File                                 Notes
@@ -194,8 +189,8 @@ block's 2% as its own share at every block. The block's current for sizing the t
 given with the measured power in the implementation plan. The macro part alone is estimated
 at about 97 mW at 850 MHz with every macro clock running.
 
-In signoff-9 the block draws 82.1 mW at SS in the workload run, 55.2 mW of it in the macros.
-The static drop is 1.04% on VDD and 1.16% on VSS. Both figures rest on the macro's
+In signoff-11 the block draws 83.1 mW at SS in the workload run, 55.3 mW of it in the macros.
+The static drop is 1.23% on VDD and 1.19% on VSS. Both figures rest on the macro's
 typical-only model and are estimates.
 
 ECO revision

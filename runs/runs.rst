@@ -71,7 +71,8 @@ signoff-10  sign-off      +9.1      0         +4.2       3,926      0          1
 place-9     placement     +3.4      0         not run    not run    not run    16,104    `place-9`_
 cts-10      clock tree    +0.4      0         +9.4       not run    not run    not run   `place-9`_
 grt-10      global route  -78.5     -1.224    -20.5      9,335      not run    not run   `place-9`_
-signoff-11  global route  -63.7     -1.290    -3.6       3,650      not run    16,172    `signoff-11`_
+signoff-11  sign-off      +18.3     0         +5.1       3,650      0          18,097    `signoff-11`_
+eco-5       ECO           +18.3     0         +5.1       not run    0          18,097    `eco-5`_
 ==========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -141,3 +142,4 @@ slack is that round's reading of route-6's extracted wires before any change.
 .. _signoff-10: signoff-10.rst
 .. _place-9: place-9.rst
 .. _signoff-11: signoff-11.rst
+.. _eco-5: eco-5.rst

@@ -6,77 +6,71 @@ class queues, and packs them into 64-byte sectors, ten to a 640-byte flit, for t
 layer: one sector a cycle at 850 MHz. It is implemented flat on ASAP7, with 16
 `fakeregfile_128x64` macros (eight header queues and an eight-macro write-data buffer).
 
-The design is **not signed off**, and no layout of the current RTL has been finished. The
-grant stage and ingress changed after the last layout, to mend two defects of the RTL that
-signoff-9 and eco-4 were built from: with unequal weights the backlogged grant rate fell to
-1.4 headers a cycle, and a first header behind a burst into an idle stream showed in cycle 11.
-The design review of the change found that a partial sector was closed a cycle late, which
-also put a first header at 11 cycles, and the close test now waits for the sectors ahead to
-drain. The current RTL (commit 567fd0d) passes every testbench run, the mutants and coverage
-of the sign-off command, and CI; the workload run reads 1.000 sectors a cycle on seeds 1 to
-8. Its layout (signoff-11) had reached the route stage when this was written, with figures
-up to global route close to signoff-9's. The rest of that layout, the sign-off of both levels
-and the credit-return ECO on the new base are the next runs, and until they land the
-"Current RTL" column below has no routed figure.
+Both revisions of the current RTL pass sign-off. The sign-off command printed **SIGNOFF
+PASS** for the base (signoff-11, 29 passed) and for the credit-return ECO (eco-5, 30
+passed), and every own check of `make signoff` passed on both final databases. The stages
+came from one empty build, but not from one uninterrupted `make signoff`. The run was
+resumed after a stop, and a second repair round, a finish fix and an empty-round fix were
+added on the way, so the later stages ran at newer commits. A whole `make signoff` of the
+final commit has not been run.
 
-The last layout is signoff-9, a whole `make signoff` from an empty build at commit ceef318 of
-the RTL at 7d8ce41, with 14 threads (views committed in a6e707c). Its sign-off command printed
-SIGNOFF OPEN (27 passed; open: goals), with setup and hold met at every corner and mode, the
-route stage at zero router markers, and the sector rate (0.998 against 1.0) the only open
-item. The credit-return ECO ran on that database (eco-4): no clock cell changed, 3 cells
-added and none moved, both new budgets met, and SIGNOFF OPEN (29 passed; open: goals).
-Release 1.0 handed over both revisions of that RTL, with their views in `views/base` and
-`views/eco` and the record in `runs/release-1.0.rst`. Those views are not of the current RTL.
+The layout is signoff-11, the stages of `make signoff THREADS=11` from an empty build of the
+RTL at commit 567fd0d, and the credit-return ECO on it is eco-5. Setup and hold are met at
+every corner and mode with extracted parasitics, the router ended with no markers, the ECO
+changed no clock cell and added or moved no cell, and the SLVT share is 6.3% of the
+standard cells in both final databases. Their text views are in `views/base` and
+`views/eco`. The RTL changed after release 1.0 (signoff-9 and eco-4, of the RTL at 7d8ce41)
+to mend two defects: with unequal weights the backlogged grant rate fell to 1.4 headers a
+cycle, and a first header behind a burst into an idle stream showed in cycle 11. The ECO of the
+new layout runs the same scripts as eco-4, so no ECO script or patch was left unneeded.
 
 The outline is frozen at commit 7d8ce41. An RTL change needs a reason from a report, a review
 or a failing test, named in its commit.
 
-<img src="runs/final.png" width="420" alt="Routed flit_packer: header-queue macros along the north edge, data-buffer macros along the south edge, the keep-out east of centre">
+<img src="runs/final.png" width="420" alt="Routed flit_packer (signoff-11): header-queue macros along the north edge, data-buffer macros along the south edge, the keep-out east of centre">
 
 ## Targets and measured results
 
-The current RTL's figures come from the sign-off command's runs of the testbench in CI at
-commit 567fd0d, and from signoff-11, a whole `make signoff` at that commit that had reached
-the route stage when this was written. The placement trial place-9 ran the RTL at cfb27cb. The columns of the RTL at
-7d8ce41 come from signoff-9 and eco-4 unless a cell names another run. signoff-9's stages
-ran at commit ceef318 and its sign-off command at a6e707c. eco-4's stages ran at ceef318 on
-signoff-9's database and its sign-off command at 6ce86bf.
+The base column comes from signoff-11, whose stages ran at commits 567fd0d and a7a09ad
+and whose sign-off command ran at f101104. The ECO column comes from eco-5, on signoff-11's
+database, with its stages at a7a09ad and 66e36b3 and its sign-off command at f101104. The
+testbench figures are the sign-off command's.
 
-| Target | Goal | Current RTL | Base, RTL 7d8ce41 | ECO, RTL 7d8ce41 |
-|---|---|---|---|---|
-| Core clock at SS, placed | 1,176 ps | WNS +17.9 ps, TNS 0 (signoff-11, still running) | WNS +9.9 ps, TNS 0 | base database |
-| Core clock at SS and FF after the clock tree | setup and hold met | setup +1.9 ps, hold +8.9 ps (placement estimate, signoff-11) | setup +1.0 ps, hold +9.7 ps (placement estimate) | tree frozen |
-| Global routing at the realistic reductions | no overflow | 3,650 after repair (921 s at 11 threads, signoff-11) | 3,926 after repair (1,191 s at 14 threads) | incremental route only |
-| Core clock at the global-route estimate | setup and hold met | setup -63.7 ps, hold -3.6 ps (signoff-11) | setup -61.0 ps, hold -23.9 ps | not run |
-| Detailed routing | no markers | not run | 0 at iteration 10 of the route stage (3,025 s), every keep-out guide cut clear of the edge | 35 after the pin move, 0 after the repair round |
-| Repair round on the routed database | reroutes only the nets it changes or crosses, no markers | not run | 2,118 nets, setup -15.8 ps before and +9.1 ps after, 0 markers after one marker pass; then the hold stage, 1 buffer in 2 nets | 42 nets, 3 slew buffers, 0 markers |
-| Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | not run | setup +9.1 ps at SS, hold +4.2 ps at FF | setup +1.5 ps at SS, hold +5.1 ps at FF |
-| Sector output budget at SS, hold at FF | 470 ps (base), 560 ps (ECO) | not run | setup +455.5 ps, hold +25.5 ps | setup +365.5 ps, hold +25.5 ps |
-| Credit-return input budget at SS, hold at FF | 530 ps on the north edge (base), 640 ps on the east edge (ECO) | not run | setup +398.0 ps, hold +12.8 ps | setup +261.1 ps, hold +17.0 ps |
-| Port skew, `clk` | 5% of the period (58.8 ps) | not run | 54.1 ps | 54.1 ps |
-| Clock tree, `clk` | under 170 ps skew and 440 ps insertion at SS, restated from the plan's 40 ps and 300 ps | not run | 158.0 ps skew, 427.2 ps insertion at SS (123.5 ps and 308.2 ps at FF) | tree frozen, report not run |
-| Macro clock offset at FF | at least 45 ps at every macro clock pin | not run | 60.0 ps or more | tree frozen, report not run |
-| Clock cells changed by the ECO | none | | | 0 of 1,594 clock cells, 0 of 1,596 tree nets |
-| Cells added and moved by the ECO | under 3% of the base's (3,160) | | | 3 added, 0 moved |
-| Slew | Liberty's limits, 60 ps at clock pins at TT | not run | met at every pin and corner | met at every pin and corner |
-| Static IR drop, 1.5 mW per macro | at most 2% per rail | not run | VDD 1.04%, VSS 1.16% | VDD 1.04%, VSS 1.16% |
-| DRC, LVS | clean | not run | DRC 0 markers in the windows drawn (rules that stock blocks break not judged); LVS clean | the same |
-| Power on the workload at SS | reported | not run | 82.1 mW (an estimate: typical-only macro model) | 82.1 mW (an estimate) |
-| Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 1.000 on seeds 1 to 8, fill 0.886 to 0.893 (bench, not yet in a sign-off run) | **0.998**, after four attempts; 0.996 to 0.999 over seeds 1 to 4 | **0.998** |
-| Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | 2.000 | 2.000 |
-| Headers granted, all queues backlogged | at least 4.0 a cycle, at any weights | 4.000 at equal weights and with weight 15 at class 0 | 4.0 at equal weights; 1.343 with weight 15 at class 0 in the current bench | 4.0 |
-| Latency, header at an empty queue | at most 10 cycles | 10, and 10 over the first-header bursts (20 directed, 600 random, three review bursts) | 10; 11 over the first-header bursts in the current bench | 10 |
-| Cells | about 83,000 planned (by unit in the implementation plan), 100,000 ceiling | 83,271 synthesized; 83,787 placed, with 5,737 taps beside them | 83,017 synthesized; 99,604 in the final netlist, with 5,737 taps beside them | 99,607 in the final netlist |
-| Utilization of the placed scan netlist | 46% | 45.7% | 45.7% | base database |
-| Outline | about 1.3:1, wide east-west, at most 36,874 um2 | unchanged | 214.542 x 164.160 um core, 218.862 x 168.480 um die (36,874 um2), fixed at RTL freeze | unchanged |
-| SLVT share | at most 25% of cells | 10.7% synthesized, 5.9% placed (`make vt-mix`); the final database is not built | 10.6% of the synthesized cells; the final database was not counted | not counted |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 with 1 proved equivalent, 20 of 20; both survivors' states are checked unreachable on every bench run | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| Coverage | 90% of lines and branches | 100% lines (1,010), 99.7% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
-| Gate-level simulation, equivalence, RTL match, crossings | pass | not run | pass | pass |
-| Protocol models | no error, 10-cycle bound | all four runs pass, with the closing check allowing a close under write backlog only in a cycle that grants a first header without data (specification, Packing rules); every fault run ends with its error | all four runs pass (`make model`, commit 7d8ce41) | same RTL |
-| Four-state simulation | no unknown output after reset | every output known from the first cycle after reset release (place-9) | every output known from the first cycle after reset release | same synthesized netlist, not run |
-| Scan shift | every chain shifts | 16 of 16 chains, all 13,286 scan flops of the placed database (place-9) | 16 of 16 chains, all 13,274 scan flops | not run |
-| Time from an empty build | `make signoff` within five hours at the pinned thread count | not run | **18,742 s (5.2 hours)** at 14 threads on an idle machine, signoff-10 at commit 6ce86bf, with the same results | `make eco views-eco` 7,518 s, its sign-off command 3,280 s alone |
+| Target | Goal | Base (signoff-11) | ECO (eco-5) |
+|---|---|---|---|
+| Core clock at SS, placed | 1,176 ps | WNS +17.9 ps, TNS 0 | base database |
+| Core clock at SS and FF after the clock tree | setup and hold met | setup +1.9 ps, hold +8.9 ps (placement estimate) | tree frozen |
+| Global routing at the realistic reductions | no overflow | 3,650 after repair (921 s at 11 threads) | incremental route only |
+| Core clock at the global-route estimate | setup and hold met | setup -63.7 ps, hold -3.6 ps | not run |
+| Detailed routing | no markers | 0 after iteration 7 of the route stage (1,812 s) | 389 after the pin move, 0 by iteration 4 |
+| Repair rounds on the routed database | reroute only the nets they change or cross, no markers | first round 1,133 nets, -72.9 ps before and -26.8 ps after on the new wires; second round 197 nets, +18.3 ps after; 0 markers; hold stage 1 buffer in 2 nets | nothing to repair (+18.3 ps, hold +5.1 ps) |
+| Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup +18.3 ps at SS, hold +5.1 ps at FF (sign-off) | setup +18.3 ps at SS, hold +5.1 ps at FF (sign-off) |
+| Sector output budget at SS, hold at FF | 470 ps (base), 560 ps (ECO) | setup +410.7 ps, hold +39.2 ps (finish stage) | setup +331.7 ps, hold +32.1 ps |
+| Credit-return input budget at SS, hold at FF | 530 ps on the north edge (base), 640 ps on the east edge (ECO) | setup +390.3 ps, hold +11.9 ps (finish stage) | setup +257.6 ps, hold +25.4 ps |
+| Port skew, `clk` | 5% of the period (58.8 ps) | 31.5 ps at SS, 33.2 ps at FF | 31.5 ps at SS |
+| Clock tree, `clk` | under 170 ps skew and 440 ps insertion at SS, restated from the plan's 40 ps and 300 ps | 112.0 ps skew, 408.0 ps insertion at SS (89.0 ps and 297.4 ps at FF) | tree frozen |
+| Macro clock offset | at least 45 ps at every macro clock pin | 48.9 ps or more at FF, 80.5 ps or more at SS | tree frozen |
+| Clock cells changed by the ECO | none | | 0 of 1,595 clock cells, 0 of 1,597 tree nets |
+| Cells added and moved by the ECO | under 3% of the base's (3,291) | | 0 added, 0 moved; the netlist is the base's |
+| Slew, capacitance, fanout | Liberty's limits, 60 ps at clock pins at TT | met at every pin and corner | met at every pin and corner |
+| Static IR drop, 1.5 mW per macro | at most 2% per rail | VDD 1.23%, VSS 1.19% | VDD 1.23%, VSS 1.19% |
+| DRC, LVS | clean | DRC 0 markers in the 75 of 374 windows drawn (38,119 markers in 15 rules that stock blocks break, not judged); LVS clean | DRC 0 markers in the windows drawn; LVS clean |
+| Power on the workload at SS | reported | 83.1 mW, 55.3 mW of it in the macros (an estimate: typical-only macro model) | 83.1 mW (an estimate) |
+| Sector rate, backlogged mixed traffic | at least 1.0 a cycle | 1.000, fill 0.891 | same RTL and bench |
+| Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | same |
+| Headers granted, all queues backlogged | at least 4.0 a cycle, at any weights | 4.000, the lower of equal weights and weight 15 at class 0 | same |
+| Latency, header at an empty queue | at most 10 cycles | 10, and 10 over the first-header bursts (20 directed, 600 random, three review bursts) | same |
+| Cells | about 83,000 planned (by unit in the implementation plan), 100,000 ceiling | 83,393 synthesized; 103,967 standard cells in the final database (1,032 of them tie cells), with 5,737 taps beside them | 103,967 |
+| Utilization | 46% for the placed scan netlist | 45.9% placed, 51% final | base database |
+| Outline | about 1.3:1, wide east-west, at most 36,874 um2 | 214.542 x 164.160 um core, 218.862 x 168.480 um die (36,874 um2), fixed at RTL freeze | unchanged |
+| SLVT share | at most 25% of cells | 6.3% (6,546 of 103,967, `make vt-mix`) | 6.3% (`make vt-mix-eco`) |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 with 1 proved equivalent, 20 of 20; both survivors' states are checked unreachable on every bench run | same RTL |
+| Coverage | 90% of lines and branches | 100% lines (1,010), 99.7% branches | same RTL |
+| Gate-level simulation, equivalence, RTL match, crossings | pass | pass | pass; frozen ports, logic, clock tree, pins and outline unchanged |
+| Protocol models | no error, 10-cycle bound | all four runs pass, with the closing check allowing a close under write backlog only in a cycle that grants a first header without data (specification, Packing rules); every fault run ends with its error | same RTL |
+| Four-state simulation | no unknown output after reset | every output known from the first cycle after reset release | same synthesized netlist |
+| Scan shift | every chain shifts | 16 of 16 chains, all 13,286 scan flops of the final database | same netlist |
+| Time from an empty build | `make signoff` within five hours at the pinned thread count | not measured as one run: the stages to the views took 8,742 s at 11 threads, resumed after a stop and with a stage added | `make eco views-eco` 2,650 s |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst` and the sign-off
 command's recorded figures in `runs/signoff.csv`. The macro's Liberty is typical only, so
@@ -84,12 +78,6 @@ every figure that rests on it is an estimate.
 
 ## What is open
 
-- The current RTL has no finished layout yet; signoff-11 had reached the route stage. The
-  rest of its base layout, the sign-off of both levels and the credit-return ECO on the new
-  base, with the ECO's clock-tree comparison and cell count, are the next runs. The SLVT share of each final database is counted by `make vt-mix` and
-  `make vt-mix-eco` in those runs. Until then the views in `views/` are of the RTL at 7d8ce41.
-- The sector rate reads 1.000 on seeds 1 to 8 in the bench, but no sign-off run of the
-  current RTL has recorded it, so its pending rows stay with the last sign-off's 0.998.
 - Under write backlog the close rule must also close a sector behind two reads at empty
   queues granted together (design review, R3-11). No directed test makes that case, the
   bench's closing check would fail on it, and the pipeline model has one class of first
@@ -101,12 +89,12 @@ every figure that rests on it is an estimate.
   since every such write is a first header and new queues rank first (design review, R3-6).
   No change was made for it.
 - The clock tree of `clk` misses the plan's first aims of 40 ps of skew and 300 ps of
-  insertion at SS (158.0 ps and 427.2 ps in signoff-9). The aims are restated as 170 ps and
-  440 ps with their reason, and every macro clock pin leads by 60.0 ps or more at FF.
-- `make signoff` takes longer than the five hours asked. signoff-10 ran it at 14 threads on
-  an otherwise idle machine in 18,742 s (5.2 hours), with the same results as signoff-9. The
-  router's whole-block passes for a few nets in the repair round and the hold stage (1,129 s
-  for 5 nets and 711 s for 2) are the first place to cut.
+  insertion at SS (112.0 ps and 408.0 ps in signoff-11). The aims are restated as 170 ps and
+  440 ps with their reason.
+- `make signoff` has not been timed as one run on the current flow. signoff-10 took 18,742 s
+  (5.2 hours) at 14 threads on the earlier RTL, against the five hours asked. signoff-11's
+  stages to the views took 8,742 s at 11 threads on a faster machine, with the two repair
+  rounds routing 1,133 and 197 nets, but they ran in parts.
 
 ## Building
 
@@ -120,11 +108,11 @@ installed on the project's machines. `make model` also needs Debian's `rumur`, w
 | `make ci` | the test command: function checks, the flow through placement, the early sign-off run |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement and scan stitch, detailed placement, in `build/flow/` |
 | `make cts`, `make grt` | the clock tree with timing repair at SS and FF; global routing with its congestion map |
-| `make route`, `make route-repair`, `make hold-fix`, `make finish` | detailed routing; repair of slew, clock-pin slew, setup and hold on the extracted wires, and a new route of the nets it changed; the last hold misses repaired the same way; fill, final reports, netlist, parasitics, GDS and picture |
-| `make eco`, `make views-eco` | the credit-return ECO on the base's final database, in `build/flow_eco/`: pins moved, moved nets buffered and routed, the repair round with the clock tree frozen, fill, GDS; its hand-off views |
-| `make signoff-eco` | the ECO after the base, then `signoff run signoff/flit_packer_eco.toml` and the ECO's own checks |
+| `make route`, `make route-repair`, `make hold-fix`, `make finish` | detailed routing; repair of slew, clock-pin slew, setup and hold on the extracted wires, and a new route of the nets it changed, with a second round where the first one's new wires miss; the last hold misses repaired the same way; fill, final reports, netlist, parasitics, GDS and picture |
+| `make eco`, `make views-eco` | the credit-return ECO on the base's final database, in `build/flow_eco/`: pins moved, moved nets buffered and routed, the repair rounds with the clock tree frozen, fill, GDS; its hand-off views |
+| `make signoff-eco` | the ECO after the base, then `signoff run signoff/flit_packer_eco.toml` and the ECO's own checks alone |
 | `make clock-compare`, `make eco-cell-count` | every clock cell and tree net of the ECO against the base; the cells the ECO added and moved against 3% of the base's |
-| `make signoff` | every stage at full effort to GDS and the views, then `signoff run --record` and the project's own checks; `THREADS=14` for signoff-9 |
+| `make signoff` | every stage of both revisions at full effort to GDS and the views, then `signoff run --record` on each and the project's own checks; `THREADS=11` for signoff-11 |
 | `make views` | the hand-off views of the routed block: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, GDS |
 | `make views-update`, `make views-eco-update` | copy the text views into `views/base` and `views/eco`, which sign-off holds equal to each rebuild |
 | `make floorplan-check` | holds the placed database to the floorplan and scan targets |
@@ -152,7 +140,7 @@ Each own check has a bad-input target that must fail (`floorplan-check-test`,
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `scripts/`, `tests/` | the floorplan check and clock report, their bad-input tests, the scan and four-state checks, CI |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations and the locked limits; a pending list when an item is open |
 | `doc/` | specification, interface, implementation plan, integration notes, design review, protocol models |
 | `runs/` | the table of runs, run records, the layout pictures and report excerpts, the recorded sign-off figures |
 | `views/` | the committed text views of each revision (generated, see `views/README.md`) |
