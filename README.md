@@ -60,7 +60,7 @@ testbench figures are the sign-off command's.
 | Header acceptance, header-only traffic | at least 2.0 a cycle | 2.000 | same |
 | Headers granted, all queues backlogged | at least 4.0 a cycle, at any weights | 4.000, the lower of equal weights and weight 15 at class 0 | same |
 | Latency, header at an empty queue | at most 10 cycles | 10, and 10 over the first-header bursts (20 directed, 600 random, three review bursts) | same |
-| Cells | about 83,000 planned (by unit in the implementation plan), 100,000 ceiling | 83,393 synthesized; 103,967 standard cells in the final database (1,032 of them tie cells), with 5,737 taps beside them | 103,967 |
+| Cells | about 83,000 planned (by unit in the implementation plan); sign-off bounds the synthesized cells without buffers and ties at 1.5 times its setting of 100,000 | 83,393 synthesized, 75,345 of them counted by sign-off; 103,967 standard cells in the final database (1,032 of them tie cells), with 5,737 taps beside them | 103,967 |
 | Utilization | 46% for the placed scan netlist | 45.9% placed, 51% final | base database |
 | Outline | about 1.3:1, wide east-west, at most 36,874 um2 | 214.542 x 164.160 um core, 218.862 x 168.480 um die (36,874 um2), fixed at RTL freeze | unchanged |
 | SLVT share | at most 25% of cells | 6.3% (6,546 of 103,967, `make vt-mix`) | 6.3% (`make vt-mix-eco`) |
