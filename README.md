@@ -45,8 +45,8 @@ testbench figures are the sign-off command's.
 | Detailed routing | no markers | 0 after iteration 7 of the route stage (1,812 s) | 389 after the pin move, 0 by iteration 4 |
 | Repair rounds on the routed database | reroute only the nets they change or cross, no markers | first round 1,133 nets, -72.9 ps before and -26.8 ps after on the new wires; second round 197 nets, +18.3 ps after; 0 markers; hold stage 1 buffer in 2 nets | nothing to repair (+18.3 ps, hold +5.1 ps) |
 | Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup +18.3 ps at SS, hold +5.1 ps at FF (sign-off) | setup +18.3 ps at SS, hold +5.1 ps at FF (sign-off) |
-| Sector output budget at SS, hold at FF | 470 ps (base), 560 ps (ECO) | setup +410.7 ps, hold +39.2 ps (finish stage) | setup +331.7 ps, hold +32.1 ps |
-| Credit-return input budget at SS, hold at FF | 530 ps on the north edge (base), 640 ps on the east edge (ECO) | setup +390.3 ps, hold +11.9 ps (finish stage) | setup +257.6 ps, hold +25.4 ps |
+| Sector output budget at SS, hold at FF | 470 ps (base), 560 ps (ECO) | setup +410.7 ps, hold +39.2 ps (finish stage, whose constraints were read before extraction, so a few ps off; sign-off's slack check passed) | setup +331.7 ps, hold +32.1 ps |
+| Credit-return input budget at SS, hold at FF | 530 ps on the north edge (base), 640 ps on the east edge (ECO) | setup +390.3 ps, hold +11.9 ps (finish stage, as above) | setup +257.6 ps, hold +25.4 ps |
 | Port skew, `clk` | 5% of the period (58.8 ps) | 31.5 ps at SS, 33.2 ps at FF | 31.5 ps at SS |
 | Clock tree, `clk` | under 170 ps skew and 440 ps insertion at SS, restated from the plan's 40 ps and 300 ps | 112.0 ps skew, 408.0 ps insertion at SS (89.0 ps and 297.4 ps at FF) | tree frozen |
 | Macro clock offset | at least 45 ps at every macro clock pin | 48.9 ps or more at FF, 80.5 ps or more at SS | tree frozen |
