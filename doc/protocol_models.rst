@@ -136,8 +136,9 @@ The fit test counts slots from the start of the current sector, as the grant sta
   two places, from the stream position, and the slots these reach must stay within the limit.
   The RTL keeps the position at place 1 of flit slot 0, and the model counts from there too.
 * A group with data must have its headers in the places left in the current slot, or else in
-  the next slot, and the slot after its last beat must stay within the limit. Where the exact
-  placement would pass over a headers-only slot to a later one, the group does not fit.
+  the next slot, and its slots, counted to the end of its last beat, must stay within the
+  limit. Where the exact placement would pass over a headers-only slot to a later one, the
+  group does not fit.
 * While a beat is owed, the group's headers must end within ``REACH_SECTORS`` sectors (two)
   of the start of the sector in which that beat starts. Headers without data count as three
   places each, plus the two link layer places when the current sector is the last of its

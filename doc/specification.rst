@@ -503,7 +503,8 @@ than the slot rules, and counts slots from the start of the current sector:
   two places, from the stream position. The slots they reach must stay within the admission
   limit.
 * A group with data must have its headers fit in the places left in the current slot, or
-  else in the next slot. The slot after its last beat must stay within the admission limit.
+  else in the next slot. Its slots, counted to the end of its last beat, must stay within the
+  admission limit.
 * While a beat of the previous group is still to be read, the group's headers must end within
   two sectors of the start of the sector in which that beat starts, which is as far as the
   shifter reaches. Headers without data count at three places each, plus the two link layer
