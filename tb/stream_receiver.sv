@@ -108,6 +108,8 @@ module stream_receiver (
   longint      last_beat_edge;
   int          backlog_run;
   int          closed_under_backlog;
+  int          first_read_closings;      // of those, closed behind first headers without data
+  longint      first_read_close_at;      // place count of the last header before that padding
   int          flit_end_closings;        // sector 9 closed from a null at the end of slot 39
   int          flit_end_closings_under_backlog;
   int          backlog_gaps;             // cycles without a sector under write backlog
@@ -188,6 +190,12 @@ module stream_receiver (
   bit           slot_data_header;
   bit           slot_closing;
   bit           flit_end_closed;
+  int           trailing_first_reads;   // first headers without data since the last other header or data slot
+  longint       last_header_at;
+  string        last_taken;
+  int           padding_first_reads;    // the same, at the first whole null slot of the sector
+  longint       padding_after;
+  string        padding_behind;
 
   initial begin
     for (int c = 0; c < 8; c++) begin
@@ -323,6 +331,7 @@ module stream_receiver (
     entry_t entry;
     int found;
     int latency;
+    bit first_read;
 
     if (compression == 1 && matched && !is_short)
       fail($sformatf("slot %0d place %0d: matching header sent long with compression on (%s)", slot_number, place, describe(header)));
@@ -354,6 +363,8 @@ module stream_receiver (
       cover_header_at_48++;
       header_at_48 = 1;
     end
+    last_header_at = 160 * (flits_out - 1) + 4 * slot_number + place;
+    last_taken = describe(header);
     header_free_at[cls].push_back(edge_count + longint'($urandom_range(delay_max, delay_min)));
 
     if (expected[cls].size() == 0) begin
@@ -378,6 +389,7 @@ module stream_receiver (
     last_latency = latency;
     if (trace) $display("HEADER slot %0d place %0d accepted at edge %0d, at the outputs after edge %0d: %s",
                         slot_number, place, entry.accept_edge, appear_edge, describe(header));
+    first_read = 0;
     if (entry.at_empty && (cls == probe_class || probe_classes[cls])) begin
       probe_count++;
       last_probe_latency = latency;
@@ -385,7 +397,9 @@ module stream_receiver (
       last_probe_slot = slot_number;
       last_probe_place = place;
       if (latency > probe_latency_max) probe_latency_max = latency;
+      first_read = !header[5];
     end
+    trailing_first_reads = first_read ? trailing_first_reads + 1 : 0;
     if (entry.first_checked && entry.at_empty && longint'(entry.ready_low_before) == ready_low_edges)
       check_first(entry, place);
     if (check_rotation > 0) begin
@@ -490,6 +504,11 @@ module stream_receiver (
     sector_nulls += nulls;
     slot_nulls = nulls;
     last_slot_null = (nulls == 4);
+    if (nulls == 4 && !slot_closing) begin
+      padding_first_reads = trailing_first_reads;
+      padding_after = last_header_at;
+      padding_behind = last_taken;
+    end
     if (nulls == 4) slot_closing = 1;
     if (slot_number == 39 && owed.size() >= owed_before + 2) cover_two_beats_from_39++;
   endtask
@@ -504,6 +523,8 @@ module stream_receiver (
       quarter = 0;
     end
     sector_data_slots++;
+    trailing_first_reads = 0;
+    last_taken = "a data slot";
     if (!beats.exists(int'(in_flight.data_number))) begin
       fail($sformatf("slot %0d: beat of %s sent before the fabric gave it", slot_number, describe(in_flight.header)));
     end else begin
@@ -545,6 +566,8 @@ module stream_receiver (
     last_slot_null = 0;
     slot_closing = 0;
     flit_end_closed = 0;
+    trailing_first_reads = 0;
+    last_taken = "nothing";
 
     for (int m = 0; m < 4; m++) begin
       slot_number = 4 * int'(index) + m;
@@ -615,11 +638,19 @@ module stream_receiver (
       fail($sformatf("sector %0d carries no header or data byte", index));
 
     // Packing leaves nulls only in the rest of a header slot and in headers-only slots,
-    // so a whole null slot elsewhere is closing padding.
+    // so a whole null slot elsewhere is closing padding. Under write backlog it may only
+    // follow first headers without data that the write ranked next could not join. The
+    // stream does not show whether that write could have joined, so only the headers
+    // before the padding are checked.
     if (slot_closing && backlog_run >= closing_after) begin
       closed_under_backlog++;
-      if (check_closing)
-        fail($sformatf("sector %0d was closed with nulls after %0d cycles of write backlog", index, backlog_run));
+      if (padding_first_reads > 0) begin
+        first_read_closings++;
+        first_read_close_at = padding_after;
+      end else if (check_closing) begin
+        fail($sformatf("sector %0d was closed with nulls after %0d cycles of write backlog behind %s",
+                       index, backlog_run, padding_behind));
+      end
     end
 
     // With the position still at the null that ends slot 39, the next group would have
