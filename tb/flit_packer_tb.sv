@@ -2106,6 +2106,7 @@ module flit_packer_tb;
     wait_drained();
 
     flit_end_reads();
+    first_read_pairs();
     $display("FIGURE closings_under_backlog %0d", receiver.closed_under_backlog);
   endtask
 
@@ -2165,6 +2166,75 @@ module flit_packer_tb;
       fail("no sector 9 closed from slot 39 place 2 under backlog was seen");
     if (receiver.backlog_gaps != gaps)
       fail($sformatf("%0d cycles went without a sector under write backlog at flit ends", receiver.backlog_gaps - gaps));
+  endtask
+
+  // Pairs of long reads at empty classes 2 and 3, in one header beat, behind writes of
+  // classes 0 and 1. A pair granted together at the start of a slot fills it, and the
+  // write ranked next cannot join, so with 16 slots ahead the rest of the sector must be
+  // closed with null slots or the output loses a cycle. The arrival is swept over 37
+  // offsets.
+  localparam int FIRST_READ_PAIRS = 160;
+
+  task automatic first_read_pairs();
+    logic [34:0] address = 35'h6_0000_0000;
+    int closings = receiver.first_read_closings;
+    int gaps = receiver.backlog_gaps;
+    int together = 0;
+    int room_behind = 0;
+    int closed_behind = 0;
+    int waited;
+    int probes;
+
+    profile(0, 100, 0, 0);
+    for (int c = 2; c < 8; c++) class_on[c] = 0;
+    data_mode = 1;
+    receiver.probe_class = -1;
+    receiver.probe_classes[2] = 1;
+    receiver.probe_classes[3] = 1;
+    receiver.probe_latency_max = 0;
+    generating = 1;
+    run(300);
+    for (int i = 0; i < FIRST_READ_PAIRS; i++) begin
+      run(8 + i % 37);
+      probes = receiver.probe_count;
+
+      // Even addresses never follow the last one, so both reads are long
+      address += 35'd2;
+      probe_beat = {header_at(3, 0, READ, address, 12'h000), header_at(2, 0, READ, address, 12'h000)};
+      probe_pending = 1;
+      waited = 0;
+      while (receiver.probe_count < probes + 2 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (receiver.probe_count < probes + 2) begin
+        fail("a pair of long reads at empty classes 2 and 3 behind writes of classes 0 and 1 never left");
+        break;
+      end
+
+      // Both in one slot, from place 0
+      if (receiver.previous_probe_at % 4 == 0 && receiver.last_probe_at == receiver.previous_probe_at + 2) begin
+        together++;
+        if (receiver.last_probe_at / 4 % 4 != 3) room_behind++;
+        if (receiver.first_read_close_at == receiver.last_probe_at) closed_behind++;
+      end
+    end
+    wait_drained();
+    receiver.probe_classes[2] = 0;
+    receiver.probe_classes[3] = 0;
+
+    $display("pairs of long reads at empty classes 2 and 3 behind writes of classes 0 and 1: %0d of %0d in one slot from place 0, %0d of them with slots left in the sector, %0d closed behind",
+             together, FIRST_READ_PAIRS, room_behind, closed_behind);
+    $display("FIGURE first_read_pairs_together %0d", together);
+    $display("FIGURE first_read_pair_closings %0d", closed_behind);
+    $display("FIGURE first_read_closings %0d", receiver.first_read_closings - closings);
+    $display("FIGURE first_read_pair_latency %0d", receiver.probe_latency_max);
+    if (closed_behind == 0)
+      fail("no sector closed behind a pair of first reads granted together under write backlog was seen");
+    if (receiver.backlog_gaps != gaps)
+      fail($sformatf("%0d cycles went without a sector under write backlog behind pairs of first reads", receiver.backlog_gaps - gaps));
+    if (receiver.probe_latency_max > 10)
+      fail($sformatf("a read of a pair at empty classes took %0d cycles, over the bound of 10", receiver.probe_latency_max));
   endtask
 
   // Lone reads close one sector each, until the next sector has the given index.

@@ -87,6 +87,8 @@ module stream_receiver (
   int          last_probe_behind;        // sectors out between the last probe's accepting edge and its sector
   int          last_probe_slot;          // flit slot and place of the last probe
   int          last_probe_place;
+  longint      last_probe_at;            // place count from the start of the first flit
+  longint      previous_probe_at;
   int          cover_data_header_at_40;  // data header at sector 9 offset 40
   int          cover_header_at_48;       // header at sector 9 offset 48
   int          cover_run_on_flit;        // headers run from slot 39 into the next flit
@@ -396,6 +398,8 @@ module stream_receiver (
       last_probe_behind = int'(total_sectors) - int'(entry.sectors_before);
       last_probe_slot = slot_number;
       last_probe_place = place;
+      previous_probe_at = last_probe_at;
+      last_probe_at = last_header_at;
       if (latency > probe_latency_max) probe_latency_max = latency;
       first_read = !header[5];
     end
