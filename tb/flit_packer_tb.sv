@@ -2634,6 +2634,7 @@ module flit_packer_tb;
     void'($urandom(seed));
     receiver.trace = $test$plusargs("trace");
     receiver.gap_bad = $test$plusargs("gap_bad");
+    receiver.first_reads_bad = $test$plusargs("first_reads_bad");
     profile(30, 35, 15, 20);
 
     case (test)

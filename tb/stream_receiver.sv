@@ -60,6 +60,7 @@ module stream_receiver (
   int check_rotation = 0;               // after this many headers, classes must follow 0 to 7 in turn
   int probe_class = -1;
   bit probe_classes [8];                // more classes whose headers at an empty queue are probes
+  bit first_reads_bad = 0;              // probe reads do not count as first headers
   int first_bound = 0;                  // cycles allowed to first headers, 0 for no check
   int report_limit = 20;
   bit trace = 0;                        // print every sector that leaves
@@ -401,7 +402,7 @@ module stream_receiver (
       previous_probe_at = last_probe_at;
       last_probe_at = last_header_at;
       if (latency > probe_latency_max) probe_latency_max = latency;
-      first_read = !header[5];
+      first_read = !header[5] && !first_reads_bad;
     end
     trailing_first_reads = first_read ? trailing_first_reads + 1 : 0;
     if (entry.first_checked && entry.at_empty && longint'(entry.ready_low_before) == ready_low_edges)

@@ -30,8 +30,9 @@ bench-runs: bench
 
 # The closing check must fire when every sector counts as backlogged, the skip slot
 # check when a beat of sector 7 is moved onto window slot 9, the third-entry match
-# check when a match write of queue 5 is dropped, and the flit end gap check when every
-# sector under backlog counts as a gap.
+# check when a match write of queue 5 is dropped, the flit end gap check when every
+# sector under backlog counts as a gap, and the closing check when the reads of a pair at
+# empty classes do not count as first headers.
 bench-bad: bench
 	@failed=0; \
 	$(TB_OUT)/sim +test=closing_bad +period_ns=1.176 > build/tb/run.closing_bad.log 2>&1; \
@@ -57,6 +58,12 @@ bench-bad: bench
 	  echo "gap_bad: the flit end gap check fails as it must"; \
 	else \
 	  echo "gap_bad: the flit end gap check did not fire"; failed=1; \
+	fi; \
+	$(TB_OUT)/sim +test=writes +seed=3 +first_reads_bad +period_ns=1.176 > build/tb/run.first_reads_bad.log 2>&1; \
+	if grep -q "^BENCH FAIL writes: sector [0-9] was closed with nulls after [0-9]* cycles of write backlog behind class 3 stream 0 opcode 1 " build/tb/run.first_reads_bad.log; then \
+	  echo "first_reads_bad: the closing check fails as it must"; \
+	else \
+	  echo "first_reads_bad: the closing check did not fire"; failed=1; \
 	fi; \
 	[ $$failed -eq 0 ]
 
