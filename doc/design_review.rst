@@ -362,8 +362,11 @@ showed.
      - The text allows a close under write backlog in any cycle that grants first headers
        without data that the next write cannot join, and the model's check allows it in a
        cycle that grants its first-header class.
-     - ``make model`` covers one first header a cycle. Two first headers in one cycle are
-       not in a directed test, and the bench's closing check would fail such a close.
+     - ``+test=writes`` (pairs of long reads at empty classes 2 and 3 behind writes of
+       classes 0 and 1), ``make model``. The bench's closing check passes a close under
+       backlog only behind first headers without data. It cannot see whether the write
+       ranked next could have joined, so it would also pass a close behind a lone read at
+       places 0 and 1 of a slot.
    * - R3-12
      - "Sustained backlog" also covered header-only backlog, where four long headers take
        two slots and the close rule closes most sectors.

@@ -78,10 +78,12 @@ every figure that rests on it is an estimate.
 
 ## What is open
 
-- Under write backlog the close rule must also close a sector behind two reads at empty
-  queues granted together (design review, R3-11). No directed test makes that case, the
-  bench's closing check would fail on it, and the pipeline model has one class of first
-  headers, so it covers only one such header a cycle.
+- The bench's closing check passes a close under write backlog only behind first headers
+  without data (specification, Packing rules). The stream does not show whether the write
+  ranked next could have joined them, so a close behind a lone read at places 0 and 1 of a
+  slot would pass where the write might have fitted (design review, R3-11). The pipeline
+  model has one class of first headers, so it covers one such header a cycle, and the
+  bench's pairs of reads at empty classes cover two.
 - The derivation of the first-header bound (specification, First headers) does not count a
   gap after its fourth cycle or the nulls that close a first header's sector. The testbench's
   first-header bursts check those cases, with no header over 10 cycles.
