@@ -122,7 +122,7 @@ $(FLOW_DIR)/synth_units.done: $(call hashes,$(DESIGN_FILES) flow/synth.tcl flow/
 # TARGETS
 .PHONY: synth synth-units floorplan pdn scan global-place place image floorplan-check floorplan-check-test ci-flow flow-clean \
 	cts grt route route-repair hold-fix finish views views-update clock-report clock-report-test vt-mix vt-mix-test \
-	signoff signoff-run
+	signoff signoff-run signoff-tools signoff-tools-test
 
 synth: $(FLOW_DIR)/1_synth.v
 synth-units: $(FLOW_DIR)/synth_units.done
@@ -223,7 +223,22 @@ views-update: views
 # committed views in views/base and views/eco equal to the built ones.
 SIGNOFF_STEPS := signoff-run floorplan-check clock-report vt-mix scan-sim xcheck
 
-signoff:
+# Every tool is looked for before the first stage. A missing one would otherwise stop
+# the run hours in, as xvfb-run is first needed by the picture after the finish.
+SIGNOFF_TOOLS := yosys openroad klayout xvfb-run iverilog vvp verilator python3 signoff
+
+signoff-tools:
+	@missing=""; \
+	for tool in $(SIGNOFF_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "signoff-tools: FAIL, not found:$$missing"; exit 1; fi; \
+	echo "signoff-tools: found $(SIGNOFF_TOOLS)"
+
+signoff-tools-test:
+	@if $(MAKE) --no-print-directory signoff-tools SIGNOFF_TOOLS="yosys no-such-tool"; then \
+	  echo "signoff-tools-test: FAIL, a missing tool passed"; exit 1; fi; \
+	echo "signoff-tools-test: PASS, a missing tool fails"
+
+signoff: signoff-tools
 	$(MAKE) FLOW_DIR=build/flow EFFORT=full finish views eco views-eco
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS) $(SIGNOFF_ECO_STEPS); do \
@@ -241,6 +256,7 @@ signoff-run:
 
 # CI places at quick effort to stay within its time.
 ci-flow:
+	$(MAKE) signoff-tools signoff-tools-test
 	$(MAKE) EFFORT=quick place image floorplan-check floorplan-check-test
 	$(MAKE) VT_DB=$(PLACED_ODB) vt-mix vt-mix-test
 	@cat $(REPORT_DIR)/time_[1-9]*.txt $(REPORT_DIR)/time_image.txt
