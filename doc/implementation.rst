@@ -776,22 +776,22 @@ Standard cells after synthesis                        about 50,000        83,017
 Core outline (um)                                     183 x 141           214.542 x 164.160 (place-5)
 Keep-out, x and y from the core's south-west corner   100.8-124.8, 70-94  117.99-141.99, 85.485-109.485 (place-5)
 Utilization of the placed scan netlist                46%                 45.4% (place-5)
-Setup WNS, ``func``, SS (ps)                          0 or better         +18.3 (signoff-11)
-Hold WNS, ``func``, FF (ps)                           0 or better         +5.1 (signoff-11)
-Macro clock offset at FF, smallest (ps)               at least 45         48.9, routed (signoff-11)
+Setup WNS, ``func``, SS (ps)                          0 or better         +18.3 (signoff-12)
+Hold WNS, ``func``, FF (ps)                           0 or better         +5.1 (signoff-12)
+Macro clock offset at FF, smallest (ps)               at least 45         48.9, routed (signoff-12)
 Hold buffers added at the macro inputs                none                not counted
-Clock skew, SS (ps)                                   under 170, was 40   112.0, routed (signoff-11)
-Clock insertion delay, SS (ps)                        under 440, was 300  408.0, routed (signoff-11)
-SLVT share of cells                                   at most 25%         6.3% of 103,967, final (signoff-11, eco-5)
+Clock skew, SS (ps)                                   under 170, was 40   112.0, routed (signoff-12)
+Clock insertion delay, SS (ps)                        under 440, was 300  408.0, routed (signoff-12)
+SLVT share of cells                                   at most 25%         6.3% of 103,967, final (signoff-12, eco-6)
 Channel density after global placement                capped              not measured
 Overflow between the keep-out and the north row       none                0 (grt-4)
 Macro power, 16 macros (mW, estimate)                 about 97            55.2 in the workload (signoff-4)
-Block power in the workload run (mW)                  no estimate         83.1, an estimate (signoff-11)
-Static IR drop, VDD and VSS (%)                       at most 2           VDD 1.23, VSS 1.19 (signoff-11)
+Block power in the workload run (mW)                  no estimate         83.1, an estimate (signoff-12)
+Static IR drop, VDD and VSS (%)                       at most 2           VDD 1.23, VSS 1.19 (signoff-12)
 Scan chain length, core chains (flops)                600 to 670          849 (place-5)
 Scan chain length, ring chain (flops)                 shorter             539 (place-5)
-ECO cells added and moved                             under 150           0 added, 0 moved (eco-5)
-ECO clock cells changed                               none                none of 1,595 (eco-5)
-ECO ``credit_return`` setup at 640 ps, SS (ps)        0 or better         +257.6 (eco-5)
-ECO sector output setup at 560 ps, SS (ps)            0 or better         +331.7 (eco-5)
+ECO cells added and moved                             under 150           0 added, 0 moved (eco-6)
+ECO clock cells changed                               none                none of 1,595 (eco-6)
+ECO ``credit_return`` setup at 640 ps, SS (ps)        0 or better         +257.6 (eco-6)
+ECO sector output setup at 560 ps, SS (ps)            0 or better         +331.7 (eco-6)
 ====================================================  ==================  ==========================================

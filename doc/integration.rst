@@ -18,9 +18,10 @@ trial is not held back, and the ECO revision follows with the credit return move
 `ECO revision`_). ``make views`` writes the base revision's views to ``build/flow/views/``,
 and ``make views-eco`` writes the ECO revision's to ``build/flow_eco/views/`` from its own
 database, with the same file names. The text views (LEF, Liberty, SDC) of the last whole run
-are also kept in ``views/base`` (signoff-11) and ``views/eco`` (eco-5, on signoff-11's
-database), and sign-off holds them equal to each rebuild. Both are of the current RTL
-(commit 567fd0d), and the sign-off command printed SIGNOFF PASS for both.
+are also kept in ``views/base`` and ``views/eco``, and sign-off holds them equal to each
+rebuild. They were written by signoff-11 and eco-5, and the whole ``make signoff`` of
+signoff-12 and eco-6 rebuilt them with no difference. Both are of the current RTL (commit
+567fd0d), and the sign-off command printed SIGNOFF PASS for both.
 
 ==========  ===================================  =============================================
 View        File                                 Notes
@@ -189,7 +190,7 @@ block's 2% as its own share at every block. The block's current for sizing the t
 given with the measured power in the implementation plan. The macro part alone is estimated
 at about 97 mW at 850 MHz with every macro clock running.
 
-In signoff-11 the block draws 83.1 mW at SS in the workload run, 55.3 mW of it in the macros.
+In signoff-12 the block draws 83.1 mW at SS in the workload run, 55.3 mW of it in the macros.
 The static drop is 1.23% on VDD and 1.19% on VSS. Both figures rest on the macro's
 typical-only model and are estimates.
 

@@ -73,6 +73,8 @@ cts-10      clock tree    +0.4      0         +9.4       not run    not run    n
 grt-10      global route  -78.5     -1.224    -20.5      9,335      not run    not run   `place-9`_
 signoff-11  sign-off      +18.3     0         +5.1       3,650      0          18,097    `signoff-11`_
 eco-5       ECO           +18.3     0         +5.1       not run    0          18,097    `eco-5`_
+signoff-12  sign-off      +18.3     0         +5.1       3,650      0          18,097    `signoff-12`_
+eco-6       ECO           +18.3     0         +5.1       not run    0          18,097    `signoff-12`_
 ==========  ============  ========  ========  =========  =========  =========  ========  ===========
 
 Areas include the 16 macros (4,494 um2 of the core). Later areas are those of the placed cells
@@ -143,3 +145,4 @@ slack is that round's reading of route-6's extracted wires before any change.
 .. _place-9: place-9.rst
 .. _signoff-11: signoff-11.rst
 .. _eco-5: eco-5.rst
+.. _signoff-12: signoff-12.rst

@@ -3,10 +3,14 @@ flit_packer,bench_backlog_header_rate,4
 flit_packer,bench_backlog_read_latency,7
 flit_packer,bench_close_latency,7
 flit_packer,bench_close_latency_sectors_ahead,7
-flit_packer,bench_closings_under_backlog,0
+flit_packer,bench_closings_under_backlog,31
 flit_packer,bench_cycles,5500
 flit_packer,bench_empty_queue_latency,10
 flit_packer,bench_first_burst_latency,10
+flit_packer,bench_first_read_closings,31
+flit_packer,bench_first_read_pair_closings,31
+flit_packer,bench_first_read_pair_latency,8
+flit_packer,bench_first_read_pairs_together,158
 flit_packer,bench_flit_end_closings,11
 flit_packer,bench_flit_end_closings_under_backlog,10
 flit_packer,bench_header_rate,2
@@ -33,10 +37,14 @@ flit_packer_eco,bench_backlog_header_rate,4
 flit_packer_eco,bench_backlog_read_latency,7
 flit_packer_eco,bench_close_latency,7
 flit_packer_eco,bench_close_latency_sectors_ahead,7
-flit_packer_eco,bench_closings_under_backlog,0
+flit_packer_eco,bench_closings_under_backlog,31
 flit_packer_eco,bench_cycles,5500
 flit_packer_eco,bench_empty_queue_latency,10
 flit_packer_eco,bench_first_burst_latency,10
+flit_packer_eco,bench_first_read_closings,31
+flit_packer_eco,bench_first_read_pair_closings,31
+flit_packer_eco,bench_first_read_pair_latency,8
+flit_packer_eco,bench_first_read_pairs_together,158
 flit_packer_eco,bench_flit_end_closings,11
 flit_packer_eco,bench_flit_end_closings_under_backlog,10
 flit_packer_eco,bench_header_rate,2

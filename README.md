@@ -6,47 +6,43 @@ class queues, and packs them into 64-byte sectors, ten to a 640-byte flit, for t
 layer: one sector a cycle at 850 MHz. It is implemented flat on ASAP7, with 16
 `fakeregfile_128x64` macros (eight header queues and an eight-macro write-data buffer).
 
-Both revisions of the current RTL pass sign-off. The sign-off command printed **SIGNOFF
-PASS** for the base (signoff-11, 29 passed) and for the credit-return ECO (eco-5, 30
-passed), and every own check of `make signoff` passed on both final databases. The stages
-came from one empty build, but not from one uninterrupted `make signoff`. The run was
-resumed after a stop, and a second repair round, a finish fix and an empty-round fix were
-added on the way, so the later stages ran at newer commits. A whole `make signoff` of the
-final commit has not been run.
+Both revisions of the current RTL pass sign-off. One `make signoff THREADS=14` from an
+empty build of commit 71a7478 (signoff-12, with the ECO eco-6) printed **SIGNOFF PASS** for
+the base (28 passed) and for the credit-return ECO (29 passed), and every own check passed.
+The clone it ran in had no lock folder beside it, so its lock step was not applicable, and
+the locked limits were compared on their own at the same commit and passed. It took 15,842 s
+(4.4 hours) at 14 threads in two calls. The first stopped at the layout picture because the
+machine lacked `xvfb-run`, and the second went on from there in the same build.
 
-The layout is signoff-11, the stages of `make signoff THREADS=11` from an empty build of the
-RTL at commit 567fd0d, and the credit-return ECO on it is eco-5. Setup and hold are met at
-every corner and mode with extracted parasitics, the router ended with no markers, the ECO
-changed no clock cell and added or moved no cell, and the SLVT share is 6.3% of the
-standard cells in both final databases. Their text views are in `views/base` and
-`views/eco`. The RTL changed after release 1.0 (signoff-9 and eco-4, of the RTL at 7d8ce41)
-to mend two defects: with unequal weights the backlogged grant rate fell to 1.4 headers a
-cycle, and a first header behind a burst into an idle stream showed in cycle 11. The ECO of the
-new layout runs the same scripts as eco-4, so no ECO script or patch was left unneeded.
+Setup and hold are met at every corner and mode with extracted parasitics, the router ended
+with no markers, the ECO changed no clock cell and added or moved no cell, and the SLVT share
+is 6.3% of the standard cells in both final databases. The final netlist is the one that
+signoff-11 reached in parts. The text views are in `views/base` and `views/eco`. The RTL
+changed after release 1.0 (signoff-9 and eco-4, of the RTL at 7d8ce41) to mend two defects:
+with unequal weights the backlogged grant rate fell to 1.4 headers a cycle, and a first header
+behind a burst into an idle stream showed in cycle 11.
 
 The outline is frozen at commit 7d8ce41. An RTL change needs a reason from a report, a review
 or a failing test, named in its commit.
 
-<img src="runs/final.png" width="420" alt="Routed flit_packer (signoff-11): header-queue macros along the north edge, data-buffer macros along the south edge, the keep-out east of centre">
+<img src="runs/final.png" width="420" alt="Routed flit_packer (signoff-12): header-queue macros along the north edge, data-buffer macros along the south edge, the keep-out east of centre">
 
 ## Targets and measured results
 
-The base column comes from signoff-11, whose stages ran at commits 567fd0d and a7a09ad
-and whose sign-off command ran at f101104. The ECO column comes from eco-5, on signoff-11's
-database, with its stages at a7a09ad and 66e36b3 and its sign-off command at f101104. The
-testbench figures are the sign-off command's.
+The base column comes from signoff-12 and the ECO column from eco-6, both from the one
+`make signoff` of commit 71a7478. The testbench figures are the sign-off command's.
 
-| Target | Goal | Base (signoff-11) | ECO (eco-5) |
+| Target | Goal | Base (signoff-12) | ECO (eco-6) |
 |---|---|---|---|
 | Core clock at SS, placed | 1,176 ps | WNS +17.9 ps, TNS 0 | base database |
 | Core clock at SS and FF after the clock tree | setup and hold met | setup +1.9 ps, hold +8.9 ps (placement estimate) | tree frozen |
-| Global routing at the realistic reductions | no overflow | 3,650 after repair (921 s at 11 threads) | incremental route only |
+| Global routing at the realistic reductions | no overflow | 3,650 after repair (1,065 s at 14 threads) | incremental route only |
 | Core clock at the global-route estimate | setup and hold met | setup -63.7 ps, hold -3.6 ps | not run |
-| Detailed routing | no markers | 0 after iteration 7 of the route stage (1,812 s) | 389 after the pin move, 0 by iteration 4 |
+| Detailed routing | no markers | 0 after iteration 7 of the route stage (1,690 s) | 389 after the pin move, 0 by iteration 4 |
 | Repair rounds on the routed database | reroute only the nets they change or cross, no markers | first round 1,133 nets, -72.9 ps before and -26.8 ps after on the new wires; second round 197 nets, +18.3 ps after; 0 markers; hold stage 1 buffer in 2 nets | nothing to repair (+18.3 ps, hold +5.1 ps) |
 | Setup and hold on extracted parasitics, both modes, SS, TT and FF | met | setup +18.3 ps at SS, hold +5.1 ps at FF (sign-off) | setup +18.3 ps at SS, hold +5.1 ps at FF (sign-off) |
-| Sector output budget at SS, hold at FF | 470 ps (base), 560 ps (ECO) | setup +410.7 ps, hold +39.2 ps (finish stage, whose constraints were read before extraction, so a few ps off; sign-off's slack check passed) | setup +331.7 ps, hold +32.1 ps |
-| Credit-return input budget at SS, hold at FF | 530 ps on the north edge (base), 640 ps on the east edge (ECO) | setup +390.3 ps, hold +11.9 ps (finish stage, as above) | setup +257.6 ps, hold +25.4 ps |
+| Sector output budget at SS, hold at FF | 470 ps (base), 560 ps (ECO) | setup +421.7 ps, hold +32.1 ps (finish stage, on its extraction) | setup +331.7 ps, hold +32.1 ps |
+| Credit-return input budget at SS, hold at FF | 530 ps on the north edge (base), 640 ps on the east edge (ECO) | setup +379.4 ps, hold +19.1 ps (finish stage) | setup +257.6 ps, hold +25.4 ps |
 | Port skew, `clk` | 5% of the period (58.8 ps) | 31.5 ps at SS, 33.2 ps at FF | 31.5 ps at SS |
 | Clock tree, `clk` | under 170 ps skew and 440 ps insertion at SS, restated from the plan's 40 ps and 300 ps | 112.0 ps skew, 408.0 ps insertion at SS (89.0 ps and 297.4 ps at FF) | tree frozen |
 | Macro clock offset | at least 45 ps at every macro clock pin | 48.9 ps or more at FF, 80.5 ps or more at SS | tree frozen |
@@ -70,7 +66,7 @@ testbench figures are the sign-off command's.
 | Protocol models | no error, 10-cycle bound | all four runs pass, with the closing check allowing a close under write backlog only in a cycle that grants a first header without data (specification, Packing rules); every fault run ends with its error | same RTL |
 | Four-state simulation | no unknown output after reset | every output known from the first cycle after reset release | same synthesized netlist |
 | Scan shift | every chain shifts | 16 of 16 chains, all 13,286 scan flops of the final database | same netlist |
-| Time from an empty build | `make signoff` within five hours at the pinned thread count | not measured as one run: the stages to the views took 8,742 s at 11 threads, resumed after a stop and with a stage added | `make eco views-eco` 2,650 s |
+| Time from an empty build | `make signoff` within five hours at the pinned thread count | 15,842 s (4.4 hours) at 14 threads for both levels, in two calls; the base's stages to the views 9,360 s | the ECO's stages 2,382 s |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst` and the sign-off
 command's recorded figures in `runs/signoff.csv`. The macro's Liberty is typical only, so
@@ -91,18 +87,17 @@ every figure that rests on it is an estimate.
   since every such write is a first header and new queues rank first (design review, R3-6).
   No change was made for it.
 - The clock tree of `clk` misses the plan's first aims of 40 ps of skew and 300 ps of
-  insertion at SS (112.0 ps and 408.0 ps in signoff-11). The aims are restated as 170 ps and
+  insertion at SS (112.0 ps and 408.0 ps in signoff-12). The aims are restated as 170 ps and
   440 ps with their reason.
-- `make signoff` has not been timed as one run on the current flow. signoff-10 took 18,742 s
-  (5.2 hours) at 14 threads on the earlier RTL, against the five hours asked. signoff-11's
-  stages to the views took 8,742 s at 11 threads on a faster machine, with the two repair
-  rounds routing 1,133 and 197 nets, but they ran in parts.
+- The 4.4 hours of signoff-12 leave little margin on the five hours asked. The repair rounds
+  and the hold stage route 1,133, 197 and 2 nets again and take 4,081 s of it.
 
 ## Building
 
 Tools: Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Xvfb for the
-layout pictures, and the `signoff` command, which is the project's sign-off; all are
-installed on the project's machines. `make model` also needs Debian's `rumur`, which
+layout pictures (Debian's `xvfb`, which CI installs), and the `signoff` command, which is the
+project's sign-off. `make signoff-tools` looks for all of them, and `make signoff` runs it
+before its first stage. `make model` also needs Debian's `rumur`, which
 `make model-tools` installs.
 
 | Command | What it does |
@@ -114,7 +109,7 @@ installed on the project's machines. `make model` also needs Debian's `rumur`, w
 | `make eco`, `make views-eco` | the credit-return ECO on the base's final database, in `build/flow_eco/`: pins moved, moved nets buffered and routed, the repair rounds with the clock tree frozen, fill, GDS; its hand-off views |
 | `make signoff-eco` | the ECO after the base, then `signoff run signoff/flit_packer_eco.toml` and the ECO's own checks alone |
 | `make clock-compare`, `make eco-cell-count` | every clock cell and tree net of the ECO against the base; the cells the ECO added and moved against 3% of the base's |
-| `make signoff` | every stage of both revisions at full effort to GDS and the views, then `signoff run --record` on each and the project's own checks; `THREADS=11` for signoff-11 |
+| `make signoff` | every stage of both revisions at full effort to GDS and the views, then `signoff run --record` on each and the project's own checks; `THREADS=14` for signoff-12 |
 | `make views` | the hand-off views of the routed block: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, GDS |
 | `make views-update`, `make views-eco-update` | copy the text views into `views/base` and `views/eco`, which sign-off holds equal to each rebuild |
 | `make floorplan-check` | holds the placed database to the floorplan and scan targets |
@@ -130,7 +125,7 @@ then `make bench-runs bench-bad`, then `make ci-flow`, then
 `signoff run signoff/flit_packer.toml --early build/flow/3_2_place.odb`.
 Each own check has a bad-input target that must fail (`floorplan-check-test`,
 `clock-report-test`, `clock-compare-test`, `eco-cell-count-test`, `vt-mix-test`,
-`scan-sim-bad`, `xcheck-bad`, `bench-bad`).
+`signoff-tools-test`, `scan-sim-bad`, `xcheck-bad`, `bench-bad`).
 
 ## Layout of the repository
 
