@@ -182,6 +182,11 @@ Fabric channels
      - Each appears at the sector outputs within 10 cycles of the edge that took it.
        ``fabric_header_ready`` may be low to hold later headers back until the stream has
        room, and the cycles in which it falls and rises are free.
+   * - Five data-carrying headers at empty queues wait for their first grant, for example
+       while ``sector_ready`` is low
+     - ``fabric_header_ready`` stays low, whatever the next beat holds, until one of them is
+       granted, because the header gate counts at most four such headers before the beat
+       that it takes (Specification, First headers).
 
 Sector port
 ~~~~~~~~~~~

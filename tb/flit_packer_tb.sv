@@ -2617,6 +2617,60 @@ module flit_packer_tb;
     review_burst("completing group held", 2, '{0, 1, 3, 5, 7}, '{-1, 5 + 8, 7 + 8, 3 + 8, 6 + 8, 0 + 8, 2 + 8, 3 + 8, 7 + 8, 5 + 8});
   endtask
 
+  // Two writes of class 6 fill the sector register and the skid behind a stalled port,
+  // so the grant stage holds. Writes then join empty classes 0 to 3, which hold credits,
+  // and stay marked new. With those four counted, the gate may still take a write at
+  // empty class 4, since it leaves room for one more header beat, but it must then hold
+  // a write at empty class 5 at the port until the port resumes and one of them is
+  // granted. With +held_writes_bad class 0 sends a read instead, only four writes wait,
+  // and the check must fire.
+  localparam int HELD_WRITES_WAIT = 40;
+  bit held_writes_bad = 0;
+
+  task automatic held_first_writes();
+    logic [63:0] stalled [2];
+    logic [63:0] writes [6];
+    longint      origin;
+    longint      resume_edge;
+
+    wait_drained();
+    for (int i = 0; i < 2; i++) stalled[i] = make_header(6, WRITE);
+    for (int c = 0; c < 6; c++) writes[c] = make_header(c, (c == 0 && held_writes_bad) ? READ : WRITE);
+    ready_value = 0;
+    ready_forced = 1;
+    script_clear();
+    origin = receiver.edge_count + 20;
+    script_beat(origin - 16, stalled[0]);
+    script_beat(origin - 15, stalled[1]);
+    for (int c = 0; c < 6; c++)
+      if (writes[c][5]) script_beat(origin - 10 + c, writes[c]);
+    script_header(origin - 14, stalled[0], 64'h0);
+    script_header(origin - 13, stalled[1], 64'h0);
+    script_header(origin, writes[0], writes[1]);
+    script_header(origin + 1, writes[2], writes[3]);
+    script_header(origin + 8, writes[4], 64'h0);
+    script_header(origin + 10, writes[5], 64'h0);
+    fork
+      run_script();
+      begin
+        while (receiver.edge_count < origin + 10 + HELD_WRITES_WAIT) @(posedge clk);
+        if (header_taken_edges.size() > 5)
+          fail($sformatf("the write at empty class 5 was taken at edge A+%0d while writes at classes 0 to 4 waited behind a stalled port",
+                         header_taken_edges[5] - origin));
+        resume_edge = receiver.edge_count;
+        ready_forced = 0;
+      end
+    join
+    for (int b = 0; b < header_taken_edges.size(); b++)
+      if (header_taken_edges[b] != script_header_edges[b])
+        $display("held first writes: header beat of %s taken at %s", edge_name(script_header_edges[b], origin),
+                 edge_name(header_taken_edges[b], origin));
+    if (header_taken_edges.size() == 6)
+      $display("held first writes: port resumed after edge A+%0d, class 5 write taken %0d edges later",
+               resume_edge - origin, header_taken_edges[5] - resume_edge);
+    wait_drained();
+  endtask
+
   // The closing check must fire when every sector counts as backlogged.
   task automatic test_closing_bad();
     start();
@@ -2635,17 +2689,20 @@ module flit_packer_tb;
     receiver.trace = $test$plusargs("trace");
     receiver.gap_bad = $test$plusargs("gap_bad");
     receiver.first_reads_bad = $test$plusargs("first_reads_bad");
+    held_writes_bad = $test$plusargs("held_writes_bad");
     profile(30, 35, 15, 20);
 
     case (test)
       "workload":      test_workload();
-      // The first-header bursts share the header rate's run, since both hold the header
-      // gate to its limits and the sign-off bench takes at most twelve runs
+      // The first-header bursts and the held writes share the header rate's run, since
+      // all of them hold the header gate to its limits and the sign-off bench takes at
+      // most twelve runs
       "header_rate": begin
         test_header_rate();
         #(period_ns / 4.0);
         test_first_burst();
         review_bursts();
+        held_first_writes();
       end
       "backlog":       test_backlog();
       "credits":       test_credits();
@@ -2664,6 +2721,11 @@ module flit_packer_tb;
         review_bursts();
       end
       "first_burst":   test_first_burst();
+      "held_first_writes": begin
+        start();
+        receiver.first_bound = 10;
+        held_first_writes();
+      end
       "closing_bad":   test_closing_bad();
       default:         fail($sformatf("unknown test %s", test));
     endcase

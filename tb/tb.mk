@@ -31,8 +31,9 @@ bench-runs: bench
 # The closing check must fire when every sector counts as backlogged, the skip slot
 # check when a beat of sector 7 is moved onto window slot 9, the third-entry match
 # check when a match write of queue 5 is dropped, the flit end gap check when every
-# sector under backlog counts as a gap, and the closing check when the reads of a pair at
-# empty classes do not count as first headers.
+# sector under backlog counts as a gap, the closing check when the reads of a pair at
+# empty classes do not count as first headers, and the held-writes check when only four
+# data-carrying first headers wait behind a stalled port.
 bench-bad: bench
 	@failed=0; \
 	$(TB_OUT)/sim +test=closing_bad +period_ns=1.176 > build/tb/run.closing_bad.log 2>&1; \
@@ -64,6 +65,12 @@ bench-bad: bench
 	  echo "first_reads_bad: the closing check fails as it must"; \
 	else \
 	  echo "first_reads_bad: the closing check did not fire"; failed=1; \
+	fi; \
+	$(TB_OUT)/sim +test=held_first_writes +held_writes_bad +period_ns=1.176 > build/tb/run.held_writes_bad.log 2>&1; \
+	if grep -q "^BENCH FAIL held_first_writes: the write at empty class 5 was taken at edge A+[0-9]* while writes at classes 0 to 4 waited" build/tb/run.held_writes_bad.log; then \
+	  echo "held_writes_bad: the held-writes check fails as it must"; \
+	else \
+	  echo "held_writes_bad: the held-writes check did not fire"; failed=1; \
 	fi; \
 	[ $$failed -eq 0 ]
 
