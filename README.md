@@ -12,7 +12,10 @@ the base (28 passed) and for the credit-return ECO (29 passed), and every own ch
 The clone it ran in had no lock folder beside it, so its lock step was not applicable, and
 the locked limits were compared on their own at the same commit and passed. It took 15,842 s
 (4.4 hours) at 14 threads in two calls. The first stopped at the layout picture because the
-machine lacked `xvfb-run`, and the second went on from there in the same build.
+machine lacked `xvfb-run`, and the second went on from there in the same build. The
+testbench has since gained a case in which five data-carrying first headers wait behind a
+stalled sector port. The RTL did not change, and `signoff run --only
+lock,design,bench,mutants,coverage` passed on the new testbench, with the same figures.
 
 Setup and hold are met at every corner and mode with extracted parasitics, the router ended
 with no markers, the ECO changed no clock cell and added or moved no cell, and the SLVT share
